@@ -51,7 +51,8 @@ module ll_afifo #(
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_data;
 
     ll_icg u_icg (
       .clk    (wclk),
@@ -61,8 +62,10 @@ module ll_afifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[i] <= wdata;
+      entry_data <= wdata;
     end
+
+    assign storage[i] = entry_data;
   end
 
   ll_sync #(.WIDTH(PW)) u_rptr_sync (
