@@ -50,7 +50,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
@@ -73,11 +73,29 @@
   ],
   "bench": {
     "top": "ll_port_tb",
-    "files": [],
+    "files": [
+      "tb/ll_ref_pkg.sv",
+      "tb/ll_tb_pkg.sv",
+      "tb/ll_port_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=workload_lo",
+      "+test=replay",
+      "+test=init",
+      "+test=rate_change",
+      "+test=reset_core",
+      "+test=reset_phy",
+      "+test=reset_apb_all",
+      "+test=vn_fallback",
+      "+test=hot_saturation",
+      "+test=backpressure",
+      "+test=apb"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/ll_ref_pkg.sv",

@@ -162,7 +162,6 @@ module ll_port
   logic                  lnk_active;
   logic                  lnk_up;
   logic                  lnk_init_seen;
-  logic                  lnk_up_pulse;
   logic [7:0]            rx_expected;
   logic                  rx_ack_inc;
   logic                  rx_req_retry;
@@ -175,7 +174,6 @@ module ll_port
   logic [7:0]            rx_ctl_exp;
   logic                  rx_tot_vld;
   logic [103:0]          rx_tot;
-  logic                  tx_req_sent;
   logic                  phy_tx_vld_q;
   logic                  rxb_desc_vld;
   logic [1:0]            rxb_desc_msgs;
@@ -348,7 +346,8 @@ module ll_port
     .link_rst     (link_rst),
     .cfg_crd_vna  (cfg_crd_vna),
     .cfg_crd_ded  (cfg_crd_ded),
-    .cfg_inj_tgl  (cfg_inj_tgl),
+    .cfg_inj_req  (cfg_inj_req),
+    .inj_ack      (inj_ack),
     .cfg_inj_kind (cfg_inj_kind),
     .lnk_rd_en    (lnk_rd_en),
     .lnk_rd_addr  (lnk_rd_addr),
@@ -358,7 +357,7 @@ module ll_port
     .lnk_active   (lnk_active),
     .lnk_up       (lnk_up),
     .lnk_init_seen(lnk_init_seen),
-    .lnk_up_pulse (lnk_up_pulse),
+    .lnk_up_pulse (ev_link_up),
     .rx_expected  (rx_expected),
     .rx_ack_inc   (rx_ack_inc),
     .rx_req_retry (rx_req_retry),
@@ -367,13 +366,13 @@ module ll_port
     .rx_retry_req (rx_retry_req),
     .rx_retry_ack (rx_retry_ack),
     .rx_ctl_exp   (rx_ctl_exp),
-    .tx_req_sent  (tx_req_sent),
     .crd_free_vld (crd_free_vld),
     .crd_free_pool(crd_free_pool),
     .phy_tx_flit  (phy_tx_flit),
     .phy_tx_vld   (phy_tx_vld_q),
     .ev_retry_req (ev_retry_req)
   );
+
 
   ll_rx_link u_rx_link (
     .clk_link         (clk_link),
@@ -387,7 +386,6 @@ module ll_port
     .lnk_active       (lnk_active),
     .lnk_up           (lnk_up),
     .lnk_init_seen    (lnk_init_seen),
-    .lnk_up_pulse     (lnk_up_pulse),
     .rx_expected      (rx_expected),
     .rx_ack_inc       (rx_ack_inc),
     .rx_req_retry     (rx_req_retry),
@@ -400,7 +398,7 @@ module ll_port
     .rx_ctl_exp       (rx_ctl_exp),
     .rx_tot_vld       (rx_tot_vld),
     .rx_tot           (rx_tot),
-    .tx_req_sent      (tx_req_sent),
+    .tx_req_sent      (ev_retry_req),
     .rxw_vld          (rxw_vld),
     .rxw_hdr          (rxw_hdr),
     .rxw_pair         (rxw_pair),
@@ -428,10 +426,6 @@ module ll_port
     .crd_add_vld(crd_add_vld),
     .crd_add_cnt(crd_add_cnt)
   );
-
-  // ---------------------------------------------------------------------------
-  // Receive group: RX buffer (link and core), ordering table, egress (core)
-  // ---------------------------------------------------------------------------
 
   ll_rxb u_rxb (
     .clk_link     (clk_link),

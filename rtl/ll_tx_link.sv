@@ -9,7 +9,8 @@ module ll_tx_link (
   // configuration
   input  logic [6:0]   cfg_crd_vna,
   input  logic [2:0]   cfg_crd_ded,
-  input  logic         cfg_inj_tgl,
+  input  logic         cfg_inj_req,
+  output logic         inj_ack,
   input  logic [1:0]   cfg_inj_kind,
 
   // TX FIFO
@@ -32,7 +33,6 @@ module ll_tx_link (
   input  logic         rx_retry_req,
   input  logic         rx_retry_ack,
   input  logic [7:0]   rx_ctl_exp,
-  output logic         tx_req_sent,
 
   // RX buffer entries freed
   input  logic         crd_free_vld,
@@ -42,7 +42,7 @@ module ll_tx_link (
   output logic [255:0] phy_tx_flit,
   output logic         phy_tx_vld,
 
-  // events
+  // RETRY_REQ sent, also restarts the receiver's retry timer
   output logic         ev_retry_req
 );
 
@@ -94,7 +94,6 @@ module ll_tx_link (
       lnk_ack_ptr <= '0;
       s1_vld <= 1'b0;
       s1_sel <= SEL_NULL;
-      tx_req_sent <= 1'b0;
       ev_retry_req <= 1'b0;
     end else begin
       // replay from the partner's expected number
@@ -124,10 +123,21 @@ module ll_tx_link (
 
       s1_vld <= lnk_active;
       s1_sel <= sel;
-      tx_req_sent <= lnk_active && (sel == SEL_REQ);
       ev_retry_req <= lnk_active && (sel == SEL_REQ);
     end
   end
+
+  // The acknowledge pointer never passes the written flits and never moves
+  // back. It can pass the read pointer after a repeated RETRY_REQ. The core
+  // clears the write pointer ahead of link_rst, during link_hold.
+  a_ack_window : assert property (
+    @(posedge clk_link) disable iff (link_rst || !lnk_active)
+    (lnk_wr_ptr - lnk_ack_ptr) <= 8'd128
+  );
+  a_ack_forward : assert property (
+    @(posedge clk_link) disable iff (link_rst || !lnk_active)
+    (rx_retry_req || rx_retry_ack) |-> ((rx_ctl_exp - lnk_ack_ptr) <= (lnk_wr_ptr - lnk_ack_ptr))
+  );
 
   // ---------------------------------------------------------------------------
   // Acknowledge count
@@ -218,15 +228,13 @@ module ll_tx_link (
   // Error injection request
   // ---------------------------------------------------------------------------
   logic       inj_sync;
-  logic       inj_last;
-  logic [2:0] inj_warm;
   logic       inj_pend;
   logic       inj_hit;
 
   ll_sync u_inj_sync (
     .clk(clk_link),
     .rst(link_rst),
-    .d  (cfg_inj_tgl),
+    .d  (cfg_inj_req),
     .q  (inj_sync)
   );
 
@@ -240,20 +248,23 @@ module ll_tx_link (
     inj_hit = inj_hit && inj_pend && s1_vld && lnk_active;
   end
 
-  // The synchronizer leaves reset at zero whatever the toggle holds, so
-  // changes are taken only once it has settled.
+  // Four-phase request from the APB side: a request is taken once, when it
+  // rises while the acknowledge is low, so an APB reset injects nothing.
   always_ff @(posedge clk_link) begin
     if (link_rst) begin
-      inj_last <= 1'b0;
-      inj_warm <= '0;
+      inj_ack <= 1'b0;
       inj_pend <= 1'b0;
     end else begin
-      inj_last <= inj_sync;
-      inj_warm <= {inj_warm[1:0], 1'b1};
-      if (inj_warm[2] && (inj_sync != inj_last)) begin
+      if (inj_sync && !inj_ack) begin
+        inj_ack <= 1'b1;
         inj_pend <= 1'b1;
-      end else if (inj_hit) begin
-        inj_pend <= 1'b0;
+      end else begin
+        if (!inj_sync) begin
+          inj_ack <= 1'b0;
+        end
+        if (inj_hit) begin
+          inj_pend <= 1'b0;
+        end
       end
     end
   end
