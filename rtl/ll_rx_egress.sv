@@ -188,11 +188,13 @@ module ll_rx_egress #(
     end
   end
 
+  // A fetch takes the read port only when no message asks for it, which the
+  // requests tell without waiting for the grant.
   assign msg_any = |msg_gnt;
-  assign msg_port = msg_gnt[CLS_DRS] || msg_gnt[CLS_NCB] ||
-                    (msg_gnt[CLS_SNP] && !hold_avail[CLS_SNP]) ||
-                    (msg_gnt[CLS_NDR] && !hold_avail[CLS_NDR]) ||
-                    (msg_gnt[CLS_NCS] && !hold_avail[CLS_NCS]);
+  assign msg_port = msg_req[CLS_DRS] || msg_req[CLS_NCB] ||
+                    (msg_req[CLS_SNP] && !hold_avail[CLS_SNP]) ||
+                    (msg_req[CLS_NDR] && !hold_avail[CLS_NDR]) ||
+                    (msg_req[CLS_NCS] && !hold_avail[CLS_NCS]);
 
   // ---------------------------------------------------------------------------
   // Header fetches for HOM, DRS and NCB

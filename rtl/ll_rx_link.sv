@@ -20,7 +20,6 @@ module ll_rx_link (
   output logic         lnk_active,
   output logic         lnk_up,
   output logic         lnk_init_seen,
-  output logic         lnk_up_pulse,
 
   // receive events to the transmitter and the credit crossing
   output logic [7:0]   rx_expected,
@@ -144,6 +143,10 @@ module ll_rx_link (
   logic [6:0] dup_left;
   logic       proc;
   logic       fault;
+  logic       init_err;
+  logic       up_discard;
+  logic       dropping;
+  logic       retry;
   logic       go_up;
   logic       accept;
   logic       fields;
@@ -154,27 +157,30 @@ module ll_rx_link (
   logic       timer_fire;
 
   // A good non-INIT flit after an INIT brings the link up and is handled as
-  // the first flit of the up state. A bad flit after an INIT may have been
-  // a return of the partner's advertisement, so it brings the link up in
-  // DISCARD and the RETRY exchange restores the totals.
-  assign go_up = !lnk_up && lnk_init_seen && (good && !is_init || bad)
-              || !lnk_up && good && is_init && init_seen_bit;
+  // the first flit of the up state. A bad flit after an INIT may have carried
+  // part of the partner's advertisement, so the link then comes up in DISCARD
+  // and the RETRY exchange restores the totals.
+  assign go_up = !lnk_up && good && (lnk_init_seen && !is_init || is_init && init_seen_bit);
+  assign up_discard = go_up && init_err;
+  assign dropping = discard || up_discard;
   assign proc = good && (lnk_up || go_up) && !is_init;
-  assign fault = bad && (lnk_up || go_up);
+  assign fault = bad && lnk_up;
 
   // Replayed duplicates are dropped, but their control fields were filled in
   // afresh when they were sent and counted in the sender's totals, so they
   // are acted on.
-  assign accept = proc && is_num && !discard && (dup_left == 7'd0);
-  assign fields = proc && !is_llc && !discard;
+  assign accept = proc && is_num && !dropping && (dup_left == 7'd0);
+  assign fields = proc && !is_llc && !dropping;
   assign ack_ok = proc && is_ack && !ack_dist[7];
   assign partner_reset = lnk_up && good && is_init && !init_seen_bit && !partner_reset_seen;
   assign timer_fire = lnk_up && discard && lnk_active && (timer == cfg_retry_timer);
+  assign retry = lnk_up && !lnk_active || fault || up_discard || timer_fire;
 
   always_ff @(posedge clk_link) begin
     if (link_rst) begin
       lnk_up <= 1'b0;
       lnk_init_seen <= 1'b0;
+      init_err <= 1'b0;
       discard <= 1'b0;
       dup_left <= '0;
       rx_expected <= '0;
@@ -187,20 +193,26 @@ module ll_rx_link (
         lnk_init_seen <= 1'b1;
       end
 
+      if (!lnk_active && !lnk_up) begin
+        init_err <= 1'b0;
+      end else if (!lnk_up && lnk_init_seen && bad) begin
+        init_err <= 1'b1;
+      end
+
       if (go_up) begin
         lnk_up <= 1'b1;
       end
 
       // retraining and errors
-      if (lnk_up && !lnk_active || fault) begin
-        discard <= 1'b1;
-      end else if (ack_ok) begin
+      if (ack_ok) begin
         discard <= 1'b0;
+      end else if (lnk_up && !lnk_active || fault || up_discard) begin
+        discard <= 1'b1;
       end
 
       if (ack_ok) begin
         dup_left <= ack_dist[6:0];
-      end else if (proc && is_num && !discard && (dup_left != 7'd0)) begin
+      end else if (proc && is_num && !dropping && (dup_left != 7'd0)) begin
         dup_left <= dup_left - 7'd1;
       end
 
@@ -234,24 +246,18 @@ module ll_rx_link (
       rx_fld_vld <= 1'b0;
       rx_retry_req <= 1'b0;
       rx_retry_ack <= 1'b0;
-      rx_tot_vld <= 1'b0;
-      lnk_up_pulse <= 1'b0;
       ev_crc_err <= 1'b0;
       ev_link_up <= 1'b0;
       ev_partner_reset <= 1'b0;
-      link_partner_init <= 1'b0;
     end else begin
       rx_ack_inc <= accept;
-      rx_req_retry <= lnk_up && !lnk_active || fault || timer_fire;
+      rx_req_retry <= retry;
       rx_fld_vld <= fields;
       rx_retry_req <= proc && is_req;
       rx_retry_ack <= proc && is_ack;
-      rx_tot_vld <= proc && (is_req || is_ack);
-      lnk_up_pulse <= go_up;
       ev_crc_err <= bad;
       ev_link_up <= go_up;
       ev_partner_reset <= partner_reset;
-      link_partner_init <= partner_reset;
     end
   end
 
@@ -266,6 +272,8 @@ module ll_rx_link (
     end
   end
 
+  assign link_partner_init = ev_partner_reset;
+  assign rx_tot_vld = rx_retry_req || rx_retry_ack;
   assign rx_ctl_exp = pay_q[C_EXP_LSB +: 8];
   assign rx_tot = pay_q[C_TOTAL_LSB +: 104];
 

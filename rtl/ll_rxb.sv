@@ -65,19 +65,20 @@ module ll_rxb (
   // ---------------------------------------------------------------------------
   // Free entries
   // ---------------------------------------------------------------------------
-  // The entry for the next write is set aside ahead of time, out of the map,
-  // so the search runs on registered bits only.
+  // The next entry is chosen a cycle ahead. Both candidates, with and without
+  // the entry taken by this cycle's write, are searched from registered bits,
+  // and the write only picks one at the end.
   logic [ENTRIES-1:0] free_map;
-  logic [ENTRIES-1:0] free_low;
+  logic [ENTRIES-1:0] free_taken;
+  logic [ENTRIES-1:0] free_after;
   logic [ENTRIES-1:0] free_back;
   logic [6:0]         alloc_entry;
   logic               alloc_ok;
-  logic               alloc_take;
   logic               return_empty;
   logic [10:0]        return_word;
   logic               return_take;
 
-  // Lowest set bit, found by a balanced tree of pairwise choices.
+  // lowest set bit, by a balanced tree of pairwise choices
   function automatic logic [6:0] first_set(input logic [ENTRIES-1:0] map);
     logic [ENTRIES-1:0]      any;
     logic [ENTRIES-1:0][6:0] index;
@@ -101,30 +102,24 @@ module ll_rxb (
     end
   end
 
-  // lowest free entry as a one-hot mask, from a prefix OR of log depth
-  always_comb begin
-    logic [ENTRIES-1:0] below;
-    below = free_map;
-    for (int shift = 1; shift < ENTRIES; shift = shift * 2) begin
-      below = below | (below << shift);
-    end
-    free_low = free_map & ~(below << 1);
-  end
-  assign alloc_take = rxw_vld || !alloc_ok;
+  assign free_taken = ENTRIES'(1) << alloc_entry;
+  assign free_after = free_map & ~free_taken;
 
   // A returned entry joins the search one cycle later; the partner cannot
   // spend its credit that soon.
   always_ff @(posedge clk_link) begin
     if (link_rst) begin
-      free_map <= {{(ENTRIES-1){1'b1}}, 1'b0};
+      free_map <= '1;
       alloc_entry <= '0;
       alloc_ok <= 1'b1;
-    end else if (alloc_take) begin
-      free_map <= (free_map & ~free_low) | free_back;
-      alloc_entry <= first_set(free_map);
-      alloc_ok <= |free_map;
+    end else if (rxw_vld) begin
+      free_map <= free_after | free_back;
+      alloc_entry <= first_set(free_after);
+      alloc_ok <= |free_after;
     end else begin
       free_map <= free_map | free_back;
+      alloc_entry <= first_set(free_map);
+      alloc_ok <= |free_map;
     end
   end
 

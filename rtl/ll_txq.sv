@@ -50,6 +50,7 @@ module ll_txq (
   // ---------------------------------------------------------------------------
   logic [7:0] wr_ptr_next;
   logic [7:0] wr_gray;
+  logic [7:0] rel_gray;
   logic [7:0] rel_gray_sync;
   logic [7:0] rel_seen;
   logic [7:0] rel_core;
@@ -98,7 +99,6 @@ module ll_txq (
   logic [7:0] wr_seen;
   logic [7:0] rel_ptr;
   logic [7:0] rel_ptr_next;
-  logic [7:0] rel_gray;
 
   ll_sync #(.WIDTH(8)) u_wr_sync (
     .clk(clk_link),
