@@ -1,0 +1,2051 @@
+// =============================================================================
+// ll_port_tb.sv    Self-checking top-level testbench of ll_port
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module ll_port_tb;
+
+  import ll_ref_pkg::*;
+  import ll_tb_pkg::*;
+
+  // ===========================================================================
+  // Registers and limits of the specification
+  // ===========================================================================
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_STATUS         = 12'h004;
+  localparam logic [11:0] REG_IRQ_STATUS     = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE     = 12'h00C;
+  localparam logic [11:0] REG_CRD_VNA        = 12'h010;
+  localparam logic [11:0] REG_CRD_DED        = 12'h014;
+  localparam logic [11:0] REG_FAB_CRD        = 12'h018;
+  localparam logic [11:0] REG_RETRY_TIMER    = 12'h01C;
+  localparam logic [11:0] REG_ERR_INJ        = 12'h020;
+  localparam logic [11:0] REG_CNT_CRC_ERR    = 12'h040;
+  localparam logic [11:0] REG_CNT_RETRY      = 12'h044;
+  localparam logic [11:0] REG_CNT_LINK_UP    = 12'h048;
+  localparam logic [11:0] REG_CNT_TX_DISCARD = 12'h04C;
+  localparam logic [11:0] REG_CNT_RX_DISCARD = 12'h050;
+
+  localparam realtime RESET_LINK_NS = 23.0;   // 16 cycles of phy_lo
+  localparam realtime RESET_APB_NS  = 40.0;   // 4 cycles of apb_clk
+  localparam realtime PRE_NS        = 0.05;   // sampling point ahead of each rising edge
+  localparam realtime DRIVE_NS      = 0.1;    // drive point after each rising edge
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+  localparam realtime CORE_PERIOD = 1.0;
+  localparam realtime HI_PERIOD   = 1.0;
+  localparam realtime LO_PERIOD   = 1.42857;
+  localparam realtime APB_PERIOD  = 10.0;
+  localparam realtime HI_PHASE    = 0.37;
+  localparam realtime LO_PHASE    = 0.11;
+  localparam realtime APB_PHASE   = 2.3;
+
+  logic core_clk;
+  logic phy_hi;
+  logic phy_lo;
+  logic apb_clk;
+  logic scan_clk;
+
+  event core_pre;
+  event hi_pre;
+  event lo_pre;
+  event apb_pre;
+  event link_tick;
+
+  initial begin
+    core_clk = 0;
+    #0.001;
+    forever begin
+      #(CORE_PERIOD / 2 - PRE_NS);
+      -> core_pre;
+      #(PRE_NS);
+      core_clk = 1;
+      #(CORE_PERIOD / 2);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    phy_hi = 0;
+    #HI_PHASE;
+    forever begin
+      #(HI_PERIOD / 2 - PRE_NS);
+      -> hi_pre;
+      #(PRE_NS);
+      phy_hi = 1;
+      #(HI_PERIOD / 2);
+      phy_hi = 0;
+    end
+  end
+
+  initial begin
+    phy_lo = 0;
+    #LO_PHASE;
+    forever begin
+      #(LO_PERIOD / 2 - PRE_NS);
+      -> lo_pre;
+      #(PRE_NS);
+      phy_lo = 1;
+      #(LO_PERIOD / 2);
+      phy_lo = 0;
+    end
+  end
+
+  initial begin
+    apb_clk = 0;
+    #APB_PHASE;
+    forever begin
+      #(APB_PERIOD / 2 - PRE_NS);
+      -> apb_pre;
+      #(PRE_NS);
+      apb_clk = 1;
+      #(APB_PERIOD / 2);
+      apb_clk = 0;
+    end
+  end
+
+  initial begin
+    scan_clk = 0;
+  end
+
+  // distance in ns from a time to the nearest edge of a clock
+  function automatic realtime edge_distance(realtime now, realtime phase, realtime half);
+    realtime offset;
+    offset = now - phase;
+    offset = offset - $floor(offset / half) * half;
+    return offset < half - offset ? offset : half - offset;
+  endfunction
+
+  // moves an asynchronous input change away from every clock edge
+  task automatic safe_point();
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      realtime now;
+      now = $realtime;
+      if (edge_distance(now, 0.001, CORE_PERIOD / 2) > 0.08
+          && edge_distance(now, HI_PHASE, HI_PERIOD / 2) > 0.08
+          && edge_distance(now, LO_PHASE, LO_PERIOD / 2) > 0.08
+          && edge_distance(now, APB_PHASE, APB_PERIOD / 2) > 0.08) begin
+        return;
+      end
+      #0.037;
+    end
+  endtask
+
+  // ===========================================================================
+  // Block under test
+  // ===========================================================================
+  logic         rst_core_n;
+  logic         rst_phy_n;
+  logic         rst_apb_n;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic [255:0] phy_rx_flit;
+  logic         phy_rx_vld;
+  logic [255:0] phy_tx_flit;
+  logic         phy_tx_vld;
+  logic         phy_link_up;
+  logic         phy_rate_sel;
+  logic         fab_tx_vld;
+  logic         fab_tx_rdy;
+  logic [111:0] fab_tx_hdr;
+  logic [255:0] fab_tx_dat;
+  logic [5:0]   fab_tx_crd;
+  logic         fab_rx_vld;
+  logic         fab_rx_rdy;
+  logic [111:0] fab_rx_hdr;
+  logic [255:0] fab_rx_dat;
+  logic [5:0]   fab_rx_crd;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+
+  ll_port dut (
+    .core_clk     (core_clk),
+    .phy_hi       (phy_hi),
+    .phy_lo       (phy_lo),
+    .apb_clk      (apb_clk),
+    .scan_clk     (scan_clk),
+    .rst_core_n   (rst_core_n),
+    .rst_phy_n    (rst_phy_n),
+    .rst_apb_n    (rst_apb_n),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .phy_rx_flit  (phy_rx_flit),
+    .phy_rx_vld   (phy_rx_vld),
+    .phy_tx_flit  (phy_tx_flit),
+    .phy_tx_vld   (phy_tx_vld),
+    .phy_link_up  (phy_link_up),
+    .phy_rate_sel (phy_rate_sel),
+    .fab_tx_vld   (fab_tx_vld),
+    .fab_tx_rdy   (fab_tx_rdy),
+    .fab_tx_hdr   (fab_tx_hdr),
+    .fab_tx_dat   (fab_tx_dat),
+    .fab_tx_crd   (fab_tx_crd),
+    .fab_rx_vld   (fab_rx_vld),
+    .fab_rx_rdy   (fab_rx_rdy),
+    .fab_rx_hdr   (fab_rx_hdr),
+    .fab_rx_dat   (fab_rx_dat),
+    .fab_rx_crd   (fab_rx_crd),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .apb_irq      (apb_irq)
+  );
+
+  initial begin
+    rst_core_n = 0;
+    rst_phy_n = 0;
+    rst_apb_n = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    phy_rx_flit = '0;
+    phy_rx_vld = 0;
+    phy_link_up = 0;
+    phy_rate_sel = 0;
+    fab_tx_vld = 0;
+    fab_tx_hdr = '0;
+    fab_tx_dat = '0;
+    fab_rx_rdy = 0;
+    fab_rx_crd = '0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  end
+
+  // ===========================================================================
+  // Models and workload
+  // ===========================================================================
+  link_partner  partner;
+  channel       to_partner;
+  channel       to_block;
+  rx_shadow     shadow;
+  scoreboard    board;
+  fabric_source source;
+  fabric_sink   sink;
+
+  // block configuration as programmed
+  int cfg_crd_vna;
+  int cfg_crd_ded;
+  int cfg_fab_tx_crd;
+  int cfg_fab_rx_crd;
+  int cfg_retry_timer;
+  int hot_depth;
+
+  // workload
+  bit gen_out;
+  bit gen_in;
+  int gen_out_pct;
+  int gen_in_pct;
+  int weight_out [NUM_CLASSES];
+  int weight_in [NUM_CLASSES];
+  int queue_cap_out;
+  int queue_cap_in;
+  int hom_lines;
+  int vn_mode;              // 0 random, 1 runs of one vn
+  int next_id [2];
+  int partner_lag;
+
+  initial begin
+    partner = new("partner");
+    partner.strict_tx_rule = 1;
+    to_partner = new("to partner", 4);
+    to_block = new("to block", 4);
+    shadow = new();
+    board = new();
+    source = new();
+    sink = new();
+    cfg_crd_vna = 104;
+    cfg_crd_ded = 2;
+    cfg_fab_tx_crd = 6;
+    cfg_fab_rx_crd = 6;
+    cfg_retry_timer = 256;
+    hot_depth = 32;
+    gen_out = 0;
+    gen_in = 0;
+    gen_out_pct = 100;
+    gen_in_pct = 100;
+    queue_cap_out = 12;
+    queue_cap_in = 16;
+    hom_lines = 16;
+    vn_mode = 0;
+    next_id[0] = 0;
+    next_id[1] = 0;
+    vn_run_left[0] = 0;
+    vn_run_left[1] = 0;
+    vn_run_value[0] = 0;
+    vn_run_value[1] = 0;
+    partner_lag = 3;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      weight_out[c] = 1;
+      weight_in[c] = 1;
+    end
+  end
+
+  function automatic int pick_class(ref int weight [NUM_CLASSES]);
+    int total;
+    int draw;
+    total = 0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      total += weight[c];
+    end
+    if (total == 0) begin
+      return CLS_NDR;
+    end
+    draw = $urandom_range(total - 1);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (draw < weight[c]) begin
+        return c;
+      end
+      draw -= weight[c];
+    end
+    return CLS_NDR;
+  endfunction
+
+  int vn_run_left [2];
+  int vn_run_value [2];
+
+  function automatic ll_msg make_msg(int dir, int cls, int vn = -1, longint addr = -1);
+    hdr_t  hdr;
+    int    id;
+    ll_msg msg;
+    id = (dir << 30) | next_id[dir];
+    next_id[dir]++;
+    if (vn < 0) begin
+      if (vn_mode == 1) begin
+        if (vn_run_left[dir] <= 0) begin
+          vn_run_left[dir] = 2 + $urandom_range(6);
+          vn_run_value[dir] = $urandom_range(1);
+        end
+        vn_run_left[dir]--;
+        vn = vn_run_value[dir];
+      end else begin
+        vn = $urandom_range(1);
+      end
+    end
+    hdr = '0;
+    hdr[111:80] = 32'(id);
+    hdr[79:52] = 28'($urandom);
+    hdr[5:4] = 2'($urandom);
+    if (addr >= 0) begin
+      hdr[51:6] = 46'(addr);
+    end else if (cls == CLS_HOM) begin
+      hdr[51:6] = 46'(46'h1000 + 46'($urandom_range(hom_lines - 1)) * 46'h40);
+    end else begin
+      hdr[51:6] = {14'($urandom), 32'($urandom)};
+    end
+    hdr[3] = 1'(vn);
+    hdr[2:0] = 3'(cls);
+    msg = new(id, hdr);
+    return msg;
+  endfunction
+
+  // ===========================================================================
+  // Link side: partner, channels, pin monitor
+  // ===========================================================================
+  longint  link_cycles;
+  bit      link_seen [$];       // phy_link_up history for the partner's lag
+  bit      count_window;
+  longint  window_cycles;
+  longint  window_tx_payload;
+  longint  window_rx_payload;
+  wire_slot drive_slot;
+
+  // what the block did, seen at its pins
+  bit      block_in_init;
+  bit      block_up;
+  int      block_link_ups;       // since the last core reset
+  int      block_retry_reqs;     // since the last core reset
+  int      block_crc_expected;   // corrupted flits it was sent while listening
+  int      block_partner_resets;
+  int      irq_events [4];       // since the last IRQ clear or apb reset
+  bit      irq_unsure [4];       // event while the apb side was in reset
+  realtime apb_blind_until;
+  int      inj_pending;
+  int      inj_kind;
+  int      inj_seen;
+  bit      listening;            // block is out of reset with the line up
+  longint  line_down_cycles;
+  event    data_pair_out;        // data-class header pair, three data flits follow
+  longint  last_numbered_cycle;
+  int      partner_restarts_seen;
+
+  initial begin
+    partner_restarts_seen = 0;
+    last_numbered_cycle = 0;
+    link_cycles = 0;
+    count_window = 0;
+    window_cycles = 0;
+    window_tx_payload = 0;
+    window_rx_payload = 0;
+    block_in_init = 0;
+    block_up = 0;
+    block_link_ups = 0;
+    block_retry_reqs = 0;
+    block_crc_expected = 0;
+    block_partner_resets = 0;
+    clear_irq_events();
+    apb_blind_until = 0;
+    inj_pending = 0;
+    inj_kind = 0;
+    inj_seen = 0;
+    listening = 0;
+    line_down_cycles = 0;
+  end
+
+  function automatic void clear_irq_events();
+    for (int index = 0; index < 4; index++) begin
+      irq_events[index] = 0;
+      irq_unsure[index] = 0;
+    end
+  endfunction
+
+  // the apb reset synchronizer drops events up to a few apb cycles after rst_apb_n rises
+  function automatic void irq_event(int index);
+    if (!rst_apb_n || $realtime < apb_blind_until) begin
+      irq_unsure[index] = 1;
+    end else begin
+      irq_events[index]++;
+    end
+  endfunction
+
+  function automatic bit inj_match(flit_t flit);
+    logic [2:0] kind;
+    kind = flit_kind(flit);
+    case (inj_kind)
+      1:       return is_numbered(kind);
+      2:       return kind == KIND_NULL;
+      3:       return kind == KIND_LLCTRL;
+      default: return 1;
+    endcase
+  endfunction
+
+  // checks of what the block sends, ahead of the channel
+  task automatic watch_block_output(bit vld, flit_t flit);
+    logic [2:0] kind;
+    if (!vld) begin
+      return;
+    end
+    kind = flit_kind(flit);
+    if (!crc_good(flit)) begin
+      if (inj_pending > 0 && inj_match(flit) && (crc16(flit[239:0]) ^ flit[255:240]) == 16'h0001) begin
+        inj_pending--;
+        inj_seen++;
+      end else begin
+        fail($sformatf("block sent a %s flit with a bad CRC (syndrome %h)", kind_name(kind),
+                       crc16(flit[239:0]) ^ flit[255:240]));
+      end
+    end
+    if (kind > KIND_LLCTRL) begin
+      fail($sformatf("block sent reserved kind %0d", kind));
+    end
+    if (kind == KIND_LLCTRL) begin
+      if (llc_type(flit) == LLC_INIT) begin
+        block_in_init = 1;
+        block_up = 0;
+      end else if (llc_type(flit) == LLC_RETRY_REQ) begin
+        block_retry_reqs++;
+        irq_event(1);
+      end else if (llc_type(flit) != LLC_RETRY_ACK) begin
+        fail($sformatf("block sent LLCTRL type %0d", llc_type(flit)));
+      end
+    end
+    if (!(kind == KIND_LLCTRL && llc_type(flit) == LLC_INIT) && block_in_init) begin
+      block_in_init = 0;
+      block_up = 1;
+      block_link_ups++;
+      irq_event(2);
+    end
+    if (kind == KIND_HDR2 && is_data_class(hdr_class(flit[111:0]))) begin
+      -> data_pair_out;
+    end
+    if (is_numbered(kind)) begin
+      last_numbered_cycle = link_cycles;
+    end
+    if (count_window && is_numbered(kind)) begin
+      window_tx_payload++;
+    end
+  endtask
+
+  bit trace_llc;
+
+  function automatic void trace_flit(string where, wire_slot slot);
+    if (!trace_llc || !slot.vld) begin
+      return;
+    end
+    if (flit_kind(slot.flit) == KIND_LLCTRL || slot.corrupted || !crc_good(slot.flit)) begin
+      note($sformatf("%s: kind %0d type %0d seen %0d start %0d expected %0d crc %0s%0s", where,
+                     flit_kind(slot.flit), llc_type(slot.flit), llc_seen(slot.flit), llc_start(slot.flit),
+                     llc_expected(slot.flit), crc_good(slot.flit) ? "good" : "bad",
+                     slot.corrupted ? " (corrupted by the channel)" : ""));
+    end
+  endfunction
+
+  task automatic link_cycle();
+    bit       vld_out;
+    flit_t    flit_out;
+    bit       line;
+    wire_slot from_block;
+    wire_slot at_partner;
+    wire_slot from_partner;
+    realtime  now;
+
+    now = $realtime;
+    vld_out = phy_tx_vld;
+    flit_out = phy_tx_flit;
+    link_cycles++;
+
+    // no flit while the link layer is in reset or the line is down
+    if ((!rst_phy_n || !rst_core_n) && vld_out === 1'b1) begin
+      fail("phy_tx_vld high while rst_phy_n or rst_core_n is asserted");
+    end
+    if (vld_out === 1'bx) begin
+      if (rst_core_n && rst_phy_n) begin
+        fail("phy_tx_vld unknown out of reset");
+      end
+      vld_out = 0;
+    end
+    line_down_cycles = phy_link_up ? 0 : line_down_cycles + 1;
+    if (line_down_cycles > 12 && vld_out) begin
+      fail("phy_tx_vld high with phy_link_up low");
+    end
+    if (!rst_phy_n || !rst_core_n) begin
+      vld_out = 0;
+    end
+    watch_block_output(vld_out, flit_out);
+
+    // partner sees the line after its own synchronizer
+    link_seen.push_back(phy_link_up);
+    while (link_seen.size() > partner_lag + 1) begin
+      void'(link_seen.pop_front());
+    end
+    line = link_seen[0] && phy_link_up;
+    if (!phy_link_up) begin
+      to_partner.flush();
+      to_block.flush();
+    end
+
+    if (partner.restarts != partner_restarts_seen) begin
+      partner_restarts_seen = partner.restarts;
+      board.partner_restarting(partner.cycle, partner.link_ups);
+    end
+    from_block = new(vld_out, flit_out);
+    trace_flit("block sends", from_block);
+    at_partner = phy_link_up ? to_partner.pass(from_block) : make_slot();
+    from_partner = partner.step(line, at_partner);
+    if (from_partner.vld && is_numbered(flit_kind(from_partner.flit)) && count_window) begin
+      window_rx_payload++;
+    end
+    trace_flit("partner sends", from_partner);
+    drive_slot = phy_link_up ? to_block.pass(from_partner) : make_slot();
+    trace_flit("block receives", drive_slot);
+    if (count_window) begin
+      window_cycles++;
+    end
+
+    // block's receive state, acknowledge bound and error count
+    listening = rst_core_n && rst_phy_n && phy_link_up;
+    shadow.link(phy_link_up);
+    if (drive_slot.vld && listening) begin
+      int previous;
+      previous = shadow.crc_errors;
+      if (flit_kind(drive_slot.flit) == KIND_LLCTRL && llc_type(drive_slot.flit) == LLC_INIT
+          && !llc_seen(drive_slot.flit) && shadow.up && !drive_slot.corrupted) begin
+        block_partner_resets++;
+        irq_event(3);
+      end
+      shadow.feed(drive_slot.flit);
+      if (shadow.crc_errors != previous) begin
+        block_crc_expected++;
+        irq_event(0);
+      end
+    end
+    if (partner.up && shadow.up && partner.acked_total > shadow.accepted_total) begin
+      fail($sformatf("block acknowledged %0d flits but accepted at most %0d",
+                     partner.acked_total, shadow.accepted_total));
+    end
+
+    // workload into the partner
+    if (gen_in && partner.packer.queued() < queue_cap_in && $urandom_range(99) < gen_in_pct) begin
+      ll_msg msg;
+      msg = make_msg(DIR_IN, pick_class(weight_in));
+      partner.packer.class_queue[msg.cls].push_back(msg);
+    end
+
+    // partner's reports
+    while (partner.out_packed.size() > 0) begin
+      board.add(partner.out_packed.pop_front(), DIR_IN);
+    end
+    while (partner.out_delivered.size() > 0) begin
+      rx_item item;
+      item = partner.out_delivered.pop_front();
+      board.check(DIR_OUT, item.hdr, item.dat, "partner");
+      board.note_partner_delivery(item);
+    end
+    while (partner.out_tx_lost.size() > 0) begin
+      board.tx_lost[partner.out_tx_lost.pop_front().id] = 1;
+    end
+    while (partner.out_rx_lost.size() > 0) begin
+      board.rx_lost[hdr_id(partner.out_rx_lost.pop_front().hdr)] = 1;
+    end
+    board.note_ack_sent(partner.cycle, partner.link_ups, partner.ack_sent_total);
+    if (partner.restarts != partner_restarts_seen) begin
+      partner_restarts_seen = partner.restarts;
+      board.partner_restarting(partner.cycle, partner.link_ups);
+    end
+    -> link_tick;
+  endtask
+
+  initial begin
+    drive_slot = make_slot();
+    forever begin
+      if (phy_rate_sel) begin
+        @(lo_pre);
+      end else begin
+        @(hi_pre);
+      end
+      link_cycle();
+      if (phy_rate_sel) begin
+        @(posedge phy_lo);
+      end else begin
+        @(posedge phy_hi);
+      end
+      #(DRIVE_NS);
+      phy_rx_vld = drive_slot.vld;
+      phy_rx_flit = drive_slot.vld ? drive_slot.flit : '0;
+      if (drive_slot.vld && drive_slot.rec != null) begin
+        foreach (drive_slot.rec.completed[index]) begin
+          drive_slot.rec.completed[index].t_arrive = $realtime - DRIVE_NS;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Fabric side
+  // ===========================================================================
+  longint  core_cycles;
+  bit      measure_latency;
+  int      latency_max;
+  int      latency_by_class [NUM_CLASSES];
+  longint  class_delivered [NUM_CLASSES];
+  int      first_cycle_sends;
+  bit      resume_after_reset;
+
+  initial begin
+    core_cycles = 0;
+    measure_latency = 0;
+    latency_max = 0;
+    first_cycle_sends = 0;
+    resume_after_reset = 0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      latency_by_class[c] = 0;
+      class_delivered[c] = 0;
+    end
+  end
+
+  logic       drive_tx_vld;
+  hdr_t       drive_tx_hdr;
+  word_t      drive_tx_dat;
+  logic       drive_rx_rdy;
+  logic [5:0] drive_rx_crd;
+
+  task automatic core_cycle();
+    bit   tx_rdy;
+    bit   rx_vld;
+    hdr_t rx_hdr;
+    word_t rx_dat;
+    logic [5:0] tx_crd;
+
+    core_cycles++;
+    tx_rdy = fab_tx_rdy === 1'b1;
+    tx_crd = fab_tx_crd;
+    rx_vld = fab_rx_vld === 1'b1;
+    rx_hdr = fab_rx_hdr;
+    rx_dat = fab_rx_dat;
+
+    // nothing crosses the fabric port while the core is in reset
+    if (!rst_core_n) begin
+      if (fab_tx_rdy !== 1'b0 || fab_tx_crd !== 6'b0 || fab_rx_vld !== 1'b0) begin
+        fail($sformatf("fabric outputs active in core reset: rdy %b crd %b vld %b",
+                       fab_tx_rdy, fab_tx_crd, fab_rx_vld));
+      end
+      source.reset();
+      sink.reset();
+      drive_tx_vld = 0;
+      drive_rx_rdy = 0;
+      drive_rx_crd = '0;
+      return;
+    end
+    if (^tx_crd === 1'bx || fab_tx_rdy === 1'bx || fab_rx_vld === 1'bx) begin
+      fail("fabric control output unknown out of reset");
+      return;
+    end
+
+    // transmit port
+    if (drive_tx_vld && tx_rdy) begin
+      ll_msg msg;
+      msg = source.offer;
+      source.offer = null;
+      source.credit[msg.cls]--;
+      source.sent++;
+      board.add(msg, DIR_OUT);
+      if (resume_after_reset) begin
+        first_cycle_sends++;
+      end
+    end
+    resume_after_reset = 0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (tx_crd[c]) begin
+        source.credit[c]++;
+        if (source.credit[c] > source.credit_limit) begin
+          fail($sformatf("fab_tx_crd: class %0d credits reach %0d, above %0d", c, source.credit[c],
+                         source.credit_limit));
+        end
+      end
+    end
+
+    // receive port
+    if (rx_vld && drive_rx_rdy) begin
+      int cls;
+      cls = hdr_class(rx_hdr);
+      if (cls >= NUM_CLASSES) begin
+        fail($sformatf("fab_rx: class %0d", cls));
+      end else begin
+        sink.used[cls]++;
+        sink.received++;
+        class_delivered[cls]++;
+        if (sink.used[cls] > sink.depth) begin
+          fail($sformatf("fab_rx: class %0d sent %0d messages into a queue of %0d", cls, sink.used[cls], sink.depth));
+        end
+        sink.due[cls].push_back(core_cycles + longint'(sink.drain_delay));
+        if (!is_data_class(cls) && rx_dat != '0) begin
+          fail($sformatf("fab_rx: class %0d with nonzero data", cls));
+        end
+        board.check(DIR_IN, rx_hdr, rx_dat, "fab_rx");
+        if (measure_latency && board.msgs.exists(hdr_id(rx_hdr))) begin
+          ll_msg   msg;
+          realtime start;
+          int      cycles;
+          msg = board.msgs[hdr_id(rx_hdr)];
+          start = msg.t_arrive;
+          cycles = int'($ceil(($realtime + PRE_NS - CORE_PERIOD - start) / CORE_PERIOD - 0.001));
+          if (cycles > latency_by_class[cls]) begin
+            latency_by_class[cls] = cycles;
+          end
+          if (cycles > latency_max) begin
+            latency_max = cycles;
+          end
+        end
+      end
+    end
+
+    // fabric queue drain returns credits
+    drive_rx_crd = '0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (!sink.blocked[c] && sink.due[c].size() > 0 && sink.due[c][0] <= core_cycles) begin
+        void'(sink.due[c].pop_front());
+        sink.used[c]--;
+        drive_rx_crd[c] = 1;
+      end
+    end
+    drive_rx_rdy = $urandom_range(99) < sink.ready_pct;
+
+    // workload into the fabric source
+    if (gen_out && source.queued() < queue_cap_out && $urandom_range(99) < gen_out_pct) begin
+      ll_msg msg;
+      msg = make_msg(DIR_OUT, pick_class(weight_out));
+      source.class_queue[msg.cls].push_back(msg);
+    end
+    source.choose();
+    drive_tx_vld = source.offer != null;
+    if (source.offer != null) begin
+      drive_tx_hdr = source.offer.hdr;
+      drive_tx_dat = source.offer.dat;
+    end
+  endtask
+
+  initial begin
+    drive_tx_vld = 0;
+    drive_tx_hdr = '0;
+    drive_tx_dat = '0;
+    drive_rx_rdy = 0;
+    drive_rx_crd = '0;
+    forever begin
+      @(core_pre);
+      core_cycle();
+      @(posedge core_clk);
+      #(DRIVE_NS);
+      fab_tx_vld = drive_tx_vld;
+      fab_tx_hdr = drive_tx_vld ? drive_tx_hdr : '0;
+      fab_tx_dat = drive_tx_vld ? drive_tx_dat : '0;
+      fab_rx_rdy = drive_rx_rdy;
+      fab_rx_crd = drive_rx_crd;
+    end
+  end
+
+  // ===========================================================================
+  // APB master
+  // ===========================================================================
+  int apb_waits_max;
+
+  initial begin
+    apb_waits_max = 0;
+    forever begin
+      @(apb_pre);
+      if (!rst_apb_n && apb_pready !== 1'b0) begin
+        fail("apb_pready high while rst_apb_n is asserted");
+      end
+    end
+  end
+
+  // returns 0 when a reset dropped the access
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit done);
+    int waits;
+    done = 0;
+    rdata = '0;
+    slverr = 0;
+    @(posedge apb_clk);
+    #(DRIVE_NS);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge apb_clk);
+    #(DRIVE_NS);
+    apb_penable = 1;
+    waits = 0;
+    forever begin
+      @(apb_pre);
+      if (!rst_apb_n) begin
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        done = 1;
+        break;
+      end
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB access to %h never completed", addr));
+        break;
+      end
+    end
+    if (waits > apb_waits_max) begin
+      apb_waits_max = waits;
+    end
+    @(posedge apb_clk);
+    #(DRIVE_NS);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          done;
+    apb_access(1, addr, data, rdata, slverr, done);
+    if (done && slverr) begin
+      fail($sformatf("APB write to %h answered pslverr", addr));
+    end
+    if (!done) begin
+      fail($sformatf("APB write to %h dropped", addr));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit slverr;
+    bit done;
+    apb_access(0, addr, 0, data, slverr, done);
+    if (done && slverr) begin
+      fail($sformatf("APB read of %h answered pslverr", addr));
+    end
+    if (!done) begin
+      fail($sformatf("APB read of %h dropped", addr));
+    end
+    if ($isunknown(data)) begin
+      fail($sformatf("APB read of %h returned %h", addr, data));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expect_value, input string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if (data !== expect_value) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expect_value));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run control
+  // ===========================================================================
+  localparam realtime RUN_LIMIT_NS = 200000.0;
+
+  string   test_name;
+
+  task automatic wait_link_cycles(int count);
+    repeat (count) @(link_tick);
+  endtask
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(core_pre);
+  endtask
+
+  task automatic wait_up(string what, int limit = 6000);
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      @(link_tick);
+      if (partner.up && block_up && !partner.discard) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: link not up after %0d link cycles (partner up %0d, block up %0d)", what, limit,
+                   partner.up, block_up));
+  endtask
+
+  // the RETRY_REQ exchange after phy_link_up rises, then time for the status to cross
+  task automatic wait_retrained();
+    for (int cycle = 0; cycle < 200 && !partner.discard; cycle++) begin
+      @(link_tick);
+    end
+    if (!partner.discard) begin
+      fail("retraining: the partner never entered the RETRY_REQ exchange");
+    end
+    wait_up("retraining");
+    settle();
+  endtask
+
+  // status and events reach the apb side a few apb cycles late
+  task automatic settle();
+    repeat (8) @(posedge apb_clk);
+  endtask
+
+  // reset values of every register the bench writes
+  task automatic configure_block();
+    if (cfg_crd_vna != 104) begin
+      apb_write(REG_CRD_VNA, cfg_crd_vna);
+    end
+    if (cfg_crd_ded != 2) begin
+      apb_write(REG_CRD_DED, cfg_crd_ded);
+    end
+    if (cfg_fab_tx_crd != 6 || cfg_fab_rx_crd != 6) begin
+      apb_write(REG_FAB_CRD, (cfg_fab_rx_crd << 4) | cfg_fab_tx_crd);
+    end
+    if (cfg_retry_timer != 256) begin
+      apb_write(REG_RETRY_TIMER, cfg_retry_timer);
+    end
+  endtask
+
+  task automatic start_run();
+    logic [31:0] id;
+    partner.far_vna = cfg_crd_vna;
+    partner.far_ded = cfg_crd_ded;
+    source.credit_limit = cfg_fab_tx_crd;
+    sink.depth = cfg_fab_rx_crd;
+    sink.ready_pct = 100;
+
+    // apb first so that the configuration is in place when the core and link start
+    #30.0;
+    safe_point();
+    rst_apb_n = 1;
+    apb_read(REG_ID, id);
+    if (id[31:8] != 24'h4C4C00 || id[7:0] < 8'd16 || id[7:0] > 8'd48) begin
+      fail($sformatf("ID reads %h", id));
+    end else begin
+      hot_depth = int'(id[7:0]);
+    end
+    configure_block();
+    safe_point();
+    rst_core_n = 1;
+    rst_phy_n = 1;
+    wait_core_cycles(20);
+    safe_point();
+    phy_link_up = 1;
+    wait_up("bring-up");
+  endtask
+
+  // accounting of discards against CNT_TX_DISCARD and CNT_RX_DISCARD
+  task automatic check_accounting(int tx_discard, int rx_discard);
+    int lost_out;
+    int lost_in;
+    int need_out;
+    int need_in;
+    lost_out = 0;
+    lost_in = 0;
+    need_out = 0;
+    need_in = 0;
+    foreach (board.msgs[id]) begin
+      if (board.done.exists(id)) begin
+        continue;
+      end
+      if (scoreboard::dir_of(id) == DIR_OUT) begin
+        lost_out++;
+        if (!board.excused.exists(id) && !board.rx_lost.exists(id)) begin
+          need_out++;
+        end
+      end else begin
+        lost_in++;
+        if (!board.excused.exists(id) && !board.tx_lost.exists(id)) begin
+          need_in++;
+        end
+      end
+    end
+    note($sformatf("accounting: sent out %0d in %0d, lost out %0d in %0d, counted CNT_TX_DISCARD %0d CNT_RX_DISCARD %0d, acknowledge-window allowance %0d",
+                   board.sent[DIR_OUT], board.sent[DIR_IN], lost_out, lost_in, tx_discard, rx_discard,
+                   board.unacked_allowance));
+    if (board.resets_seen == 0) begin
+      if (lost_out != 0 || lost_in != 0) begin
+        fail($sformatf("%0d outgoing and %0d incoming messages lost without a reset", lost_out, lost_in));
+      end
+      if (tx_discard != 0 || rx_discard != 0) begin
+        fail("discard counters nonzero without a reset");
+      end
+      return;
+    end
+    if (tx_discard < need_out) begin
+      fail($sformatf("CNT_TX_DISCARD %0d below the %0d outgoing messages lost by the block", tx_discard, need_out));
+    end
+    if (tx_discard > lost_out + board.unacked_allowance) begin
+      fail($sformatf("CNT_TX_DISCARD %0d above the %0d lost plus %0d unacknowledged outgoing messages",
+                     tx_discard, lost_out, board.unacked_allowance));
+    end
+    if (rx_discard < need_in) begin
+      fail($sformatf("CNT_RX_DISCARD %0d below the %0d incoming messages lost by the block", rx_discard, need_in));
+    end
+    if (rx_discard > lost_in) begin
+      fail($sformatf("CNT_RX_DISCARD %0d above the %0d incoming messages lost", rx_discard, lost_in));
+    end
+  endtask
+
+  // waits for an idle link with every credit home
+  // Credit returns carried by duplicate flits are dropped by rule and come back only with the
+  // totals of the next RETRY exchange, so the partner asks for one when that is all that is missing.
+  task automatic drain(string what, int limit_cycles = 20000);
+    string text;
+    int    calm;
+    int    short_cycles;
+    int    margin;
+    gen_out = 0;
+    gen_in = 0;
+    calm = 0;
+    short_cycles = 0;
+    margin = 2 * (to_partner.delay + to_block.delay) + 80;
+    for (int cycle = 0; cycle < limit_cycles; cycle++) begin
+      bit idle;
+      @(link_tick);
+      idle = partner.quiet() && source.queued() == 0 && source.credits_home() && sink.empty() && block_up;
+      if (idle && partner.credits_home(text)) begin
+        calm++;
+        short_cycles = 0;
+      end else begin
+        calm = 0;
+        short_cycles = idle ? short_cycles + 1 : 0;
+      end
+      if (calm > margin) begin
+        return;
+      end
+      if (short_cycles > margin && partner.lossy) begin
+        note($sformatf("%s: credits short after dropped duplicates:%s, partner asks for the totals", what, text));
+        partner.enter_discard();
+        short_cycles = 0;
+      end
+    end
+    void'(partner.credits_home(text));
+    dump_state("drain timeout");
+    fail($sformatf("%s: not idle after %0d link cycles: partner quiet %0d (discard %0d, fifo %0d unacked, packer %0d queued, owed %0d), source queued %0d credits home %0d, sink empty %0d, outstanding out %0d in %0d, partner credits:%s",
+                   what, limit_cycles, partner.quiet(), partner.discard, 8'(partner.wr_ptr - partner.ack_ptr),
+                   partner.packer.queued(), partner.unpack.owed_words(), source.queued(), source.credits_home(),
+                   sink.empty(), board.outstanding(DIR_OUT), board.outstanding(DIR_IN), text));
+  endtask
+
+  // the partner asks for a replay; a block whose TX FIFO still held flits would resend them
+  task automatic probe_fifo_empty();
+    longint previous;
+    previous = partner.payload_rcvd + longint'(partner.duplicates_dropped);
+    partner.enter_discard();
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(link_tick);
+      if (!partner.discard && cycle > 2 * (to_partner.delay + to_block.delay) + 40) begin
+        break;
+      end
+    end
+    if (partner.discard) begin
+      fail("end probe: no RETRY_ACK for the partner's RETRY_REQ");
+    end
+    if (partner.payload_rcvd + longint'(partner.duplicates_dropped) != previous) begin
+      fail($sformatf("end probe: block replayed %0d flits, so its TX FIFO was not empty",
+                     partner.payload_rcvd + longint'(partner.duplicates_dropped) - previous));
+    end
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] status;
+    logic [31:0] value;
+    int          tx_discard;
+    int          rx_discard;
+    string       text;
+
+    drain("end of run");
+    probe_fifo_empty();
+    wait_link_cycles(2 * (to_partner.delay + to_block.delay) + 60);
+    if (!partner.credits_home(text)) begin
+      fail($sformatf("partner credit pools not at the block's advertisement:%s", text));
+    end
+    if (!partner.quiet()) begin
+      fail("partner not idle at the end");
+    end
+    if (!source.credits_home()) begin
+      fail("fabric source does not hold all fab_tx credits at the end");
+    end
+    if (board.outstanding(DIR_OUT) != 0 || board.outstanding(DIR_IN) != 0) begin
+      note($sformatf("messages never delivered: out %0d in %0d", board.outstanding(DIR_OUT),
+                     board.outstanding(DIR_IN)));
+    end
+
+    // registers at the end
+    apb_read(REG_STATUS, status);
+    if (status[1:0] != 2'd2 || status[2] != 1'b1 || status[3] != phy_rate_sel || status[4] != 1'b0) begin
+      fail($sformatf("STATUS reads %h at the end (expected link up, line up, rate %0d, table not full)",
+                     status, phy_rate_sel));
+    end
+    apb_read(REG_CNT_TX_DISCARD, value);
+    tx_discard = int'(value[15:0]);
+    apb_read(REG_CNT_RX_DISCARD, value);
+    rx_discard = int'(value[15:0]);
+    check_accounting(tx_discard, rx_discard);
+    apb_read(REG_CNT_LINK_UP, value);
+    if (int'(value[15:0]) != block_link_ups) begin
+      fail($sformatf("CNT_LINK_UP %0d, the block came up %0d times", value[15:0], block_link_ups));
+    end
+    apb_read(REG_CNT_RETRY, value);
+    if (int'(value[15:0]) != block_retry_reqs) begin
+      fail($sformatf("CNT_RETRY %0d, the block sent %0d RETRY_REQ", value[15:0], block_retry_reqs));
+    end
+    apb_read(REG_CNT_CRC_ERR, value);
+    if (int'(value[15:0]) != block_crc_expected) begin
+      fail($sformatf("CNT_CRC_ERR %0d, the block was sent %0d corrupted flits", value[15:0], block_crc_expected));
+    end
+    if (inj_pending != 0) begin
+      fail($sformatf("%0d requested error injections never appeared", inj_pending));
+    end
+    apb_read(REG_IRQ_STATUS, value);
+    for (int index = 0; index < 4; index++) begin
+      if (value[index] != (irq_events[index] > 0) && !(irq_unsure[index] && irq_events[index] == 0)) begin
+        fail($sformatf("IRQ_STATUS %h at the end: bit %0d is %0d after %0d events", value, index, value[index],
+                       irq_events[index]));
+      end
+    end
+
+    note($sformatf("summary: out %0d/%0d in %0d/%0d delivered, link cycles %0d, core cycles %0d, partner: %0d CRC errors, %0d RETRY_REQ sent, %0d received, %0d duplicates dropped, %0d restarts; block: %0d link-ups, %0d RETRY_REQ, %0d corrupted flits received",
+                   board.delivered[DIR_OUT], board.sent[DIR_OUT], board.delivered[DIR_IN], board.sent[DIR_IN],
+                   link_cycles, core_cycles, partner.crc_errors, partner.retry_req_sent, partner.retry_req_rcvd,
+                   partner.duplicates_dropped, partner.restarts, block_link_ups, block_retry_reqs,
+                   block_crc_expected));
+    if (board.sent[DIR_OUT] == 0 && board.sent[DIR_IN] == 0) begin
+      fail("no traffic in this run");
+    end
+    end_run();
+  endtask
+
+  task automatic end_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #RUN_LIMIT_NS;
+    fail($sformatf("watchdog: run still going after %0.0f ns", RUN_LIMIT_NS));
+    end_run();
+  end
+
+  // ===========================================================================
+  // Reset helpers
+  // ===========================================================================
+
+
+  // the block drops every acknowledge that reaches it after this point
+  task automatic note_link_reset();
+    board.resets_seen++;
+    board.block_reset(partner.cycle, to_block.delay + 40, partner.link_ups);
+    shadow.reset();
+  endtask
+
+  task automatic partner_reset();
+    board.resets_seen++;
+    partner.restart(0);
+  endtask
+
+  task automatic pulse_core_reset();
+    safe_point();
+    rst_core_n = 0;
+    board.excuse_outstanding();
+    note_link_reset();
+    board.unacked_allowance = 0;
+    block_link_ups = 0;
+    block_retry_reqs = 0;
+    block_crc_expected = 0;
+    block_in_init = 0;
+    block_up = 0;
+    #RESET_LINK_NS;
+    safe_point();
+    rst_core_n = 1;
+  endtask
+
+  // the fabric holds its credits through the reset and sends in the first cycle after it
+  task automatic pulse_phy_reset();
+    safe_point();
+    rst_phy_n = 0;
+    note_link_reset();
+    block_in_init = 0;
+    block_up = 0;
+    #RESET_LINK_NS;
+    safe_point();
+    rst_phy_n = 1;
+    source.paused = 0;
+    source.choose();
+    if (source.offer != null) begin
+      drive_tx_vld = 1;
+      drive_tx_hdr = source.offer.hdr;
+      drive_tx_dat = source.offer.dat;
+      fab_tx_vld = 1;
+      fab_tx_hdr = source.offer.hdr;
+      fab_tx_dat = source.offer.dat;
+    end
+    resume_after_reset = 1;
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+  task automatic workload_mix();
+    weight_out[CLS_HOM] = 10;
+    weight_out[CLS_SNP] = 8;
+    weight_out[CLS_NDR] = 8;
+    weight_out[CLS_DRS] = 32;
+    weight_out[CLS_NCS] = 8;
+    weight_out[CLS_NCB] = 34;
+    weight_in = weight_out;
+  endtask
+
+  task automatic run_workload(bit reduced);
+    realtime util;
+    string   figure;
+    phy_rate_sel = reduced;
+    workload_mix();
+    start_run();
+    gen_out = 1;
+    gen_in = 1;
+    wait_link_cycles(1500);
+    count_window = 1;
+    wait_link_cycles(4000);
+    count_window = 0;
+    util = 100.0 * (window_tx_payload < window_rx_payload ? window_tx_payload : window_rx_payload) / window_cycles;
+    note($sformatf("payload flits in %0d link cycles: block sent %0d, received %0d", window_cycles,
+                   window_tx_payload, window_rx_payload));
+    if (reduced) begin
+      figure = "link_util_lo_pct";
+    end else begin
+      figure = "link_util_pct";
+    end
+    $display("FIGURE %s %0.1f", figure, util);
+    drain("workload");
+
+    // uncontended receive latency, one message at a time
+    if (!reduced) begin
+      measure_latency = 1;
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          ll_msg msg;
+          msg = make_msg(DIR_IN, c);
+          partner.packer.class_queue[c].push_back(msg);
+          wait_link_cycles(80);
+        end
+      end
+      measure_latency = 0;
+      note($sformatf("receive latency by class (core cycles): HOM %0d SNP %0d NDR %0d DRS %0d NCS %0d NCB %0d",
+                     latency_by_class[0], latency_by_class[1], latency_by_class[2], latency_by_class[3],
+                     latency_by_class[4], latency_by_class[5]));
+      $display("FIGURE rx_latency_cycles %0d", latency_max);
+    end
+    finish_run();
+  endtask
+
+  function automatic void dump_state(string why);
+    string text;
+    text = "";
+    for (int p = 0; p < NUM_POOLS; p++) begin
+      text = {text, $sformatf(" %0d", partner.packer.credit[p])};
+    end
+    note($sformatf("state at %s: partner up %0d discard %0d wr %0d rd %0d ack %0d expected %0d queued %0d owed %0d credits%s",
+                   why, partner.up, partner.discard, partner.wr_ptr, partner.rd_ptr, partner.ack_ptr, partner.expected,
+                   partner.packer.queued(), partner.packer.owed_words(), text));
+    text = "";
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      text = {text, $sformatf(" %0d/%0d", source.class_queue[c].size(), source.credit[c])};
+    end
+    note($sformatf("state at %s: source queued/credit%s offer %0d, sink used %0d %0d %0d %0d %0d %0d, outstanding out %0d in %0d, block up %0d",
+                   why, text, source.offer != null, sink.used[0], sink.used[1], sink.used[2], sink.used[3],
+                   sink.used[4], sink.used[5], board.outstanding(DIR_OUT), board.outstanding(DIR_IN), block_up));
+  endfunction
+
+  task automatic wait_for_injection(channel line, string what);
+    for (int cycle = 0; cycle < 3000 && line.target_count > 0; cycle++) begin
+      @(link_tick);
+    end
+    if (line.target_count > 0) begin
+      fail($sformatf("no %s to corrupt", what));
+      dump_state("missing injection");
+      line.target_count = 0;
+    end
+  endtask
+
+  task automatic corrupt_next(channel line, int hit, int mode, string what);
+    line.target_mask = hit;
+    line.target_mode = mode;
+    line.target_count = 1;
+    wait_for_injection(line, what);
+    line.target_mode = BREAK_BIT;
+  endtask
+
+  task automatic run_replay();
+    int previous;
+    to_partner.delay = 12;
+    to_block.delay = 12;
+    cfg_retry_timer = 20;
+    partner.retry_timer = 40;
+    partner.packer.pair_pct = 60;
+    workload_mix();
+    gen_out_pct = 70;
+    gen_in_pct = 70;
+    start_run();
+    gen_out = 1;
+    gen_in = 1;
+    wait_link_cycles(300);
+
+    // random errors both ways at once, on every kind of flit
+    to_partner.random_ppm = 4000;
+    to_block.random_ppm = 4000;
+    wait_link_cycles(3000);
+    to_partner.random_ppm = 0;
+    to_block.random_ppm = 0;
+    wait_link_cycles(300);
+    note($sformatf("random errors: %0d into the block, %0d into the partner", to_block.injected_total,
+                   to_partner.injected_total));
+
+    // a NULL flit into the block, on an idle link
+    drain("before NULL error");
+    corrupt_next(to_block, HIT_NULL, BREAK_BIT, "NULL into the block");
+    wait_link_cycles(200);
+    gen_out = 1;
+    gen_in = 1;
+    wait_link_cycles(200);
+
+    // reserved kind and unknown LLCTRL type with a good CRC
+    corrupt_next(to_block, HIT_NUMBERED, BREAK_KIND, "reserved kind into the block");
+    wait_link_cycles(200);
+    corrupt_next(to_block, HIT_NUMBERED, BREAK_LLC_TYPE, "unknown LLCTRL type into the block");
+    wait_link_cycles(200);
+    corrupt_next(to_partner, HIT_NUMBERED, BREAK_LLC_TYPE, "unknown LLCTRL type into the partner");
+    wait_link_cycles(200);
+
+    // each LLCTRL of the retry handshake lost, both ways
+    to_block.target_mask = HIT_REQ;
+    to_block.target_count = 1;
+    corrupt_next(to_partner, HIT_NUMBERED, BREAK_BIT, "numbered into the partner");
+    wait_for_injection(to_block, "partner's RETRY_REQ");
+    wait_link_cycles(200);
+    corrupt_next(to_block, HIT_NUMBERED, BREAK_BIT, "numbered into the block");
+    corrupt_next(to_block, HIT_ACK, BREAK_BIT, "partner's RETRY_ACK");
+    wait_link_cycles(200);
+    to_partner.target_mask = HIT_REQ;
+    to_partner.target_count = 1;
+    corrupt_next(to_block, HIT_NUMBERED, BREAK_BIT, "numbered into the block");
+    wait_for_injection(to_partner, "block's RETRY_REQ");
+    wait_link_cycles(200);
+    corrupt_next(to_partner, HIT_NUMBERED, BREAK_BIT, "numbered into the partner");
+    corrupt_next(to_partner, HIT_ACK, BREAK_BIT, "block's RETRY_ACK");
+    wait_link_cycles(200);
+    $display("SCENARIO llctrl_errors: NULL, reserved kind, unknown LLCTRL type, and each RETRY_REQ and RETRY_ACK corrupted in both directions, recovered");
+
+    // repeated RETRY_REQ after the replay started, duplicates dropped
+    begin
+      int same_before;
+      int dups_before;
+      same_before = partner.same_req_after_replay;
+      to_block.target_mask = HIT_NUMBERED;
+      to_block.target_mode = BREAK_BIT;
+      to_block.target_count = 1;
+      wait_link_cycles(400);
+      $display("SCENARIO repeated_retry_req: block repeated RETRY_REQ after the replay began %0d times in the run (%0d here), partner replayed %0d flits, no message delivered twice",
+               partner.same_req_after_replay, partner.same_req_after_replay - same_before, partner.replayed);
+      if (partner.same_req_after_replay == 0) begin
+        fail("repeated_retry_req: the block never repeated a RETRY_REQ after the replay had started");
+      end
+      dups_before = partner.duplicates_dropped;
+      to_partner.target_mask = HIT_NUMBERED;
+      to_partner.target_count = 1;
+      wait_link_cycles(400);
+      $display("SCENARIO partner_repeated_retry_req: partner dropped %0d duplicates after its own repeated RETRY_REQ",
+               partner.duplicates_dropped - dups_before);
+    end
+
+    // RETRY_REQ with acknowledges pending, both ways, then a replay that needs the flits
+    begin
+      int requests;
+      partner.ack_hold = 1;
+      wait_link_cycles(30);
+      requests = partner.retry_req_sent;
+      corrupt_next(to_partner, HIT_NUMBERED, BREAK_BIT, "numbered into the partner");
+      while (partner.retry_req_sent == requests) begin
+        @(link_tick);
+      end
+      partner.ack_hold = 0;
+      wait_link_cycles(5);
+      corrupt_next(to_block, HIT_NUMBERED, BREAK_BIT, "numbered into the block");
+      wait_link_cycles(3);
+      corrupt_next(to_partner, HIT_NUMBERED, BREAK_BIT, "numbered into the partner");
+      wait_link_cycles(400);
+      $display("SCENARIO retry_with_pending_acks: partner sent RETRY_REQ with up to %0d acknowledges pending; block acknowledges stayed within its accepted flits and the replays were complete",
+               partner.max_ack_pending_at_req);
+      if (partner.max_ack_pending_at_req < 3) begin
+        fail("retry_with_pending_acks: partner never had acknowledges pending at a RETRY_REQ");
+      end
+    end
+
+    // the block's own injection, each kind
+    for (int kind = 0; kind < 4; kind++) begin
+      previous = inj_seen;
+      if (kind == 2) begin
+        drain("before NULL injection");
+      end
+      apb_write(REG_ERR_INJ, kind);
+      inj_kind = kind;
+      inj_pending++;
+      apb_write(REG_ERR_INJ, 32'h100 | kind);
+      note($sformatf("ERR_INJ kind %0d requested", kind));
+      if (kind == 3) begin
+        wait_link_cycles(20);
+        to_block.target_mask = HIT_NUMBERED;
+        to_block.target_count = 1;
+      end
+      for (int cycle = 0; cycle < 3000 && inj_seen == previous; cycle++) begin
+        @(link_tick);
+      end
+      if (inj_seen == previous) begin
+        fail($sformatf("ERR_INJ kind %0d: no corrupted flit from the block", kind));
+      end
+      wait_link_cycles(300);
+      gen_out = 1;
+      gen_in = 1;
+    end
+    apb_write(REG_ERR_INJ, 0);
+    $display("SCENARIO retry_ack_after_timer: block timer %0d link cycles against a round trip of %0d, %0d RETRY_REQ sent by the block",
+             cfg_retry_timer, 2 * to_block.delay + 4, block_retry_reqs);
+    to_block.random_ppm = 0;
+    finish_run();
+  endtask
+
+  task automatic run_init();
+    int restarts_before;
+    to_partner.delay = 20;
+    to_block.delay = 20;
+    workload_mix();
+    gen_out_pct = 60;
+    gen_in_pct = 60;
+    partner.far_vna = cfg_crd_vna;
+    partner.far_ded = cfg_crd_ded;
+
+    // line drops before INIT completes, then INIT over a 20-cycle line with one INIT lost each way
+    #30.0;
+    safe_point();
+    rst_apb_n = 1;
+    safe_point();
+    rst_core_n = 1;
+    rst_phy_n = 1;
+    wait_core_cycles(20);
+    safe_point();
+    phy_link_up = 1;
+    wait_link_cycles(12);
+    safe_point();
+    phy_link_up = 0;
+    wait_link_cycles(30);
+    if (partner.up || block_up) begin
+      fail("link came up within 12 cycles over a 20-cycle line");
+    end
+    to_block.target_mask = HIT_INIT;
+    to_block.target_count = 1;
+    to_partner.target_mask = HIT_INIT;
+    to_partner.target_count = 1;
+    safe_point();
+    phy_link_up = 1;
+    wait_up("INIT");
+    restarts_before = partner.restarts;
+    gen_out = 1;
+    gen_in = 1;
+    wait_link_cycles(600);
+    $display("SCENARIO link_down_during_init: INIT started over after phy_link_up fell before it completed");
+    $display("SCENARIO init_delay_20: up once, %0d block link-ups, partner restarts %0d, %0d INIT flits in flight after coming up were ignored",
+             block_link_ups, partner.restarts, 2 * to_block.delay);
+    $display("SCENARIO corrupted_init: %0d INIT corrupted into the block, %0d into the partner",
+             to_block.injected_total, to_partner.injected_total);
+    if (block_link_ups != 1 || partner.restarts != restarts_before || block_partner_resets != 0) begin
+      fail($sformatf("INIT: %0d link-ups, %0d partner restarts, %0d partner resets seen by the block",
+                     block_link_ups, partner.restarts, block_partner_resets));
+    end
+    if (to_block.injected_total != 1 || to_partner.injected_total != 1) begin
+      fail("INIT: the corrupted INIT flits were not sent");
+    end
+
+    // partner resets alone in mid-traffic and sends INIT again
+    for (int round = 0; round < 2; round++) begin
+      wait_link_cycles(200 + 37 * round);
+      partner_reset();
+      wait_up("partner reset");
+      wait_link_cycles(400);
+    end
+    $display("SCENARIO partner_reset: partner reset alone twice, block saw %0d partner resets and came up %0d times",
+             block_partner_resets, block_link_ups);
+    if (block_partner_resets != 2 || block_link_ups != 3) begin
+      fail("partner_reset: the block did not restart once per partner reset");
+    end
+    finish_run();
+  endtask
+
+  // the partner may send header flits while data words are owed, and pairs only sometimes
+  task automatic mixed_packing();
+    partner.packer.interleave = 1;
+    partner.packer.header_pct = 40;
+    partner.packer.pair_pct = 60;
+  endtask
+
+  task automatic run_rate_change();
+    logic [31:0] status;
+    string       direction;
+    mixed_packing();
+    workload_mix();
+    gen_out_pct = 80;
+    gen_in_pct = 80;
+    start_run();
+    gen_out = 1;
+    gen_in = 1;
+    for (int step = 0; step < 2; step++) begin
+      wait_link_cycles(1200);
+      safe_point();
+      phy_link_up = 0;
+      #30.0;
+      safe_point();
+      phy_rate_sel = !phy_rate_sel;
+      #40.0;
+      safe_point();
+      phy_link_up = 1;
+      wait_retrained();
+      apb_read(REG_STATUS, status);
+      if (status[3] != phy_rate_sel || status[2] != 1'b1) begin
+        fail($sformatf("STATUS %h after the rate change to %0d", status, phy_rate_sel));
+      end
+      direction = phy_rate_sel ? "full to reduced" : "reduced to full";
+      $display("SCENARIO rate_change: %s, link back up with %0d RETRY_REQ from the block so far",
+               direction, block_retry_reqs);
+    end
+    wait_link_cycles(1000);
+    finish_run();
+  endtask
+
+  // one reset per link cycle of a data-class header flit group
+  task automatic run_reset_link(bit core);
+    logic [31:0] value;
+    string       unit;
+    string       reset_name;
+    unit = core ? "core" : "phy";
+    reset_name = core ? "rst_core_n" : "rst_phy_n";
+    workload_mix();
+    gen_out_pct = 90;
+    gen_in_pct = 90;
+    start_run();
+    gen_out = 1;
+    gen_in = 1;
+    for (int offset = 0; offset < 5; offset++) begin
+      wait_link_cycles(300);
+      if (offset == 4) begin
+        // TX FIFO full: the partner stops acknowledging
+        source.paused = !core;
+        partner.ack_hold = 1;
+        wait_link_cycles(260);
+        if (link_cycles - last_numbered_cycle < 40) begin
+          fail("the block kept sending numbered flits without acknowledges, so its TX FIFO never filled");
+        end
+      end else begin
+        source.paused = !core;
+        @(data_pair_out);
+        wait_link_cycles(offset);
+        repeat (offset) #0.13;
+      end
+      if (core) begin
+        pulse_core_reset();
+        apb_read(REG_CNT_CRC_ERR, value);
+        if (value != 0) begin
+          fail($sformatf("CNT_CRC_ERR reads %0d right after the core reset", value));
+        end
+      end else begin
+        pulse_phy_reset();
+      end
+      partner.ack_hold = 0;
+      wait_up(reset_name);
+      if (offset == 4) begin
+        $display("SCENARIO %s_reset_fifo_full: %s asserted with the TX FIFO full, link up again", unit, reset_name);
+      end else begin
+        $display("SCENARIO %s_reset_%0d: %s asserted %0d link cycles after a data-class HDR2 flit, link up again",
+                 unit, offset, reset_name, offset);
+      end
+    end
+    if (!core) begin
+      $display("SCENARIO phy_reset_first_cycle: %0d fabric transfers in the first core cycle after rst_phy_n released",
+               first_cycle_sends);
+    end
+    wait_link_cycles(800);
+    finish_run();
+  endtask
+
+  task automatic run_reset_apb_all();
+    logic [31:0] value;
+    string       outcome;
+    bit          slverr;
+    bit          done;
+    workload_mix();
+    gen_out_pct = 80;
+    gen_in_pct = 80;
+    start_run();
+    gen_out = 1;
+    gen_in = 1;
+    wait_link_cycles(300);
+
+    // apb reset in each phase of a counter read, then a read in the first cycle after
+    for (int phase = 0; phase < 4; phase++) begin
+      apb_write(REG_RETRY_TIMER, 300 + phase);
+      fork
+        apb_access(0, REG_CNT_LINK_UP, 0, value, slverr, done);
+        begin
+          @(posedge apb_clk);
+          repeat (phase) @(posedge apb_clk);
+          #1.1;
+          safe_point();
+          rst_apb_n = 0;
+          #RESET_APB_NS;
+          safe_point();
+          rst_apb_n = 1;
+          apb_blind_until = $realtime + 4 * APB_PERIOD;
+          clear_irq_events();
+        end
+      join
+      apb_read(REG_RETRY_TIMER, value);
+      if (value != 256) begin
+        fail($sformatf("RETRY_TIMER reads %0d after rst_apb_n", value));
+      end
+      outcome = done ? "completed first" : "dropped";
+      $display("SCENARIO apb_reset_%0d: rst_apb_n asserted %0d apb cycles into a counter read (%s), register back to reset value",
+               phase, phase + 1, outcome);
+      wait_link_cycles(200);
+    end
+
+    // all three together in mid-traffic
+    wait_link_cycles(300);
+    safe_point();
+    rst_core_n = 0;
+    rst_phy_n = 0;
+    rst_apb_n = 0;
+    board.excuse_outstanding();
+    note_link_reset();
+    board.unacked_allowance = 0;
+    block_link_ups = 0;
+    block_retry_reqs = 0;
+    block_crc_expected = 0;
+    block_in_init = 0;
+    block_up = 0;
+    clear_irq_events();
+    #RESET_LINK_NS;
+    safe_point();
+    rst_core_n = 1;
+    rst_phy_n = 1;
+    #(RESET_APB_NS - RESET_LINK_NS);
+    safe_point();
+    rst_apb_n = 1;
+    apb_blind_until = $realtime + 4 * APB_PERIOD;
+    apb_expect(REG_ID, 32'h4C4C_0000 + hot_depth, "first access after all resets");
+    wait_up("all resets");
+    $display("SCENARIO all_resets: rst_core_n, rst_phy_n and rst_apb_n together at their minimum lengths, link up again");
+    wait_link_cycles(800);
+    finish_run();
+  endtask
+
+  task automatic run_vn_fallback();
+    cfg_crd_vna = 0;
+    cfg_crd_ded = 3;
+    partner.crd_vna = 0;
+    partner.crd_ded = 2;
+    vn_mode = 1;
+    weight_out[CLS_HOM] = 2;
+    weight_out[CLS_SNP] = 2;
+    weight_out[CLS_NDR] = 2;
+    weight_out[CLS_DRS] = 10;
+    weight_out[CLS_NCS] = 2;
+    weight_out[CLS_NCB] = 10;
+    weight_in = weight_out;
+    mixed_packing();
+    start_run();
+
+    // back-to-back same-vn data headers
+    for (int vn = 0; vn < 2; vn++) begin
+      for (int index = 0; index < 8; index++) begin
+        ll_msg msg;
+        msg = make_msg(DIR_OUT, CLS_DRS, vn);
+        source.class_queue[CLS_DRS].push_back(msg);
+        msg = make_msg(DIR_OUT, CLS_NCB, vn);
+        source.class_queue[CLS_NCB].push_back(msg);
+        msg = make_msg(DIR_IN, CLS_DRS, vn);
+        partner.packer.class_queue[CLS_DRS].push_back(msg);
+        msg = make_msg(DIR_IN, CLS_NCB, vn);
+        partner.packer.class_queue[CLS_NCB].push_back(msg);
+      end
+    end
+    wait_link_cycles(800);
+    gen_out = 1;
+    gen_in = 1;
+    wait_link_cycles(2500);
+    $display("SCENARIO vn_fallback: VNA empty both ways, %0d out and %0d in delivered over dedicated pools",
+             board.delivered[DIR_OUT], board.delivered[DIR_IN]);
+    finish_run();
+  endtask
+
+  task automatic run_hot_saturation();
+    logic [31:0] status;
+    bit          full_seen;
+    longint      others_before;
+    int          count;
+    weight_in[CLS_HOM] = 0;
+    mixed_packing();
+    start_run();
+
+    // two same-line headers in one flit into an empty table
+    partner.packer.pair_pct = 100;
+    begin
+      ll_msg first;
+      ll_msg second;
+      first = make_msg(DIR_IN, CLS_HOM, 0, 64'h2_0000);
+      second = make_msg(DIR_IN, CLS_HOM, 0, 64'h2_0000);
+      partner.packer.class_queue[CLS_HOM].push_back(first);
+      partner.packer.class_queue[CLS_HOM].push_back(second);
+      wait_link_cycles(200);
+      if (!first.paired || !second.paired || !board.done.exists(first.id) || !board.done.exists(second.id)) begin
+        fail("hot_pair_one_line: the two HOM headers did not go in one flit or were not delivered");
+      end
+    end
+    $display("SCENARIO hot_pair_one_line: HDR2 with two HOM headers of one line into an empty table, delivered in order");
+
+    // more HOM messages to one line than the table holds, with HOM held at the fabric
+    sink.blocked[CLS_HOM] = 1;
+    count = hot_depth + 16;
+    for (int index = 0; index < count; index++) begin
+      ll_msg msg;
+      msg = make_msg(DIR_IN, CLS_HOM, index % 2, 64'h3_0000);
+      partner.packer.class_queue[CLS_HOM].push_back(msg);
+    end
+    gen_in = 1;
+    gen_out = 1;
+    full_seen = 0;
+    for (int poll = 0; poll < 40 && !full_seen; poll++) begin
+      apb_read(REG_STATUS, status);
+      full_seen = status[4];
+    end
+    others_before = class_delivered[CLS_SNP] + class_delivered[CLS_DRS] + class_delivered[CLS_NCB];
+    wait_link_cycles(600);
+    if (!full_seen) begin
+      fail($sformatf("STATUS never showed the ordering table full with %0d HOM messages on one line", count));
+    end
+    if (class_delivered[CLS_SNP] + class_delivered[CLS_DRS] + class_delivered[CLS_NCB] == others_before) begin
+      fail("other classes stopped while HOM was held");
+    end
+    sink.blocked[CLS_HOM] = 0;
+    wait_link_cycles(1500);
+    $display("SCENARIO hot_saturation: %0d HOM messages on one line against a table of %0d, table full seen, delivered in order",
+             count, hot_depth);
+
+    // one line and a few lines, mixed virtual networks, table not held
+    hom_lines = 2;
+    weight_in[CLS_HOM] = 6;
+    wait_link_cycles(1500);
+    finish_run();
+  endtask
+
+  task automatic run_backpressure();
+    longint others_before;
+    longint blocked_before;
+    cfg_fab_tx_crd = 3;
+    cfg_fab_rx_crd = 4;
+    workload_mix();
+    mixed_packing();
+    start_run();
+    gen_out = 1;
+    gen_in = 1;
+    sink.ready_pct = 60;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      sink.blocked[c] = 1;
+      blocked_before = class_delivered[c];
+      others_before = 0;
+      for (int other = 0; other < NUM_CLASSES; other++) begin
+        if (other != c) begin
+          others_before += class_delivered[other];
+        end
+      end
+      wait_link_cycles(500);
+      begin
+        longint others_now;
+        others_now = 0;
+        for (int other = 0; other < NUM_CLASSES; other++) begin
+          if (other != c) begin
+            others_now += class_delivered[other];
+          end
+        end
+        if (others_now == others_before) begin
+          fail($sformatf("all classes stopped while class %0d was held at the fabric", c));
+        end
+        if (class_delivered[c] - blocked_before > longint'(cfg_fab_rx_crd)) begin
+          fail($sformatf("class %0d delivered %0d while held with %0d credits", c,
+                         class_delivered[c] - blocked_before, cfg_fab_rx_crd));
+        end
+        $display("SCENARIO backpressure_class_%0d: held for 500 link cycles, %0d of its messages and %0d of others delivered",
+                 c, class_delivered[c] - blocked_before, others_now - others_before);
+      end
+      sink.blocked[c] = 0;
+    end
+
+    // the partner stops freeing its buffer for a while
+    partner.drain_stall = 1;
+    wait_link_cycles(400);
+    partner.drain_stall = 0;
+    wait_link_cycles(600);
+    $display("SCENARIO partner_backpressure: partner held its receive buffer for 400 link cycles");
+    sink.ready_pct = 100;
+    finish_run();
+  endtask
+
+  task automatic rw_check(logic [11:0] addr, logic [31:0] mask, logic [31:0] reset_value);
+    logic [31:0] patterns [3];
+    logic [31:0] value;
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h5555_5555;
+    patterns[2] = 32'hAAAA_AAAA;
+    apb_expect(addr, reset_value, "reset value");
+    foreach (patterns[index]) begin
+      apb_write(addr, patterns[index]);
+      apb_read(addr, value);
+      if (value !== (patterns[index] & mask)) begin
+        fail($sformatf("register %h: wrote %h, read %h, expected %h", addr, patterns[index], value,
+                       patterns[index] & mask));
+      end
+    end
+    apb_write(addr, reset_value);
+    apb_expect(addr, reset_value, "restored");
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] value;
+    logic [11:0] unmapped [6];
+    bit          slverr;
+    bit          done;
+    gen_out_pct = 30;
+    gen_in_pct = 30;
+    start_run();
+    settle();
+    gen_out = 1;
+    gen_in = 1;
+
+    // read-only and read-write registers
+    apb_expect(REG_ID, 32'h4C4C_0000 + hot_depth, "ID");
+    apb_read(REG_STATUS, value);
+    if (value !== 32'h0000_0006) begin
+      fail($sformatf("STATUS reads %h with the link up at full rate", value));
+    end
+    rw_check(REG_IRQ_ENABLE, 32'h0000_000F, 32'h0);
+    rw_check(REG_CRD_VNA, 32'h0000_007F, 32'd104);
+    rw_check(REG_CRD_DED, 32'h0000_0007, 32'd2);
+    rw_check(REG_FAB_CRD, 32'h0000_00F7, 32'h66);
+    rw_check(REG_RETRY_TIMER, 32'h0000_03FF, 32'd256);
+    apb_expect(REG_ERR_INJ, 0, "ERR_INJ reset value");
+    apb_write(REG_ERR_INJ, 32'h0000_0003);
+    apb_expect(REG_ERR_INJ, 32'h0000_0003, "ERR_INJ kind");
+    apb_write(REG_ERR_INJ, 32'h0000_0000);
+    apb_expect(REG_ERR_INJ, 0, "ERR_INJ cleared");
+
+    // writes to read-only registers change nothing
+    apb_write(REG_ID, 32'hFFFF_FFFF);
+    apb_expect(REG_ID, 32'h4C4C_0000 + hot_depth, "ID after a write");
+
+    // unmapped addresses
+    unmapped[0] = 12'h024;
+    unmapped[1] = 12'h03C;
+    unmapped[2] = 12'h054;
+    unmapped[3] = 12'h100;
+    unmapped[4] = 12'h800;
+    unmapped[5] = 12'hFFC;
+    foreach (unmapped[index]) begin
+      apb_access(0, unmapped[index], 0, value, slverr, done);
+      if (!done || !slverr || value !== 0) begin
+        fail($sformatf("read of unmapped %h: done %0d pslverr %0d prdata %h", unmapped[index], done, slverr, value));
+      end
+      apb_access(1, unmapped[index], 32'hFFFF_FFFF, value, slverr, done);
+      if (!done || !slverr) begin
+        fail($sformatf("write to unmapped %h: done %0d pslverr %0d", unmapped[index], done, slverr));
+      end
+    end
+
+    // interrupt status, enable and W1C
+    apb_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after link-up");
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high with IRQ_ENABLE clear");
+    end
+    apb_write(REG_IRQ_ENABLE, 32'h4);
+    wait_core_cycles(40);
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low with link-up status and enable set");
+    end
+    apb_write(REG_IRQ_STATUS, 32'h4);
+    apb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C");
+    wait_core_cycles(40);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq still high after W1C");
+    end
+
+    // CRC error and RETRY_REQ sent
+    apb_write(REG_IRQ_ENABLE, 32'h3);
+    to_block.target_mask = HIT_NUMBERED;
+    to_block.target_count = 1;
+    wait_link_cycles(200);
+    apb_expect(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS after a CRC error");
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low after a CRC error with enable set");
+    end
+    apb_write(REG_IRQ_STATUS, 32'h1);
+    apb_expect(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after clearing bit 0");
+    apb_write(REG_IRQ_STATUS, 32'h2);
+    apb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing bit 1");
+    wait_core_cycles(40);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after clearing every status bit");
+    end
+
+    // partner reset
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+    partner_reset();
+    wait_up("partner reset");
+    settle();
+    apb_expect(REG_IRQ_STATUS, 32'hC, "IRQ_STATUS after a partner reset");
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low after a partner reset with enable set");
+    end
+    apb_write(REG_IRQ_STATUS, 32'hF);
+    clear_irq_events();
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    apb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing all");
+
+    // link state in STATUS: retry, reset and initialization
+    partner.stall = 1;
+    corrupt_next(to_block, HIT_NULL, BREAK_BIT, "NULL into the block");
+    wait_link_cycles(60);
+    apb_read(REG_STATUS, value);
+    if (value[1:0] != 2'd3) begin
+      fail($sformatf("STATUS %h while the block waits for a RETRY_ACK", value));
+    end
+    partner.stall = 0;
+    wait_link_cycles(100);
+    safe_point();
+    rst_phy_n = 0;
+    note_link_reset();
+    block_in_init = 0;
+    block_up = 0;
+    partner.stall = 1;
+    #60.0;
+    apb_read(REG_STATUS, value);
+    if (value[1:0] != 2'd0 || value[2] != 1'b1) begin
+      fail($sformatf("STATUS %h with rst_phy_n asserted", value));
+    end
+    safe_point();
+    rst_phy_n = 1;
+    wait_link_cycles(200);
+    apb_read(REG_STATUS, value);
+    if (value[1:0] != 2'd1) begin
+      fail($sformatf("STATUS %h during INIT", value));
+    end
+    partner.stall = 0;
+    wait_up("INIT after rst_phy_n");
+    settle();
+    apb_expect(REG_STATUS, 32'h6, "STATUS up again");
+
+    // counters
+    apb_expect(REG_CNT_LINK_UP, 3, "CNT_LINK_UP");
+    apb_expect(REG_CNT_CRC_ERR, 2, "CNT_CRC_ERR");
+    apb_expect(REG_CNT_RETRY, block_retry_reqs, "CNT_RETRY");
+    $display("SCENARIO apb_registers: every register read and written, 6 unmapped addresses answered pslverr, W1C, apb_irq and the four link states checked, longest wait %0d apb cycles",
+             apb_waits_max);
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  initial begin
+    $timeformat(-9, 2, " ns", 12);
+    trace_llc = $test$plusargs("trace_llc");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("RUN %s", test_name);
+    case (test_name)
+      "workload":       run_workload(0);
+      "workload_lo":    run_workload(1);
+      "replay":         run_replay();
+      "init":           run_init();
+      "rate_change":    run_rate_change();
+      "reset_core":     run_reset_link(1);
+      "reset_phy":      run_reset_link(0);
+      "reset_apb_all":  run_reset_apb_all();
+      "vn_fallback":    run_vn_fallback();
+      "hot_saturation": run_hot_saturation();
+      "backpressure":   run_backpressure();
+      "apb":            run_apb();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        end_run();
+      end
+    endcase
+  end
+
+endmodule
