@@ -1,0 +1,106 @@
+=====================
+ll_port Design Review
+=====================
+
+.. sectnum::
+
+Findings
+========
+
+The plan of ll_port was reviewed against the requirements before design work,
+by reviewers who had no part in it and who worked concrete cases through it.
+Findings R1 to R12 come from that review. A second review of the plan as made
+exact gave S1 to S4. Every fix is part of the specification, and every finding
+is covered by a testbench run (+test=NAME), a model run (make model) or a flow
+or sign-off check.
+
+The findings are listed below.
+
+====  ==============================================  =============  ==============================================  ============================
+No.   Failing case                                    Severity       Fix                                             Covered by
+====  ==============================================  =============  ==============================================  ============================
+R1    A NULL flit returning 2 credits of HOM VN0 and  deadlock       RETRY_REQ and RETRY_ACK carry the expected      +test=replay, end-of-run
+      3 acknowledges fails CRC. Replay resends only                  number and 13 running credit totals. The        pool and TX FIFO check,
+      numbered flits with fresh control fields, so                   receiver sets its ack pointer and adds each     make model
+      the pool stays short and the ack pointer lags                  pool's difference (spec 7.4).
+      for good. About 40 such errors fill the TX
+      FIFO.
+R2    With errors in both directions, each side's     deadlock,      LLCTRL with a good CRC is always acted on.      make model, +test=replay
+      RETRY_REQ fails CRC at the other, which is      duplication    RETRY_ACK carries its start number, and the
+      discarding, and the link stays dead. A                         receiver drops the duplicates it counts from
+      RETRY_REQ repeated by the timer also makes the                 it (spec 7.3).
+      partner replay flits already accepted, which
+      arrive twice.
+R3    HOM A1 is released in the cycle in which A2,    deadlock       An entry released in the comparison cycle is    make model,
+      to the same line, is compared. A2 waits on A1                  left out of the match, and the cycle model      +test=hot_saturation
+      for ever, later A messages chain behind it,                    includes this bypass (spec 9.5).
+      the table fills and HOM stops.
+R4    With VNA at 0, two DRS headers of vn 0 are      deadlock       The pool is chosen first, and a second header   +test=vn_fallback,
+      paired. The pair costs 3 and the pool holds 2,                 is paired only when that pool covers the pair   make model
+      so the flit waits for ever and blocks all DRS.                 (spec 6.2).
+R5    The partner sends HF(H1,H2), two data flits,    deadlock       Data entries go on their own lists per class    +test=workload,
+      HF(H3,H4) and the rest of D2. On one list the                  and pool, each header takes the head of its     +test=vn_fallback
+      egress sends H1, then finds HE34 ahead of D2                   data list, and a register per class holds a
+      and stops.                                                     pair's second header (spec 9.4, 9.6).
+R6    A DRS message frees two ingress entries, so     overflow,      One pulse per message when its last entry       fabric model credit
+      one pulse per entry returns 8 credits for 4     throughput     leaves, and 6 entries and 6 credits per class   assertion, +test=workload,
+      messages and the next burst overflows. With 4                  (interface 3.3).                                +test=backpressure
+      entries the credit loop of 6 to 7 cycles also
+      carries too few DRS messages.
+R7    rst_phy_n while a DRS pair is in the TX FIFO    data           The arbiter, packer and gearbox are cleared     +test=reset_phy
+      and its words are still in the data queue and   corruption     with the link-facing state, and the words owed
+      gearbox. After INIT the next DRS pair goes out                 to packed headers are popped and counted (spec
+      with the old words.                                            3.2).
+R8    The partner's link layer resets alone and       overflow       An INIT received while the link is up clears    +test=init
+      advertises 104 VNA credits while the block                     the same state as rst_phy_n (spec 8.3).
+      still counts 40 of its own. The block overruns
+      the partner and replays stale entries under
+      the new numbering.
+R9    rst_core_n alone discards HOM headers whose     overflow       The fabric's port logic shares rst_core_n, and  +test=reset_core,
+      credits never return, and restarts the block's                 valid, ready and credit outputs are gated by    no-transfer-in-reset
+      fab_rx count while the fabric keeps its own.                   the raw reset (spec 3.3, 3.4).                  assertion
+      fab_tx_rdy is still high at the first edge of
+      the reset, so one transfer goes into logic in
+      reset.
+R10   In shift, scan_en held at 1 stops the timer at  sign-off       The flow's constraints leave scan_en and        shift hold at FF in
+      every clock gate, so the flow leaves most       failure        scan_mode free, and only the sign-off modes     make signoff
+      flops untimed and repairs no hold among them.                  apply the case analysis (spec 2.3).
+      A chain hop then misses hold by about 30 ps at
+      FF.
+R11   At 115 um by 161 um and 52%, 7,381 um2 is left  target miss    The core is sized with every flop at its scan   make floorplan, utilization
+      for cells, but the swap of about 14,000 flops                  cell's area, and 52% is measured after the      in make signoff
+      to scan cells adds about 1,020 um2, 5.5                        swap. The estimate becomes 121 um by 169 um
+      points, before the tree.                                       (spec 11.1).
+R12   With both macro groups east of the keep-out,    congestion,    Each macro group sits directly north or south   make place-global, cell area
+      about 29,000 core instances share the east 43%  timing         of the keep-out with its west edge at 0.25 W,   per region and route
+      of the die at about 73% local density, while                   which leaves about 60% of the width for the     overflow in the runs table
+      the link side is below 30%.                                    core (spec 11.3).
+S1    The ack pointer moves by up to 3 per flit and   data           A release pointer steps by one per link cycle   Gray assertion,
+      by many on a RETRY message, so several bits of  corruption     towards the ack pointer and crosses instead.    +test=replay,
+      its Gray code change at once. The core can                     An assertion checks that one Gray bit changes   +test=rate_change
+      sample a wrong pointer and overwrite                           per cycle (spec 7.2).
+      unacknowledged slots.
+S2    The receiver has accepted 40 to 42 with 3       flit loss      Sending an expected number clears the pending   make model, +test=replay
+      acknowledges pending when 43 fails.                            acknowledge count, and RETRY_REQ and RETRY_ACK
+      RETRY_REQ(43) sets the partner's ack pointer                   carry zero ack and credit counts (spec 5.4,
+      to 43, and the pending 3 then move it to 46,                   7.2).
+      so 43 to 45 are released unreceived.
+S3    INITs still in flight when a side comes up are  livelock,      The INIT seen flag. A side comes up on INIT     make model, +test=init,
+      taken as a partner reset, and the restart       hang           with the flag at 1 or a good non-INIT flit      +test=reset_phy
+      repeats. If each side sends INIT only until it                 after an INIT, and while up only an INIT with
+      receives one, a single corrupted INIT leaves                   the flag at 0 restarts the link (spec 8.1,
+      the partner waiting for ever.                                  8.3).
+S4    The port budgets take the clock at the block's  timing         None in the block. Sign-off counts the port     port budgets in make signoff
+      pin as reference and leave out up to 350 ps of                 delays from the mean clock arrival at the port
+      insertion delay, which the 420 ps fabric                       registers, and the top level aligns its clocks
+      output and 570 ps PHY output budgets cannot                    to the block's insertion delay (integration
+      absorb.                                                        notes, section 4). Input hold at a minimum
+                                                                     delay of 0 needs hold buffers, for which the
+                                                                     floorplan leaves room.
+====  ==============================================  =============  ==============================================  ============================
+
+The checks in the last column that name neither a run nor a make target are
+made in every testbench run. The end-of-run check finds each credit pool back at its advertised size and
+the TX FIFO empty. The fabric models assert that credits never exceed entries and
+that no transfer completes in reset. The Gray assertion checks that the release
+pointer's Gray code changes one bit per cycle.

@@ -1,0 +1,534 @@
+===============================
+ll_port Interface Specification
+===============================
+
+.. sectnum::
+
+Interfaces
+==========
+
+ll_port has a PHY interface on its west edge, a fabric interface on its east
+edge and an APB register interface on its north edge. Test and reset pins are
+on the south edge. Each interface is synchronous to its own clock, and the
+clocks are asynchronous to each other. Every input is registered at the pin in
+its domain, and every output comes from a flop, except that some valid, ready
+and credit outputs are also gated by the raw reset input (section 5).
+
+The interfaces and their clocks are listed below.
+
+=================  ===============================  ==========================  =====
+Interface          Clock                            Direction of transfers      Edge
+=================  ===============================  ==========================  =====
+PHY receive        phy_hi (full), phy_lo (reduced)  PHY to block                west
+PHY transmit       phy_hi (full), phy_lo (reduced)  block to PHY                west
+fabric transmit    core_clk                         fabric to block             east
+fabric receive     core_clk                         block to fabric             east
+APB                apb_clk                          master to block registers   north
+=================  ===============================  ==========================  =====
+
+All pin timing below counts from the mean arrival of the interface clock at the
+block's port registers. The integration notes say how the top level aligns its
+clocks to make that edge the interface's reference edge.
+
+PHY interface
+=============
+
+Signals
+-------
+
+The PHY interface carries one 256-bit flit per link cycle in each direction,
+with no back-pressure. Its signals are listed below.
+
+=============  ====  =====  ===============================================================
+Signal         Dir   Width  Function
+=============  ====  =====  ===============================================================
+phy_hi         in    1      full-rate word clock, 1.0 GHz
+phy_lo         in    1      reduced-rate word clock, 700 MHz
+phy_rx_flit    in    256    received flit, valid when phy_rx_vld is high
+phy_rx_vld     in    1      a flit is present in this cycle
+phy_tx_flit    out   256    transmitted flit, valid when phy_tx_vld is high
+phy_tx_vld     out   1      a flit is present in this cycle
+phy_link_up    in    1      PHY trained, asynchronous
+phy_rate_sel   in    1      rate select, asynchronous, 0 selects phy_hi
+=============  ====  =====  ===============================================================
+
+The flit format, the CRC and the link protocol are given in the specification,
+sections 5 to 8.
+
+Timing
+------
+
+The PHY ports are timed against phy_hi at full rate and phy_lo at reduced rate.
+Their external delays are given below.
+
+==================================  =========  ============
+Parameter                           Full rate  Reduced rate
+==================================  =========  ============
+clock period                        1000 ps    1429 ps
+phy_rx_* valid after the clock      450 ps     630 ps
+phy_rx_* minimum input delay        0 ps       0 ps
+phy_tx_* output delay (setup)       400 ps     560 ps
+phy_tx_* hold needed by the PHY     40 ps      40 ps
+==================================  =========  ============
+
+Receive
+-------
+
+A flit is received in every link cycle with phy_rx_vld high, and a cycle with
+phy_rx_vld low carries nothing. The block never stalls the PHY. The PHY delivers
+flits in order and may corrupt any of them, but it never drops a numbered flit.
+phy_rx is ignored while the synchronized phy_link_up is low and while the link
+is in reset or restart.
+
+Transmit
+--------
+
+phy_tx_vld is high in every link cycle in which the block sends a flit. Which
+flits it sends depends on the link state, as given in the following table.
+
+========================================  ==========  ============================================
+Link state                                phy_tx_vld  phy_tx_flit
+========================================  ==========  ============================================
+rst_core_n or rst_phy_n asserted          0           not defined
+link restart in progress                  0           not defined
+synchronized phy_link_up low              0           not defined
+initializing                              1           INIT in every cycle, seen flag 0 then 1
+up                                        1           one flit per cycle, NULL when nothing else
+========================================  ==========  ============================================
+
+When up, the block sends a flit in every link cycle. At most 2 data words are
+owed at any time, and each flit acknowledges at most 3 flits and returns at most
+7 credits of one pool.
+
+Link credits
+------------
+
+The partner must follow the credit rules of the specification, section 6. In
+particular, it charges each header flit's whole cost to the pool in its info
+field when it sends it, and it may send header flits ahead of their data as long
+as at most 8 data words are owed. After link-up the block advertises CRD_VNA
+credits for VNA and CRD_DED credits for each dedicated pool. The block's
+transmitter spends the partner's credits in the same way.
+
+Link status inputs
+------------------
+
+phy_link_up and phy_rate_sel are asynchronous and are synchronized in the block.
+The PHY changes phy_rate_sel only while phy_link_up is low. A rise of phy_link_up
+after the link was up starts the retry exchange, and a rise before
+initialization completed starts initialization over.
+
+Fabric interface
+================
+
+Signals
+-------
+
+The fabric interface has one transfer path in each direction. A transfer moves
+one message, a 112-bit header and, for DRS and NCB, one 256-bit data word, on a
+core_clk cycle in which valid and ready are both high. The signals are listed
+below.
+
+=============  ====  =====  ===============================================================
+Signal         Dir   Width  Function
+=============  ====  =====  ===============================================================
+core_clk       in    1      fabric clock, 1.0 GHz
+fab_tx_vld     in    1      the fabric presents a message
+fab_tx_hdr     in    112    header, class in [2:0]
+fab_tx_dat     in    256    data word, sampled only for DRS and NCB
+fab_tx_rdy     out   1      the block can take a message
+fab_tx_crd     out   6      one pulse on bit c returns one class-c credit to the fabric
+fab_rx_vld     out   1      the block presents a message
+fab_rx_hdr     out   112    header, class in [2:0]
+fab_rx_dat     out   256    data word for DRS and NCB, zero for the other classes
+fab_rx_rdy     in    1      the fabric can take a message
+fab_rx_crd     in    6      one pulse on bit c returns one class-c credit to the block
+=============  ====  =====  ===============================================================
+
+The class codes are HOM 0, SNP 1, NDR 2, DRS 3, NCS 4 and NCB 5. Codes 6 and 7
+must not be sent. Once the block raises fab_rx_vld, it holds it with the same
+header and data until the transfer.
+
+Timing
+------
+
+The fabric ports are timed against core_clk. Their external delays are given
+below.
+
+==================================  =========
+Parameter                           Value
+==================================  =========
+clock period                        1000 ps
+inputs valid after the clock        500 ps
+minimum input delay                 0 ps
+output delay (setup)                550 ps
+output hold needed by the fabric    0 ps
+==================================  =========
+
+Fabric transmit credits
+-----------------------
+
+fab_tx_rdy is high whenever the core is out of reset, and the flow of messages
+is controlled by credits. The fabric sends a class-c message only while it holds
+a class-c credit. After
+core reset the fabric holds no credits, and the block returns FAB_TX_CRD credits
+per class (6 by default) as pulses on fab_tx_crd. From then on the block returns
+one pulse on bit c for each class-c message, once its last ingress entry (the
+header, and the data word for DRS and NCB) has been freed. The fabric holds at
+most FAB_TX_CRD credits of a class, and each ingress class queue has 6 entries
+to cover them. Pulses on several bits can come in one cycle, and a bit can
+pulse in consecutive cycles. The fabric may send on a returned credit from the
+cycle after its pulse.
+
+Fabric receive credits
+----------------------
+
+The block sends a class-c message only while it holds a class-c credit. After
+core reset it holds FAB_RX_CRD credits per class (6 by default), the depth of
+the fabric's receive queue of each class. The fabric returns one pulse on
+fab_rx_crd bit c for each class-c message it frees. It must never return more
+credits of a class than the block has used. Pulses on several bits can come in
+one cycle.
+
+Order
+-----
+
+The block keeps the following order on the fabric receive port:
+
+* HOM messages to one address leave in the order in which they arrived on the
+  link, across VN0, VN1 and VNA. Of two headers in one flit, slot 0 arrived
+  first.
+* Messages of one other class that travelled in the same pool leave in link
+  order.
+
+On the link, messages of one class leave in the order in which the fabric
+transmit port took them. The fabric's own order of HOM messages to one address
+is therefore kept end to end. Every other order is free, as listed in section 4.
+
+Transfers that meet
+===================
+
+Where two requests can meet on one resource, the outcome is given below, or the
+order is stated to be free. A verification model must accept every outcome that
+the table allows.
+
+==========================================  ===========================================================
+Case                                        Outcome
+==========================================  ===========================================================
+two classes have a message and a fab_rx     One message is sent per cycle. The order between classes is
+credit in the same cycle                    free.
+a HOM and a non-HOM message to one address  No order is kept between them. Ordering by address applies to
+                                            HOM only.
+two HOM messages to different addresses     The order is free.
+two HOM messages to one address             Link arrival order, also across virtual networks.
+messages of two classes at the fabric       Each class keeps its own order on the link. The order between
+transmit port                               classes is free.
+fab_rx_crd[c] pulse in the cycle the block  Both count, and no credit is lost. The returned credit can be
+sends class c on its last credit            used at a later cycle, whose distance is free.
+fab_tx_crd[c] pulse and a class-c transfer  Both count. The transfer uses a credit the fabric held before
+in one cycle                                the pulse.
+a link credit return for a pool in the      Both are applied in one update of the pool's count. No credit
+cycle the arbiter spends from that pool     is lost.
+rst_core_n asserts during a fabric cycle    fab_tx_rdy, fab_tx_crd and fab_rx_vld fall with the raw reset,
+                                            so no transfer completes at an edge at which rst_core_n is low.
+                                            The fabric's port logic shares rst_core_n, so a transfer caught
+                                            by the assertion is dropped by both sides.
+a fabric transfer during a link restart     Fabric transmit transfers continue into the ingress queues.
+(rst_phy_n or partner reset)                Messages waiting in the TX FIFO, the RX buffer and the egress
+                                            queues are discarded and counted. Each message is delivered
+                                            at most once.
+an APB write to a configuration register    The register changes at once, and the running value changes at
+while the link is up                        the next sampling event (section 8.3).
+a counter event in the cycle of its read    The event is counted. The read returns the count with or
+                                            without it, and a later read includes it.
+a W1C write and a new event for the same    The event wins, and the bit stays set.
+IRQ_STATUS bit in one apb_clk cycle
+a second ERR_INJ request before the first   The request crosses as a toggle, so the link can see both
+is served                                   requests, one or neither.
+==========================================  ===========================================================
+
+Every message sent over the link is delivered exactly once while neither side
+restarts its link layer, across CRC errors, replays and retraining. At a link restart on either
+side, a message is delivered at most once, and a message that is not delivered
+is counted in CNT_TX_DISCARD of its sender or CNT_RX_DISCARD of its receiver. A
+message in the sender's TX FIFO at a restart is counted there even if the
+partner had already received it.
+
+Resets at the ports
+===================
+
+Each port's behaviour in reset is given below. A reset input is asynchronous and
+active low. Its internal reset ends a few cycles after the input rises, through
+a synchronizer in each domain.
+
+============  ============================================================================
+Port          Behaviour
+============  ============================================================================
+phy_tx        phy_tx_vld is low while rst_phy_n or rst_core_n is low and during a link
+              restart. After the reset, INIT is sent once phy_link_up is high.
+phy_rx        Ignored during reset and link restart.
+fab_tx        fab_tx_rdy and fab_tx_crd are low while rst_core_n is low, and fab_tx_vld
+              is ignored until the internal core reset ends. The first transfer after a
+              core reset needs a credit, which the block returns after its reset ends.
+              rst_phy_n alone keeps the ingress queues and the fabric credits.
+fab_rx        fab_rx_vld is low while rst_core_n is low. The block then holds FAB_RX_CRD
+              credits per class. rst_phy_n alone keeps the credit counts and discards the
+              messages waiting in the RX buffer and the egress.
+APB           apb_pready is low while rst_apb_n is low, and an access in progress is
+              dropped. An access that starts right after the reset waits with apb_pready
+              low until the internal reset ends, and then completes.
+apb_irq       Low after rst_apb_n, since IRQ_STATUS and IRQ_ENABLE are cleared.
+============  ============================================================================
+
+The minimum lengths are 16 cycles of the slowest running clock among core_clk
+and phy_lo (23 ns) for rst_core_n and rst_phy_n, and 4 apb_clk cycles (40 ns)
+for rst_apb_n. The PHY and core clocks must run during a reset. The sequence of
+a link restart and what each reset clears are given in the specification,
+section 3.
+
+APB interface
+=============
+
+Signals and timing
+------------------
+
+The register interface follows the APB protocol with wait states and error
+response. Its signals are listed below. All are timed against apb_clk (100 MHz)
+with 4 ns of external delay in each direction and a minimum delay of 0.
+
+=============  ====  =====  ===============================================================
+Signal         Dir   Width  Function
+=============  ====  =====  ===============================================================
+apb_clk        in    1      register clock, 100 MHz
+apb_psel       in    1      select
+apb_penable    in    1      access phase
+apb_pwrite     in    1      1 write, 0 read
+apb_paddr      in    12     address of a 32-bit register
+apb_pwdata     in    32     write data
+apb_prdata     out   32     read data, valid when apb_pready is high
+apb_pready     out   1      the access completes in this cycle
+apb_pslverr    out   1      error, valid when apb_pready is high
+apb_irq        out   1      interrupt, level, active high
+=============  ====  =====  ===============================================================
+
+Transfer
+--------
+
+An access takes a setup cycle with apb_psel high and apb_penable low, then one
+or more access cycles with both high. It completes in the access cycle in which
+apb_pready is high, and a verification model must accept wait states. An access
+to an address that is not in the register map, including an address that is not
+a multiple of 4, completes with apb_pslverr high and apb_prdata zero, and a
+write to it has no effect. A write to a read-only register completes without
+error and has no effect.
+
+Registers
+=========
+
+Register map
+------------
+
+The registers are 32 bits wide. They are listed below, and each is described in
+the sections that follow.
+
+=======  ==============  ======  ==============  ===========================================
+Address  Name            Access  Reset           Content
+=======  ==============  ======  ==============  ===========================================
+0x000    ID              RO      0x4C4C_0000     block code and HOT_DEPTH
+                                 + HOT_DEPTH
+0x004    STATUS          RO      (live)          link state, PHY inputs, ordering table full
+0x008    IRQ_STATUS      W1C     0x0000_0000     interrupt events
+0x00C    IRQ_ENABLE      RW      0x0000_0000     interrupt enables
+0x010    CRD_VNA         RW      0x0000_0068     receive buffer entries for VNA
+0x014    CRD_DED         RW      0x0000_0002     receive buffer entries per dedicated pool
+0x018    FAB_CRD         RW      0x0000_0066     fabric credits per class
+0x01C    RETRY_TIMER     RW      0x0000_0100     retry timeout in link cycles
+0x020    ERR_INJ         RW, W   0x0000_0000     CRC error injection
+0x040    CNT_CRC_ERR     RO      0x0000_0000     received flits with CRC error
+0x044    CNT_RETRY       RO      0x0000_0000     RETRY_REQ flits sent
+0x048    CNT_LINK_UP     RO      0x0000_0000     link initializations completed
+0x04C    CNT_TX_DISCARD  RO      0x0000_0000     transmit messages discarded at a restart
+0x050    CNT_RX_DISCARD  RO      0x0000_0000     receive messages discarded at a restart
+=======  ==============  ======  ==============  ===========================================
+
+In the register tables below, bits that are not listed are reserved. They read
+0, and writes to them are ignored.
+
+ID (0x000)
+----------
+
+ID identifies the block and the depth it was built with, as given below.
+
+=======  ==========  ======  ==========  ========================================
+Bits     Field       Access  Reset       Description
+=======  ==========  ======  ==========  ========================================
+[31:16]  CODE        RO      0x4C4C      block code
+[7:0]    HOT_DEPTH   RO      HOT_DEPTH   entries in the home-ordering table
+=======  ==========  ======  ==========  ========================================
+
+STATUS (0x004)
+--------------
+
+STATUS shows live state, sampled through synchronizers, so it lags the state by
+a few cycles. Its fields are given below.
+
+=======  ============  ======  ==================================================================
+Bits     Field         Access  Description
+=======  ============  ======  ==================================================================
+[1:0]    LINK          RO      0 down or in reset, 1 initializing, 2 up, 3 retry (receiver in
+                               DISCARD)
+[2]      PHY_LINK_UP   RO      the phy_link_up input
+[3]      PHY_RATE_SEL  RO      the phy_rate_sel input
+[4]      HOT_FULL      RO      the home-ordering table is full
+=======  ============  ======  ==================================================================
+
+IRQ_STATUS (0x008)
+------------------
+
+An event sets its bit, and writing 1 to the bit clears it. Writing 0 has no
+effect. The bits are given below.
+
+=======  ==============  ======  =====  =============================================
+Bits     Field           Access  Reset  Set by
+=======  ==============  ======  =====  =============================================
+[0]      CRC_ERR         W1C     0      a received flit handled as a CRC error
+[1]      RETRY_REQ       W1C     0      a RETRY_REQ sent
+[2]      LINK_UP         W1C     0      initialization completed
+[3]      PARTNER_RESET   W1C     0      an INIT with seen flag 0 received while up
+=======  ==============  ======  =====  =============================================
+
+Several events between two reads set a bit once. The counters give the number
+of events.
+
+IRQ_ENABLE (0x00C)
+------------------
+
+IRQ_ENABLE holds one enable per IRQ_STATUS bit, as given below. apb_irq is the
+OR of IRQ_STATUS AND IRQ_ENABLE over the four bits, taken from a flop.
+
+=======  ==============  ======  =====  =============================================
+Bits     Field           Access  Reset  Description
+=======  ==============  ======  =====  =============================================
+[0]      CRC_ERR         RW      0      enable for IRQ_STATUS[0]
+[1]      RETRY_REQ       RW      0      enable for IRQ_STATUS[1]
+[2]      LINK_UP         RW      0      enable for IRQ_STATUS[2]
+[3]      PARTNER_RESET   RW      0      enable for IRQ_STATUS[3]
+=======  ==============  ======  =====  =============================================
+
+CRD_VNA (0x010)
+---------------
+
+CRD_VNA and CRD_DED set the split of the block's 128-entry receive buffer, which
+the block advertises to the partner at link-up. CRD_VNA + 12 x CRD_DED must not
+exceed 128. The field of CRD_VNA is given below.
+
+=======  ========  ======  =====  ==================================================================
+Bits     Field     Access  Reset  Description
+=======  ========  ======  =====  ==================================================================
+[6:0]    COUNT     RW      104    entries advertised for VNA
+=======  ========  ======  =====  ==================================================================
+
+CRD_DED (0x014)
+---------------
+
+The field of CRD_DED is given below.
+
+=======  ========  ======  =====  ==================================================================
+Bits     Field     Access  Reset  Description
+=======  ========  ======  =====  ==================================================================
+[2:0]    COUNT     RW      2      entries advertised for each of the 12 dedicated pools
+=======  ========  ======  =====  ==================================================================
+
+FAB_CRD (0x018)
+---------------
+
+FAB_CRD sets the fabric credits per class, as given below. Both fields apply to
+every class.
+
+=======  ===========  ======  =====  ==============================================================
+Bits     Field        Access  Reset  Description
+=======  ===========  ======  =====  ==============================================================
+[2:0]    FAB_TX_CRD   RW      6      credits returned to the fabric after core reset, 1 to 6
+[7:4]    FAB_RX_CRD   RW      6      credits the block holds after core reset, 1 to 15, the depth
+                                     of the fabric's receive queue
+=======  ===========  ======  =====  ==============================================================
+
+RETRY_TIMER (0x01C)
+-------------------
+
+RETRY_TIMER sets the retry timeout, as given below.
+
+=======  ========  ======  =====  ==================================================================
+Bits     Field     Access  Reset  Description
+=======  ========  ======  =====  ==================================================================
+[9:0]    CYCLES    RW      256    link cycles in DISCARD without an accepted RETRY_ACK before
+                                  RETRY_REQ is sent again
+=======  ========  ======  =====  ==================================================================
+
+ERR_INJ (0x020)
+---------------
+
+ERR_INJ corrupts the CRC of one transmitted flit, for tests of the partner and
+of the link. The block inverts bit 240 of the next transmitted flit of the
+chosen kind. The fields are given below.
+
+=======  ========  ======  =====  ==================================================================
+Bits     Field     Access  Reset  Description
+=======  ========  ======  =====  ==================================================================
+[1:0]    KIND      RW      0      0 next flit, 1 next numbered flit, 2 next NULL, 3 next LLCTRL
+[8]      REQUEST   W       0      writing 1 requests one injection
+=======  ========  ======  =====  ==================================================================
+
+KIND may be written in the same write as REQUEST. The request crosses to the
+link domain as a toggle.
+
+Counters and interrupt
+======================
+
+Counters
+--------
+
+The five counters are 16 bits wide and are listed below with their events.
+
+==============  ======  =================================================================
+Counter         Domain  Counts
+==============  ======  =================================================================
+CNT_CRC_ERR     link    received flits handled as a CRC error (bad CRC, reserved kind or
+                        unknown LLCTRL type)
+CNT_RETRY       link    RETRY_REQ flits sent, after errors, timer expiry and retraining
+CNT_LINK_UP     link    initializations completed
+CNT_TX_DISCARD  core    messages discarded on the transmit side at a link restart
+CNT_RX_DISCARD  core    messages discarded on the receive side at a link restart
+==============  ======  =================================================================
+
+Each counter counts in its source domain, so no event is lost to a crossing,
+and wraps from 0xFFFF to 0. A read returns a snapshot taken in that domain and
+brought to the APB domain, so it can be a few cycles old. The counters are
+cleared only by rst_core_n. A link restart and rst_apb_n leave them unchanged.
+
+Interrupt
+---------
+
+apb_irq is a level output. It is high while any IRQ_STATUS bit and its enable
+are both set, and it falls once no status bit is set with its enable.
+
+Configuration changes
+---------------------
+
+The configuration registers are read by the other domains without
+synchronization, so each value is sampled only at an event at which it cannot
+change. The sampling events are given below.
+
+==============================  ===========================================================
+Register                        Sampled at
+==============================  ===========================================================
+CRD_VNA, CRD_DED, RETRY_TIMER   link-up, when initialization completes
+FAB_CRD                         the end of core reset
+ERR_INJ KIND                    the arrival of a request in the link domain
+==============================  ===========================================================
+
+A write takes effect at the next sampling event, and rst_apb_n returns every
+register to its reset value, which is also the operating default. To change a
+value, software writes it while the domain that samples it is held in reset
+(rst_phy_n for CRD_VNA, CRD_DED and RETRY_TIMER, rst_core_n for FAB_CRD), so
+that the write cannot meet the sampling event.

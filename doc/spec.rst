@@ -1,0 +1,990 @@
+=================================
+ll_port Link-Layer Specification
+=================================
+
+.. sectnum::
+
+Design overview
+===============
+
+ll_port is the link layer of one socket port of a multi-socket server node
+controller. On one side it connects to the on-die fabric, which carries six
+message classes with per-class credits. On the other side it connects to a x16
+PHY running at 16 GT/s (full rate) or 11.2 GT/s (reduced rate), which moves one
+256-bit flit per link cycle in each direction. The block packs messages into
+flits, protects each flit with CRC-16, keeps every sent flit until the partner
+acknowledges it, and replays from the first flit the partner did not receive
+intact. Credits guard the partner's receive buffer, first from a shared
+adaptive pool (VNA) and then from the dedicated pools of two virtual networks
+per class (VN0, VN1). Home-class messages leave the block in per-address
+arrival order.
+
+The block is implemented flat as one level, ``ll_port``, in ASAP7 at 1.0 GHz,
+with about 48,000 instances and eight two-clock 128x64 register-file macros
+(``fakeregfile_128x64``). Throughput is one flit per link cycle in each
+direction, 256 Gb/s at full rate. The full, reduced and shift modes share one
+layout.
+
+The message classes are listed below with their codes.
+
+=====  =====  ===========================================
+Class  Code   Content
+=====  =====  ===========================================
+HOM    0      home, header only, ordered per address
+SNP    1      snoop, header only
+NDR    2      non-data response, header only
+DRS    3      data response, header and one 256-bit word
+NCS    4      non-coherent standard, header only
+NCB    5      non-coherent bypass, header and one 256-bit word
+=====  =====  ===========================================
+
+The link uses four fields of the 112-bit fabric header and carries the rest
+unchanged. They are given in the following table.
+
+==========================  ======  =============================================
+Header bits                 Field   Use in the link
+==========================  ======  =============================================
+[2:0]                       class   queue and credit selection
+[3]                         vn      dedicated virtual network when VNA is short
+[51:6]                      addr    46-bit line address, the HOM ordering key
+[111:52], [5:4]             other   carried unchanged
+==========================  ======  =============================================
+
+The top level has one parameter, ``HOT_DEPTH`` (default 32), the depth of the
+home-ordering table. Section 9.5 gives how it is set.
+
+Clocks and modes
+================
+
+Clocks
+------
+
+The block has four functional clocks and a scan clock, all asynchronous to
+each other. They are listed below.
+
+=========  =================  ============  ===========================================
+Port       Frequency          Source        Internal net and domain
+=========  =================  ============  ===========================================
+core_clk   1.0 GHz            fabric PLL    ``clk_core``, fabric side and all core units
+phy_hi     1.0 GHz            PHY           ``clk_link`` at full rate
+phy_lo     700 MHz (1.43 ns)  PHY           ``clk_link`` at reduced rate
+apb_clk    100 MHz            system        ``clk_apb``, registers
+scan_clk   100 MHz            tester        every root in shift
+=========  =================  ============  ===========================================
+
+Clock structure
+---------------
+
+The clock structure is built once, in ``ll_clkgen``. Each of the four
+functional clock ports first passes a scan mux that selects scan_clk while
+``scan_mode`` is 1. This gives ``clk_core`` and ``clk_apb`` directly.
+
+The two muxed PHY clocks then meet in a glitch-free mux whose output is
+``clk_link``. Its select is ``phy_rate_sel`` (0 selects phy_hi). Each leg has a
+two-flop synchronizer clocked on the falling edge of that leg's own clock and a
+gating cell. A leg's enable rises only after the other leg's synchronized
+enable has fallen, so the output is low for at least one phase between the last
+pulse of the old clock and the first pulse of the new one. Because each enable
+changes while its own clock is low, every high phase of ``clk_link`` is a
+whole high phase of one input, and no phase of ``clk_link`` is shorter than
+the shorter phase of its inputs. The gating cells give the timer a clock-gating
+check on each leg's enable in both functional modes. In scan_mode the phy_hi leg
+is forced on and the phy_lo leg off.
+
+No generated clock is defined on a mux output. Both PHY clocks propagate through
+the glitch-free mux and are declared logically exclusive behind it. The link
+tree is built and measured through the mux in both rate modes.
+
+Modes
+-----
+
+The three modes are set by case analysis in the sign-off constraints, as shown
+below.
+
+=========  ===========================================  =================  ==================================
+Mode       Case analysis                                PHY ports timed    Clocks defined
+=========  ===========================================  =================  ==================================
+full       scan_mode 0, scan_en 0, phy_rate_sel 0       phy_hi             core_clk, phy_hi, phy_lo, apb_clk
+reduced    scan_mode 0, scan_en 0, phy_rate_sel 1       phy_lo             core_clk, phy_hi, phy_lo, apb_clk
+shift      scan_mode 1, scan_en 1                       scan_clk           scan_clk on all four roots
+=========  ===========================================  =================  ==================================
+
+The flow's own constraints leave scan_mode and scan_en free. The timer passes
+no clock edge through a clock gate whose test enable is held at 1, so with
+scan_en held the flow would leave the gated registers untimed in shift and
+repair no hold among them. Placement, clock tree and repair therefore see the
+functional and shift paths in one pass, and only sign-off applies the case
+analysis above.
+
+Clock gates
+-----------
+
+Every queue, table, buffer and FIFO storage bank is clocked through ``ll_icg``
+with its write enable. This covers the ingress queues, the ordering-table
+entries, the receive list arrays, the gearbox and skid registers, the
+asynchronous FIFO storage and the APB register file. The test enable of every
+gate is scan_en. Storage written through a gate has no reset. Valid bits and
+pointers stay on the free-running clock with a synchronous reset.
+
+Resets
+======
+
+Reset inputs and internal resets
+--------------------------------
+
+The block has three asynchronous active-low reset inputs. Each is synchronized
+into the domains it resets by a two-flop synchronizer that asserts at once and
+releases on the second clock edge. Every functional flop uses a synchronous
+active-high reset, so that every functional flop has a scan equivalent. The
+reset synchronizers and the clock-mux control flops are the only flops without
+scan. All internal resets are deasserted while scan_mode is 1.
+
+The internal resets are listed in the following table.
+
+===========  ========  ===============================================  ==========================================
+Reset        Domain    Clears                                           Asserted by
+===========  ========  ===============================================  ==========================================
+core_rst     core      the whole core                                   rst_core_n
+core_lrst    core      the link-facing core state (below)               core_rst, and step 4 of a link restart
+link_crst    link      the link-domain counters and the restart         rst_core_n
+                       control
+link_rst     link      all other link-domain state                      link_crst, and step 5 of a link restart
+link_hold    link      nothing, freezes the link (below)                link_rst, and steps 1 to 5 of a restart
+apb_rst      apb       the APB registers                                rst_apb_n
+===========  ========  ===============================================  ==========================================
+
+The link-facing core state is the arbiter, the packer and its gearbox, the
+credit pools, the core side of the TX FIFO, the core side of the RX buffer with
+its lists, the ordering table and the egress queues. While link_hold is
+asserted the link sends nothing (phy_tx_vld low) and ignores phy_rx, and every
+unit treats it as link-down.
+
+Link restart
+------------
+
+A link restart clears the link layer on both clocks while the fabric side keeps
+running. It starts on rst_phy_n, or when an INIT with the seen flag at 0
+arrives while the link is up (section 8.3), which ``ll_rx_link`` reports as the
+pulse ``link_partner_init``. The steps are as follows:
+
+1. link_hold is asserted, and the link stops sending and receiving.
+2. A request crosses to the core domain.
+3. The core waits 32 core cycles, so that every crossing from the link domain
+   has drained.
+4. The core units count the messages they discard, and core_lrst is asserted.
+5. core_lrst crosses back to the link domain, and link_rst is asserted. The
+   request then falls, and core_lrst ends once the core sees it fall.
+6. link_rst is released after at least 16 link cycles, once core_lrst has ended
+   and rst_phy_n is high. The link then starts initialization (section 8).
+
+A restart runs to its end once started, even when rst_phy_n is released
+earlier, and a trigger that arrives during a restart has no further effect.
+rst_core_n enters the same sequence at step 5 through link_crst, and link_rst
+then also waits for core_rst to end.
+
+A restart keeps the fabric ingress queues and both fabric credit counters. The
+words owed to headers that were already packed are popped from the ingress data
+queues, and every discarded message is counted (CNT_TX_DISCARD on the transmit
+side, CNT_RX_DISCARD on the receive side).
+
+Effect of each reset
+--------------------
+
+Each reset can be asserted alone or together with the others. Its effect is
+given below.
+
+============  ================================================================================
+Input         Effect when asserted alone
+============  ================================================================================
+rst_core_n    The whole core is cleared, with both fabric credit counters and the counters of
+              the register map. The link domain is held in link_rst too, so the link goes down
+              and initializes again once the reset ends, and the partner restarts on the INIT
+              it receives. The fabric's port logic shares this reset, so both sides' credit
+              counters restart together.
+rst_phy_n     A link restart (section 3.2). The fabric ingress queues and both fabric credit
+              counters are kept. Register-map counters are kept.
+rst_apb_n     The registers return to their reset values, which are the operating defaults,
+              so traffic continues. An APB access in progress is dropped. Counters are kept.
+all three     The union of the above. The link initializes again once rst_core_n and
+              rst_phy_n have both ended.
+============  ================================================================================
+
+After core_rst ends, the fabric holds no fab_tx credits. ``ll_tx_ingress`` then
+returns FAB_TX_CRD credits per class (6 by default) as fab_tx_crd pulses. The
+block's own fab_rx credit count per class starts at FAB_RX_CRD (6 by default),
+the depth of the fabric's receive queue.
+
+Port gating
+-----------
+
+No port accepts a transfer while the logic behind it is in reset. The outputs
+below are gated in ``ll_port`` by an AND with the raw reset input, so they fall
+on the asynchronous assertion and no transfer completes at the first edge of a
+reset.
+
+==================================  =========================
+Output                              Gated by
+==================================  =========================
+fab_tx_rdy, fab_tx_crd, fab_rx_vld  rst_core_n
+phy_tx_vld                          rst_phy_n and rst_core_n
+apb_pready                          rst_apb_n
+==================================  =========================
+
+On the input side, phy_rx_vld is ignored while link_hold or link_rst is
+asserted, and fab_tx_vld is ignored while core_rst is asserted.
+
+Minimum lengths
+---------------
+
+rst_core_n and rst_phy_n must each be held for at least 16 cycles of the
+slowest running clock among core_clk and phy_lo, which is 16 x 1.43 ns = 23 ns.
+rst_apb_n must be held for at least 4 apb_clk cycles (40 ns). All PHY and core
+clocks must run during a reset.
+
+Ports
+=====
+
+Every input is registered in its domain at the pin, and every output comes from
+a flop, except for the reset gating of section 3.4. Port names start with the
+prefix of their interface. The ports are listed below. Their pin timing,
+handshakes and reset behaviour are given in the interface specification.
+
+========================  ====  =====  ===========  =====  =========================================
+Port                      Dir   Width  Domain       Edge   Function
+========================  ====  =====  ===========  =====  =========================================
+core_clk                  in    1      clock        east   fabric clock, 1.0 GHz
+phy_hi                    in    1      clock        west   PHY word clock, full rate
+phy_lo                    in    1      clock        west   PHY word clock, reduced rate
+apb_clk                   in    1      clock        north  register clock, 100 MHz
+scan_clk                  in    1      clock        south  shift clock, 100 MHz
+rst_core_n                in    1      async        south  core reset, active low
+rst_phy_n                 in    1      async        south  link reset, active low
+rst_apb_n                 in    1      async        south  register reset, active low
+scan_mode                 in    1      static       south  test mode
+scan_en                   in    1      test         south  shift enable
+scan_in                   in    16     scan_clk     south  chain inputs
+scan_out                  out   16     scan_clk     south  chain outputs
+phy_rx_flit               in    256    link         west   received flit
+phy_rx_vld                in    1      link         west   received flit valid
+phy_tx_flit               out   256    link         west   transmitted flit
+phy_tx_vld                out   1      link         west   transmitted flit valid
+phy_link_up               in    1      async        west   PHY trained, synchronized in the link
+phy_rate_sel              in    1      async        west   clock-mux select, 0 selects phy_hi
+fab_tx_vld                in    1      core         east   fabric to block, valid
+fab_tx_hdr                in    112    core         east   header
+fab_tx_dat                in    256    core         east   data word, sampled for DRS and NCB
+fab_tx_rdy                out   1      core         east   ready
+fab_tx_crd                out   6      core         east   one pulse returns one credit of class c
+fab_rx_vld                out   1      core         east   block to fabric, valid
+fab_rx_hdr                out   112    core         east   header
+fab_rx_dat                out   256    core         east   data word, zero unless DRS or NCB
+fab_rx_rdy                in    1      core         east   ready
+fab_rx_crd                in    6      core         east   one pulse returns one credit of class c
+apb_psel                  in    1      apb          north  select
+apb_penable               in    1      apb          north  access phase
+apb_pwrite                in    1      apb          north  write
+apb_paddr                 in    12     apb          north  register address
+apb_pwdata                in    32     apb          north  write data
+apb_prdata                out   32     apb          north  read data
+apb_pready                out   1      apb          north  access complete
+apb_pslverr               out   1      apb          north  unmapped address
+apb_irq                   out   1      apb          north  interrupt, level
+========================  ====  =====  ===========  =====  =========================================
+
+Flit format
+===========
+
+Flit fields
+-----------
+
+A flit is 256 bits, made of a 224-bit payload, a 16-bit control field and a
+CRC-16. The fields are given below.
+
+===========  ===========  =====================================================================
+Bits         Field        Value
+===========  ===========  =====================================================================
+[223:0]      payload      header slots, data lanes or an LLCTRL message
+[226:224]    kind         0 NULL, 1 HDR1, 2 HDR2, 3 DATA, 4 LLCTRL, 5 to 7 reserved
+[230:227]    info         pool code 0 to 12 in HDR1 and HDR2, valid lanes 1 to 7 in DATA, else 0
+[232:231]    ack          acknowledge count 0 to 3, 0 in LLCTRL
+[236:233]    crd_pool     credit return pool code 0 to 12, 0 in LLCTRL
+[239:237]    crd_cnt      credit return count 0 to 7, 0 in LLCTRL
+[255:240]    crc          CRC-16 over bits [239:0]
+===========  ===========  =====================================================================
+
+Header and data payloads
+------------------------
+
+A header flit carries its headers in two 112-bit slots, slot 0 at [111:0] and
+slot 1 at [223:112]. HDR1 holds one header in slot 0 with slot 1 at zero. HDR2
+holds two headers of the same class in slots 0 and 1. Both headers of a flit
+are charged to the pool in its info field.
+
+A data flit holds seven 32-bit lanes, lane i at [32i+31:32i]. Lanes 0 to
+count-1 are valid, and the others are zero. A 256-bit data word is eight lanes,
+lane j of a word being word[32j+31:32j]. A NULL flit has an all-zero payload.
+
+CRC
+---
+
+The CRC uses the polynomial 0x1021 (x^16 + x^12 + x^5 + 1) with initial value
+0xFFFF, no reflection and no final XOR. It runs over bits [239:0], most
+significant bit first, so bit 239 enters first and bit 0 last, and the register
+after the last bit is placed in [255:240]. This equals CRC-16/CCITT-FALSE over
+the 30 bytes [239:232], [231:224] and so on down to [7:0]. Three flits serve as
+known answers, as listed below.
+
+========================================  ===============
+Flit, bits [239:0]                        CRC [255:240]
+========================================  ===============
+NULL, ack 0, no credit return (all zero)  0x2A45
+LLCTRL INIT, seen 0                       0xC99F
+LLCTRL INIT, seen 1                       0xDBAE
+========================================  ===============
+
+A received flit with a good CRC and a reserved kind (5 to 7), or an LLCTRL flit
+with an unknown type, is handled exactly as a CRC error.
+
+LLCTRL formats
+--------------
+
+An LLCTRL flit carries link control in its payload and is neither numbered nor
+acknowledged. Its info, ack and credit return fields are zero, and a field that
+its type does not use is zero. The payload fields are given below.
+
+==========================  ======================  =========================================
+Payload bits                Field                   Content
+==========================  ======================  =========================================
+[3:0]                       type                    1 INIT, 2 RETRY_REQ, 3 RETRY_ACK, others
+                                                    reserved
+[4]                         seen                    INIT only, an INIT has been received
+[15:8]                      start                   RETRY_ACK only, the first sequence
+                                                    number replayed
+[23:16]                     expected                RETRY_REQ and RETRY_ACK, the sender's
+                                                    expected receive sequence number
+[24+8p+7:24+8p], p 0 to 12  total[p]                RETRY_REQ and RETRY_ACK, running total
+                                                    modulo 256 of the pool-p credits that the
+                                                    sender has returned since INIT
+all other bits              none                    0
+==========================  ======================  =========================================
+
+Packing and credits
+===================
+
+Credit pools
+------------
+
+One credit is one receive-buffer entry of 256 bits. The partner's receive buffer
+is divided into 13 pools. Code 0 is VNA, and the dedicated pool of class c and
+vn v has code 1 + 2c + v (1 to 12). A dedicated pool takes only headers of its
+own class and vn. VNA takes any class and vn.
+
+A header flit costs one credit plus one for each data word of its headers. The
+costs are as follows:
+
+* HDR1 or HDR2 of a class without data: 1.
+* HDR1 of DRS or NCB: 2.
+* HDR2 of DRS or NCB: 3.
+
+The transmitter charges the whole cost to the pool in the info field when it
+sends the header flit. Data flits and unnumbered flits cost nothing.
+
+Pool choice and pairing
+-----------------------
+
+The arbiter picks a class whose queue head can be sent, then chooses the pool
+before it pairs. VNA is chosen if it covers the cost of the head header. Otherwise
+the dedicated pool of the head's class and vn is chosen if it covers that cost.
+A second header of the same class is paired into an HDR2 only if the chosen pool
+also covers the cost of the pair, and in a dedicated pool only if the second
+header has the same vn. A pair of data-class headers costs 3, so it never fits a
+dedicated pool of 2, and the head header then goes alone.
+
+The shared-pool counter must check, grant and decrement in one core cycle while
+returned credits are added. Credits from the partner's return fields and from
+the RETRY totals are summed in the link domain and moved to the core by a
+handshake. In the core they are summed into a registered delta, and flags for
+counts of at least 1, 2 and 3 are registered. The arbiter selects from the flags,
+and each counter adds one small signed number per cycle.
+
+Lane stream and the transmit rule
+---------------------------------
+
+Data words form one continuous stream of 32-bit lanes in link order. The words
+belong to the headers in header-flit order, slot 0 before slot 1. A data flit
+may end one word and start the next. The packer converts 256-bit words into
+224-bit flit payloads, and the receiver converts them back.
+
+The transmitter sends all the words of a header flit that carries data-class
+headers before its next header flit, and the last data flit of that group is
+partial if needed. At most 2 words are therefore owed at any time. A single
+DRS message thus takes a header flit and two data flits (7 and 1 lanes), and a
+DRS pair takes a header flit and three data flits (7, 7 and 2 lanes). NULL and
+LLCTRL flits may come between them.
+
+The receiver accepts any interleaving of header and data flits in which at most
+8 data words are owed, counting the headers received whose words are not yet
+complete.
+
+Credit returns and the receive buffer split
+-------------------------------------------
+
+Every flit except LLCTRL carries one credit return, a pool code and a count of
+0 to 7. The receiver returns one credit for each RX buffer entry that becomes
+free, in the pool of that entry.
+
+At link-up the receive buffer is split into CRD_VNA entries for VNA (104 by
+default) and CRD_DED entries for each of the 12 dedicated pools (2 by default).
+CRD_VNA + 12 x CRD_DED must not exceed 128. The split is advertised by loading
+it as pending credit returns, which go out 7 per flit.
+
+Sequence, acknowledge and replay
+================================
+
+Numbering
+---------
+
+HDR1, HDR2 and DATA flits are numbered implicitly, modulo 256, in TX FIFO
+order, so the sequence number of a flit is its TX FIFO pointer. NULL and LLCTRL
+flits are not numbered. At most 128 flits are unacknowledged, because the TX
+FIFO has 128 slots, so a difference of sequence numbers below 128 is
+unambiguous.
+
+Acknowledge
+-----------
+
+The receiver acknowledges every numbered flit it accepts by adding one to a
+pending count. The next flits carry the pending count, up to 3 per flit. Sending
+an expected number, in a RETRY_REQ or a RETRY_ACK, clears the pending count,
+because the expected number already acknowledges every flit before it. Without
+this, flits that a RETRY message had acknowledged would be acknowledged again by
+the pending count and released before the partner received them.
+
+The transmitter keeps four pointers into the TX FIFO, all modulo 256. They are
+listed below.
+
+=========  =======  ===============================================================
+Pointer    Domain   Moves
+=========  =======  ===============================================================
+write      core     by one for each flit written by the packer
+read       link     by one for each numbered flit sent, rewound on RETRY_REQ
+ack        link     forward by each ack field received, set to the expected number
+                    of each RETRY_REQ and RETRY_ACK received
+release    link     by exactly one per link cycle towards the ack pointer
+=========  =======  ===============================================================
+
+A flit leaves the TX FIFO, and its slot returns to the core, only when it is
+acknowledged. The ack pointer can move by up to 3 in one cycle, and by many on a
+RETRY message, so it does not cross to the core. The release pointer crosses
+instead, in Gray code, and because it steps by one at a time its Gray code
+changes exactly one bit per link cycle. An assertion checks this. The core sees
+the release as one pulse per slot, at most one per core cycle and in slot order,
+and counts its free slots as 128 minus the difference between its write pointer
+and the synchronized release pointer.
+
+Receiver states
+---------------
+
+The receiver is in one of two states, NORMAL or DISCARD. Its behaviour is given
+in the following table.
+
+========  ===================================  =====================================================
+State     Received                             Action
+========  ===================================  =====================================================
+NORMAL    numbered flit, good CRC              accept, expected + 1, pending ack + 1, act on its
+                                               control field
+NORMAL    NULL, good CRC                       act on its control field
+NORMAL    CRC error, reserved kind or          discard the flit, enter DISCARD, send
+          unknown LLCTRL type                  RETRY_REQ(expected, totals) as the next flit,
+                                               start the retry timer
+DISCARD   numbered or NULL flit, good CRC      drop it with its control field ignored
+any       RETRY_REQ, good CRC                  transmitter action (section 7.4)
+any       RETRY_ACK(S), good CRC               d = (expected - S) mod 256. If d < 128, apply its
+                                               expected number and totals, drop the next d
+                                               numbered flits as duplicates (control fields
+                                               ignored), accept from expected on, enter NORMAL.
+                                               If d >= 128, ignore it
+========  ===================================  =====================================================
+
+In NORMAL state the count of incoming numbered flits equals expected. After an
+accepted RETRY_ACK the receiver counts incoming numbered flits from S, so the
+first d of them are the duplicates. A RETRY_ACK received in NORMAL state is
+handled in the same way, which removes the duplicates of a replay caused by a
+repeated RETRY_REQ.
+
+Transmitter
+-----------
+
+On a RETRY_REQ(E, totals) with a good CRC the transmitter does the following:
+
+1. It sets the ack pointer to E.
+2. For each pool p it adds (totals[p] - received_total[p]) mod 256 to the
+   credits of pool p, and sets received_total[p] to totals[p].
+3. It rewinds the read pointer to E.
+4. It sends RETRY_ACK (start E, its own expected number, its own returned
+   totals) as its next flit, and then replays from E.
+
+On a RETRY_ACK it sets the ack pointer to the expected number and applies the
+totals in the same way. The returned totals count each credit return field when
+the flit carrying it is sent, the initial advertisement included. Totals modulo
+256 are unambiguous because at most 128 credits are outstanding per direction.
+
+Each link cycle the transmitter sends one flit, chosen in the order of
+priority below.
+
+========  ==============================================
+Priority  Flit
+========  ==============================================
+1         INIT, while the link is not up
+2         RETRY_REQ, when pending
+3         RETRY_ACK, when pending
+4         numbered flit from the TX FIFO, replay or new
+5         NULL
+========  ==============================================
+
+Retry timer
+-----------
+
+While the receiver is in DISCARD, RETRY_REQ is sent again after RETRY_TIMER link
+cycles (256 by default) without an accepted RETRY_ACK. The timer restarts with
+each RETRY_REQ sent.
+
+Initialization and retraining
+=============================
+
+INIT and the seen flag
+----------------------
+
+After link_rst ends and while phy_link_up is high, each side sends INIT with the
+seen flag at 0 in every cycle until it receives any INIT with a good CRC, and
+from then on INIT with the seen flag at 1 in every cycle. A side comes up when
+it receives an INIT with the seen flag at 1, or any good non-INIT flit after
+having received an INIT.
+
+The flag makes the handshake complete under any single corrupted INIT. A side
+stops sending INIT only after it knows that the partner has received one, and
+the partner then comes up on the first good flit of any kind.
+
+Coming up
+---------
+
+On coming up, the write, read, ack and release pointers and the receiver's
+expected number are 0, the credit totals and all pools are 0, and the local
+split of section 6.4 is loaded as pending credit returns. Since the pools start
+at 0, no numbered flit is sent before the partner's first credit returns arrive.
+The event ev_link_up is raised and CNT_LINK_UP counts it.
+
+Partner reset
+-------------
+
+While the link is up, an INIT with the seen flag at 1 is ignored, because INITs
+of this kind are still in flight when a side comes up. An INIT with the seen flag at 0 means
+that the partner has reset its link layer, and it starts the link restart of
+section 3.2. A side sends INIT with the seen flag at 0 only before it has
+received an INIT, so no stale INIT of that kind can arrive after the link is up.
+
+Retraining
+----------
+
+While the synchronized phy_link_up is low, the link sends nothing (phy_tx_vld
+low) and ignores phy_rx. phy_rate_sel may change, and the clock mux switches,
+only while phy_link_up is low, which the PHY guarantees. When phy_link_up rises
+again after the link was up, each side sends RETRY_REQ(expected, totals) and
+enters DISCARD. The exchange of sections 7.3 and 7.4 restores the ack pointers
+and credits, and replay resumes, so no flit is lost or duplicated across a rate
+change. If phy_link_up falls before initialization completes, initialization
+starts over when it rises.
+
+Fault model
+-----------
+
+The PHY delivers every flit slot (phy_rx_vld high) in order and may corrupt any
+flit. It never drops a numbered flit silently, because an implicit sequence
+number cannot detect a drop. The channel of the message model may corrupt any
+flit and may drop unnumbered flits.
+
+Units and memories
+==================
+
+Units
+-----
+
+The RTL is one module per file. The units and their instance estimates at
+HOT_DEPTH = 32 are given below. The estimates add up to about 54,000.
+
+==============  ============  ==================================================================  ========
+Unit            Domain        Function                                                            Estimate
+==============  ============  ==================================================================  ========
+ll_tx_ingress   core          fabric input register, per-class header queues (6 each), data       14,000
+                              queues for DRS and NCB (6 each), fab_tx credit returns
+ll_tx_arb       core          13 credit pools, class arbiter, pairing, shared-pool counter         1,500
+ll_tx_pack      core          header and data flits, 256-to-224 gearbox, TX FIFO write             4,000
+ll_txq          core, link    TX FIFO on 4 macros, write, read, ack and release pointers,          1,000
+                              pointer crossings
+ll_tx_link      link          flit read, control field, LLCTRL, CRC, replay control,               4,500
+                              PHY output register
+ll_rx_link      link          PHY input register, CRC and sequence check, retry request, ack       7,000
+                              and credit extraction, 224-to-256 unpacker, RX buffer write
+ll_crc16        link          CRC-16 over 240 bits, used by both link units
+ll_rxb          core, link    RX buffer on 4 macros, free list, descriptor and free-index          5,500
+                              crossings, header and data lists
+ll_hot          core          home-ordering table of HOT_DEPTH entries                            12,000
+ll_rx_egress    core          fab_rx credits, class arbiter, RX buffer read, fabric output         2,500
+                              register, link credit returns
+ll_apb          apb           registers, counters, error injection, interrupt, crossings           2,000
+ll_clkgen       all           scan muxes and the glitch-free mux                                     100
+ll_rstgen       all           reset synchronizers and the link restart handshake
+==============  ============  ==================================================================  ========
+
+The estimate of ll_clkgen includes ll_rstgen, and ll_crc16 is counted in the
+two link units. Wrappers hold every kit cell. ``ll_ram_128x64`` wraps the macro,
+``ll_icg`` the clock gate and ``ll_sync`` the two-flop synchronizer.
+``ll_afifo`` is the asynchronous FIFO with Gray pointers and gated storage. The
+project has its own model of fakeregfile_128x64, because the kit's model has
+other ports.
+
+TX FIFO
+-------
+
+The TX FIFO holds 128 flits and doubles as the replay buffer. It uses four
+macros at one address, so an entry is 256 bits and macro i holds bits
+[64i+63:64i]. The slot of a flit is its sequence number modulo 128. An entry
+holds the payload [223:0], the kind [226:224], the info field [230:227] and the
+number of headers that start in the flit [232:231]. Its other bits are zero.
+
+The packer writes on core_clk, and ``ll_tx_link`` reads on the link clock. The
+write pointer crosses to the link domain in Gray code, so a slot is read only
+after its write has completed. The release pointer crosses back (section 7.2).
+A replay starts at the ack pointer or later, and the core writes only released
+slots, so a slot is never read and written in overlapping cycles.
+
+RX buffer
+---------
+
+The RX buffer holds 128 entries of 256 bits on four macros at one address,
+written on the link clock and read on core_clk. A header entry holds the one or
+two headers of a header flit (slot 0 at [111:0], slot 1 at [223:112]). A data
+entry holds one data word. An entry belongs to one pool, and its credit returns
+to that pool.
+
+The link side keeps the free entry indices. The core returns freed indices
+through a small asynchronous FIFO, and the link side returns the pool of each
+freed entry to the partner as a credit. For each written entry the link side
+sends a descriptor (entry, class, pool, kind, arrival stamp) to the core through
+another asynchronous FIFO. The descriptor is written on the same edge as the
+macro write, so the core never reads an entry before it is written.
+
+Receive lists
+-------------
+
+The core keeps header entries and data entries on separate lists, because the
+data words of a header pair can arrive after later header flits. There are 18
+header-entry lists (6 classes by VN0, VN1 and VNA) and 6 data-entry lists (DRS
+and NCB by VN0, VN1 and VNA). Each header takes its data word from the head of
+the data list of its class and pool. The lists are kept in a link array indexed
+by entry, clocked through a gate.
+
+Home-ordering table
+-------------------
+
+The home-ordering table takes every HOM message in arrival order while it has a
+free entry. HOM messages wait in the RX buffer only while HOT_DEPTH messages are
+in the table. Each entry holds the header.
+
+At insertion the new address is compared with every valid entry. A match makes
+the new entry wait on the youngest matching entry, and the release of that entry
+clears the wait. An entry released in the cycle of the comparison is left out of
+the match. Without this bypass, a message that arrives as its predecessor
+leaves would record a wait that no release clears, and it would wait for ever.
+
+Ready entries are released round-robin across VN0, VN1 and VNA, and oldest first
+within each. The RX buffer entry of a HOM header pair is returned once both of
+its headers have been taken.
+
+The table's area grows with HOT_DEPTH for the headers and address comparators
+and with its square for the age order. HOT_DEPTH is the sizing parameter of the
+block, 32 planned, with 16 to 48 accepted. The estimates of section 9.1 add up
+to about 54,000 instances at 32 entries. The other units take about 42,000, which
+leaves about 6,000 for the table in a block of about 48,000. Most of the table
+grows linearly, so HOT_DEPTH would come out between 16 and 20. This is an
+estimate, and the first synthesis sets the value.
+
+Egress
+------
+
+The egress chooses among the classes that have a message and a fab_rx credit,
+reads the RX buffer, and drives the fabric output register. It reads a header
+entry once and keeps the second header of a pair in a register of its class, so
+a held header blocks no other class, and reads never exceed one per received
+flit. A DRS or NCB header takes its word from the head of its data list
+(section 9.4). A header entry is freed when its last header has left, and a data
+entry when its word has left. The credit of a freed entry returns to the
+partner.
+
+Pipelines and budgets
+=====================
+
+Receive latency
+---------------
+
+The receive latency from a flit at the PHY port to its header at the fabric port
+must not exceed 14 core cycles at full rate without contention. The budget is
+given below.
+
+========================================================================  ======
+Step                                                                      Cycles
+========================================================================  ======
+PHY input register, CRC and sequence check, unpack, macro write (link)    3
+descriptor crossing, Gray pointer and two-flop synchronizer with phase    3
+list bypass and RX buffer read address                                    1
+macro read (218 ps, 10% derate) and fabric output register                1
+ordering table insertion and release (HOM only)                           2
+total, HOM                                                                10
+total, other classes                                                      8
+========================================================================  ======
+
+Port budgets
+------------
+
+The port budgets count from the mean clock arrival at the port registers of each
+interface. The top level aligns its clocks to the block's insertion delay, so
+that edge is the interface's reference edge (see the integration notes). The
+time left inside the block is the period less the external delay and the setup
+uncertainty, as listed below.
+
+=================  =======  ========  ==========  ===========  =================================
+Path               Clock    Period    External    Uncertainty  Inside the block
+=================  =======  ========  ==========  ===========  =================================
+PHY input          phy_hi   1000 ps   450 ps      30 ps        520 ps, pin to first flop
+PHY input          phy_lo   1429 ps   630 ps      43 ps        756 ps, pin to first flop
+PHY output         phy_hi   1000 ps   400 ps      30 ps        570 ps, clock to pin
+PHY output         phy_lo   1429 ps   560 ps      43 ps        826 ps, clock to pin
+fabric input       core     1000 ps   500 ps      30 ps        470 ps, pin to first flop
+fabric output      core     1000 ps   550 ps      30 ps        420 ps, clock to pin
+APB input, output  apb      10 ns     4 ns        300 ps       5.7 ns
+=================  =======  ========  ==========  ===========  =================================
+
+The PHY needs 40 ps of hold on its inputs, so the shortest path from a PHY
+output flop to its pin must be at least 40 ps plus the 10 ps hold uncertainty.
+Inputs are timed with a minimum input delay of 0. A port register whose clock
+arrives later than the mean then needs hold buffers on its input path, and the
+floorplan leaves room for them beside the pin edges. CRC generation is a stage
+of its own ahead of the PHY output register.
+
+Known risks
+-----------
+
+The requirements name four risks, and the macro hold is added here. Their
+handling is given below.
+
+==========================================  =====================================================
+Risk                                        Handling
+==========================================  =====================================================
+shared-pool counter in one core cycle       registered delta and count flags (section 6.2)
+256-bit paths to 8 macros around the        RX macros directly north and TX macros directly
+keep-out                                    south of it, a register stage between the PHY
+                                            registers and the macro pins
+receive latency of 14 cycles                budget of section 10.1, measured by the testbench
+crossings become hold paths in shift        the four trees balanced to a common insertion
+                                            delay, scan_en and scan_mode left free in the flow,
+                                            remaining misses repaired as hold, no false path
+macro pins need 50 ps of hold               macro clock pins on their domain's register tree,
+                                            room for hold buffers beside the pin edges
+==========================================  =====================================================
+
+Floorplan
+=========
+
+Die size
+--------
+
+The outline is a rectangle 1.4 times as tall as it is wide, sized for 52%
+starting utilization. Utilization counts cells, taps and macros over the core
+area, as sign-off counts them, on the placed netlist after the scan swap and
+before the clock tree. The swap to scan flops adds about 0.07 um2 per flop, so
+the core is sized from the synthesized netlist with every flop counted at the
+area of its scan cell.
+
+The estimate is derived in the following table. The first synthesis sets
+the final size.
+
+=================================================  ================
+Item                                               Area (estimate)
+=================================================  ================
+8 macros, 8.36 um x 33.6 um each                   2,247 um2
+standard cells and taps before the scan swap       7,380 um2
+scan swap, about 14,000 flops                      1,020 um2
+total                                              10,650 um2
+core at 52%                                        20,480 um2
+core at 1.4 to 1, width x height                   121 um x 169 um
+=================================================  ================
+
+Data flow and placement
+-----------------------
+
+Data flows in two horizontal lanes. The receive lane is the north half. It runs
+from the PHY receive pins on the west edge through the receive link logic, the
+RX buffer macros, the ordering table and the egress to the fabric receive pins
+on the east edge. The transmit lane is the south half and runs the other way,
+from the fabric transmit pins on the east edge through the ingress, arbiter and
+packer, the TX FIFO macros and the transmit link logic to the PHY transmit pins
+on the west edge. The crossings and the clock-mux and reset logic lie in the
+middle band between the lanes, east of the keep-out. The APB logic lies near the
+north edge.
+
+Macros
+------
+
+Each macro is 8.36 um by 33.6 um, with all its signal pins on one long edge on
+M4 (the west edge in R0). Each group of four macros stands in two columns of
+two, with its west edge at 0.25 W. The RX buffer group is flush with the north
+core edge and the TX FIFO group with the south core edge, so each group lies
+directly north or south of the keep-out. The groups are 16.72 um wide and
+67.2 um tall, which leaves 7.3 um between each group and the keep-out at the
+estimated size.
+
+Each macro's pin edge faces open placement area or a channel of at least 8 um,
+never another macro. The two columns therefore stand back to back, the west
+column in R0 with its pins facing the link logic and the east column in MY with
+its pins facing the core logic. About 60% of the width then lies east of the
+macros for the core logic, which holds most of the cells. Signals pass over the
+macros on M5 to M7.
+
+Keep-out
+--------
+
+A 20 um by 20 um keep-out is reserved west of center for the die's process and
+thermal monitor, which the top level places at the node controller's hottest
+spot. Its south-west corner is at (0.25 W, H/2 - 10 um) for a die of width W
+and height H, snapped to the site grid. It is a placement
+blockage and a routing obstruction on M1 to M4, and no shape on those layers
+enters it, power rails included.
+
+Pins
+----
+
+The pins are placed by interface, as counted below.
+
+=======  ===============================================================  =====
+Edge     Interfaces                                                       Pins
+=======  ===============================================================  =====
+west     PHY receive (north half), PHY transmit (south half), phy_hi,      518
+         phy_lo, phy_link_up and phy_rate_sel (middle)
+east     fabric receive (north half), fabric transmit (south half),       753
+         core_clk (middle)
+north    APB                                                               83
+south    scan and resets                                                   38
+=======  ===============================================================  =====
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps that also run over the macros,
+M7 straps, and M8 and M9 top straps. M8 and M9 carry power only, and signals use
+M1 to M7. VDD and VSS are fed at points on the M9 straps on a 50 um grid. These
+points stand for the node controller's bumps, which is an assumption about the
+top level. The static drop must not exceed 3% per rail (18.9 mV at 0.63 V) at
+SS, with 1.5 mW per macro.
+
+Scan
+====
+
+All flops except the reset synchronizers and the clock-mux control flops become
+scan flops after the floorplan. Chains are stitched by location after the first
+global placement. There are 16 chains, each within one domain, split by flop
+count between the core, link and apb domains, and no chain ends on the first
+stage of a synchronizer. At the estimate of about 14,000 flops a chain holds
+about 875 flops.
+
+Chain i runs from scan_in[i] to scan_out[i]. The scan ports are declared in the
+RTL, with scan_out tied low there, and the chains are added in the layout. In
+shift, scan_mode and scan_en are 1 and scan_clk drives every root.
+
+Verification plan
+=================
+
+Models
+------
+
+The replay, acknowledge, credit and home-ordering rules are model-checked in
+Murphi before their RTL is written. There are two models:
+
+* A message model of two link partners at the smallest size at which requests
+  collide, with sequence numbers modulo 8, a TX FIFO of 4 slots and two credit
+  pools. It covers INIT with the seen flag, RETRY_REQ and RETRY_ACK. Its channel
+  may corrupt any flit in either direction and drop unnumbered flits, and its
+  retry timer may fire at any time. A message that a state does not expect is an
+  error. It checks credit conservation, the ack pointer, order and deadlock.
+* A cycle model of the ordering table's insert and release pipeline, with 3
+  entries, 2 addresses and the bypass of section 9.5, and of the shared-pool
+  credit counter.
+
+``make model`` runs both. Each counterexample becomes a test. A reference model
+of packing, CRC and ordering comes before the RTL.
+
+Testbench
+---------
+
+The self-checking testbench is written from this specification by someone other
+than the RTL's author. It pairs the block with a behavioral link partner and two
+fabric models. It checks that every message arrives exactly once, in queue
+order, and that HOM arrives in per-address order. Every run ends idle and checks
+that each credit pool is back at its advertised size and the TX FIFO is empty.
+Fabric models assert that credits never exceed entries and that no transfer
+completes in reset. The bench has at most 12 runs, under 40 s in total, as
+listed below.
+
+==============  ==========================================================================
+Run             Content
+==============  ==========================================================================
+workload        sustained traffic at full rate, prints ``FIGURE link_util_pct``, then single
+                messages of each class for ``FIGURE rx_latency_cycles``
+workload_lo     sustained traffic at reduced rate, prints ``FIGURE link_util_lo_pct``
+replay          random CRC errors both ways at once, targeted errors on NULL, numbered,
+                RETRY_REQ and RETRY_ACK flits, a reserved kind and an unknown LLCTRL type,
+                a retry timer shorter than the round trip, RETRY_REQ with acknowledges
+                pending, and ERR_INJ of each kind
+init            phy_link_up falling during initialization, one INIT corrupted each way over
+                a 20-cycle line, and the partner's link layer reset alone twice in
+                mid-traffic
+rate_change     full to reduced and back under retraining, in mid-traffic
+reset_core      rst_core_n alone at its minimum length, in each of the cycles after a
+                data-class header flit and with the TX FIFO full, then a counter read
+reset_phy       the same for rst_phy_n, with fabric transfers in the first cycle after it
+reset_apb_all   rst_apb_n in each phase of a counter read followed by an access, then all
+                three resets together at their minimum lengths in mid-traffic
+vn_fallback     VNA at 0 both ways, back-to-back same-vn DRS and NCB headers
+hot_saturation  two same-line HOM headers in one flit into an empty table, then more HOM
+                messages on one line than the table holds, with HOM held at the fabric
+backpressure    each class held at the fabric in turn, and the partner's buffer held
+apb             every register, unmapped addresses, W1C, apb_irq and the counters
+==============  ==========================================================================
+
+``FIGURE link_util_pct`` is the lower of the two directions' payload flits per
+link cycle, in percent. ``FIGURE rx_latency_cycles`` is the largest uncontended
+receive latency in core cycles. Each reset run also makes an access in the first
+cycle after the reset ends. Runs are selected with ``+test=NAME``.
+
+Own checks
+----------
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* A mode-switch simulation, on RTL and on the final netlist, that probes the
+  clock-mux output through a full-to-reduced-to-full switch and shows no phase
+  shorter than 500 ps.
+* A scan shift simulation through every chain, on the netlist.
+* A short four-state simulation showing no unknown control output after reset.
+* A check in CI of the placed design and the flow settings against the
+  floorplan and scan targets (utilization, keep-out, pin sides, macro
+  orientation, chains, routing layers).
+* Measurements of skew and insertion delay per domain (the link tree through the
+  mux in both rate modes), the SLVT share and the clock-gate coverage.
+
+Sign-off names
+==============
+
+The level is ``ll_port``, configured in ``signoff/ll_port.toml``, which includes
+the locked ``signoff/ll_port.limits.toml``. The modes are ``full``, ``reduced``
+and ``shift``. The corners are the kit's SS, TT and FF. The clock names of
+section 2.1 are used unchanged in the constraints and the limits.
