@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 BUILD       ?= build
 SIGNOFF_CFG := signoff/ll_port.toml
 
-.PHONY: all lint sim model ci signoff signoff-early clean
+.PHONY: all signoff signoff-early clean
 
 all: gds
 
@@ -25,8 +25,31 @@ signoff: gds
 signoff-early: place
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-ci:
-	bash .ci/run
-
 clean:
 	rm -rf $(BUILD)/*
+
+# -----------------------------------------------------------------------------
+# The CI set: RTL checks, placement, equivalence and early sign-off
+# -----------------------------------------------------------------------------
+CHECK_STEPS = check-rtl check-flow check-own
+
+.PHONY: check $(CHECK_STEPS)
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-rtl:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/rtl
+
+check-flow:
+	bash scripts/ci_flow.sh
+
+check-own:
+	python3 scripts/vt_share.py $(NETLIST) 32
+	! python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v 32

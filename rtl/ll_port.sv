@@ -5,7 +5,7 @@
 module ll_port
   import ll_pkg::*;
 #(
-  parameter int HOT_DEPTH = 32
+  parameter int HOT_DEPTH = 28
 ) (
   // clocks
   input  logic         core_clk,
