@@ -205,7 +205,6 @@ module ll_apb #(
   logic                   apb_core_copy_clk;
   logic [LINK_SNAP_W-1:0] apb_link_copy;
   logic [CORE_SNAP_W-1:0] apb_core_copy;
-  logic                   apb_link_valid;
   logic [1:0]             apb_pins_sync;
 
   ll_sync u_link_ack_sync (
@@ -229,46 +228,68 @@ module ll_apb #(
     .q  (apb_pins_sync)
   );
 
-  // A new request goes out as soon as the previous one has come back.
+  // A new request goes out as soon as the previous one has come back. The
+  // first return after reset answers no request, so it copies nothing.
+  logic apb_link_started;
+  logic apb_core_started;
+  logic apb_link_copy_en;
+  logic apb_core_copy_en;
+  logic apb_link_fresh;
+
   assign apb_link_done = (apb_link_ack_sync == apb_link_req_tgl);
   assign apb_core_done = (apb_core_ack_sync == apb_core_req_tgl);
+  assign apb_link_copy_en = apb_link_done && apb_link_started;
+  assign apb_core_copy_en = apb_core_done && apb_core_started;
 
   always_ff @(posedge clk_apb) begin
     if (apb_rst) begin
       apb_link_req_tgl <= 1'b0;
       apb_core_req_tgl <= 1'b0;
-      apb_link_valid <= 1'b0;
+      apb_link_started <= 1'b0;
+      apb_core_started <= 1'b0;
+      apb_link_fresh <= 1'b0;
     end else begin
+      apb_link_fresh <= apb_link_copy_en;
       if (apb_link_done) begin
         apb_link_req_tgl <= !apb_link_req_tgl;
-        apb_link_valid <= 1'b1;
+        apb_link_started <= 1'b1;
       end
       if (apb_core_done) begin
         apb_core_req_tgl <= !apb_core_req_tgl;
+        apb_core_started <= 1'b1;
       end
     end
   end
 
+  // The copies clear in reset, so a read before the first copy returns 0.
   ll_icg u_link_copy_gate (
     .clk    (clk_apb),
-    .en     (apb_link_done),
+    .en     (apb_link_copy_en || apb_rst),
     .test_en(scan_en),
     .gclk   (apb_link_copy_clk)
   );
 
   ll_icg u_core_copy_gate (
     .clk    (clk_apb),
-    .en     (apb_core_done),
+    .en     (apb_core_copy_en || apb_rst),
     .test_en(scan_en),
     .gclk   (apb_core_copy_clk)
   );
 
   always_ff @(posedge apb_link_copy_clk) begin
-    apb_link_copy <= link_snap;
+    if (apb_rst) begin
+      apb_link_copy <= '0;
+    end else begin
+      apb_link_copy <= link_snap;
+    end
   end
 
   always_ff @(posedge apb_core_copy_clk) begin
-    apb_core_copy <= core_snap;
+    if (apb_rst) begin
+      apb_core_copy <= '0;
+    end else begin
+      apb_core_copy <= core_snap;
+    end
   end
 
   logic [15:0] copy_crc_count;
@@ -295,25 +316,29 @@ module ll_apb #(
   logic [3:0]  irq_enable;
   logic [3:0]  irq_clear;
 
+  logic        seen_valid;
+
   always_ff @(posedge clk_apb) begin
     if (apb_rst) begin
       seen_crc_count <= '0;
       seen_retry_count <= '0;
       seen_up_count <= '0;
       seen_prst_count <= '0;
-    end else if (apb_link_valid) begin
+      seen_valid <= 1'b0;
+    end else if (apb_link_fresh) begin
       seen_crc_count <= copy_crc_count;
       seen_retry_count <= copy_retry_count;
       seen_up_count <= copy_up_count;
       seen_prst_count <= copy_prst_count;
+      seen_valid <= 1'b1;
     end
   end
 
   // The first copy after an APB reset only sets the reference values.
-  assign irq_event[0] = apb_link_valid && (copy_crc_count != seen_crc_count);
-  assign irq_event[1] = apb_link_valid && (copy_retry_count != seen_retry_count);
-  assign irq_event[2] = apb_link_valid && (copy_up_count != seen_up_count);
-  assign irq_event[3] = apb_link_valid && (copy_prst_count != seen_prst_count);
+  assign irq_event[0] = apb_link_fresh && seen_valid && (copy_crc_count != seen_crc_count);
+  assign irq_event[1] = apb_link_fresh && seen_valid && (copy_retry_count != seen_retry_count);
+  assign irq_event[2] = apb_link_fresh && seen_valid && (copy_up_count != seen_up_count);
+  assign irq_event[3] = apb_link_fresh && seen_valid && (copy_prst_count != seen_prst_count);
 
   // ---------------------------------------------------------------------------
   // Bus access
