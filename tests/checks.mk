@@ -1,0 +1,148 @@
+# =============================================================================
+# checks.mk    Mode switch, four-state and scan flush simulations
+# =============================================================================
+
+CHECKS_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_ROOT := $(abspath $(CHECKS_DIR)/..)
+include $(CHECKS_ROOT)/tools/checks_tools.mk
+
+CHECKS_BUILD   ?= $(CHECKS_ROOT)/build/checks
+CHECKS_FLOW    ?= $(CHECKS_ROOT)/build/flow
+CHECKS_RESULTS  = $(CHECKS_FLOW)/results/asap7/ll_port/base
+CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: checks test-checks modeswitch modeswitch-netlist test-modeswitch xprop test-xprop scanflush test-scanflush
+
+checks: modeswitch modeswitch-netlist xprop scanflush
+test-checks: test-modeswitch test-xprop test-scanflush
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+CHECKS_JSON   ?= $(CHECKS_ROOT)/design.json
+CHECKS_RTL    := $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_JSON)"))["files"]))'))
+CHECKS_BENCH  := $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_JSON)"))["bench"]["files"]))'))
+CHECKS_MACROS  = $(CHECKS_ROOT)/tb/fakeregfile_128x64.sv
+
+# The RTL instantiates RVT cells in its clock and gate wrappers. The kit
+# models RVT alone, so netlists get LVT and SLVT copies under their names.
+# The kit's own dff.v would define its flops twice.
+CHECKS_KIT       = $(CHECKS_PLATFORM)/verilog/stdcell
+CHECKS_KIT_FILES = $(wildcard $(CHECKS_KIT)/asap7sc7p5t_*.v) $(CHECKS_KIT)/empty.v
+CHECKS_CELLS     = $(CHECKS_BUILD)/cells
+
+$(CHECKS_BUILD)/rtl_cells.f: $(CHECKS_KIT_FILES)
+	mkdir -p $(dir $@)
+	printf '%s\n' $^ > $@
+
+$(CHECKS_CELLS)/cells.f: $(CHECKS_KIT_FILES)
+	rm -rf $(CHECKS_CELLS) && mkdir -p $(CHECKS_CELLS)
+	$(foreach file,$^,\
+	  cp $(file) $(CHECKS_CELLS)/ && \
+	  $(foreach vt,L SL,sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(vt)/g' $(file) > $(CHECKS_CELLS)/$(vt)_$(notdir $(file)) &&) true$(newline))
+	ls $(CHECKS_CELLS)/*.v > $@
+
+# $(call file-list,FILE,SOURCES)
+define file-list
+	mkdir -p $(dir $(1))
+	printf '%s\n' $(2) > $(1)
+endef
+
+define newline
+
+
+endef
+
+# -----------------------------------------------------------------------------
+# Mode switch under retraining
+# -----------------------------------------------------------------------------
+
+# The bench's rate change, full to reduced and back, with the link clock
+# probed at the glitch-free mux output
+MODESWITCH_BUILD = $(CHECKS_BUILD)/modeswitch
+MODESWITCH_TB    = $(CHECKS_DIR)/modeswitch/modeswitch_tb.sv
+
+modeswitch: $(CHECKS_BUILD)/rtl_cells.f
+	$(call file-list,$(MODESWITCH_BUILD)/rtl/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH) \
+	  $(CHECKS_DIR)/modeswitch/link_clock_rtl.sv $(MODESWITCH_TB))
+	$(call check-simulate,$< $(MODESWITCH_BUILD)/rtl/files.f,modeswitch_tb,$(MODESWITCH_BUILD)/rtl/run.log,+test=rate_change)
+	grep FIGURE $(MODESWITCH_BUILD)/rtl/run.log
+
+# Any netlist of the flow, the synthesized one by default:
+#   make modeswitch-netlist MODESWITCH_NETLIST=build/flow/results/asap7/ll_port/base/6_final.v
+MODESWITCH_NETLIST ?= $(CHECKS_FLOW)/synth/ll_port.v
+MODESWITCH_TAG      = $(notdir $(patsubst %/,%,$(dir $(abspath $(MODESWITCH_NETLIST)))))_$(basename $(notdir $(MODESWITCH_NETLIST)))
+MODESWITCH_NET_DIR  = $(MODESWITCH_BUILD)/$(MODESWITCH_TAG)
+
+modeswitch-netlist: $(CHECKS_CELLS)/cells.f
+	test -f $(MODESWITCH_NETLIST) || (echo "no netlist $(MODESWITCH_NETLIST)"; false)
+	mkdir -p $(MODESWITCH_NET_DIR)
+	python3 $(CHECKS_DIR)/modeswitch/find_link_clock.py $(MODESWITCH_NETLIST) --out $(MODESWITCH_NET_DIR)/link_clock_tap.sv
+	$(call file-list,$(MODESWITCH_NET_DIR)/files.f,$(abspath $(MODESWITCH_NETLIST)) $(CHECKS_MACROS) $(CHECKS_BENCH) \
+	  $(MODESWITCH_NET_DIR)/link_clock_tap.sv $(MODESWITCH_TB))
+	$(call check-simulate,$< $(MODESWITCH_NET_DIR)/files.f,modeswitch_tb,$(MODESWITCH_NET_DIR)/run.log,+test=rate_change)
+	grep FIGURE $(MODESWITCH_NET_DIR)/run.log
+
+# A plain select mux in place of the glitch-free one must fail
+test-modeswitch: $(CHECKS_BUILD)/rtl_cells.f
+	$(call file-list,$(MODESWITCH_BUILD)/plain_mux/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH) \
+	  $(CHECKS_DIR)/modeswitch/link_clock_rtl.sv $(MODESWITCH_TB) $(CHECKS_DIR)/cases/modeswitch_plain_mux.sv)
+	$(call check-simulate-fails,$< $(MODESWITCH_BUILD)/plain_mux/files.f,modeswitch_plain_mux,\
+	  $(MODESWITCH_BUILD)/plain_mux/run.log,+test=rate_change,link clock phases shorter than)
+
+# -----------------------------------------------------------------------------
+# Four states after reset
+# -----------------------------------------------------------------------------
+
+XPROP_BUILD = $(CHECKS_BUILD)/xprop
+
+xprop: $(CHECKS_BUILD)/rtl_cells.f
+	$(call file-list,$(XPROP_BUILD)/rtl/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_DIR)/xprop/xprop_tb.sv)
+	$(call check-simulate,$< $(XPROP_BUILD)/rtl/files.f,xprop_tb,$(XPROP_BUILD)/rtl/run.log)
+	grep -E "^(link|FIGURE)" $(XPROP_BUILD)/rtl/run.log
+
+# A unit left out of reset must fail
+test-xprop: $(CHECKS_BUILD)/rtl_cells.f
+	$(call file-list,$(XPROP_BUILD)/reset_off/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_DIR)/xprop/xprop_tb.sv \
+	  $(CHECKS_DIR)/cases/xprop_egress_reset_off.sv)
+	$(call check-simulate-fails,$< $(XPROP_BUILD)/reset_off/files.f,xprop_egress_reset_off,\
+	  $(XPROP_BUILD)/reset_off/run.log,,unknown control output)
+
+# -----------------------------------------------------------------------------
+# Scan flush through every chain
+# -----------------------------------------------------------------------------
+
+# The chains are stitched after the first global placement. The netlist is
+# written from the newer of the placed databases, or given:
+#   make scanflush SCAN_NETLIST=FILE
+SCAN_BUILD   = $(CHECKS_BUILD)/scanflush
+SCAN_DB     ?= $(firstword $(shell ls -t $(CHECKS_RESULTS)/3_place.odb $(CHECKS_RESULTS)/3_3_place_gp.odb 2>/dev/null))
+SCAN_PLACED  = $(SCAN_BUILD)/placed.v
+SCAN_NETLIST ?= $(SCAN_PLACED)
+SCAN_LEFS    = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CHECKS_PLATFORM)/lef/fakeregfile_128x64.lef
+SCAN_TB      = $(CHECKS_DIR)/scanflush/scanflush_tb.sv
+
+$(SCAN_PLACED): $(SCAN_DB)
+	test -n "$(SCAN_DB)" || (echo "no 3_place.odb or 3_3_place_gp.odb in $(CHECKS_RESULTS)"; false)
+	mkdir -p $(dir $@)
+	$(call check-write-netlist,$(SCAN_DB),$@,$(SCAN_LEFS),$(SCAN_BUILD)/write_netlist.log)
+
+$(SCAN_BUILD)/chains.txt: $(SCAN_NETLIST) $(CHECKS_DIR)/scanflush/scan_chains.py
+	python3 $(CHECKS_DIR)/scanflush/scan_chains.py $< --out $@ --bypass 5 --bypass-out $(SCAN_BUILD)/bypass.v \
+	  > $(SCAN_BUILD)/chains.log
+	tail -3 $(SCAN_BUILD)/chains.log
+
+scanflush: $(CHECKS_CELLS)/cells.f $(SCAN_BUILD)/chains.txt
+	$(call file-list,$(SCAN_BUILD)/good/files.f,$(abspath $(SCAN_NETLIST)) $(CHECKS_MACROS) $(SCAN_TB))
+	$(call check-simulate,$< $(SCAN_BUILD)/good/files.f,scanflush_tb,$(SCAN_BUILD)/good/run.log,+chains=$(SCAN_BUILD)/chains.txt)
+	grep -E "^chain|FIGURE" $(SCAN_BUILD)/good/run.log
+
+# One flop of chain 5 bypassed in a copy of the netlist must fail against
+# the chain list of the original
+test-scanflush: $(CHECKS_CELLS)/cells.f $(SCAN_BUILD)/chains.txt
+	$(call file-list,$(SCAN_BUILD)/bypass/files.f,$(SCAN_BUILD)/bypass.v $(CHECKS_MACROS) $(SCAN_TB))
+	$(call check-simulate-fails,$< $(SCAN_BUILD)/bypass/files.f,scanflush_tb,$(SCAN_BUILD)/bypass/run.log,\
+	  +chains=$(SCAN_BUILD)/chains.txt,15 of 16 chains flushed)
