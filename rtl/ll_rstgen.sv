@@ -107,9 +107,11 @@ module ll_rstgen (
     end
   end
 
-  assign restart_req = (link_state == LINK_REQ);
-  assign link_hold = (link_state != LINK_RUN);
-  assign link_rst = (link_state == LINK_CLEAR);
+  // The core reset reaches the link state at its asynchronous assertion,
+  // ahead of the first link clock edge.
+  assign restart_req = (link_state == LINK_REQ) && !link_crst;
+  assign link_hold = (link_state != LINK_RUN) || link_crst;
+  assign link_rst = (link_state == LINK_CLEAR) || link_crst;
 
   ll_sync u_busy_sync (
     .clk(clk_link),
