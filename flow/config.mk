@@ -1,0 +1,97 @@
+# =============================================================================
+# config.mk    Layout settings of ll_port for the flow
+# =============================================================================
+
+# LL_PORT_ROOT, LL_PORT_NETLIST and LL_PORT_SIZE come from flow.mk
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export PLATFORM            = asap7
+export DESIGN_NAME         = ll_port
+export DESIGN_NICKNAME     = ll_port
+export SYNTH_NETLIST_FILES = $(LL_PORT_NETLIST)
+export SDC_FILE            = $(LL_PORT_ROOT)/constraints/ll_port_flow.sdc
+export LL_PORT_SDC         = $(SDC_FILE)
+
+# RVT first: ties, taps, fillers and hold buffers. LVT and SLVT are mixed
+# in by synthesis and repair.
+export ASAP7_USE_VT        = RVT LVT SLVT
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY     = fakeregfile.*
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+
+# Repair sees setup at SS and hold at FF in every step
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# DIE_AREA and CORE_AREA, sized from the netlist with every flop at its scan
+# cell's area
+include $(LL_PORT_SIZE)
+
+export LL_KEEPOUT_SIZE     = 20
+export LL_MACRO_CHANNEL    = 8
+export LL_NONSCAN_FLOPS    = u_clkgen.* *.rst_stage*
+
+export POST_FLOORPLAN_TCL  = $(LL_PORT_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LL_PORT_ROOT)/flow/macros.tcl
+export TAPCELL_TCL         = $(LL_PORT_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(LL_PORT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(LL_PORT_ROOT)/flow/pdn_feeds.tcl
+
+# -----------------------------------------------------------------------------
+# Placement and scan
+# -----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL          = $(LL_PORT_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LL_PORT_ROOT)/flow/scan_stitch.tcl
+export LL_SCAN_CHAINS      = 16
+
+export PLACE_DENSITY       = 0.62
+export PNR_SEED            = 1
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# LVT buffers, and a skew bound, without which the tree builder spends skew
+# on data paths; the specification allows 80 ps in each domain
+export CTS_ARGS               = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -max_skew 50
+export PRE_CTS_TCL            = $(LL_PORT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(LL_PORT_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Signals on M1 to M7: M1 is reached only through pin access. M8 and M9
+# carry power alone.
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export OR_SEED                = 1
+
+# Repair on the extracted routes; the command is the router's own
+export POST_DETAIL_ROUTE_TCL  = $(LL_PORT_ROOT)/tools/route_repair.tcl
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+
+# Filler and decap cells go in after routing; the platform has no metal
+# density fill
+export PRE_FINAL_REPORT_TCL   = $(LL_PORT_ROOT)/flow/layer_rc.tcl

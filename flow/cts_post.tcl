@@ -1,0 +1,184 @@
+# =============================================================================
+# cts_post.tcl    Macro clocks, chain order, shift balance, repair
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Macro clock pins
+# -----------------------------------------------------------------------------
+
+# Each pin becomes one more sink at the depth of the registers: a buffer like
+# the nearest leaf buffer of its domain's tree, placed just outside the pin
+# edge and fed by that leaf buffer's own driver net. Leaves are found from
+# the old root net through the tree's buffers, before any macro buffer goes
+# in; gated branches are left out.
+proc is_tree_buffer {inst} {
+  string match {BUF*} [[$inst getMaster] getName]
+}
+
+proc leaf_buffers {block root} {
+  set leaves {}
+  set queue  [list [$block findNet $root]]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {[is_tree_buffer $load_inst]} {
+        lappend queue [[$load_inst findITerm Y] getNet]
+      } else {
+        incr sinks
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$sinks > 0 && $driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+set leaves [dict create]
+foreach entry $::ll_macro_clocks {
+  set root [lindex $entry 2]
+  if {![dict exists $leaves $root]} {
+    dict set leaves $root [leaf_buffers $block $root]
+  }
+}
+
+set macro_count 0
+foreach entry $::ll_macro_clocks {
+  lassign $entry inst_name pin_name root
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set best {}
+  foreach leaf [dict get $leaves $root] {
+    lassign [[$leaf findITerm Y] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  set leaf [lindex $best 1]
+
+  # Outside the macro's pin edge, level with the pin. The pin loads 25 fF,
+  # so its buffer is the tree's strongest.
+  set box [$inst getBBox]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {double([$box xMin]) / $dbu - 1.0}]
+  } else {
+    set x [expr {double([$box xMax]) / $dbu + 1.0}]
+  }
+  set y [expr {double($pin_y) / $dbu}]
+
+  $iterm connect [[$leaf findITerm A] getNet]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $iterm] \
+    -location [list $x $y] -buffer_name clkbuf_macro_$macro_count -net_name clknet_macro_$macro_count
+  puts "clock tree: $inst_name/$pin_name beside [$leaf getName]"
+  incr macro_count
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+
+source $::env(LL_PORT_ROOT)/flow/scan_reorder.tcl
+
+# -----------------------------------------------------------------------------
+# Balance for shift
+# -----------------------------------------------------------------------------
+
+# In shift scan_clk drives all three trees through the scan muxes, and the
+# crossings between the domains become hold paths. The tree builder already
+# delays scan_clk towards the shallower trees; what is left over 20 ps at SS
+# is made up with buffers on scan_clk's own branch into each scan mux, which
+# leaves the functional insertion delays alone.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set domains {core core_clk u_core_mux link {phy_hi phy_lo} u_hi_mux apb apb_clk u_apb_mux}
+set domain_of [dict create]
+foreach {domain clocks mux} $domains {
+  foreach pin [all_registers -clock [get_clocks $clocks] -clock_pins] {
+    dict set domain_of [get_full_name $pin] $domain
+  }
+}
+
+proc shift_means {domain_of} {
+  set sum [dict create]
+  set count [dict create]
+  dict for {pin latency} [dict get [::clock_arrival::sinks scan_clk] slow] {
+    set name [get_full_name $pin]
+    if {[dict exists $domain_of $name]} {
+      set domain [dict get $domain_of $name]
+      dict set sum $domain [expr {([dict exists $sum $domain] ? [dict get $sum $domain] : 0.0) + $latency}]
+      dict incr count $domain
+    }
+  }
+  set means [dict create]
+  dict for {domain total} $sum {
+    dict set means $domain [expr {round($total / [dict get $count $domain])}]
+  }
+  return $means
+}
+
+set means [shift_means $domain_of]
+puts "clock tree: mean scan_clk arrival at SS by domain $means"
+set added 0
+for {set round 0} {$round < 12} {incr round} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early {}
+  foreach {domain clocks mux} $domains {
+    if {$latest - [dict get $means $domain] > 20} {
+      lappend early $mux
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach mux $early {
+    set cell [get_cells -filter "ref_name =~ AO22*" "u_clkgen?${mux}?*"]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins -of_objects $cell -filter "name == B1"] \
+      -buffer_name clkbuf_shift_$added -net_name clknet_shift_$added
+    incr added
+  }
+  estimate_parasitics -placement
+  set means [shift_means $domain_of]
+}
+detailed_placement
+puts "clock tree: mean scan_clk arrival at SS after $added shift buffers $means"
+
+# -----------------------------------------------------------------------------
+# Constraints behind the tree
+# -----------------------------------------------------------------------------
+
+# Port budgets now count from the mean register clock arrival. The SDC
+# gives ports delays against several clocks with -add_delay, so the delays
+# read before the tree go first, or they would stay beside the new ones.
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
+source $::env(LL_PORT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,250 @@
+# =============================================================================
+# flow.mk    Synthesis, layout and hand-off views of ll_port
+# =============================================================================
+
+# Each stage keeps its database and runs again only when the content of its
+# own inputs changes or an earlier stage has run again.
+
+LL_PORT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef TOOLS_DIR
+include $(LL_PORT_ROOT)/tools/tools.mk
+endif
+
+FLOW_BUILD   ?= $(LL_PORT_ROOT)/build/flow
+FLOW_STAMPS   = $(FLOW_BUILD)/stamps
+FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/ll_port/base
+FLOW_LOGS     = $(FLOW_BUILD)/logs/asap7/ll_port/base
+FLOW_VIEWS    = $(FLOW_BUILD)/views
+SYNTH_DIR     = $(FLOW_BUILD)/synth
+NETLIST       = $(SYNTH_DIR)/ll_port.v
+SIZE_MK       = $(FLOW_BUILD)/size.mk
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+
+# RTL sources as design.json lists them
+DESIGN_JSON    ?= $(LL_PORT_ROOT)/design.json
+DESIGN_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+CONSTRAINTS    := $(wildcard $(LL_PORT_ROOT)/constraints/*.sdc)
+
+# Cells, taps and macros over the core after the scan swap
+FLOW_UTILIZATION ?= 0.52
+
+# The platform sets its own dont-use list, which the command line replaces.
+# DFFHQx4 and DFFLQx4 have no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LL_PORT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+  LL_PORT_ROOT=$(LL_PORT_ROOT) LL_PORT_NETLIST=$(NETLIST) LL_PORT_SIZE=$(SIZE_MK) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_VARIABLES)
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# $(FLOW_STAMPS)/NAME.sum changes its time only when the listed files change
+# their content
+define content-stamp
+$(FLOW_STAMPS)/$(1).sum: $(3) FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_SHARED = $(LL_PORT_ROOT)/flow/config.mk $(CONSTRAINTS)
+
+$(eval $(call content-stamp,synth,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)) \
+  $(LL_PORT_ROOT)/tools/synth.tcl $(CONSTRAINTS)))
+$(eval $(call content-stamp,floorplan,$(NETLIST) $(FLOW_SHARED) \
+  $(addprefix $(LL_PORT_ROOT)/flow/,size.tcl floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl pdn_feeds.tcl layer_rc.tcl),\
+  $(FLOW_STAMPS)/synth.done))
+$(eval $(call content-stamp,place,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,pins.tcl scan_stitch.tcl)))
+$(eval $(call content-stamp,cts,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_reorder.tcl)))
+$(eval $(call content-stamp,route,$(FLOW_SHARED) $(LL_PORT_ROOT)/tools/route_repair.tcl))
+$(eval $(call content-stamp,final,$(FLOW_SHARED) $(LL_PORT_ROOT)/flow/layer_rc.tcl))
+$(eval $(call content-stamp,views,$(FLOW_SHARED) $(LL_PORT_ROOT)/flow/views.tcl))
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place place-global cts route final gds views
+
+synth: $(FLOW_STAMPS)/synth.done
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
+	$(call synthesize,$(SYNTH_DIR),ll_port,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)),$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc)
+	touch $@
+
+# Outline from the netlist, then the flow's floorplan steps
+floorplan: $(FLOW_STAMPS)/floorplan.done
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sum
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	LL_PORT_NETLIST=$(NETLIST) LL_SIZE_OUT=$(SIZE_MK) LL_UTILIZATION=$(FLOW_UTILIZATION) LL_ASPECT=1.4 \
+	LL_CORE_MARGIN=2.16 LL_NONSCAN_FLOPS="u_clkgen.* *.rst_stage*" \
+	LL_SIZE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
+	$(call layout-script,$(LL_PORT_ROOT)/flow/size.tcl,$(FLOW_LOGS)/0_size.log)
+	tail -1 $(FLOW_LOGS)/0_size.log
+	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(LL_PORT_ROOT)/constraints/ll_port_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(LL_PORT_ROOT)/constraints/ll_port_flow.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+# Placement through global placement alone, for CI
+place-global: $(FLOW_STAMPS)/place-global.done
+$(FLOW_STAMPS)/place-global.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# The legalized placement, with its DEF and netlist for early sign-off and
+# equivalence
+place: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/placed-views.done
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place-global.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+cts: $(FLOW_STAMPS)/cts.done
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum $(FLOW_STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+route: $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+final: $(FLOW_STAMPS)/final.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/route.done
+	$(ORFS) do-finish
+	touch $@
+
+gds: $(FLOW_STAMPS)/gds.done
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/final.done
+	$(ORFS) do-gds
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# One session for each view, and for each corner of the timing views, so
+# that no corner's figures leak into another's
+VIEW_KINDS = def netlist lef liberty-slow liberty-fast spef-slow spef-fast sdc-full sdc-reduced sdc-shift
+
+views: $(FLOW_STAMPS)/views.done
+$(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/views.sum $(FLOW_STAMPS)/gds.done
+	mkdir -p $(FLOW_VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/ll_port.gds
+	$(foreach kind,$(VIEW_KINDS),\
+	  LL_VIEW=$(kind) LL_VIEWS=$(FLOW_VIEWS) LL_PORT_ROOT=$(LL_PORT_ROOT) LL_DB=$(FLOW_RESULTS)/6_final.odb \
+	  LL_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
+	  LL_PLATFORM=$(PLATFORM_DIR) \
+	  $(call layout-script,$(LL_PORT_ROOT)/flow/views.tcl,$(FLOW_LOGS)/7_view_$(kind).log)$(newline))
+	touch $@
+
+define newline
+
+
+endef
+
+# -----------------------------------------------------------------------------
+# Placed design: DEF and netlist, checks, equivalence
+# -----------------------------------------------------------------------------
+
+FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+FLOW_SS_LIBS = $(foreach vt,R L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The legalized placement, after the scan swap and before the tree
+CHECK_STAGE ?= 3_place
+
+.PHONY: check-floorplan test-check-floorplan test-check-placed
+check-floorplan: $(FLOW_STAMPS)/place.done
+	CHECK_DB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb CHECK_CONFIG=$(LL_PORT_ROOT)/flow/config.mk \
+	CHECK_UTILIZATION=$(FLOW_UTILIZATION) CHECK_SDC=$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc \
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(FLOW_SS_LIBS)" \
+	$(call layout-script,$(LL_PORT_ROOT)/scripts/check_floorplan.tcl,$(FLOW_LOGS)/check_floorplan.log)
+	grep -E "^(PASS|FAIL)|passed" $(FLOW_LOGS)/check_floorplan.log
+
+# The check must fail on a floorplan whose transmit group faces itself and
+# whose keep-out is off its place
+BAD_CASE = $(LL_PORT_ROOT)/tests/cases/floorplan_bad
+test-check-floorplan:
+	mkdir -p $(FLOW_BUILD)/tests
+	if CHECK_DEF=$(BAD_CASE)/ll_port.def CHECK_CONFIG=$(LL_PORT_ROOT)/flow/config.mk \
+	   CHECK_UTILIZATION=$(FLOW_UTILIZATION) CHECK_SDC=$(BAD_CASE)/clocks.sdc \
+	   CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(FLOW_SS_LIBS)" \
+	   $(PNR_EXE) -threads 1 -no_init -exit $(LL_PORT_ROOT)/scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/floorplan_bad.log 2>&1; \
+	then echo "check_floorplan passed a bad floorplan"; false; fi
+	grep -q "^FAIL keepout:" $(FLOW_BUILD)/tests/floorplan_bad.log
+	grep -q "^FAIL macro_pins: u_txq" $(FLOW_BUILD)/tests/floorplan_bad.log
+	echo "check_floorplan failed on the bad floorplan, as it must"
+
+PLACED_DIR     = $(FLOW_BUILD)/placed
+PLACED_DEF     = $(PLACED_DIR)/ll_port.def
+PLACED_NETLIST = $(PLACED_DIR)/ll_port.v
+
+.PHONY: placed-views check-placed equivalence
+placed-views: $(FLOW_STAMPS)/placed-views.done
+$(FLOW_STAMPS)/placed-views.done: $(FLOW_STAMPS)/place.done $(LL_PORT_ROOT)/flow/views.tcl
+	mkdir -p $(PLACED_DIR)
+	$(foreach kind,def netlist,\
+	  LL_VIEW=$(kind) LL_VIEWS=$(PLACED_DIR) LL_PORT_ROOT=$(LL_PORT_ROOT) LL_DB=$(FLOW_RESULTS)/3_place.odb \
+	  LL_LEFS="$(FLOW_LEFS)" LL_PLATFORM=$(PLATFORM_DIR) \
+	  $(call layout-script,$(LL_PORT_ROOT)/flow/views.tcl,$(FLOW_LOGS)/3_view_$(kind).log)$(newline))
+	touch $@
+
+# Constraints that match, endpoints that are timed, legal macros, joined
+# supplies
+check-placed: $(FLOW_STAMPS)/place.done
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc \
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(FLOW_SS_LIBS)" \
+	$(call layout-script,$(LL_PORT_ROOT)/scripts/check_placed.tcl,$(FLOW_LOGS)/check_placed.log)
+	grep -E "^(PASS|FAIL)|passed" $(FLOW_LOGS)/check_placed.log
+
+# The placed netlist against the RTL, scan held off, in two proofs: the
+# synthesized netlist against the RTL, and the placed netlist against the
+# synthesized one
+FLOW_CLOCKS = core_clk phy_hi phy_lo apb_clk scan_clk
+equivalence: $(FLOW_STAMPS)/placed-views.done
+	$(call prove-equivalence,$(FLOW_BUILD)/equivalence/synth,ll_port,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)),\
+	  $(NETLIST),$(FLOW_SS_LIBS),$(FLOW_CLOCKS),$(SYNTH_DIR)/stages)
+	$(call prove-netlists,$(FLOW_BUILD)/equivalence/placed,ll_port,$(NETLIST),$(PLACED_NETLIST),$(FLOW_SS_LIBS),$(FLOW_CLOCKS))
+
+# A variable's value, for scripts
+print-%:
+	@echo $($*)
+
+# -----------------------------------------------------------------------------
+# Timing by clock and unit
+# -----------------------------------------------------------------------------
+
+# $(FLOW_BUILD)/timing/STAGE_MODE_CORNER.rpt for STAGE 3_place, 4_cts,
+# 5_route or 6_final, at SS or FF
+TIMING_STAGE  ?= 3_place
+TIMING_CORNER ?= SS
+.PHONY: timing
+timing:
+	mkdir -p $(FLOW_BUILD)/timing
+	$(foreach mode,full reduced shift,\
+	  LL_MODE=$(mode) LL_CORNER=$(TIMING_CORNER) LL_DB=$(FLOW_RESULTS)/$(TIMING_STAGE).odb \
+	  LL_PORT_ROOT=$(LL_PORT_ROOT) LL_LEFS="$(FLOW_LEFS)" LL_PLATFORM=$(PLATFORM_DIR) \
+	  LL_REPORT=$(FLOW_BUILD)/timing/$(TIMING_STAGE)_$(mode)_$(TIMING_CORNER).rpt \
+	  $(call layout-script,$(LL_PORT_ROOT)/flow/report_timing.tcl,$(FLOW_LOGS)/timing_$(TIMING_STAGE)_$(mode)_$(TIMING_CORNER).log)$(newline))
+	head -20 $(FLOW_BUILD)/timing/$(TIMING_STAGE)_*_$(TIMING_CORNER).rpt
+
+# The placed check must fail on constraints that name a missing port and
+# leave most endpoints open
+test-check-placed: $(FLOW_STAMPS)/place.done
+	mkdir -p $(FLOW_BUILD)/tests
+	if CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=$(LL_PORT_ROOT)/tests/cases/placed_bad/ll_port.sdc \
+	   CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(FLOW_SS_LIBS)" \
+	   $(PNR_EXE) -threads 1 -no_init -exit $(LL_PORT_ROOT)/scripts/check_placed.tcl > $(FLOW_BUILD)/tests/placed_bad.log 2>&1; \
+	then echo "check_placed passed bad constraints"; false; fi
+	grep -q "^FAIL sdc_matches:" $(FLOW_BUILD)/tests/placed_bad.log
+	grep -q "^FAIL unconstrained_endpoints:" $(FLOW_BUILD)/tests/placed_bad.log
+	echo "check_placed failed on the bad constraints, as it must"

@@ -1,0 +1,58 @@
+# =============================================================================
+# pdn_feeds.tcl    Supply pins at the bump points on M9
+# =============================================================================
+
+# The node controller's bumps reach the M9 straps on a 50 um grid. Each net
+# gets a pin on its own strap nearest to every grid point, and is fed there
+# alone.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set m9    [$tech findLayer M9]
+set pitch [expr {50 * $dbu}]
+set half  [expr {1 * $dbu}]
+
+foreach net_name {VDD VSS} {
+  set net   [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m9 && ![$box isVia]} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+
+  for {set y [expr {$pitch / 2}]} {$y < [$die yMax]} {incr y $pitch} {
+    for {set x [expr {$pitch / 2}]} {$x < [$die xMax]} {incr x $pitch} {
+      set best {}
+      foreach strap $straps {
+        lassign $strap x0 x1 y0 y1
+        if {$y - $half < $y0 || $y + $half > $y1} {
+          continue
+        }
+        set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $x0 $x1]
+        }
+      }
+      if {$best eq {}} {
+        continue
+      }
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $m9 [lindex $best 1] [expr {$y - $half}] [lindex $best 2] [expr {$y + $half}]
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
+
+# M8 and M9 have no resistance in the platform, which stops drop analysis
+source $::env(LL_PORT_ROOT)/flow/layer_rc.tcl
