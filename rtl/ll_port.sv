@@ -156,6 +156,7 @@ module ll_port
   logic [NUM_CLASSES-1:0] fab_tx_crd_q;
   logic                  lnk_rd_en;
   logic [6:0]            lnk_rd_addr;
+  logic [7:0]            lnk_rd_ptr;
   logic [230:0]          lnk_rd_flit;
   logic [7:0]            lnk_wr_ptr;
   logic [7:0]            lnk_ack_ptr;
@@ -336,6 +337,7 @@ module ll_port
     .link_rst   (link_rst),
     .lnk_rd_en  (lnk_rd_en),
     .lnk_rd_addr(lnk_rd_addr),
+    .lnk_rd_ptr (lnk_rd_ptr),
     .lnk_rd_flit(lnk_rd_flit),
     .lnk_wr_ptr (lnk_wr_ptr),
     .lnk_ack_ptr(lnk_ack_ptr)
@@ -351,6 +353,7 @@ module ll_port
     .cfg_inj_kind (cfg_inj_kind),
     .lnk_rd_en    (lnk_rd_en),
     .lnk_rd_addr  (lnk_rd_addr),
+    .lnk_rd_ptr   (lnk_rd_ptr),
     .lnk_rd_flit  (lnk_rd_flit),
     .lnk_wr_ptr   (lnk_wr_ptr),
     .lnk_ack_ptr  (lnk_ack_ptr),

@@ -140,7 +140,7 @@ module ll_rx_link (
   // Link state and receiver state
   // ---------------------------------------------------------------------------
   logic       discard;
-  logic [6:0] dup_left;
+  logic [7:0] dup_left;
   logic       proc;
   logic       fault;
   logic       init_err;
@@ -169,9 +169,12 @@ module ll_rx_link (
   // Replayed duplicates are dropped, but their control fields were filled in
   // afresh when they were sent and counted in the sender's totals, so they
   // are acted on.
-  assign accept = proc && is_num && !dropping && (dup_left == 7'd0);
+  assign accept = proc && is_num && !dropping && (dup_left == 8'd0);
   assign fields = proc && !is_llc && !dropping;
-  assign ack_ok = proc && is_ack && !ack_dist[7];
+  // A start up to 128 behind the expected number is a replay of flits
+  // already taken: a timer-repeated request can be answered after a whole
+  // TX FIFO of 128 has been accepted.
+  assign ack_ok = proc && is_ack && (!ack_dist[7] || (ack_dist == 8'd128));
   assign partner_reset = lnk_up && good && is_init && !init_seen_bit && !partner_reset_seen;
   assign timer_fire = lnk_up && discard && lnk_active && (timer == cfg_retry_timer);
   assign retry = lnk_up && !lnk_active || fault || up_discard || timer_fire;
@@ -211,9 +214,9 @@ module ll_rx_link (
       end
 
       if (ack_ok) begin
-        dup_left <= ack_dist[6:0];
-      end else if (proc && is_num && !dropping && (dup_left != 7'd0)) begin
-        dup_left <= dup_left - 7'd1;
+        dup_left <= ack_dist;
+      end else if (proc && is_num && !dropping && (dup_left != 8'd0)) begin
+        dup_left <= dup_left - 8'd1;
       end
 
       if (accept) begin

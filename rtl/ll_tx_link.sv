@@ -16,6 +16,7 @@ module ll_tx_link (
   // TX FIFO
   output logic         lnk_rd_en,
   output logic [6:0]   lnk_rd_addr,
+  output logic [7:0]   lnk_rd_ptr,
   input  logic [230:0] lnk_rd_flit,
   input  logic [7:0]   lnk_wr_ptr,
   output logic [7:0]   lnk_ack_ptr,
@@ -85,6 +86,7 @@ module ll_tx_link (
 
   assign lnk_rd_en = lnk_active && (sel == SEL_NUM);
   assign lnk_rd_addr = rd_ptr[6:0];
+  assign lnk_rd_ptr = rd_ptr;
 
   always_ff @(posedge clk_link) begin
     if (link_rst) begin

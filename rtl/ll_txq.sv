@@ -16,6 +16,7 @@ module ll_txq (
   input  logic         link_rst,
   input  logic         lnk_rd_en,
   input  logic [6:0]   lnk_rd_addr,
+  input  logic [7:0]   lnk_rd_ptr,
   output logic [230:0] lnk_rd_flit,
   output logic [7:0]   lnk_wr_ptr,
   input  logic [7:0]   lnk_ack_ptr
@@ -111,7 +112,10 @@ module ll_txq (
     assign wr_seen[i] = ^wr_gray_sync[7:i];
   end
 
-  assign rel_ptr_next = rel_ptr + {7'd0, (rel_ptr != lnk_ack_ptr)};
+  // Release stops at the read pointer as well: after a second RETRY_REQ has
+  // rewound the reads, acknowledges can run ahead of them, and a released
+  // slot could be written again before it is replayed.
+  assign rel_ptr_next = rel_ptr + {7'd0, (rel_ptr != lnk_ack_ptr) && (rel_ptr != lnk_rd_ptr)};
 
   always_ff @(posedge clk_link) begin
     if (link_rst) begin
