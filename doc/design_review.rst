@@ -10,9 +10,11 @@ Findings
 The plan of ll_port was reviewed against the requirements before design work,
 by reviewers who had no part in it and who worked concrete cases through it.
 Findings R1 to R12 come from that review. A second review of the plan as made
-exact gave S1 to S4. Every fix is part of the specification, and every finding
-is covered by a testbench run (+test=NAME), a model run (make model) or a flow
-or sign-off check.
+exact gave S1 to S4. The protocol models then found six faults in the protocol
+as first written and one assumption that it needs, M1 to M7. Every fix is part
+of the specification. Every finding is covered by a testbench run
+(+test=NAME), a model run (make model, with the name of the run), a directed
+case in tests/cases, or a flow or sign-off check.
 
 The findings are listed below.
 
@@ -20,28 +22,31 @@ The findings are listed below.
 No.   Failing case                                    Severity       Fix                                             Covered by
 ====  ==============================================  =============  ==============================================  ============================
 R1    A NULL flit returning 2 credits of HOM VN0 and  deadlock       RETRY_REQ and RETRY_ACK carry the expected      +test=replay, end-of-run
-      3 acknowledges fails CRC. Replay resends only                  number and 13 running credit totals. The        pool and TX FIFO check,
-      numbered flits with fresh control fields, so                   receiver sets its ack pointer and adds each     make model
+      3 acknowledges fails CRC. Replay resends only                  number and 13 running credit totals. The        pool and TX FIFO check, make
+      numbered flits with fresh control fields, so                   receiver sets its ack pointer and adds each     model (link, link_both)
       the pool stays short and the ack pointer lags                  pool's difference (spec 7.4).
       for good. About 40 such errors fill the TX
       FIFO.
-R2    With errors in both directions, each side's     deadlock,      LLCTRL with a good CRC is always acted on.      make model, +test=replay
-      RETRY_REQ fails CRC at the other, which is      duplication    RETRY_ACK carries its start number, and the
+R2    With errors in both directions, each side's     deadlock,      LLCTRL with a good CRC is always acted on.      make model (link,
+      RETRY_REQ fails CRC at the other, which is      duplication    RETRY_ACK carries its start number, and the     link_both), +test=replay
       discarding, and the link stays dead. A                         receiver drops the duplicates it counts from
       RETRY_REQ repeated by the timer also makes the                 it (spec 7.3).
       partner replay flits already accepted, which
       arrive twice.
-R3    HOM A1 is released in the cycle in which A2,    deadlock       An entry released in the comparison cycle is    make model,
-      to the same line, is compared. A2 waits on A1                  left out of the match, and the cycle model      +test=hot_saturation
-      for ever, later A messages chain behind it,                    includes this bypass (spec 9.5).
-      the table fills and HOM stops.
-R4    With VNA at 0, two DRS headers of vn 0 are      deadlock       The pool is chosen first, and a second header   +test=vn_fallback,
-      paired. The pair costs 3 and the pool holds 2,                 is paired only when that pool covers the pair   make model
-      so the flit waits for ever and blocks all DRS.                 (spec 6.2).
-R5    The partner sends HF(H1,H2), two data flits,    deadlock       Data entries go on their own lists per class    +test=workload,
-      HF(H3,H4) and the rest of D2. On one list the                  and pool, each header takes the head of its     +test=vn_fallback
-      egress sends H1, then finds HE34 ahead of D2                   data list, and a register per class holds a
-      and stops.                                                     pair's second header (spec 9.4, 9.6).
+R3    HOM A1 is released in the cycle in which A2,    deadlock       An entry released in the comparison cycle is    +test=hot_saturation, make
+      to the same line, is compared. A2 waits on A1                  left out of the match, and the cycle model      model (cycle and
+      for ever, later A messages chain behind it,                    includes this bypass (spec 9.5).                cycle_depth2 pass,
+      the table fills and HOM stops.                                                                                 cycle_nobypass and
+                                                                                                                     cycle_nobypass_live fail),
+                                                                                                                     case ll_model_hot_bypass
+R4    With VNA at 0, two DRS headers of vn 0 are      deadlock       The pool is chosen first, and a second header   +test=vn_fallback, make
+      paired. The pair costs 3 and the pool holds 2,                 is paired only when that pool covers the pair   model (cycle), case
+      so the flit waits for ever and blocks all DRS.                 (spec 6.2).                                     ll_model_vna_same_cycle
+R5    The partner sends HF(H1,H2), two data flits,    deadlock       Data entries go on their own list per data      +test=workload,
+      HF(H3,H4) and the rest of D2. On one list the                  class in link order, each header takes the      +test=vn_fallback
+      egress sends H1, then finds HE34 ahead of D2                   head of its data list, and a register per
+      and stops.                                                     class holds a pair's second header (spec 9.4,
+                                                                     9.6).
 R6    A DRS message frees two ingress entries, so     overflow,      One pulse per message when its last entry       fabric model credit
       one pulse per entry returns 8 credits for 4     throughput     leaves, and 6 entries and 6 credits per class   assertion, +test=workload,
       messages and the next burst overflows. With 4                  (interface 3.3).                                +test=backpressure
@@ -62,31 +67,31 @@ R9    rst_core_n alone discards HOM headers whose     overflow       The fabric'
       fab_tx_rdy is still high at the first edge of
       the reset, so one transfer goes into logic in
       reset.
-R10   In shift, scan_en held at 1 stops the timer at  sign-off       The flow's constraints leave scan_en and        shift hold at FF in
-      every clock gate, so the flow leaves most       failure        scan_mode free, and only the sign-off modes     make signoff
-      flops untimed and repairs no hold among them.                  apply the case analysis (spec 2.3).
+R10   In shift, scan_en held at 1 stops the timer at  sign-off       The flow's constraints leave scan_en and        shift hold at FF in make
+      every clock gate, so the flow leaves most       failure        scan_mode free, and only the sign-off modes     signoff, scan flush (make -f
+      flops untimed and repairs no hold among them.                  apply the case analysis (spec 2.3).             tests/checks.mk scanflush)
       A chain hop then misses hold by about 30 ps at
       FF.
-R11   At 115 um by 161 um and 52%, 7,381 um2 is left  target miss    The core is sized with every flop at its scan   make floorplan, utilization
-      for cells, but the swap of about 14,000 flops                  cell's area, and 52% is measured after the      in make signoff
-      to scan cells adds about 1,020 um2, 5.5                        swap. The estimate becomes 121 um by 169 um
-      points, before the tree.                                       (spec 11.1).
-R12   With both macro groups east of the keep-out,    congestion,    Each macro group sits directly north or south   make place-global, cell area
-      about 29,000 core instances share the east 43%  timing         of the keep-out with its west edge at 0.25 W,   per region and route
-      of the die at about 73% local density, while                   which leaves about 60% of the width for the     overflow in the runs table
-      the link side is below 30%.                                    core (spec 11.3).
+R11   At 115 um by 161 um and 52%, 7,381 um2 is left  target miss    The core is sized with every flop at its scan   floorplan check (make -f
+      for cells, but the swap of about 14,000 flops                  cell's area, and 52% is measured after the      flow/flow.mk
+      to scan cells adds about 1,020 um2, 5.5                        swap. The flow sizes the die from each          check-floorplan),
+      points, before the tree.                                       synthesis (spec 11.1).                          utilization in make signoff
+R12   With both macro groups east of the keep-out,    congestion,    Each macro group sits directly north or south   floorplan check, make
+      about 29,000 core instances share the east 43%  timing         of the keep-out with its west edge at 0.25 W,   place-global, cell area per
+      of the die at about 73% local density, while                   which leaves about 60% of the width for the     region and route overflow in
+      the link side is below 30%.                                    core (spec 11.3).                               the runs table
 S1    The ack pointer moves by up to 3 per flit and   data           A release pointer steps by one per link cycle   Gray assertion,
       by many on a RETRY message, so several bits of  corruption     towards the ack pointer and crosses instead.    +test=replay,
       its Gray code change at once. The core can                     An assertion checks that one Gray bit changes   +test=rate_change
       sample a wrong pointer and overwrite                           per cycle (spec 7.2).
       unacknowledged slots.
-S2    The receiver has accepted 40 to 42 with 3       flit loss      Sending an expected number clears the pending   make model, +test=replay
-      acknowledges pending when 43 fails.                            acknowledge count, and RETRY_REQ and RETRY_ACK
+S2    The receiver has accepted 40 to 42 with 3       flit loss      Sending an expected number clears the pending   make model (link,
+      acknowledges pending when 43 fails.                            acknowledge count, and RETRY_REQ and RETRY_ACK  link_both), +test=replay
       RETRY_REQ(43) sets the partner's ack pointer                   carry zero ack and credit counts (spec 5.4,
       to 43, and the pending 3 then move it to 46,                   7.2).
       so 43 to 45 are released unreceived.
-S3    INITs still in flight when a side comes up are  livelock,      The INIT seen flag. A side comes up on INIT     make model, +test=init,
-      taken as a partner reset, and the restart       hang           with the flag at 1 or a good non-INIT flit      +test=reset_phy
+S3    INITs still in flight when a side comes up are  livelock,      The INIT seen flag. A side comes up on INIT     make model (link),
+      taken as a partner reset, and the restart       hang           with the flag at 1 or a good non-INIT flit      +test=init, +test=reset_phy
       repeats. If each side sends INIT only until it                 after an INIT, and while up only an INIT with
       receives one, a single corrupted INIT leaves                   the flag at 0 restarts the link (spec 8.1,
       the partner waiting for ever.                                  8.3).
@@ -97,10 +102,45 @@ S4    The port budgets take the clock at the block's  timing         None in the
       absorb.                                                        notes, section 4). Input hold at a minimum
                                                                      delay of 0 needs hold buffers, for which the
                                                                      floorplan leaves room.
+M1    A control field on a replayed flit that is      deadlock       A duplicate's payload is dropped and its        make model (link passes,
+      dropped as a duplicate is lost. The partner                    control field acted on. The fields of flits     link_dup_control fails),
+      filled it in afresh and counted it in its                      dropped in DISCARD stay ignored (spec 7.3).     case ll_model_dup_control,
+      totals, so no RETRY exchange restores it, a                                                                    +test=replay
+      pool stays short and slots stay unreleased.
+M2    A timer-repeated RETRY message could be older   data           The PHY keeps order, so the expected number of  make model (link,
+      than what was already applied, move the ack     corruption     a RETRY message lies between the ack and write  link_both), ack window
+      pointer back or add a stale credit total.                      pointers and each total differs by less than    assertion
+                                                                     128. Setting the ack pointer moves it only
+                                                                     forward (spec 7.2).
+M3    A CRC error after an INIT was received and      deadlock       The side comes up in DISCARD and sends          make model (link passes,
+      before the side is up is ignored. If the flit                  RETRY_REQ with expected number 0, so the        link_init_retry fails), case
+      was the partner's first NULL, its credit                       RETRY_ACK restores the credits (spec 8.1).      ll_model_init_crc,
+      returns are lost for good.                                                                                     +test=init
+M4    A RETRY_ACK that answers a timer-repeated       duplication    A start up to 128 behind the expected number,   make model (link passes,
+      request after a whole TX FIFO of 128 flits was                 128 included, is a replay (spec 7.3).           link_window fails), case
+      accepted has d = 128. With a window of d < 128                                                                 ll_model_retry_window
+      it is ignored, and the replay is accepted a
+      second time.
+M5    A second RETRY_REQ rewinds the read pointer,    data           The release pointer stops at the read pointer   make model (link passes,
+      and a later acknowledge releases a slot that    corruption     as well as at the ack pointer (spec 7.2).       link_release fails), case
+      still has to be replayed. The core can write                                                                   ll_model_release_hold,
+      it before the replay reads it.                                                                                 +test=replay
+M6    A NULL, RETRY_REQ or RETRY_ACK dropped          deadlock,      None in the block. The protocol relies on the   make model (link passes,
+      silently loses credits or acknowledges, or      duplication    PHY never dropping a flit silently (spec 8.5,   link_lossy fails), cases
+      lets a replay be accepted twice, since nothing                 integration notes, section 2.3).                ll_model_lost_null,
+      starts a retry.                                                                                                ll_model_lost_retry_req and
+                                                                                                                     ll_model_lost_retry_ack
+M7    A link reset that ends with flits in flight     overflow       A restart holds the link for about 54 link      make model (link passes,
+      lets a stale INIT with the seen flag at 1                      cycles or more, and the PHY round trip must be  link_short_reset fails),
+      bring the reset side up while the partner                      shorter than the hold (spec 3.2, integration    case ll_model_short_reset,
+      keeps its old credits.                                         notes, section 2.3).                            +test=reset_phy, +test=init
 ====  ==============================================  =============  ==============================================  ============================
 
 The checks in the last column that name neither a run nor a make target are
-made in every testbench run. The end-of-run check finds each credit pool back at its advertised size and
-the TX FIFO empty. The fabric models assert that credits never exceed entries and
-that no transfer completes in reset. The Gray assertion checks that the release
-pointer's Gray code changes one bit per cycle.
+made in every testbench run. The end-of-run check finds each credit pool back at
+its advertised size and the TX FIFO empty. The fabric models assert that credits
+never exceed entries and that no transfer completes in reset. The Gray assertion
+checks that the release pointer's Gray code changes one bit per cycle, and the
+ack window assertion checks that the expected number of each RETRY message lies
+between the ack and write pointers. A case named ll_model_NAME restates the
+counterexample of a model run at full size, as a directed test.

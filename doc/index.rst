@@ -10,5 +10,5 @@ controller, a flat ASAP7 block at 1.0 GHz. Its documents are the following:
 * `Interface specification <interface.rst>`_, the ports, their timing and
   reset behaviour, and the register map.
 * `Integration notes <integration.rst>`_, what the top level must provide.
-* `Design review <design_review.rst>`_, the findings of the plan's review and
-  the tests that cover them.
+* `Design review <design_review.rst>`_, the findings of the plan's reviews and
+  of the protocol models, and the runs that cover them.

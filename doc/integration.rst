@@ -61,6 +61,20 @@ The link keeps its state across a rate change. When phy_link_up rises again, the
 two link partners exchange retry messages and replay, so no flit is lost or
 duplicated.
 
+PHY assumptions
+---------------
+
+The link protocol rests on two properties of the PHY and the partner, which the
+top level must provide:
+
+* The PHY delivers flits in order and may corrupt any flit, but it never drops
+  a flit of any kind silently while phy_link_up is high.
+* The PHY round trip, from the block's transmit pins through the partner back to
+  its receive pins, is shorter than the link hold of a restart. A restart holds
+  the link for about 54 link cycles or more, and rst_core_n alone holds it for
+  the reset length and at least 17 link cycles more. A stale flit from before
+  the restart is dropped only if it arrives within the hold.
+
 Scan clock
 ----------
 
@@ -94,8 +108,11 @@ The following rules apply at the top level:
 * rst_apb_n returns the registers to their defaults, which are operating values,
   so it can be used alone at any time.
 * Link configuration (CRD_VNA, CRD_DED, RETRY_TIMER) is best written while
-  rst_phy_n is held, and FAB_CRD while rst_core_n is held, because these values
-  are sampled when the link comes up and when the core reset ends.
+  rst_phy_n is held, and FAB_CRD while rst_core_n is held. CRD_VNA and CRD_DED
+  are sampled when the link comes up, FAB_CRD when the core reset ends, and
+  RETRY_TIMER is read while the receiver is in DISCARD.
+* An APB access whose setup phase falls in rst_apb_n completes one cycle after
+  the reset ends, and every other access completes without wait states.
 
 Port timing
 ===========
@@ -112,6 +129,10 @@ and at the receiver of a common-clock interface enters both the setup and the
 hold margin (Timing Analysis Principles for Digital PCBs, Part 2), so an
 interface that is not aligned loses up to the full insertion delay of 350 ps
 from one of them.
+
+fab_rx_rdy is the one input that is not registered at the pin. It drives the
+load enable of the fabric output register, so the fabric must meet the same
+500 ps input delay on it as on its other signals.
 
 The budgets inside the block are the period less the external delay and the
 setup uncertainty, and are derived in the specification, section 10.2. The

@@ -11,8 +11,9 @@ ll_port has a PHY interface on its west edge, a fabric interface on its east
 edge and an APB register interface on its north edge. Test and reset pins are
 on the south edge. Each interface is synchronous to its own clock, and the
 clocks are asynchronous to each other. Every input is registered at the pin in
-its domain, and every output comes from a flop, except that some valid, ready
-and credit outputs are also gated by the raw reset input (section 5).
+its domain except fab_rx_rdy (section 3.2), and every output comes from a flop,
+except that some valid, ready and credit outputs are also gated by the raw reset
+input (section 5).
 
 The interfaces and their clocks are listed below.
 
@@ -76,7 +77,8 @@ Receive
 
 A flit is received in every link cycle with phy_rx_vld high, and a cycle with
 phy_rx_vld low carries nothing. The block never stalls the PHY. The PHY delivers
-flits in order and may corrupt any of them, but it never drops a numbered flit.
+flits in order and may corrupt any of them, but it must never drop a flit of any
+kind silently.
 phy_rx is ignored while the synchronized phy_link_up is low and while the link
 is in reset or restart.
 
@@ -165,6 +167,15 @@ output delay (setup)                550 ps
 output hold needed by the fabric    0 ps
 ==================================  =========
 
+fab_rx_rdy is not registered at the pin. A transfer happens on the edge at
+which fab_rx_vld and fab_rx_rdy are both high, and a ready seen a cycle late
+cannot give a correct handshake per class at one message per cycle. fab_rx_rdy
+therefore enables the fabric output register, through its clock gate, and a few
+control flops through one or two gates. A two-entry queue behind the output
+register keeps the rate of one message per cycle. The path met the same 470 ps
+input budget as the other fabric inputs, with over 140 ps of slack in the unit's
+trial synthesis.
+
 Fabric transmit credits
 -----------------------
 
@@ -198,8 +209,7 @@ The block keeps the following order on the fabric receive port:
 * HOM messages to one address leave in the order in which they arrived on the
   link, across VN0, VN1 and VNA. Of two headers in one flit, slot 0 arrived
   first.
-* Messages of one other class that travelled in the same pool leave in link
-  order.
+* Messages of every other class leave in link order, whatever their pool.
 
 On the link, messages of one class leave in the order in which the fabric
 transmit port took them. The fabric's own order of HOM messages to one address
@@ -215,14 +225,14 @@ the table allows.
 ==========================================  ===========================================================
 Case                                        Outcome
 ==========================================  ===========================================================
-two classes have a message and a fab_rx     One message is sent per cycle. The order between classes is
-credit in the same cycle                    free.
+two classes have a message and a fab_rx     One message is sent per cycle, and the classes take turns
+credit in the same cycle                    round-robin.
 a HOM and a non-HOM message to one address  No order is kept between them. Ordering by address applies to
                                             HOM only.
 two HOM messages to different addresses     The order is free.
 two HOM messages to one address             Link arrival order, also across virtual networks.
-messages of two classes at the fabric       Each class keeps its own order on the link. The order between
-transmit port                               classes is free.
+messages of two classes at the fabric       Each class keeps its own order on the link. The arbiter takes
+transmit port                               the classes round-robin among those it can send.
 fab_rx_crd[c] pulse in the cycle the block  Both count, and no credit is lost. The returned credit can be
 sends class c on its last credit            used at a later cycle, whose distance is free.
 fab_tx_crd[c] pulse and a class-c transfer  Both count. The transfer uses a credit the fabric held before
@@ -239,12 +249,12 @@ a fabric transfer during a link restart     Fabric transmit transfers continue i
                                             at most once.
 an APB write to a configuration register    The register changes at once, and the running value changes at
 while the link is up                        the next sampling event (section 8.3).
-a counter event in the cycle of its read    The event is counted. The read returns the count with or
-                                            without it, and a later read includes it.
+a counter event in the cycle of its read    The event is counted. The read returns the latest copy, and
+                                            a read at least 8 apb_clk cycles later includes it.
 a W1C write and a new event for the same    The event wins, and the bit stays set.
 IRQ_STATUS bit in one apb_clk cycle
-a second ERR_INJ request before the first   The request crosses as a toggle, so the link can see both
-is served                                   requests, one or neither.
+a second ERR_INJ request before the first   The requests merge into one injection. A request is never
+has completed its handshake                 served twice, and an APB reset alone injects nothing.
 ==========================================  ===========================================================
 
 Every message sent over the link is delivered exactly once while neither side
@@ -275,8 +285,8 @@ fab_rx        fab_rx_vld is low while rst_core_n is low. The block then holds FA
               credits per class. rst_phy_n alone keeps the credit counts and discards the
               messages waiting in the RX buffer and the egress.
 APB           apb_pready is low while rst_apb_n is low, and an access in progress is
-              dropped. An access that starts right after the reset waits with apb_pready
-              low until the internal reset ends, and then completes.
+              dropped. An access whose setup phase fell in reset completes one cycle
+              after the internal reset ends.
 apb_irq       Low after rst_apb_n, since IRQ_STATUS and IRQ_ENABLE are cleared.
 ============  ============================================================================
 
@@ -292,8 +302,8 @@ APB interface
 Signals and timing
 ------------------
 
-The register interface follows the APB protocol with wait states and error
-response. Its signals are listed below. All are timed against apb_clk (100 MHz)
+The register interface follows the APB protocol with error response and
+inserts no wait states. Its signals are listed below. All are timed against apb_clk (100 MHz)
 with 4 ns of external delay in each direction and a minimum delay of 0.
 
 =============  ====  =====  ===============================================================
@@ -314,9 +324,9 @@ apb_irq        out   1      interrupt, level, active high
 Transfer
 --------
 
-An access takes a setup cycle with apb_psel high and apb_penable low, then one
-or more access cycles with both high. It completes in the access cycle in which
-apb_pready is high, and a verification model must accept wait states. An access
+An access takes a setup cycle with apb_psel high and apb_penable low, then an
+access cycle with both high, in which apb_pready is high and the access
+completes. A write takes effect at the end of its access cycle. An access
 to an address that is not in the register map, including an address that is not
 a multiple of 4, completes with apb_pslverr high and apb_prdata zero, and a
 write to it has no effect. A write to a read-only register completes without
@@ -369,8 +379,10 @@ Bits     Field       Access  Reset       Description
 STATUS (0x004)
 --------------
 
-STATUS shows live state, sampled through synchronizers, so it lags the state by
-a few cycles. Its fields are given below.
+STATUS shows the latest copies of the link state and the table-full flag, and
+the PHY inputs through synchronizers, so it lags the state by up to 8 apb_clk
+cycles. LINK reads 0 while phy_link_up is low, in retraining too, and during a
+link restart. Its fields are given below.
 
 =======  ============  ======  ==================================================================
 Bits     Field         Access  Description
@@ -397,8 +409,10 @@ Bits     Field           Access  Reset  Set by
 [3]      PARTNER_RESET   W1C     0      an INIT with seen flag 0 received while up
 =======  ==============  ======  =====  =============================================
 
-Several events between two reads set a bit once. The counters give the number
-of events.
+A bit is set when the APB copy of its event counter changes (an internal count
+for PARTNER_RESET). The first copy after an APB reset only sets the reference,
+so no bit is set for events before it. Several events between two reads set a
+bit once. The counters give the number of events.
 
 IRQ_ENABLE (0x00C)
 ------------------
@@ -479,8 +493,13 @@ Bits     Field     Access  Reset  Description
 [8]      REQUEST   W       0      writing 1 requests one injection
 =======  ========  ======  =====  ==================================================================
 
-KIND may be written in the same write as REQUEST. The request crosses to the
-link domain as a toggle.
+KIND may be written in the same write as REQUEST. The request is a four-phase
+handshake with the link. The link injects once when the request rises, then
+acknowledges, and the request falls when the acknowledge is seen. A request
+written before the previous handshake has completed merges with it, and an APB
+reset clears a pending request without an injection. KIND is read while the
+injection waits for a matching flit. The register gives no indication that an
+injection was made, and CNT_CRC_ERR of the receiving side counts it.
 
 Counters and interrupt
 ======================
@@ -502,9 +521,12 @@ CNT_RX_DISCARD  core    messages discarded on the receive side at a link restart
 ==============  ======  =================================================================
 
 Each counter counts in its source domain, so no event is lost to a crossing,
-and wraps from 0xFFFF to 0. A read returns a snapshot taken in that domain and
-brought to the APB domain, so it can be a few cycles old. The counters are
-cleared only by rst_core_n. A link restart and rst_apb_n leave them unchanged.
+and wraps from 0xFFFF to 0. A handshake copies every counter into the APB domain
+continuously, and a read returns the latest copy with no wait states, at most 8
+apb_clk cycles old. The counters are cleared only by rst_core_n. A link restart
+and rst_apb_n leave them unchanged, but the copies read 0 after rst_apb_n until
+the first copy has arrived. CNT_CRC_ERR also counts errors received during
+initialization.
 
 Interrupt
 ---------
@@ -522,13 +544,17 @@ change. The sampling events are given below.
 ==============================  ===========================================================
 Register                        Sampled at
 ==============================  ===========================================================
-CRD_VNA, CRD_DED, RETRY_TIMER   link-up, when initialization completes
+CRD_VNA, CRD_DED                link-up, when initialization completes
+RETRY_TIMER                     every link cycle in DISCARD
 FAB_CRD                         the end of core reset
-ERR_INJ KIND                    the arrival of a request in the link domain
+ERR_INJ KIND                    every link cycle while an injection waits
 ==============================  ===========================================================
 
 A write takes effect at the next sampling event, and rst_apb_n returns every
 register to its reset value, which is also the operating default. To change a
 value, software writes it while the domain that samples it is held in reset
 (rst_phy_n for CRD_VNA, CRD_DED and RETRY_TIMER, rst_core_n for FAB_CRD), so
-that the write cannot meet the sampling event.
+that the write cannot meet the sampling event. The registers take any value.
+CRD_VNA + 12 x CRD_DED must not exceed 128, CRD_DED must be at least 2 for the
+data-class fallback, FAB_TX_CRD must be 1 to 6, FAB_RX_CRD at least 1 and
+RETRY_TIMER above 0. Other values are outside the design.

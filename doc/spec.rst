@@ -20,8 +20,8 @@ per class (VN0, VN1). Home-class messages leave the block in per-address
 arrival order.
 
 The block is implemented flat as one level, ``ll_port``, in ASAP7 at 1.0 GHz,
-with about 48,000 instances and eight two-clock 128x64 register-file macros
-(``fakeregfile_128x64``). Throughput is one flit per link cycle in each
+with 48,084 cells after synthesis and eight two-clock 128x64 register-file
+macros (``fakeregfile_128x64``). Throughput is one flit per link cycle in each
 direction, 256 Gb/s at full rate. The full, reduced and shift modes share one
 layout.
 
@@ -50,7 +50,7 @@ Header bits                 Field   Use in the link
 [111:52], [5:4]             other   carried unchanged
 ==========================  ======  =============================================
 
-The top level has one parameter, ``HOT_DEPTH`` (default 32), the depth of the
+The top level has one parameter, ``HOT_DEPTH`` (default 28), the depth of the
 home-ordering table. Section 9.5 gives how it is set.
 
 Clocks and modes
@@ -182,6 +182,15 @@ earlier, and a trigger that arrives during a restart has no further effect.
 rst_core_n enters the same sequence at step 5 through link_crst, and link_rst
 then also waits for core_rst to end.
 
+A restart holds the link for about 54 link cycles or more, and rst_phy_n
+holds it for at least the length of the reset. rst_core_n alone holds it for
+the length of the reset and at least 17 link cycles more. Flits that the
+partner sent before the restart are dropped only if they arrive while the link
+is held, so the PHY round trip, from the block's transmit pins through the
+partner back to its receive pins, must be shorter than the hold. A stale INIT
+with the seen flag at 1 could otherwise bring the restarted side up while the
+partner keeps its old credits.
+
 A restart keeps the fabric ingress queues and both fabric credit counters. The
 words owed to headers that were already packed are popped from the ingress data
 queues, and every discarded message is counted (CNT_TX_DISCARD on the transmit
@@ -245,7 +254,13 @@ Ports
 =====
 
 Every input is registered in its domain at the pin, and every output comes from
-a flop, except for the reset gating of section 3.4. Port names start with the
+a flop, except for the reset gating of section 3.4 and for fab_rx_rdy. A ready
+seen a cycle late cannot give a correct handshake per class at one message per
+cycle, so fab_rx_rdy drives the load enable of the fabric output register
+(through its clock gate) and a few control flops through one or two gates. A
+two-entry queue behind the output register takes what the egress sent before a
+stall, which keeps the rate. The path met the 470 ps fabric input budget with
+over 140 ps of slack in the unit's trial synthesis. Port names start with the
 prefix of their interface. The ports are listed below. Their pin timing,
 handshakes and reset behaviour are given in the interface specification.
 
@@ -343,7 +358,10 @@ LLCTRL INIT, seen 1                       0xDBAE
 ========================================  ===============
 
 A received flit with a good CRC and a reserved kind (5 to 7), or an LLCTRL flit
-with an unknown type, is handled exactly as a CRC error.
+with an unknown type, is handled exactly as a CRC error. The other fields of a
+flit with a good CRC are taken as they are. A pool code of 13 to 15, a lane
+count of 0, a data flit while no word is owed and more than 8 owed words are
+errors of the partner, and the block's behaviour after them is not defined.
 
 LLCTRL formats
 --------------
@@ -392,8 +410,8 @@ sends the header flit. Data flits and unnumbered flits cost nothing.
 Pool choice and pairing
 -----------------------
 
-The arbiter picks a class whose queue head can be sent, then chooses the pool
-before it pairs. VNA is chosen if it covers the cost of the head header. Otherwise
+The arbiter picks a class whose queue head can be sent, round-robin over the
+classes, and then chooses the pool before it pairs. VNA is chosen if it covers the cost of the head header. Otherwise
 the dedicated pool of the head's class and vn is chosen if it covers that cost.
 A second header of the same class is paired into an HDR2 only if the chosen pool
 also covers the cost of the pair, and in a dedicated pool only if the second
@@ -470,17 +488,29 @@ write      core     by one for each flit written by the packer
 read       link     by one for each numbered flit sent, rewound on RETRY_REQ
 ack        link     forward by each ack field received, set to the expected number
                     of each RETRY_REQ and RETRY_ACK received
-release    link     by exactly one per link cycle towards the ack pointer
+release    link     by one per link cycle towards the ack pointer, while it is behind
+                    the read pointer too
 =========  =======  ===============================================================
 
 A flit leaves the TX FIFO, and its slot returns to the core, only when it is
-acknowledged. The ack pointer can move by up to 3 in one cycle, and by many on a
+acknowledged and has been read since the last rewind. A second RETRY_REQ can
+rewind the read pointer below flits that the partner acknowledges later, and a
+slot released then could be written again before its replay reads it. The ack pointer can move by up to 3 in one cycle, and by many on a
 RETRY message, so it does not cross to the core. The release pointer crosses
 instead, in Gray code, and because it steps by one at a time its Gray code
-changes exactly one bit per link cycle. An assertion checks this. The core sees
-the release as one pulse per slot, at most one per core cycle and in slot order,
-and counts its free slots as 128 minus the difference between its write pointer
-and the synchronized release pointer.
+changes exactly one bit per link cycle. An assertion checks this. The core keeps
+its own copy of the release pointer, which steps by one per core cycle behind
+the synchronized pointer. It sees the release as one pulse per slot, at most one
+per core cycle and in slot order, and counts its free slots as 128 minus the
+difference between its write pointer and its copy.
+
+The PHY keeps the order of flits, so a RETRY message is never older than the
+control fields that arrive ahead of it. A timer-repeated RETRY_REQ, too, carries
+the expected number and totals of the moment it is sent. Its expected number
+therefore lies between the ack pointer and the write pointer, and setting the
+ack pointer to it moves the pointer only forward. Each of its totals differs
+from the received total by less than 128. The protocol model checks both, and
+an assertion in the RTL checks the window of the expected number.
 
 Receiver states
 ---------------
@@ -494,23 +524,32 @@ State     Received                             Action
 NORMAL    numbered flit, good CRC              accept, expected + 1, pending ack + 1, act on its
                                                control field
 NORMAL    NULL, good CRC                       act on its control field
-NORMAL    CRC error, reserved kind or          discard the flit, enter DISCARD, send
+NORMAL    duplicate numbered flit, good CRC    drop its payload, act on its control field
+any       CRC error, reserved kind or          discard the flit, enter or stay in DISCARD, send
           unknown LLCTRL type                  RETRY_REQ(expected, totals) as the next flit,
-                                               start the retry timer
+                                               restart the retry timer
 DISCARD   numbered or NULL flit, good CRC      drop it with its control field ignored
 any       RETRY_REQ, good CRC                  transmitter action (section 7.4)
-any       RETRY_ACK(S), good CRC               d = (expected - S) mod 256. If d < 128, apply its
-                                               expected number and totals, drop the next d
-                                               numbered flits as duplicates (control fields
-                                               ignored), accept from expected on, enter NORMAL.
-                                               If d >= 128, ignore it
+any       RETRY_ACK(S), good CRC               transmitter action (section 7.4). With
+                                               d = (expected - S) mod 256 at most 128, drop the
+                                               next d numbered flits as duplicates, accept from
+                                               expected on and enter NORMAL. With d above 128
+                                               the receiver ignores it
 ========  ===================================  =====================================================
 
 In NORMAL state the count of incoming numbered flits equals expected. After an
 accepted RETRY_ACK the receiver counts incoming numbered flits from S, so the
 first d of them are the duplicates. A RETRY_ACK received in NORMAL state is
 handled in the same way, which removes the duplicates of a replay caused by a
-repeated RETRY_REQ.
+repeated RETRY_REQ. Such a reply can come after a whole TX FIFO of 128 flits
+has been accepted behind the first RETRY_ACK, so d = 128 is a replay too. A
+start ahead of the expected number does not occur.
+
+A duplicate carries control fields that the partner filled in afresh when it
+replayed the flit and counted in its totals then, so no later RETRY exchange
+restores them, and they are acted on. The control fields of flits dropped in
+DISCARD are ignored, because the RETRY_ACK that ends DISCARD carries totals and
+an expected number that include them.
 
 Transmitter
 -----------
@@ -525,7 +564,7 @@ On a RETRY_REQ(E, totals) with a good CRC the transmitter does the following:
    totals) as its next flit, and then replays from E.
 
 On a RETRY_ACK it sets the ack pointer to the expected number and applies the
-totals in the same way. The returned totals count each credit return field when
+totals in the same way, whether or not the receiver accepts its start. The returned totals count each credit return field when
 the flit carrying it is sent, the initial advertisement included. Totals modulo
 256 are unambiguous because at most 128 credits are outstanding per direction.
 
@@ -547,7 +586,9 @@ Retry timer
 
 While the receiver is in DISCARD, RETRY_REQ is sent again after RETRY_TIMER link
 cycles (256 by default) without an accepted RETRY_ACK. The timer restarts with
-each RETRY_REQ sent.
+each RETRY_REQ sent, and it is held at 0 while phy_link_up is low. A pending
+RETRY_REQ is not cancelled by an accepted RETRY_ACK. The replay it causes is
+removed as duplicates.
 
 Initialization and retraining
 =============================
@@ -564,6 +605,17 @@ having received an INIT.
 The flag makes the handshake complete under any single corrupted INIT. A side
 stops sending INIT only after it knows that the partner has received one, and
 the partner then comes up on the first good flit of any kind.
+
+Before any INIT has been received, other flits are ignored, and CRC errors are
+only counted. The
+good non-INIT flit that brings a side up is handled as the first flit of the up
+state, so its control field, or the RETRY message it holds, is acted on. A flit
+with a CRC error after an INIT was received may have carried part of the
+partner's advertisement. The side then comes up on its next good non-INIT flit
+or INIT with the seen flag at 1, in DISCARD, and sends RETRY_REQ with expected
+number 0 and its totals, so that the partner's RETRY_ACK restores the lost
+credits. phy_link_up falling before the side is up clears the received INIT and
+the error.
 
 Coming up
 ---------
@@ -593,15 +645,18 @@ again after the link was up, each side sends RETRY_REQ(expected, totals) and
 enters DISCARD. The exchange of sections 7.3 and 7.4 restores the ack pointers
 and credits, and replay resumes, so no flit is lost or duplicated across a rate
 change. If phy_link_up falls before initialization completes, initialization
-starts over when it rises.
+starts over when it rises. STATUS.LINK reads 0 while phy_link_up is low.
 
 Fault model
 -----------
 
 The PHY delivers every flit slot (phy_rx_vld high) in order and may corrupt any
-flit. It never drops a numbered flit silently, because an implicit sequence
-number cannot detect a drop. The channel of the message model may corrupt any
-flit and may drop unnumbered flits.
+flit. The protocol relies on the PHY never dropping a flit silently, of any
+kind. An implicit sequence number cannot detect a dropped numbered flit, and a
+dropped NULL, RETRY_REQ or RETRY_ACK loses credits or acknowledges that nothing
+asks for again. Flits are lost only in retraining, which forces a RETRY
+exchange, and in a reset or restart, which starts both sides over. The second
+case also needs the round trip of section 3.2.
 
 Units and memories
 ==================
@@ -609,39 +664,47 @@ Units and memories
 Units
 -----
 
-The RTL is one module per file. The units and their instance estimates at
-HOT_DEPTH = 32 are given below. The estimates add up to about 54,000.
+The RTL is one module per file. The units are given below.
 
-==============  ============  ==================================================================  ========
-Unit            Domain        Function                                                            Estimate
-==============  ============  ==================================================================  ========
-ll_tx_ingress   core          fabric input register, per-class header queues (6 each), data       14,000
+==============  ============  ==================================================================
+Unit            Domain        Function
+==============  ============  ==================================================================
+ll_tx_ingress   core          fabric input register, per-class header queues (6 each), data
                               queues for DRS and NCB (6 each), fab_tx credit returns
-ll_tx_arb       core          13 credit pools, class arbiter, pairing, shared-pool counter         1,500
-ll_tx_pack      core          header and data flits, 256-to-224 gearbox, TX FIFO write             4,000
-ll_txq          core, link    TX FIFO on 4 macros, write, read, ack and release pointers,          1,000
-                              pointer crossings
-ll_tx_link      link          flit read, control field, LLCTRL, CRC, replay control,               4,500
-                              PHY output register
-ll_rx_link      link          PHY input register, CRC and sequence check, retry request, ack       7,000
-                              and credit extraction, 224-to-256 unpacker, RX buffer write
+ll_tx_arb       core          13 credit pools, class arbiter, pairing, shared-pool counter
+ll_tx_pack      core          header and data flits, 256-to-224 gearbox, TX FIFO write
+ll_txq          core, link    TX FIFO on 4 macros, write and release pointers and their
+                              crossings
+ll_tx_link      link          flit choice, read, ack and replay pointers, control fields,
+                              LLCTRL, error injection, CRC, PHY output register
+ll_rx_link      link          PHY input register, CRC and kind check, link state machine
+                              (INIT, up, retraining, DISCARD), sequence check, retry timer
+ll_rx_unpack    link          owed-word queue, 224-to-256 unpacker, RX buffer write register
+ll_crd_xfer     link, core    received credit totals, per-pool sums, handshake to the core
+                              pools
 ll_crc16        link          CRC-16 over 240 bits, used by both link units
-ll_rxb          core, link    RX buffer on 4 macros, free list, descriptor and free-index          5,500
+ll_rxb          core, link    RX buffer on 4 macros, free entries, descriptor and free-entry
                               crossings, header and data lists
-ll_hot          core          home-ordering table of HOT_DEPTH entries                            12,000
-ll_rx_egress    core          fab_rx credits, class arbiter, RX buffer read, fabric output         2,500
-                              register, link credit returns
-ll_apb          apb           registers, counters, error injection, interrupt, crossings           2,000
-ll_clkgen       all           scan muxes and the glitch-free mux                                     100
+ll_hot          core          home-ordering table of HOT_DEPTH entries
+ll_rx_egress    core          fab_rx credits, class arbiter, RX buffer reads, second-header
+                              registers, fabric output register and queue, entry returns
+ll_apb          apb           registers, counters and their copies, error injection request,
+                              interrupt
+ll_clkgen       all           scan muxes and the glitch-free mux
 ll_rstgen       all           reset synchronizers and the link restart handshake
-==============  ============  ==================================================================  ========
+==============  ============  ==================================================================
 
-The estimate of ll_clkgen includes ll_rstgen, and ll_crc16 is counted in the
-two link units. Wrappers hold every kit cell. ``ll_ram_128x64`` wraps the macro,
-``ll_icg`` the clock gate and ``ll_sync`` the two-flop synchronizer.
-``ll_afifo`` is the asynchronous FIFO with Gray pointers and gated storage. The
-project has its own model of fakeregfile_128x64, because the kit's model has
-other ports.
+The link state machine sits in ``ll_rx_link``, and ``ll_tx_link`` takes its
+state from there. Wrappers hold every kit cell. ``ll_ram_128x64`` wraps the
+macro, ``ll_icg`` the clock gate, ``ll_sync`` the two-flop synchronizer,
+``ll_rst_sync`` the reset synchronizer, and ``ll_clkmux2`` and ``ll_clkor2``
+the clock mux cells. ``ll_afifo`` is the asynchronous FIFO with Gray pointers
+and gated storage. The project has its own model of fakeregfile_128x64, because
+the kit's model has other ports.
+
+Synthesis at SS with the flow's constraints gives 48,084 cells at
+HOT_DEPTH = 28, of which 18,981 are registers, and 48,066 without buffers and
+ties.
 
 TX FIFO
 -------
@@ -663,26 +726,33 @@ RX buffer
 
 The RX buffer holds 128 entries of 256 bits on four macros at one address,
 written on the link clock and read on core_clk. A header entry holds the one or
-two headers of a header flit (slot 0 at [111:0], slot 1 at [223:112]). A data
-entry holds one data word. An entry belongs to one pool, and its credit returns
-to that pool.
+two headers of a header flit (slot 0 at [111:0], slot 1 at [223:112]) and, in
+bits [227:224], the pool of the flit. A data entry holds one data word and
+belongs to the pool of its header flit. The credit of an entry returns to its
+pool.
 
-The link side keeps the free entry indices. The core returns freed indices
-through a small asynchronous FIFO, and the link side returns the pool of each
-freed entry to the partner as a credit. For each written entry the link side
-sends a descriptor (entry, class, pool, kind, arrival stamp) to the core through
-another asynchronous FIFO. The descriptor is written on the same edge as the
+The link side keeps the free entries. The core returns each freed entry with its
+pool through a small asynchronous FIFO, and the link side returns the pool to
+the partner as a credit. For each written entry the link side sends a
+descriptor (entry, class, kind and pair flag) to the core through another
+asynchronous FIFO. The descriptor is written on the same edge as the
 macro write, so the core never reads an entry before it is written.
 
 Receive lists
 -------------
 
 The core keeps header entries and data entries on separate lists, because the
-data words of a header pair can arrive after later header flits. There are 18
-header-entry lists (6 classes by VN0, VN1 and VNA) and 6 data-entry lists (DRS
-and NCB by VN0, VN1 and VNA). Each header takes its data word from the head of
-the data list of its class and pool. The lists are kept in a link array indexed
-by entry, clocked through a gate.
+data words of a header pair can arrive after later header flits. There are 8
+lists, one header-entry list per class and one data-entry list each for DRS and
+NCB. Each list is in link order, whatever the pool of its entries, and each DRS
+or NCB header takes its word from the head of its class's data list. The links
+are kept in an array indexed by entry, clocked through a gate.
+
+Separate lists per pool would give no progress, because the fabric credits are
+per class and block a class whatever its pool. One list per class lets every
+class leave in link order, which is stronger than order per pool. It also pairs
+each header with its data word in the order in which both arrived, which is the
+case of finding R5 of the design review.
 
 Home-ordering table
 -------------------
@@ -698,28 +768,32 @@ the match. Without this bypass, a message that arrives as its predecessor
 leaves would record a wait that no release clears, and it would wait for ever.
 
 Ready entries are released round-robin across VN0, VN1 and VNA, and oldest first
-within each. The RX buffer entry of a HOM header pair is returned once both of
-its headers have been taken.
+within each. The RX buffer entry of a HOM header pair is freed once both of its
+headers are in the table.
 
-The table's area grows with HOT_DEPTH for the headers and address comparators
-and with its square for the age order. HOT_DEPTH is the sizing parameter of the
-block, 32 planned, with 16 to 48 accepted. The estimates of section 9.1 add up
-to about 54,000 instances at 32 entries. The other units take about 42,000, which
-leaves about 6,000 for the table in a block of about 48,000. Most of the table
-grows linearly, so HOT_DEPTH would come out between 16 and 20. This is an
-estimate, and the first synthesis sets the value.
+HOT_DEPTH is the sizing parameter of the block, with 16 to 48 accepted. The
+table's area grows with the square of HOT_DEPTH for the age matrix and linearly
+for the headers and the address compares. The first synthesis gave 48,084 cells
+at 28 entries (48,066 without buffers and ties) and about 49,900 at 32.
+HOT_DEPTH is set to 28, the depth nearest the planned size of about 48,000
+cells.
 
 Egress
 ------
 
-The egress chooses among the classes that have a message and a fab_rx credit,
-reads the RX buffer, and drives the fabric output register. It reads a header
-entry once and keeps the second header of a pair in a register of its class, so
-a held header blocks no other class, and reads never exceed one per received
-flit. A DRS or NCB header takes its word from the head of its data list
-(section 9.4). A header entry is freed when its last header has left, and a data
-entry when its word has left. The credit of a freed entry returns to the
-partner.
+The egress chooses round-robin among the classes that have a message and a
+fab_rx credit, reads the RX buffer, and drives the fabric output register. It
+reads a header entry once and keeps the second header of a pair in a register
+of its class, so a held header blocks no other class, and reads never exceed one
+per received flit. A DRS or NCB header takes its word from the head of its data
+list (section 9.4). A non-HOM header entry is freed when it is read, a HOM
+pair's entry when both headers are in the ordering table, and a data entry when
+its word is read. The credit of a freed entry returns to the partner.
+
+The output register loads on fab_rx_rdy directly (section 4). The egress starts
+a message only while the output register, its two-entry queue and the read
+stage hold at most two, so the messages in flight when a stall is seen fit the
+queue.
 
 Pipelines and budgets
 =====================
@@ -742,6 +816,8 @@ ordering table insertion and release (HOM only)                           2
 total, HOM                                                                10
 total, other classes                                                      8
 ========================================================================  ======
+
+The testbench measures 10 cycles for HOM and 8 for the other classes.
 
 Port budgets
 ------------
@@ -769,7 +845,8 @@ output flop to its pin must be at least 40 ps plus the 10 ps hold uncertainty.
 Inputs are timed with a minimum input delay of 0. A port register whose clock
 arrives later than the mean then needs hold buffers on its input path, and the
 floorplan leaves room for them beside the pin edges. CRC generation is a stage
-of its own ahead of the PHY output register.
+of its own ahead of the PHY output register. fab_rx_rdy is the one input that
+reaches logic beyond its first gate inside the fabric input budget (section 4).
 
 Known risks
 -----------
@@ -805,18 +882,18 @@ before the clock tree. The swap to scan flops adds about 0.07 um2 per flop, so
 the core is sized from the synthesized netlist with every flop counted at the
 area of its scan cell.
 
-The estimate is derived in the following table. The first synthesis sets
-the final size.
+The flow derives the size from the synthesized netlist on every run. The last
+placement gave the figures below.
 
 =================================================  ================
-Item                                               Area (estimate)
+Item                                               Value
 =================================================  ================
 8 macros, 8.36 um x 33.6 um each                   2,247 um2
-standard cells and taps before the scan swap       7,380 um2
-scan swap, about 14,000 flops                      1,020 um2
-total                                              10,650 um2
-core at 52%                                        20,480 um2
-core at 1.4 to 1, width x height                   121 um x 169 um
+standard cells with every flop at its scan cell    10,409 um2
+flops swapped to scan cells                        18,973
+cells, taps and macros at placement                13,097 um2
+utilization measured after the swap                52.7%
+die, width x height                                136.9 um x 191.7 um
 =================================================  ================
 
 Data flow and placement
@@ -840,8 +917,8 @@ M4 (the west edge in R0). Each group of four macros stands in two columns of
 two, with its west edge at 0.25 W. The RX buffer group is flush with the north
 core edge and the TX FIFO group with the south core edge, so each group lies
 directly north or south of the keep-out. The groups are 16.72 um wide and
-67.2 um tall, which leaves 7.3 um between each group and the keep-out at the
-estimated size.
+67.2 um tall, which leaves about 16 um between each group and the keep-out at
+the built size.
 
 Each macro's pin edge faces open placement area or a channel of at least 8 um,
 never another macro. The two columns therefore stand back to back, the west
@@ -893,46 +970,69 @@ All flops except the reset synchronizers and the clock-mux control flops become
 scan flops after the floorplan. Chains are stitched by location after the first
 global placement. There are 16 chains, each within one domain, split by flop
 count between the core, link and apb domains, and no chain ends on the first
-stage of a synchronizer. At the estimate of about 14,000 flops a chain holds
-about 875 flops.
+stage of a synchronizer. With about 18,970 scan flops a chain holds about 1,190
+flops.
 
 Chain i runs from scan_in[i] to scan_out[i]. The scan ports are declared in the
 RTL, with scan_out tied low there, and the chains are added in the layout. In
 shift, scan_mode and scan_en are 1 and scan_clk drives every root.
 
-Verification plan
-=================
+Verification
+============
 
 Models
 ------
 
 The replay, acknowledge, credit and home-ordering rules are model-checked in
-Murphi before their RTL is written. There are two models:
+Murphi. There are two models:
 
-* A message model of two link partners at the smallest size at which requests
-  collide, with sequence numbers modulo 8, a TX FIFO of 4 slots and two credit
-  pools. It covers INIT with the seen flag, RETRY_REQ and RETRY_ACK. Its channel
-  may corrupt any flit in either direction and drop unnumbered flits, and its
-  retry timer may fire at any time. A message that a state does not expect is an
-  error. It checks credit conservation, the ack pointer, order and deadlock.
-* A cycle model of the ordering table's insert and release pipeline, with 3
-  entries, 2 addresses and the bypass of section 9.5, and of the shared-pool
-  credit counter.
+* A message model of two link partners with sequence numbers modulo 4, a TX FIFO
+  of 2 slots, a VNA and a dedicated pool of one credit each, and 2 flits per
+  channel direction. It covers INIT with the seen flag, RETRY_REQ, RETRY_ACK,
+  retraining and link resets. Its channel keeps order and may corrupt any flit,
+  and its retry timer may fire at any time. It checks order and exactly-once
+  delivery, the pointer windows, credit conservation, and that every state can
+  drain to idle.
+* A cycle model of the ordering table's insert and release pipeline with the
+  bypass of section 9.5, and of the shared-pool credit counter with its
+  registered delta and flags.
 
-``make model`` runs both. Each counterexample becomes a test. A reference model
-of packing, CRC and ordering comes before the RTL.
+``make model`` runs both. The runs that must pass are given below.
+
+=============  ==========================================================  ============
+Run            Settings                                                    States
+=============  ==========================================================  ============
+cycle          table depth 3, 2 addresses, VNA 4                           160,755
+cycle_depth2   table depth 2, 2 addresses                                  8,925
+link           messages one way, up to 2 faults of any kind                11.28 M
+link_both      messages both ways, 1 CRC error or INIT loss, no resets      10.58 M
+               or retraining
+=============  ==========================================================  ============
+
+Eight runs must fail, each with its counterexample. Each puts back one rule
+that the design does not use: the table without the bypass (cycle_nobypass and
+cycle_nobypass_live), a RETRY_ACK window below 128 (link_window), duplicates
+with their control fields ignored (link_dup_control), CRC errors before coming
+up ignored (link_init_retry), a release past the read pointer (link_release),
+a channel that drops unnumbered flits (link_lossy) and a link reset shorter than
+the round trip (link_short_reset). Each counterexample is written out at full
+size as a directed case in ``tests/cases/ll_model_*.txt``.
+
+The link model leaves out data flits and the 8-owed-words rule, header pairs,
+11 of the 13 pools, the receive lists, the ordering table, the fabric side, the
+clock-domain crossings and the real timer length. The cycle model leaves out
+the header contents and the fabric credits. Sizes are reduced as stated above.
 
 Testbench
 ---------
 
-The self-checking testbench is written from this specification by someone other
-than the RTL's author. It pairs the block with a behavioral link partner and two
-fabric models. It checks that every message arrives exactly once, in queue
+The self-checking testbench pairs the block with a behavioral link partner and
+two fabric models. It checks that every message arrives exactly once, in queue
 order, and that HOM arrives in per-address order. Every run ends idle and checks
 that each credit pool is back at its advertised size and the TX FIFO is empty.
 Fabric models assert that credits never exceed entries and that no transfer
-completes in reset. The bench has at most 12 runs, under 40 s in total, as
-listed below.
+completes in reset. The bench has 12 runs, each taking 0.1 s to 0.5 s, as listed
+below.
 
 ==============  ==========================================================================
 Run             Content
@@ -963,23 +1063,44 @@ apb             every register, unmapped addresses, W1C, apb_irq and the counter
 ``FIGURE link_util_pct`` is the lower of the two directions' payload flits per
 link cycle, in percent. ``FIGURE rx_latency_cycles`` is the largest uncontended
 receive latency in core cycles. Each reset run also makes an access in the first
-cycle after the reset ends. Runs are selected with ``+test=NAME``.
+cycle after the reset ends. Runs are selected with ``+test=NAME``. The figures
+of the last runs are given below.
+
+=====================  ==========  =====
+Figure                 Result      Limit
+=====================  ==========  =====
+link_util_pct          100         none
+link_util_lo_pct       100         none
+rx_latency_cycles      10          14
+=====================  ==========  =====
+
+The latency figure is 10 for HOM and 8 for the other classes. Sign-off's bench
+check passed 19 of 19 items, and its coverage check passed with line and branch
+coverage of at least 90%. In the last full draw of mutants the bench caught 25
+of 30, where 85% is needed, and the control draw passed. This item is open.
 
 Own checks
 ----------
 
-The project's own scripts cover what the sign-off command does not measure:
+The project's own checks cover what the sign-off command does not measure. Each
+has a bad case that must make it fail, as listed below.
 
-* A mode-switch simulation, on RTL and on the final netlist, that probes the
-  clock-mux output through a full-to-reduced-to-full switch and shows no phase
-  shorter than 500 ps.
-* A scan shift simulation through every chain, on the netlist.
-* A short four-state simulation showing no unknown control output after reset.
-* A check in CI of the placed design and the flow settings against the
-  floorplan and scan targets (utilization, keep-out, pin sides, macro
-  orientation, chains, routing layers).
-* Measurements of skew and insertion delay per domain (the link tree through the
-  mux in both rate modes), the SLVT share and the clock-gate coverage.
+===================  ==============================================================  ================================
+Check                Content                                                         Bad case that must fail
+===================  ==============================================================  ================================
+mode switch          the rate_change run with the clock-mux output probed, on RTL    a plain select mux in place of
+                     and on the netlist (``tests/checks.mk``, modeswitch and         the glitch-free one
+                     modeswitch-netlist). It prints ``FIGURE min_link_phase_ps``
+                     (500) after 2 rate switches, and no flit is lost
+four-state run       no unknown control output after reset (xprop)                   one unit left out of reset
+scan flush           a pattern through all 16 chains of the placed netlist           one flop of chain 5 bypassed
+                     (scanflush)
+SLVT share           share of SLVT cells in the netlist at most 32%                  a netlist that is mostly SLVT
+                     (``scripts/vt_share.py``)
+floorplan            utilization, keep-out, pin sides, macros and their channels,    a bad DEF and bad constraints in
+                     chains, supplies and constraints of the placed design           ``tests/cases``
+                     (``scripts/check_floorplan.tcl`` and ``check_placed.tcl``)
+===================  ==============================================================  ================================
 
 Sign-off names
 ==============
