@@ -39,6 +39,24 @@ name = "shift"
 sdc  = ["constraints/ll_port_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Link clocks
+# ------------------------------------------------------------------------------
+
+# The link domain's clocks are generated on the two legs of the glitch-free
+# mux; they carry the periods and uncertainties of phy_hi and phy_lo.
+[[timing.clock]]
+name           = ["link_hi"]
+modes          = ["full", "reduced", "shift"]
+period_ns      = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = ["link_lo"]
+modes          = ["full", "reduced", "shift"]
+period_ns      = 1.42857
+uncertainty_ns = [0.010, 0.043]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -47,3 +65,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Two runs match "workload"; the full-rate one gives the activity.
+[power]
+workload = "test=workload"

@@ -1,0 +1,24 @@
+..
+   ==========================================================================
+   index.rst    Table of layout and sign-off runs
+   ==========================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record of its own, named in the first
+column. Timing is at SS for setup and at FF for hold, in ps, with the
+specification's uncertainty and 5% OCV; placement figures use ideal clocks,
+later ones propagated clocks and extracted parasitics. Overflow is global-route
+overflow in tracks, DRC the router's violation count after detailed routing,
+and area the standard-cell and macro area in um2.
+
+=========================  ==========  ==========  =====  ===========  ==========  ========  =====  ========
+Run                        Commit      Stage       WNS    TNS          Hold WNS    Overflow  DRC    Area
+=========================  ==========  ==========  =====  ===========  ==========  ========  =====  ========
+`r01 <r01_synthesis.rst>`_  a480760    synthesis   0      0            n/a         n/a       n/a    11,410
+`r02 <r02_place.rst>`_      a480760    placement   +76.8  0            n/a         n/a       n/a    n/a
+`r03 <r03_route.rst>`_      e423b71    GDS         +20.4  0            -38.5       4         0      14,104
+`r04 <r04_route.rst>`_      71d0ebf    GDS         +144.2 0            -57.0       4         0      13,906
+=========================  ==========  ==========  =====  ===========  ==========  ========  =====  ========
