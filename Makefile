@@ -53,3 +53,16 @@ check-flow:
 check-own:
 	python3 scripts/vt_share.py $(NETLIST) 32
 	! python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v 32
+
+# -----------------------------------------------------------------------------
+# Own checks and the layout picture
+# -----------------------------------------------------------------------------
+.PHONY: checks test-checks picture
+
+checks test-checks:
+	$(MAKE) --no-print-directory -f tests/checks.mk $@
+
+# the README's picture, from the final GDS; committed as doc/figures/layout.png
+picture: gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp doc/figures/layout.png 560 780
