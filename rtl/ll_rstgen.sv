@@ -107,9 +107,18 @@ module ll_rstgen (
     end
   end
 
+  // The request crosses from a flop of its own, one foreign signal into the
+  // synchronizer.
+  always_ff @(posedge clk_link) begin
+    if (link_crst) begin
+      restart_req <= 1'b0;
+    end else begin
+      restart_req <= (link_state == LINK_REQ);
+    end
+  end
+
   // The core reset reaches the link state at its asynchronous assertion,
   // ahead of the first link clock edge.
-  assign restart_req = (link_state == LINK_REQ) && !link_crst;
   assign link_hold = (link_state != LINK_RUN) || link_crst;
   assign link_rst = (link_state == LINK_CLEAR) || link_crst;
 
@@ -155,7 +164,15 @@ module ll_rstgen (
     end
   end
 
-  assign core_busy = core_rst || (core_state == CORE_CLEAR);
-  assign core_lrst = core_busy;
+  assign core_lrst = core_rst || (core_state == CORE_CLEAR);
+
+  // the link side sees the busy state from a flop of its own
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      core_busy <= 1'b1;
+    end else begin
+      core_busy <= (core_state == CORE_CLEAR);
+    end
+  end
 
 endmodule
