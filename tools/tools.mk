@@ -44,6 +44,34 @@ define layout-script
 	$(PNR_EXE) -threads $(TOOL_THREADS) -no_init -exit $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 endef
 
+# $(call hold-eco,SCRIPT,DATABASE,PREFIX,MODES): the routed DATABASE.odb,
+# with the wires of its .spef, timed in each of MODES at FF and SS, one
+# session a mode and corner; the hold
+# endpoints under the margin at FF buffered in one session of their own,
+# which writes PREFIX.odb and the rest; then PREFIX.odb timed again. The
+# settings come from exported variables. Each session appends its figures
+# to PREFIX.timing.
+define hold-eco
+	mkdir -p $(dir $(3))
+	rm -f $(3).timing $(3).*.list
+	for mode in $(4); do for corner in FF SS; do \
+	  list=$$(test $$corner = FF && echo LL_ECO_LIST=$(3).$$mode.list); \
+	  env LL_ECO_STEP=time LL_ECO_STAGE=before LL_DB=$(2) LL_SPEF=$(basename $(2)).spef LL_MODE=$$mode LL_CORNER=$$corner \
+	    LL_ECO_TABLE=$(3).timing $$list \
+	    $(PNR_EXE) -threads $(TOOL_THREADS) -no_init -exit $(1) > $(3).before_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(3).before_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	LL_ECO_STEP=edit LL_DB=$(2) LL_ECO_LISTS="$(foreach mode,$(4),$(3).$(mode).list)" LL_ECO_OUT=$(3) \
+	  $(PNR_EXE) -threads $(TOOL_THREADS) -no_init -exit $(1) > $(3).edit.log 2>&1 || (tail -20 $(3).edit.log; false)
+	grep "^eco:" $(3).edit.log
+	for mode in $(4); do for corner in FF SS; do \
+	  env LL_ECO_STEP=time LL_ECO_STAGE=after LL_DB=$(3).odb LL_SPEF=$(3).spef LL_MODE=$$mode LL_CORNER=$$corner \
+	    LL_ECO_TABLE=$(3).timing \
+	    $(PNR_EXE) -threads $(TOOL_THREADS) -no_init -exit $(1) > $(3).after_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(3).after_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+endef
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
