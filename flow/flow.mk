@@ -150,6 +150,65 @@ define newline
 endef
 
 # -----------------------------------------------------------------------------
+# Hold ECO on the routed block
+# -----------------------------------------------------------------------------
+
+# Each sign-off mode is timed alone at FF and SS on the extracted routes. The
+# hold endpoints under the margin at FF get delay buffers beside their pins,
+# and only those cells and nets are placed and routed again.
+ECO_DIR    = $(FLOW_BUILD)/eco
+ECO_PREFIX = $(ECO_DIR)/7_eco
+ECO_MODES  = full reduced shift
+
+# A variable of the flow as its own makefiles set it
+orfs-value = $(filter-out $(1):,$(shell $(ORFS) print-$(1)))
+
+$(eval $(call content-stamp,eco,$(CONSTRAINTS) $(LL_PORT_ROOT)/flow/eco_hold.tcl))
+
+# Margin and buffer delay in ps; a BUFx2 adds about 10 ps at FF
+$(FLOW_STAMPS)/eco.done: export LL_ECO_MARGIN             = 8
+$(FLOW_STAMPS)/eco.done: export LL_ECO_BUFFER             = BUFx2_ASAP7_75t_R
+$(FLOW_STAMPS)/eco.done: export LL_ECO_BUFFER_DELAY       = 8
+$(FLOW_STAMPS)/eco.done: export LL_ECO_SDC                = $(FLOW_RESULTS)/6_final.sdc
+$(FLOW_STAMPS)/eco.done: export LL_PORT_ROOT             := $(LL_PORT_ROOT)
+$(FLOW_STAMPS)/eco.done: export LL_PLATFORM               = $(PLATFORM_DIR)
+$(FLOW_STAMPS)/eco.done: export LL_LEFS                   = $(FLOW_LEFS)
+$(FLOW_STAMPS)/eco.done: export LL_FILL_CELLS             = $(call orfs-value,FILL_CELLS)
+$(FLOW_STAMPS)/eco.done: export LL_FAST_LIBS              = $(call orfs-value,FAST_LIB_FILES)
+$(FLOW_STAMPS)/eco.done: export LL_SLOW_LIBS              = $(call orfs-value,SLOW_LIB_FILES)
+$(FLOW_STAMPS)/eco.done: export LL_MIN_ROUTING_LAYER      = $(call orfs-value,MIN_ROUTING_LAYER)
+$(FLOW_STAMPS)/eco.done: export LL_MAX_ROUTING_LAYER      = $(call orfs-value,MAX_ROUTING_LAYER)
+$(FLOW_STAMPS)/eco.done: export LL_MIN_CLK_ROUTING_LAYER  = $(call orfs-value,MIN_CLK_ROUTING_LAYER)
+
+.PHONY: eco
+eco: $(FLOW_STAMPS)/eco.done
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/gds.done
+	$(call hold-eco,$(LL_PORT_ROOT)/flow/eco_hold.tcl,$(FLOW_RESULTS)/6_final.odb,$(ECO_PREFIX),$(ECO_MODES))
+	$(ORFS) RESULTS_DIR=$(ECO_DIR) OBJECTS_DIR=$(ECO_DIR)/objects do-klayout_tech do-klayout
+	GDS_ALLOW_EMPTY='$(call orfs-value,GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=ll_port \
+	  -rd in_def=$(ECO_PREFIX).def -rd in_files="$(call orfs-value,GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$(ECO_PREFIX).gds -rd tech_file=$(ECO_DIR)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_PREFIX).merge.log 2>&1 || (tail -20 $(ECO_PREFIX).merge.log; false)
+	! grep -E "^\[ERROR\]|orphan cells:" $(ECO_PREFIX).merge.log
+	grep "^eco:" $(ECO_PREFIX).edit.log > $(ECO_PREFIX).rpt
+	awk '{ key = sprintf("%-8s %-6s %-6s", $$2, $$3, $$4); if (!(key in rows)) order[++count] = key; \
+	       rows[key] = 1; figures[$$1, key] = sprintf("%9.1f %10.1f %7d", $$5, $$6, $$7) } \
+	     END { printf "\n%-22s %27s   %27s\n", "", "before", "after"; \
+	           printf "%-22s %9s %10s %7s   %9s %10s %7s\n", "mode   corner check", "WNS", "TNS", "failing", "WNS", "TNS", "failing"; \
+	           for (i = 1; i <= count; i++) printf "%s %s   %s\n", order[i], figures["before", order[i]], figures["after", order[i]] }' \
+	  $(ECO_PREFIX).timing >> $(ECO_PREFIX).rpt
+	cat $(ECO_PREFIX).rpt
+	$(call eco-clean,$(ECO_PREFIX))
+	touch $@
+
+# The ECO passes with a clean route and every mode met at both corners
+define eco-clean
+	grep -q "routing violations 0, antenna violations 0$$" $(1).rpt || (echo "eco: the route is not clean"; false)
+	awk '$$1 == "after" && $$7 > 0 { print "eco: " $$2 " " $$3 " " $$4 " fails at " $$7 " endpoints"; failed = 1 } \
+	     END { exit failed }' $(1).timing
+endef
+
+# -----------------------------------------------------------------------------
 # Placed design: DEF and netlist, checks, equivalence
 # -----------------------------------------------------------------------------
 

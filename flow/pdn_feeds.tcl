@@ -2,16 +2,17 @@
 # pdn_feeds.tcl    Supply pins at the bump points on M9
 # =============================================================================
 
-# The node controller's bumps reach the M9 straps on a 50 um grid. Each net
-# gets a pin on its own strap nearest to every grid point, and is fed there
-# alone.
+# The node controller's bumps reach the M9 straps on a 50 um grid. Each bump
+# is a pad of 16 um by 16 um, so each net gets a pin on every strap of its
+# own that runs under the pad, over the pad's length. A single point per bump
+# would charge M9's sheet resistance of the whole pad to the grid.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set m9    [$tech findLayer M9]
 set pitch [expr {50 * $dbu}]
-set half  [expr {1 * $dbu}]
+set half  [expr {8 * $dbu}]
 
 foreach net_name {VDD VSS} {
   set net   [$block findNet $net_name]
@@ -33,26 +34,24 @@ foreach net_name {VDD VSS} {
 
   for {set y [expr {$pitch / 2}]} {$y < [$die yMax]} {incr y $pitch} {
     for {set x [expr {$pitch / 2}]} {$x < [$die xMax]} {incr x $pitch} {
-      set best {}
+      set under {}
       foreach strap $straps {
         lassign $strap x0 x1 y0 y1
         if {$y - $half < $y0 || $y + $half > $y1} {
           continue
         }
-        set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance $x0 $x1]
+        if {$x1 < $x - $half || $x0 > $x + $half} {
+          continue
         }
+        lappend under [list $x0 $x1]
       }
-      if {$best eq {}} {
-        continue
+      foreach strap $under {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m9 [lindex $strap 0] [expr {$y - $half}] [lindex $strap 1] [expr {$y + $half}]
+        $pin setPlacementStatus FIRM
       }
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $m9 [lindex $best 1] [expr {$y - $half}] [lindex $best 2] [expr {$y + $half}]
-      $pin setPlacementStatus FIRM
     }
   }
 }
 
-# M8 and M9 have no resistance in the platform, which stops drop analysis
 source $::env(LL_PORT_ROOT)/flow/layer_rc.tcl

@@ -14,7 +14,9 @@ foreach lef $::env(LL_LEFS) {
   read_lef $lef
 }
 set corner [expr {[info exists ::env(LL_CORNER)] ? $::env(LL_CORNER) : "SS"}]
-foreach file [glob $lib/asap7sc7p5t_*_{R,L,SL}VT_${corner}_nldm_2*.lib*] {
+# the kit's dated libraries only; a later SIMPLE view is not used by sign-off
+set libraries [glob $lib/asap7sc7p5t_*_{R,L,SL}VT_${corner}_nldm_2*.lib*]
+foreach file [lsearch -all -inline -not -glob $libraries *_250407*] {
   read_liberty $file
 }
 read_liberty $lib/fakeregfile_128x64.lib
@@ -35,8 +37,12 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The timer sees extracted wires only once they are read back as SPEF.
 if {$routed} {
   extract_parasitics -ext_model_file $::env(LL_PLATFORM)/rcx_patterns.rules
+  set spef [file rootname $::env(LL_DB)]_$::env(LL_MODE)_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
