@@ -21,8 +21,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Straps, also over the macros, whose M4 supply pins the M5 straps cross
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.400 -offset 0.300
+# Straps, also over the macros, whose M4 supply pins the M5 straps cross.
+# M5 runs at half the M6 pitch, so each 8.4 um macro meets three straps of
+# each rail: with one, the first sign-off read 11 mV between a macro's pins
+# and the cells beside it.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  2.700 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.400 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.800 -offset 1.000
 
