@@ -27,3 +27,8 @@ SDC times the ports against the functional clocks only, so the shift-mode
 port hold at a minimum input delay of 0 against scan_clk was not repaired.
 Raising the hold margin from 15 to 40 ps took utilization from 56% to 63%
 without a diagnosis, so it was taken back.
+
+Note that the hold figures above came from the flow's timing report while
+it extracted the wires without reading them back, so it timed the paths with
+no wire delay. Sign-off read a worst hold slack of +12.5 ps at FF on the next
+layout (r05), and the report was mended there.

@@ -30,3 +30,8 @@ The hold misses are those of r03, slightly larger: the TX macros' write data
 (core_clk, 131 endpoints, -28.1 ps), the RX macros' write data (link,
 27 endpoints, -7.7 ps) and the ports in shift. They are repaired by the ECO
 stage of the flow on this routed database.
+
+Note that the hold figures above came from the flow's timing report while
+it extracted the wires without reading them back, so it timed the paths with
+no wire delay. Sign-off read a worst hold slack of +12.5 ps at FF on the next
+layout (r05), and the report was mended there.
