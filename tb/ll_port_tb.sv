@@ -262,7 +262,7 @@ module ll_port_tb;
   int queue_cap_out;
   int queue_cap_in;
   int hom_lines;
-  int vn_mode;              // 0 random, 1 runs of one vn
+  int vn_mode;              // 0 random, 1 runs of one vn, 2 vn 0 only, 3 vn 1 only
   int next_id [2];
   int partner_lag;
 
@@ -332,7 +332,9 @@ module ll_port_tb;
     id = (dir << 30) | next_id[dir];
     next_id[dir]++;
     if (vn < 0) begin
-      if (vn_mode == 1) begin
+      if (vn_mode >= 2) begin
+        vn = vn_mode - 2;
+      end else if (vn_mode == 1) begin
         if (vn_run_left[dir] <= 0) begin
           vn_run_left[dir] = 2 + $urandom_range(6);
           vn_run_value[dir] = $urandom_range(1);
@@ -387,10 +389,26 @@ module ll_port_tb;
   bit      listening;            // block is out of reset with the line up
   longint  line_down_cycles;
   event    data_pair_out;        // data-class header pair, three data flits follow
+  longint  tx_next;              // block's next sequence number, counted since it came up
+  longint  tx_high;              // numbered flits it has sent at least once
+  bit      tx_unsure;            // line went down, so flits may have been read out unseen
+  flit_t   tx_first [longint];   // first transmission of each sequence number
+  longint  replays_checked;
+  longint  replay_mismatches;
+  longint  tx_unacked_max;
+  longint  tx_spent [NUM_POOLS]; // credits charged by new header flits, per pool
   longint  last_numbered_cycle;
   int      partner_restarts_seen;
+  int      link_since_reset;
 
   initial begin
+    tx_next = 0;
+    tx_high = 0;
+    tx_unsure = 0;
+    replays_checked = 0;
+    replay_mismatches = 0;
+    tx_unacked_max = 0;
+    link_since_reset = 0;
     partner_restarts_seen = 0;
     last_numbered_cycle = 0;
     link_cycles = 0;
@@ -479,12 +497,78 @@ module ll_port_tb;
     if (kind == KIND_HDR2 && is_data_class(hdr_class(flit[111:0]))) begin
       -> data_pair_out;
     end
+    track_numbering(kind, flit);
     if (is_numbered(kind)) begin
       last_numbered_cycle = link_cycles;
     end
     if (count_window && is_numbered(kind)) begin
       window_tx_payload++;
     end
+  endtask
+
+  // A replay must resend each flit as first sent (control fields aside), and no flit may be sent
+  // while 128 are unacknowledged. The acknowledges counted are those the partner had sent by the
+  // time they could have reached the block, so the bound never fails a correct block.
+  // While the line is down the block may read flits out with phy_tx_vld low. The numbering is
+  // then taken up again from the start of the replay that follows retraining.
+  task automatic track_numbering(logic [2:0] kind, flit_t flit);
+    longint known;
+    longint unacked;
+    if (kind == KIND_LLCTRL && llc_type(flit) == LLC_INIT) begin
+      tx_next = 0;
+      tx_high = 0;
+      tx_unsure = 0;
+      tx_first.delete();
+    end
+    if (kind == KIND_LLCTRL && llc_type(flit) == LLC_RETRY_ACK) begin
+      logic [7:0] behind;
+      behind = 8'(tx_high) - llc_start(flit);
+      if (behind > 128) begin
+        fail($sformatf("block's RETRY_ACK starts at %0d, %0d flits behind the next new one", llc_start(flit), behind));
+      end
+      tx_next = tx_high - longint'(behind);
+      if (tx_unsure) begin
+        while (tx_high > tx_next) begin
+          tx_high--;
+          tx_first.delete(tx_high);
+        end
+        tx_unsure = 0;
+      end
+    end
+    if (!is_numbered(kind)) begin
+      return;
+    end
+    if (trace_llc) begin
+      note($sformatf("numbered %0d of %0d kind %0d info %0d line %0d lane0 %h", tx_next % 256, tx_high % 256, kind, flit_info(flit), phy_link_up, flit[31:0]));
+    end
+    if (tx_next < tx_high) begin
+      replays_checked++;
+      if (tx_first.exists(tx_next) && tx_first[tx_next][230:0] != flit[230:0]) begin
+        replay_mismatches++;
+        fail($sformatf("replayed flit %0d differs from its first transmission: kind %0d info %0d payload %h, first kind %0d info %0d payload %h",
+                       tx_next % 256, kind, flit_info(flit), flit[223:0], flit_kind(tx_first[tx_next]),
+                       flit_info(tx_first[tx_next]), tx_first[tx_next][223:0]));
+      end
+    end else begin
+      tx_first[tx_high] = flit;
+      tx_first.delete(tx_high - 256);
+      if (kind != KIND_DATA && flit_info(flit) < NUM_POOLS) begin
+        tx_spent[flit_info(flit)] += flit_cost(hdr_class(flit[111:0]), kind == KIND_HDR2 ? 2 : 1);
+      end
+      tx_high++;
+      if (partner.up) begin
+        known = board.acked_at(partner.cycle - longint'(to_block.delay), partner.link_ups);
+        unacked = tx_high - known;
+        if (unacked > tx_unacked_max) begin
+          tx_unacked_max = unacked;
+        end
+        if (unacked > 128) begin
+          fail($sformatf("block sent flit %0d with %0d unacknowledged, more than its TX FIFO of 128 holds",
+                         (tx_high - 1) % 256, unacked));
+        end
+      end
+    end
+    tx_next++;
   endtask
 
   bit trace_llc;
@@ -516,8 +600,9 @@ module ll_port_tb;
     link_cycles++;
 
     // no flit while the link layer is in reset or the line is down
-    if ((!rst_phy_n || !rst_core_n) && vld_out === 1'b1) begin
-      fail("phy_tx_vld high while rst_phy_n or rst_core_n is asserted");
+    link_since_reset = rst_phy_n && rst_core_n ? link_since_reset + 1 : 0;
+    if (link_since_reset <= 2 && vld_out === 1'b1) begin
+      fail("phy_tx_vld high in reset or in the first two link cycles after it");
     end
     if (vld_out === 1'bx) begin
       if (rst_core_n && rst_phy_n) begin
@@ -526,6 +611,9 @@ module ll_port_tb;
       vld_out = 0;
     end
     line_down_cycles = phy_link_up ? 0 : line_down_cycles + 1;
+    if (!phy_link_up) begin
+      tx_unsure = 1;
+    end
     if (line_down_cycles > 12 && vld_out) begin
       fail("phy_tx_vld high with phy_link_up low");
     end
@@ -664,6 +752,7 @@ module ll_port_tb;
     end
   end
 
+  int         core_since_reset;
   logic       drive_tx_vld;
   hdr_t       drive_tx_hdr;
   word_t      drive_tx_dat;
@@ -684,7 +773,12 @@ module ll_port_tb;
     rx_hdr = fab_rx_hdr;
     rx_dat = fab_rx_dat;
 
-    // nothing crosses the fabric port while the core is in reset
+    // nothing crosses the fabric port while the core is in reset, synchronizer included
+    core_since_reset = rst_core_n ? core_since_reset + 1 : 0;
+    if (core_since_reset > 0 && core_since_reset <= 2
+        && (fab_tx_rdy !== 1'b0 || fab_tx_crd !== 6'b0 || fab_rx_vld !== 1'b0)) begin
+      fail("fabric outputs active in the first two core cycles after rst_core_n released");
+    end
     if (!rst_core_n) begin
       if (fab_tx_rdy !== 1'b0 || fab_tx_crd !== 6'b0 || fab_rx_vld !== 1'b0) begin
         fail($sformatf("fabric outputs active in core reset: rdy %b crd %b vld %b",
@@ -708,7 +802,6 @@ module ll_port_tb;
       msg = source.offer;
       source.offer = null;
       source.credit[msg.cls]--;
-      source.sent++;
       board.add(msg, DIR_OUT);
       if (resume_after_reset) begin
         first_cycle_sends++;
@@ -733,7 +826,6 @@ module ll_port_tb;
         fail($sformatf("fab_rx: class %0d", cls));
       end else begin
         sink.used[cls]++;
-        sink.received++;
         class_delivered[cls]++;
         if (sink.used[cls] > sink.depth) begin
           fail($sformatf("fab_rx: class %0d sent %0d messages into a queue of %0d", cls, sink.used[cls], sink.depth));
@@ -786,6 +878,7 @@ module ll_port_tb;
   endtask
 
   initial begin
+    core_since_reset = 0;
     drive_tx_vld = 0;
     drive_tx_hdr = '0;
     drive_tx_dat = '0;
@@ -808,18 +901,21 @@ module ll_port_tb;
   // APB master
   // ===========================================================================
   int apb_waits_max;
+  int apb_since_reset;
 
   initial begin
     apb_waits_max = 0;
+    apb_since_reset = 0;
     forever begin
       @(apb_pre);
-      if (!rst_apb_n && apb_pready !== 1'b0) begin
-        fail("apb_pready high while rst_apb_n is asserted");
+      apb_since_reset = rst_apb_n ? apb_since_reset + 1 : 0;
+      if (apb_since_reset <= 2 && apb_pready !== 1'b0) begin
+        fail("apb_pready high in reset or in the first two apb cycles after it");
       end
     end
   end
 
-  // returns 0 when a reset dropped the access
+  // done stays 0 when a reset drops the access
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit done);
     int waits;
@@ -943,7 +1039,7 @@ module ll_port_tb;
     repeat (8) @(posedge apb_clk);
   endtask
 
-  // reset values of every register the bench writes
+  // configuration that differs from the reset values, written while the core and link are in reset
   task automatic configure_block();
     if (cfg_crd_vna != 104) begin
       apb_write(REG_CRD_VNA, cfg_crd_vna);
@@ -1041,36 +1137,21 @@ module ll_port_tb;
   endtask
 
   // waits for an idle link with every credit home
-  // Credit returns carried by duplicate flits are dropped by rule and come back only with the
-  // totals of the next RETRY exchange, so the partner asks for one when that is all that is missing.
   task automatic drain(string what, int limit_cycles = 20000);
     string text;
     int    calm;
-    int    short_cycles;
     int    margin;
     gen_out = 0;
     gen_in = 0;
     calm = 0;
-    short_cycles = 0;
     margin = 2 * (to_partner.delay + to_block.delay) + 80;
     for (int cycle = 0; cycle < limit_cycles; cycle++) begin
       bit idle;
       @(link_tick);
       idle = partner.quiet() && source.queued() == 0 && source.credits_home() && sink.empty() && block_up;
-      if (idle && partner.credits_home(text)) begin
-        calm++;
-        short_cycles = 0;
-      end else begin
-        calm = 0;
-        short_cycles = idle ? short_cycles + 1 : 0;
-      end
+      calm = idle && partner.credits_home(text) ? calm + 1 : 0;
       if (calm > margin) begin
         return;
-      end
-      if (short_cycles > margin && partner.lossy) begin
-        note($sformatf("%s: credits short after dropped duplicates:%s, partner asks for the totals", what, text));
-        partner.enter_discard();
-        short_cycles = 0;
       end
     end
     void'(partner.credits_home(text));
@@ -1159,11 +1240,11 @@ module ll_port_tb;
       end
     end
 
-    note($sformatf("summary: out %0d/%0d in %0d/%0d delivered, link cycles %0d, core cycles %0d, partner: %0d CRC errors, %0d RETRY_REQ sent, %0d received, %0d duplicates dropped, %0d restarts; block: %0d link-ups, %0d RETRY_REQ, %0d corrupted flits received",
+    note($sformatf("summary: out %0d/%0d in %0d/%0d delivered, link cycles %0d, core cycles %0d, partner: %0d CRC errors, %0d RETRY_REQ sent, %0d received, %0d duplicates dropped, %0d restarts; block: %0d link-ups, %0d RETRY_REQ, %0d corrupted flits received, %0d replayed flits checked, at most %0d unacknowledged",
                    board.delivered[DIR_OUT], board.sent[DIR_OUT], board.delivered[DIR_IN], board.sent[DIR_IN],
                    link_cycles, core_cycles, partner.crc_errors, partner.retry_req_sent, partner.retry_req_rcvd,
                    partner.duplicates_dropped, partner.restarts, block_link_ups, block_retry_reqs,
-                   block_crc_expected));
+                   block_crc_expected, replays_checked, tx_unacked_max));
     if (board.sent[DIR_OUT] == 0 && board.sent[DIR_IN] == 0) begin
       fail("no traffic in this run");
     end
@@ -1411,9 +1492,13 @@ module ll_port_tb;
         fail("repeated_retry_req: the block never repeated a RETRY_REQ after the replay had started");
       end
       dups_before = partner.duplicates_dropped;
-      to_partner.target_mask = HIT_NUMBERED;
-      to_partner.target_count = 1;
+      partner.retry_timer = 12;
+      corrupt_next(to_partner, HIT_NUMBERED, BREAK_BIT, "numbered into the partner");
       wait_link_cycles(400);
+      partner.retry_timer = 40;
+      if (partner.duplicates_dropped == dups_before) begin
+        fail("partner_repeated_retry_req: no duplicates after the partner repeated its RETRY_REQ");
+      end
       $display("SCENARIO partner_repeated_retry_req: partner dropped %0d duplicates after its own repeated RETRY_REQ",
                partner.duplicates_dropped - dups_before);
     end
@@ -1439,6 +1524,72 @@ module ll_port_tb;
       if (partner.max_ack_pending_at_req < 3) begin
         fail("retry_with_pending_acks: partner never had acknowledges pending at a RETRY_REQ");
       end
+    end
+
+    // TX FIFO filled while the partner discards without asking, then a replay of all of it.
+    // Data messages first, since they spend the fewest credits per flit, then header-only ones
+    // one at a time, each taking one slot once the block is idle, so that the last slots fill
+    // with no write in flight.
+    begin
+      int     saved [NUM_CLASSES];
+      longint first;
+      longint checked;
+      longint sent;
+      longint spent [NUM_POOLS];
+      int     charged;
+      drain("before TX FIFO fill");
+      saved = weight_out;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        weight_out[c] = is_data_class(c) ? 1 : 0;
+      end
+      partner.hold_req = 1;
+      gen_out = 1;
+      gen_in = 1;
+      corrupt_next(to_partner, HIT_NUMBERED, BREAK_BIT, "numbered into the partner");
+      first = partner.accepted_total;
+      spent = tx_spent;
+      for (int cycle = 0; cycle < 2000 && tx_high - first < 40; cycle++) begin
+        @(link_tick);
+      end
+      gen_out = 0;
+      for (int cycle = 0; cycle < 2000 && source.queued() > 0; cycle++) begin
+        @(link_tick);
+      end
+      for (int step = 0; step < 100; step++) begin
+        longint previous;
+        ll_msg  msg;
+        wait_link_cycles(10);
+        previous = tx_high;
+        msg = make_msg(DIR_OUT, step % 3);
+        source.class_queue[msg.cls].push_back(msg);
+        wait_link_cycles(30);
+        if (tx_high == previous) begin
+          break;
+        end
+      end
+      sent = tx_high - first;
+      charged = 0;
+      for (int p = 0; p < NUM_POOLS; p++) begin
+        charged += int'(tx_spent[p] - spent[p]);
+      end
+      // the packer may keep room for one flit group (a header and three data flits)
+      if (sent > 128 || sent < 124) begin
+        fail($sformatf("tx_fifo_full: block sent %0d flits past the partner's expected number %0d, its TX FIFO holds 128",
+                       sent, first % 256));
+      end
+      checked = replays_checked;
+      partner.hold_req = 0;
+      for (int cycle = 0; cycle < 2000 && replays_checked - checked < sent; cycle++) begin
+        @(link_tick);
+      end
+      checked = replays_checked - checked;
+      if (checked < sent || partner.discard) begin
+        fail($sformatf("tx_fifo_full: %0d of %0d flits replayed after the RETRY_REQ", checked, sent));
+      end
+      weight_out = saved;
+      wait_link_cycles(300);
+      $display("SCENARIO tx_fifo_full_replay: partner discarded from flit %0d without asking, block stopped at %0d unacknowledged flits holding %0d credits (%0d VNA), then replayed %0d flits against their first transmission (%0d differed)",
+               first % 256, sent, charged, tx_spent[0] - spent[0], checked, replay_mismatches);
     end
 
     // the block's own injection, each kind
@@ -1521,7 +1672,7 @@ module ll_port_tb;
       fail($sformatf("INIT: %0d link-ups, %0d partner restarts, %0d partner resets seen by the block",
                      block_link_ups, partner.restarts, block_partner_resets));
     end
-    if (to_block.injected_total != 1 || to_partner.injected_total != 1) begin
+    if (to_block.injected_total != 1 || to_partner.injected_total != 1 || partner.init_crc_errors != 1) begin
       fail("INIT: the corrupted INIT flits were not sent");
     end
 
@@ -1547,6 +1698,70 @@ module ll_port_tb;
     partner.packer.pair_pct = 60;
   endtask
 
+  task automatic wait_delivered(ll_msg group [$], string what, int limit = 600);
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      bit all;
+      @(link_tick);
+      all = 1;
+      foreach (group[index]) begin
+        all &= board.done.exists(group[index].id);
+      end
+      if (all) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: messages not delivered after %0d link cycles", what, limit));
+  endtask
+
+  function automatic void partner_queue(ref ll_msg group [$], input int cls, input int count);
+    for (int index = 0; index < count; index++) begin
+      ll_msg msg;
+      msg = make_msg(DIR_IN, cls, 0);
+      partner.packer.class_queue[cls].push_back(msg);
+      group.push_back(msg);
+    end
+  endfunction
+
+  // The partner sends header flits ahead of the data words it owes: the order of the review's
+  // deadlock case (HDR2, two data flits, HDR2, the rest), two header pairs back to back, and four
+  // pairs of DRS and NCB, which leaves the receiver's limit of 8 words owed.
+  task automatic early_header_cases();
+    ll_msg group [$];
+    int    early;
+    partner.packer.pair_pct = 100;
+    partner.packer.header_pct = 100;
+    partner.packer.interleave = 0;
+    early = partner.packer.early_headers;
+
+    partner_queue(group, CLS_DRS, 2);
+    for (int cycle = 0; cycle < 200 && partner.packer.lanes.size() != 2; cycle++) begin
+      @(link_tick);
+    end
+    if (partner.packer.lanes.size() != 2) begin
+      fail("early_headers: the partner never stood two lanes short of its first header pair");
+    end
+    partner.packer.interleave = 1;
+    partner_queue(group, CLS_DRS, 2);
+    wait_delivered(group, "early_headers after two data flits");
+
+    group.delete();
+    partner_queue(group, CLS_DRS, 4);
+    wait_delivered(group, "early_headers back to back");
+
+    group.delete();
+    partner.packer.max_owed = 0;
+    partner_queue(group, CLS_DRS, 4);
+    partner_queue(group, CLS_NCB, 4);
+    wait_delivered(group, "early_headers with 8 words owed");
+    if (partner.packer.max_owed != MAX_OWED_WORDS || partner.packer.early_headers - early < 5) begin
+      fail($sformatf("early_headers: partner owed at most %0d words and sent %0d header flits early",
+                     partner.packer.max_owed, partner.packer.early_headers - early));
+    end
+    $display("SCENARIO early_headers: partner sent HDR2, two data flits, HDR2 and the rest; two HDR2 back to back; four HDR2 of DRS and NCB with %0d words owed; %0d header flits ahead of owed words, all delivered in order",
+             partner.packer.max_owed, partner.packer.early_headers - early);
+    mixed_packing();
+  endtask
+
   task automatic run_rate_change();
     logic [31:0] status;
     string       direction;
@@ -1555,6 +1770,7 @@ module ll_port_tb;
     gen_out_pct = 80;
     gen_in_pct = 80;
     start_run();
+    early_header_cases();
     gen_out = 1;
     gen_in = 1;
     for (int step = 0; step < 2; step++) begin
@@ -1577,6 +1793,8 @@ module ll_port_tb;
                direction, block_retry_reqs);
     end
     wait_link_cycles(1000);
+    $display("SCENARIO early_headers_mixed: %0d header flits from the partner ahead of owed data words in the run, at most %0d words owed",
+             partner.packer.early_headers, partner.packer.max_owed);
     finish_run();
   endtask
 
@@ -1585,6 +1803,7 @@ module ll_port_tb;
     logic [31:0] value;
     string       unit;
     string       reset_name;
+    partner.seen_on_restart = core;
     unit = core ? "core" : "phy";
     reset_name = core ? "rst_core_n" : "rst_phy_n";
     workload_mix();
@@ -1676,6 +1895,27 @@ module ll_port_tb;
       wait_link_cycles(200);
     end
 
+    // apb reset alone with the line down at full rate, STATUS in the first access after it
+    safe_point();
+    phy_link_up = 0;
+    repeat (12) @(posedge apb_clk);
+    safe_point();
+    rst_apb_n = 0;
+    #RESET_APB_NS;
+    safe_point();
+    rst_apb_n = 1;
+    apb_blind_until = $realtime + 4 * APB_PERIOD;
+    clear_irq_events();
+    apb_read(REG_STATUS, value);
+    if (value[2] !== 1'b0 || value[3] !== 1'b0) begin
+      fail($sformatf("STATUS reads %h in the first access after rst_apb_n with phy_link_up and phy_rate_sel low", value));
+    end
+    safe_point();
+    phy_link_up = 1;
+    wait_retrained();
+    $display("SCENARIO apb_reset_line_down: rst_apb_n alone with phy_link_up and phy_rate_sel low, first STATUS read %h, link retrained",
+             value);
+
     // all three together in mid-traffic
     wait_link_cycles(300);
     safe_point();
@@ -1742,7 +1982,113 @@ module ll_port_tb;
     wait_link_cycles(2500);
     $display("SCENARIO vn_fallback: VNA empty both ways, %0d out and %0d in delivered over dedicated pools",
              board.delivered[DIR_OUT], board.delivered[DIR_IN]);
+    queued_vn_rounds();
     finish_run();
+  endtask
+
+  // The partner holds back the DRS and NCB dedicated credits, so that six messages of each with
+  // mixed vn wait in the block's ingress queues. Once the credits return, the partner checks that
+  // every header flit is charged to the pool of its own header's vn. The patterns put both vn
+  // values in every queue position. The later rounds run with 4 entries per dedicated pool, where
+  // a data-class pair of one vn fits and neighbours of the other vn must not join it.
+  task automatic queued_vn_rounds();
+    int held;
+    int patterns [6];
+    held = 0;
+    patterns[0] = 6'b011010;
+    patterns[1] = 6'b100101;
+    patterns[2] = 6'b010101;
+    patterns[3] = 6'b101010;
+    patterns[4] = 6'b110011;
+    patterns[5] = int'($urandom_range(63));
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (is_data_class(c)) begin
+        held |= (1 << pool_code(c, 0)) | (1 << pool_code(c, 1));
+      end
+    end
+    drain("before queued vn");
+    for (int round = 0; round < 6; round++) begin
+      ll_msg primers [$];
+      ll_msg waiting [$];
+      int    early;
+
+      // the partner restarts to advertise the larger pools
+      if (round == 2) begin
+        partner.crd_ded = 4;
+        partner_reset();
+        wait_up("partner reset for 4 dedicated entries");
+      end
+
+      // spend both dedicated pools of each data class, once the last round's credits are back
+      wait_link_cycles(100);
+      partner.return_hold = held;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (!is_data_class(c)) begin
+          continue;
+        end
+        for (int index = 0; index < partner.crd_ded; index++) begin
+          ll_msg msg;
+          msg = make_msg(DIR_OUT, c, index % 2);
+          source.class_queue[c].push_back(msg);
+          primers.push_back(msg);
+        end
+      end
+      for (int cycle = 0; cycle < 400; cycle++) begin
+        bit all;
+        @(link_tick);
+        all = 1;
+        foreach (primers[index]) begin
+          all &= board.done.exists(primers[index].id);
+        end
+        if (all) begin
+          break;
+        end
+      end
+
+      // six of each class wait for credits
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (!is_data_class(c)) begin
+          continue;
+        end
+        for (int position = 0; position < 6; position++) begin
+          ll_msg msg;
+          msg = make_msg(DIR_OUT, c, (patterns[round] >> position) & 1);
+          source.class_queue[c].push_back(msg);
+          waiting.push_back(msg);
+        end
+      end
+      wait_link_cycles(150);
+      early = 0;
+      foreach (waiting[index]) begin
+        early += board.done.exists(waiting[index].id) ? 1 : 0;
+      end
+      if (early != 0 || source.queued() != 0) begin
+        fail($sformatf("queued_vn round %0d: %0d messages left the block and %0d stayed at the fabric while credits were held",
+                       round, early, source.queued()));
+      end
+
+      // credits back, every queued header goes out on its own vn's pool
+      partner.return_hold = 0;
+      for (int cycle = 0; cycle < 1000; cycle++) begin
+        bit all;
+        @(link_tick);
+        all = 1;
+        foreach (waiting[index]) begin
+          all &= board.done.exists(waiting[index].id);
+        end
+        if (all) begin
+          break;
+        end
+      end
+      foreach (waiting[index]) begin
+        if (!board.done.exists(waiting[index].id)) begin
+          fail($sformatf("queued_vn round %0d: message %0h of class %0d vn %0d never delivered", round,
+                         waiting[index].id, waiting[index].cls, waiting[index].vn));
+        end
+      end
+      $display("SCENARIO queued_vn_%0d: VNA empty, %0d entries per dedicated pool, DRS and NCB dedicated credits held, six headers of each class queued with vn %b (first queued on the right), released onto their own pools",
+               round, partner.crd_ded, 6'(patterns[round]));
+    end
   endtask
 
   task automatic run_hot_saturation();
@@ -1847,14 +2193,65 @@ module ll_port_tb;
       sink.blocked[c] = 0;
     end
 
-    // the partner stops freeing its buffer for a while
-    partner.drain_stall = 1;
-    wait_link_cycles(400);
-    partner.drain_stall = 0;
-    wait_link_cycles(600);
-    $display("SCENARIO partner_backpressure: partner held its receive buffer for 400 link cycles");
+    // A RETRY exchange each way, then the partner stops freeing its buffer, once with every new
+    // message on vn 0 and once on vn 1, so that each dedicated pool is spent down in turn. The
+    // fabric queue grows meanwhile so that no class runs dry behind the ones that wait.
+    corrupt_next(to_partner, HIT_NUMBERED, BREAK_BIT, "numbered into the partner");
+    wait_link_cycles(100);
+    corrupt_next(to_block, HIT_NUMBERED, BREAK_BIT, "numbered into the block");
+    wait_link_cycles(100);
+    for (int vn = 0; vn < 2; vn++) begin
+      int used [NUM_POOLS];
+      vn_mode = 2 + vn;
+      queue_cap_out = 400;
+      partner.drain_stall = 1;
+      wait_link_cycles(500);
+      used = partner.occupancy;
+      check_buffer_full($sformatf("partner_backpressure_vn%0d", vn));
+      queue_cap_out = 12;
+      partner.drain_stall = 0;
+      for (int cycle = 0; cycle < 3000 && source.queued() >= queue_cap_out; cycle++) begin
+        @(link_tick);
+      end
+      wait_link_cycles(200);
+      $display("SCENARIO partner_backpressure_vn%0d: after a RETRY exchange each way the partner held its receive buffer for 500 link cycles with new messages on vn %0d, block filled %0d of %0d VNA entries and %0d of %0d in the vn %0d pools, and no further",
+               vn, vn, used[0], partner.crd_vna, used[1 + vn] + used[3 + vn] + used[5 + vn] + used[7 + vn] + used[9 + vn] + used[11 + vn],
+               6 * partner.crd_ded, vn);
+    end
+    vn_mode = 0;
     sink.ready_pct = 100;
     finish_run();
+  endtask
+
+  // With the partner's buffer held and every credit return delivered, the block holds exactly the
+  // free entries. It must have spent them down to where no waiting class head fits.
+  task automatic check_buffer_full(string what);
+    int heads;
+    for (int p = 0; p < NUM_POOLS; p++) begin
+      if (partner.return_pending[p] != 0) begin
+        fail($sformatf("%s: partner still owes %0d credits of pool %0d", what, partner.return_pending[p], p));
+      end
+    end
+    heads = 0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      ll_msg head;
+      int    cost;
+      int    dedicated;
+      if (board.out_queue[c].size() == 0) begin
+        continue;
+      end
+      heads++;
+      head = board.msgs[board.out_queue[c][0]];
+      cost = flit_cost(c, 1);
+      dedicated = pool_code(c, head.vn);
+      if (partner.free_entries(0) >= cost || partner.free_entries(dedicated) >= cost) begin
+        fail($sformatf("%s: class %0d head waits with %0d VNA and %0d pool %0d entries free at the partner",
+                       what, c, partner.free_entries(0), partner.free_entries(dedicated), dedicated));
+      end
+    end
+    if (heads == 0) begin
+      fail($sformatf("%s: no message waited in the block, so the buffer was never filled", what));
+    end
   endtask
 
   task automatic rw_check(logic [11:0] addr, logic [31:0] mask, logic [31:0] reset_value);

@@ -138,21 +138,6 @@ package ll_ref_pkg;
     return crc;
   endfunction
 
-  // bit-serial form, used once to cross-check the table
-  function automatic logic [15:0] crc16_serial(logic [239:0] body);
-    logic [15:0] crc;
-    logic        feedback;
-    crc = 16'hFFFF;
-    for (int index = 239; index >= 0; index--) begin
-      feedback = crc[15] ^ body[index];
-      crc = {crc[14:0], 1'b0};
-      if (feedback) begin
-        crc = crc ^ 16'h1021;
-      end
-    end
-    return crc;
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Flit fields
   // ---------------------------------------------------------------------------
@@ -324,6 +309,8 @@ package ll_ref_pkg;
     int          pair_pct;        // chance to pair when the rule allows it
     int          header_pct;      // chance of a header flit while words are owed
     int          next_class;
+    int          early_headers;   // header flits sent while words were owed
+    int          max_owed;
 
     function new();
       for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -332,6 +319,8 @@ package ll_ref_pkg;
       interleave = 0;
       pair_pct = 100;
       header_pct = 50;
+      early_headers = 0;
+      max_owed = 0;
       clear_link();
     endfunction
 
@@ -417,6 +406,12 @@ package ll_ref_pkg;
       end
 
       // build the header flit
+      if (owed_words() > 0) begin
+        early_headers++;
+      end
+      if (owed_words() + words > max_owed) begin
+        max_owed = owed_words() + words;
+      end
       first = class_queue[cls].pop_front();
       rec.kind = pair ? KIND_HDR2 : KIND_HDR1;
       rec.info = 4'(pool);
@@ -630,7 +625,9 @@ package ll_ref_pkg;
       for (int index = 0; index < position; index++) begin
         skipped.push_back(line[index]);
       end
-      waiting[addr] = line[position + 1 : $];
+      repeat (position + 1) begin
+        void'(waiting[addr].pop_front());
+      end
       return 1;
     endfunction
   endclass

@@ -201,6 +201,8 @@ package ll_tb_pkg;
     int           drain_max;
     bit           drain_stall;
     bit           stall;           // send only NULL flits, for instance to hold a RETRY_ACK back
+    bit           hold_req;        // RETRY_REQ held back, as if every copy were lost
+    int           return_hold;     // pools whose credit returns are held back, one bit per pool
     bit           seen_on_restart;
     int           far_vna;         // far side's advertisement, for the credit bound
     int           far_ded;
@@ -208,7 +210,6 @@ package ll_tb_pkg;
     // link state
     bit           up;
     bit           got_init;
-    bit           link_was_up;     // has been up since the last link reset
     bit           line_up;         // phy_link_up as seen last cycle
     longint       cycle;
 
@@ -220,7 +221,6 @@ package ll_tb_pkg;
     logic [7:0]   ack_ptr;
     longint       acked_total;     // flits acknowledged since up
     longint       ack_sent_total;  // flits this side has acknowledged since up
-    longint       written_total;
     int           return_pending [NUM_POOLS];
     logic [7:0]   total_sent [NUM_POOLS];
     logic [7:0]   total_rcvd [NUM_POOLS];
@@ -252,16 +252,11 @@ package ll_tb_pkg;
     int           crc_errors;
     int           init_crc_errors;
     int           retry_req_sent;
-    int           retry_ack_sent;
     int           retry_req_rcvd;
-    int           retry_ack_rcvd;
     int           duplicates_dropped;
-    bit           lossy;           // control fields dropped with duplicates since the last totals
     int           link_ups;
     int           restarts;
-    int           partner_inits;   // INIT(seen=0) received while up
     int           replayed;
-    longint       payload_sent;
     longint       payload_rcvd;
     logic [7:0]   last_req_expected;
     int           same_req_after_replay;
@@ -280,6 +275,8 @@ package ll_tb_pkg;
       drain_max = 4;
       drain_stall = 0;
       stall = 0;
+      hold_req = 0;
+      return_hold = 0;
       seen_on_restart = 0;
       far_vna = -1;
       far_ded = -1;
@@ -287,22 +284,16 @@ package ll_tb_pkg;
       unpack = new();
       up = 0;
       got_init = 0;
-      link_was_up = 0;
       line_up = 0;
       cycle = 0;
       crc_errors = 0;
       init_crc_errors = 0;
       retry_req_sent = 0;
-      retry_ack_sent = 0;
       retry_req_rcvd = 0;
-      retry_ack_rcvd = 0;
       duplicates_dropped = 0;
-      lossy = 0;
       link_ups = 0;
       restarts = 0;
-      partner_inits = 0;
       replayed = 0;
-      payload_sent = 0;
       payload_rcvd = 0;
       same_req_after_replay = 0;
       max_ack_pending_at_req = 0;
@@ -323,6 +314,10 @@ package ll_tb_pkg;
       return pool == 0 ? far_vna : far_ded;
     endfunction
 
+    function int free_entries(int pool);
+      return advert(pool) - occupancy[pool];
+    endfunction
+
     // -------------------------------------------------------------------------
     // Link reset and bring-up
     // -------------------------------------------------------------------------
@@ -332,7 +327,6 @@ package ll_tb_pkg;
       ack_ptr = 0;
       acked_total = 0;
       ack_sent_total = 0;
-      written_total = 0;
       for (int p = 0; p < NUM_POOLS; p++) begin
         return_pending[p] = 0;
         total_sent[p] = 0;
@@ -383,7 +377,6 @@ package ll_tb_pkg;
       end
       clear_link();
       up = 0;
-      link_was_up = 0;
       got_init = by_init && seen_on_restart;
       restarts++;
     endfunction
@@ -391,7 +384,6 @@ package ll_tb_pkg;
     function void come_up();
       clear_link();
       up = 1;
-      link_was_up = 1;
       link_ups++;
       return_pending[0] = crd_vna;
       for (int p = 1; p < NUM_POOLS; p++) begin
@@ -439,7 +431,6 @@ package ll_tb_pkg;
     endfunction
 
     function void apply_totals(flit_t flit);
-      lossy = 0;
       for (int p = 0; p < NUM_POOLS; p++) begin
         logic [7:0] diff;
         diff = llc_total(flit, p) - total_rcvd[p];
@@ -590,7 +581,6 @@ package ll_tb_pkg;
           end
           if (code == LLC_INIT) begin
             if (!llc_seen(flit)) begin
-              partner_inits++;
               restart(1);
             end
           end else if (code == LLC_RETRY_REQ) begin
@@ -607,7 +597,6 @@ package ll_tb_pkg;
             replay_started = 0;
           end else begin
             logic [7:0] distance;
-            retry_ack_rcvd++;
             void'(set_ack(llc_expected(flit), "RETRY_ACK"));
             apply_totals(flit);
             distance = expected - llc_start(flit);
@@ -630,10 +619,11 @@ package ll_tb_pkg;
           if (discard) begin
             return;
           end
+          // a duplicate carries fresh control fields
           if (dup_left > 0) begin
             dup_left--;
             duplicates_dropped++;
-            lossy = 1;
+            act_control(flit);
             return;
           end
           accept(flit);
@@ -658,7 +648,7 @@ package ll_tb_pkg;
       for (int step = 0; step < NUM_POOLS; step++) begin
         int p;
         p = (return_next + step) % NUM_POOLS;
-        if (return_pending[p] > 0) begin
+        if (return_pending[p] > 0 && !return_hold[p]) begin
           int amount;
           amount = return_pending[p] > 7 ? 7 : return_pending[p];
           return_pending[p] -= amount;
@@ -693,7 +683,7 @@ package ll_tb_pkg;
       if (!up) begin
         return make_slot(1, make_flit(KIND_LLCTRL, 0, 0, 0, 0, llc_init(got_init)));
       end
-      if (req_pending) begin
+      if (req_pending && !hold_req) begin
         req_pending = 0;
         if (ack_pending > max_ack_pending_at_req) begin
           max_ack_pending_at_req = ack_pending;
@@ -707,7 +697,6 @@ package ll_tb_pkg;
         rack_pending = 0;
         ack_pending = 0;
         ack_sent_total = accepted_total;
-        retry_ack_sent++;
         replay_started = 1;
         return make_slot(1, make_flit(KIND_LLCTRL, 0, 0, 0, 0, llc_retry(LLC_RETRY_ACK, rack_start, expected, totals())));
       end
@@ -715,7 +704,6 @@ package ll_tb_pkg;
         rec = fifo[rd_ptr];
         rd_ptr++;
         replayed++;
-        payload_sent++;
         return control_flit(rec.kind, rec.info, rec.payload, rec);
       end
       if (int'(8'(wr_ptr - ack_ptr)) < max_unacked) begin
@@ -727,9 +715,7 @@ package ll_tb_pkg;
           end
           wr_ptr++;
           rd_ptr++;
-          written_total++;
-          payload_sent++;
-          return control_flit(rec.kind, rec.info, rec.payload, rec);
+            return control_flit(rec.kind, rec.info, rec.payload, rec);
         end
       end
       return control_flit(KIND_NULL, 0, '0, null);
@@ -924,7 +910,6 @@ package ll_tb_pkg;
     int       delivered [2];
     int       next_order [2];
     int       resets_seen;       // link resets of any cause
-    realtime  last_delivery;
 
     // Outgoing messages that the partner received but had not acknowledged when the block's link
     // layer restarted may be counted as discarded by the block as well.
@@ -951,7 +936,6 @@ package ll_tb_pkg;
       next_order[0] = 0;
       next_order[1] = 0;
       resets_seen = 0;
-      last_delivery = 0;
       pending_threshold = -1;
       pending_session = -1;
       unacked_allowance = 0;
@@ -1070,12 +1054,13 @@ package ll_tb_pkg;
       end
       done[id] = 1;
       delivered[dir]++;
-      last_delivery = $realtime;
       if (dir == DIR_OUT) begin
         int position;
         position = find_in(out_queue[msg.cls], id, $sformatf("class %0d", msg.cls));
         if (position >= 0) begin
-          out_queue[msg.cls] = out_queue[msg.cls][position + 1 : $];
+          repeat (position + 1) begin
+            void'(out_queue[msg.cls].pop_front());
+          end
         end
       end else if (msg.cls == CLS_HOM) begin
         int ahead [$];
@@ -1091,7 +1076,9 @@ package ll_tb_pkg;
         group = msg.cls * 3 + pool_group(msg.pool);
         position = find_in(in_queue[group], id, $sformatf("class %0d pool %0d", msg.cls, msg.pool));
         if (position >= 0) begin
-          in_queue[group] = in_queue[group][position + 1 : $];
+          repeat (position + 1) begin
+            void'(in_queue[group].pop_front());
+          end
         end
       end
     endfunction
@@ -1119,7 +1106,6 @@ package ll_tb_pkg;
     ll_msg offer;
     int    next_class;
     bit    paused;
-    int    sent;
 
     function new();
       for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -1128,7 +1114,6 @@ package ll_tb_pkg;
       credit_limit = 6;
       next_class = 0;
       paused = 0;
-      sent = 0;
       reset();
     endfunction
 
@@ -1186,13 +1171,11 @@ package ll_tb_pkg;
     bit     blocked [NUM_CLASSES];
     int     ready_pct;
     int     drain_delay;
-    int     received;
 
     function new();
       depth = 6;
       ready_pct = 100;
       drain_delay = 1;
-      received = 0;
       for (int c = 0; c < NUM_CLASSES; c++) begin
         blocked[c] = 0;
       end
