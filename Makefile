@@ -66,3 +66,23 @@ checks test-checks:
 picture: gds
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp doc/figures/layout.png 560 780
+
+# -----------------------------------------------------------------------------
+# Skew and insertion delay per domain, the link tree through the mux in both
+# rate modes
+# -----------------------------------------------------------------------------
+.PHONY: clock-tree
+
+CLOCK_TREE_full    = core_clk link_hi apb_clk
+CLOCK_TREE_reduced = core_clk link_lo apb_clk
+CLOCK_TREE_shift   = scan_clk
+
+clock-tree: gds
+	@status=0; for mode in full reduced shift; do \
+	  case $$mode in full) clocks="$(CLOCK_TREE_full)";; reduced) clocks="$(CLOCK_TREE_reduced)";; \
+	    *) clocks="$(CLOCK_TREE_shift)";; esac; \
+	  LL_DEF=$(FLOW_RESULTS)/6_final.def LL_SPEF=$(FLOW_RESULTS)/6_final.spef LL_MODE=$$mode \
+	  LL_CLOCKS="$$clocks" LL_MAX_SKEW_PS=80 LL_MAX_LATENCY_PS=350 \
+	  openroad -no_init -exit scripts/clock_tree.tcl > $(BUILD)/clock_tree_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|note)" $(BUILD)/clock_tree_$$mode.log; \
+	done; exit $$status
