@@ -45,7 +45,7 @@ check:
 	test $$failed -eq 0
 
 check-rtl:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/rtl
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/rtl
 
 check-flow:
 	bash scripts/ci_flow.sh
@@ -53,6 +53,12 @@ check-flow:
 check-own:
 	python3 scripts/vt_share.py $(NETLIST) 32
 	! python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v 32
+	! python3 scripts/clock_gate_coverage.py tests/cases/clock_gate_ungated.v tests/cases/clock_gate_ungated.banks
+
+# clock-gate coverage of the queue and buffer banks, after the clock tree
+.PHONY: clock-gates
+clock-gates: gds
+	python3 scripts/clock_gate_coverage.py $(FLOW_RESULTS)/6_final.v scripts/clock_gate_banks.txt
 
 # -----------------------------------------------------------------------------
 # Own checks and the layout picture
