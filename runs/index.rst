@@ -22,6 +22,7 @@ Run                         Commit   Stage      WNS     TNS  Hold WNS   Overflow
 `r03 <r03_route.rst>`_      e423b71  GDS        +20.4   0    -38.5 (a)  4         0    14,104
 `r04 <r04_route.rst>`_      71d0ebf  GDS        +144.2  0    -57.0 (a)  4         0    13,906
 `r05 <r05_signoff.rst>`_    00a781a  sign-off   +128.7  0    +12.5      4         0    13,789
+`r06 <r06_signoff.rst>`_    1d67e8d  sign-off   +87.8   0    +10.1      16        0    13,758
 ==========================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires

@@ -12,34 +12,75 @@ one layout.
 
 <img src="doc/figures/layout.png" alt="Routed layout, signal metals M2 to M7" width="320">
 
-The picture shows the routed layout of run r04 (signal metals only). The RX
+The picture shows the routed layout of run r06 (signal metals only). The RX
 macros sit north and the TX macros south of the 20 x 20 um keep-out, with the
 PHY on the west edge and the fabric on the east edge.
 
-**Status: not signed off.** The layout reaches GDS with setup met in every
-mode; hold at FF, mutants and the items in `signoff/pending` are open.
+**Status: not signed off.** The whole sign-off gives SIGNOFF PASS on the
+layout of run r06 (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable). The project's own clock-tree check finds the core_clk insertion delay 6.3 ps over its limit, which stands in
+`signoff/pending`; every other own check passes.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), on
-the commit given there.
+Figures come from the runs named in the last column (records in `runs/`, the
+run table in `runs/index.rst`). Run r06 is the whole sign-off on the tree of
+commit 1d67e8d; `runs/signoff.csv` holds its recorded figures.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Function, bench runs | all pass | 12 of 12 pass | bench, e423b71 and later |
-| Link utilization, full rate | at least 99% | 100% | bench workload |
-| Link utilization, reduced rate | at least 99% | 100% | bench workload_lo |
-| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) | bench workload |
-| Coverage, lines and branches | at least 90% | passed | sign-off coverage |
-| Mutants, all / control | 85% / 70% | 83.3% (25 of 30) / passed | sign-off mutants |
-| Cells (synthesis) | about 48,000 planned | 48,084 at HOT_DEPTH 28 | r01 |
-| Setup at SS, every mode | 0 ps or better | +144.2 ps worst (phy_hi) | r04, 71d0ebf |
-| Hold at FF, every mode | 0 ps or better | -28.1 ps (full), -57.0 ps (shift) | r04, 71d0ebf |
-| Utilization after scan swap | 52% | 52.7% | r04 placement check |
-| Router DRC, antenna | 0 | 0, 0 | r04 |
-| SLVT share | at most 32% | 2.2% of the final netlist | r04 |
-| Muxed link clock phase | at least 500 ps | 500 ps | own mode-switch check |
-| Scan chains flushed | 16 | 16 | own scan flush, placed netlist |
+| Function, bench runs | all pass | 12 of 12 pass | r06 |
+| Link utilization, full rate | at least 99% | 100% | r06 bench workload |
+| Link utilization, reduced rate | at least 99% | 100% | r06 bench workload_lo |
+| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) | r06 bench workload |
+| Coverage, lines / branches | at least 90% | 99.8% / 99.4% | r06 |
+| Mutants, all / control | 85% / 70% | 90% / 95% | r06 |
+| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | r06 |
+| Setup at SS, every mode | 0 ps or better | +87.8 ps (full and reduced), +261.1 ps (shift) | r06 |
+| Hold, every mode and corner | 0 ps or better | +10.1 ps worst (FF) | r06 |
+| Static IR drop per rail, 1.5 mW a macro | at most 3% | 2.34% (VDD), 2.24% (VSS) | r06 |
+| Router DRC, kit DRC, LVS | clean | 0, clean, clean | r06 |
+| Utilization, after scan swap | 52% | 52.7% (55.8% final) | placement check, r06 |
+| Skew per domain | at most 80 ps | 29.1 ps worst (core_clk) | r06, make clock-tree |
+| Insertion delay per domain | at most 350 ps | core_clk 356.3 ps (open), link 246.3 ps in both rate modes, apb 184.2 ps | r06, make clock-tree |
+| SLVT share | at most 32% | 1.3% of the final netlist | r06 |
+| Clock gates on queue and buffer banks | all | 21 of 21 banks, 14,937 of 18,987 flops gated | r06, make clock-gates |
+| Muxed link clock phase, RTL and final netlist | at least 500 ps | 500 ps, 2 rate changes, no flit lost | own mode-switch check |
+| Control outputs known after reset | no X | none | own four-state check |
+| Scan chains flushed, final netlist | 16 | 16 | own scan flush |
+
+The block is flat, so flat timing across a hierarchy does not apply. Timing
+that touches the macros rests on their typical-only Liberty view with a 10%
+derate and is an estimate, and the IR drop counts the macros' Liberty power
+of about 5.6 mW each on top of the specification's 1.5 mW.
+
+## Trial netlist and RTL freeze
+
+The first synthesis gave 49,891 cells at the planned HOT_DEPTH of 32, and
+HOT_DEPTH was set to 28 (48,084 cells, 18,981 registers; run r01). The first
+placement met every clock at SS with ideal clocks, scan flops, clock gates,
+5% OCV and the specification's uncertainty (run r02): core_clk +76.8 ps,
+link_hi +109.8 ps, link_lo +525.3 ps, apb_clk +582.5 ps, scan_clk +568.5 ps.
+The worst paths are the RX macro read into the ordering table's address
+compare and the receive sequence check into the duplicate counter.
+
+The RTL is frozen at commit f30bef8. From there on it changes only for a
+reason from a report, a review or a failing test, named in the commit, and
+coverage is part of CI.
+
+## Known weaknesses
+
+- The ordering table's age bits (378 flops) sit on the free clock with
+  per-bit enables, because each bit changes when either of its two entries is
+  written; every other queue and buffer bank is behind a clock gate.
+- A stale RETRY message is not screened in the RTL: the ack pointer takes its
+  expected number and the credit totals their difference as they come. The
+  protocol model shows that an in-order PHY never delivers such a message, and
+  an assertion checks the ack pointer.
+- The design assumes a PHY round trip shorter than the restart's hold of
+  about 54 link cycles (integration notes).
+- The IR drop and the timing of paths at the macros rest on the macros'
+  typical-only Liberty view and are estimates.
 
 ## Building and testing
 
