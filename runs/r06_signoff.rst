@@ -16,16 +16,16 @@ line reads::
 
 The table compares the main figures with r05.
 
-==============================  ==========  ==========
-Figure                          r05         r06
-==============================  ==========  ==========
-Setup slack at SS (ps)          +128.7      +87.8
-Hold slack at FF (ps)           +12.5       +10.1
-Static drop, worst rail         7.60%       2.34%
-Mutants caught, all / control   86.7% / 90% 90% / 95%
-Synthesized cells               48,383      48,478
-Utilization, final              56.0%       55.8%
-==============================  ==========  ==========
+==============================  ============  ==========
+Figure                          r05           r06
+==============================  ============  ==========
+Setup slack at SS (ps)          +128.7        +87.8
+Hold slack at FF (ps)           +12.5         +10.1
+Static drop, worst rail         7.60%         2.34%
+Mutants caught, all / control   86.7% / 90%   90% / 95%
+Synthesized cells               48,383        48,478
+Utilization, final              56.0%         55.8%
+==============================  ============  ==========
 
 Setup lost 41 ps to the denser M5 straps, which take routing tracks; it stays
 positive in every mode. Global routing ended with 16 tracks of overflow, which
