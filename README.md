@@ -49,6 +49,17 @@ commit 1d67e8d; `runs/signoff.csv` holds its recorded figures.
 | Control outputs known after reset | no X | none | own four-state check |
 | Scan chains flushed, final netlist | 16 | 16 | own scan flush |
 
+Timing shows the clock-gating checks on both legs of the link clock mux and
+the minimum pulse width in both functional modes. The lines below are from
+r06's sign-off timing tables (full and reduced give the same figures at SS).
+
+    slack max setup  0.151137  u_clkgen.u_hi_gate.u_icg/ENA  u_clkgen.hi_enable$_DFF_NN1_/QN
+    slack max setup  0.300794  u_clkgen.u_lo_gate.u_icg/ENA  u_clkgen.lo_enable$_DFF_NN0_/QN
+    slack min hold   0.735315  u_clkgen.u_hi_gate.u_icg/ENA  u_clkgen.hi_enable$_DFF_NN1_/QN
+    slack min hold   0.992322  u_clkgen.u_lo_gate.u_icg/ENA  u_clkgen.lo_enable$_DFF_NN0_/QN
+    pulse_width/full/SS     0.41051 ns (at least 0), u_clkgen.hi_sync1$_DFF_NN1_/CLK
+    pulse_width/reduced/SS  0.41051 ns (at least 0), u_clkgen.hi_sync1$_DFF_NN1_/CLK
+
 The block is flat, so flat timing across a hierarchy does not apply. Timing
 that touches the macros rests on their typical-only Liberty view with a 10%
 derate and is an estimate, and the IR drop counts the macros' Liberty power
