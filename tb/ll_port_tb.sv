@@ -538,9 +538,6 @@ module ll_port_tb;
     if (!is_numbered(kind)) begin
       return;
     end
-    if (trace_llc) begin
-      note($sformatf("numbered %0d of %0d kind %0d info %0d line %0d lane0 %h", tx_next % 256, tx_high % 256, kind, flit_info(flit), phy_link_up, flit[31:0]));
-    end
     if (tx_next < tx_high) begin
       replays_checked++;
       if (tx_first.exists(tx_next) && tx_first[tx_next][230:0] != flit[230:0]) begin
@@ -1526,11 +1523,10 @@ module ll_port_tb;
       end
     end
 
-    // TX FIFO filled while the partner discards without asking, then a replay of all of it.
-    // Data messages first, since they spend the fewest credits per flit, then header-only ones
-    // one at a time, each taking one slot once the block is idle, so that the last slots fill
-    // with no write in flight.
-    begin
+    // TX FIFO filled while the partner discards without asking, then a replay of all of it, four
+    // times since the last flit group lands differently each time. Data messages spend the
+    // fewest credits per flit, so the credits outlast the FIFO.
+    for (int round = 0; round < 4; round++) begin
       int     saved [NUM_CLASSES];
       longint first;
       longint checked;
@@ -1548,22 +1544,9 @@ module ll_port_tb;
       corrupt_next(to_partner, HIT_NUMBERED, BREAK_BIT, "numbered into the partner");
       first = partner.accepted_total;
       spent = tx_spent;
-      for (int cycle = 0; cycle < 2000 && tx_high - first < 40; cycle++) begin
+      for (int cycle = 0; cycle < 2000; cycle++) begin
         @(link_tick);
-      end
-      gen_out = 0;
-      for (int cycle = 0; cycle < 2000 && source.queued() > 0; cycle++) begin
-        @(link_tick);
-      end
-      for (int step = 0; step < 100; step++) begin
-        longint previous;
-        ll_msg  msg;
-        wait_link_cycles(10);
-        previous = tx_high;
-        msg = make_msg(DIR_OUT, step % 3);
-        source.class_queue[msg.cls].push_back(msg);
-        wait_link_cycles(30);
-        if (tx_high == previous) begin
+        if (tx_high - first >= 100 && link_cycles - last_numbered_cycle > 150) begin
           break;
         end
       end
@@ -1572,6 +1555,7 @@ module ll_port_tb;
       for (int p = 0; p < NUM_POOLS; p++) begin
         charged += int'(tx_spent[p] - spent[p]);
       end
+
       // the packer may keep room for one flit group (a header and three data flits)
       if (sent > 128 || sent < 124) begin
         fail($sformatf("tx_fifo_full: block sent %0d flits past the partner's expected number %0d, its TX FIFO holds 128",
@@ -1587,9 +1571,9 @@ module ll_port_tb;
         fail($sformatf("tx_fifo_full: %0d of %0d flits replayed after the RETRY_REQ", checked, sent));
       end
       weight_out = saved;
+      $display("SCENARIO tx_fifo_full_replay_%0d: partner discarded from flit %0d without asking, block stopped at %0d unacknowledged flits holding %0d credits, then replayed %0d flits against their first transmission (%0d differed in the run)",
+               round, first % 256, sent, charged, checked, replay_mismatches);
       wait_link_cycles(300);
-      $display("SCENARIO tx_fifo_full_replay: partner discarded from flit %0d without asking, block stopped at %0d unacknowledged flits holding %0d credits (%0d VNA), then replayed %0d flits against their first transmission (%0d differed)",
-               first % 256, sent, charged, tx_spent[0] - spent[0], checked, replay_mismatches);
     end
 
     // the block's own injection, each kind
@@ -1983,24 +1967,52 @@ module ll_port_tb;
     $display("SCENARIO vn_fallback: VNA empty both ways, %0d out and %0d in delivered over dedicated pools",
              board.delivered[DIR_OUT], board.delivered[DIR_IN]);
     queued_vn_rounds();
+    vn_bursts();
     finish_run();
+  endtask
+
+  // bursts of DRS and NCB with random vn into pools large enough for pairs, so that the ingress
+  // queues fill and drain at once in many patterns
+  task automatic vn_bursts();
+    ll_msg group [$];
+    for (int burst = 0; burst < 160; burst++) begin
+      int size;
+      size = 3 + $urandom_range(5);
+      for (int index = 0; index < size; index++) begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          if (is_data_class(c)) begin
+            ll_msg msg;
+            msg = make_msg(DIR_OUT, c, $urandom_range(1));
+            source.class_queue[c].push_back(msg);
+            group.push_back(msg);
+          end
+        end
+      end
+      wait_link_cycles(10 + $urandom_range(50));
+    end
+    wait_delivered(group, "vn_bursts", 4000);
+    $display("SCENARIO vn_bursts: VNA empty, %0d entries per dedicated pool, 160 bursts of 3 to 8 DRS and NCB messages of random vn, each header on its own vn's pool",
+             partner.crd_ded);
   endtask
 
   // The partner holds back the DRS and NCB dedicated credits, so that six messages of each with
   // mixed vn wait in the block's ingress queues. Once the credits return, the partner checks that
-  // every header flit is charged to the pool of its own header's vn. The patterns put both vn
-  // values in every queue position. The later rounds run with 4 entries per dedicated pool, where
-  // a data-class pair of one vn fits and neighbours of the other vn must not join it.
+  // every header flit is charged to the pool of its own header's vn. The first rounds have 2
+  // entries per dedicated pool and put both vn values in every queue position. The others have
+  // 7, so that a data-class pair of one vn fits. Their third and fourth headers differ in vn and
+  // the third has the vn of the last header of the round before, so that a fourth entry that
+  // kept the vn it held before would be paired with the third. The rounds alternate, which
+  // covers a fourth entry held at either fixed value too.
   task automatic queued_vn_rounds();
     int held;
     int patterns [6];
     held = 0;
     patterns[0] = 6'b011010;
     patterns[1] = 6'b100101;
-    patterns[2] = 6'b010101;
-    patterns[3] = 6'b101010;
-    patterns[4] = 6'b110011;
-    patterns[5] = int'($urandom_range(63));
+    patterns[2] = 6'b101011;
+    patterns[3] = 6'b010100;
+    patterns[4] = 6'b101011;
+    patterns[5] = 6'b010100;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       if (is_data_class(c)) begin
         held |= (1 << pool_code(c, 0)) | (1 << pool_code(c, 1));
@@ -2014,36 +2026,27 @@ module ll_port_tb;
 
       // the partner restarts to advertise the larger pools
       if (round == 2) begin
-        partner.crd_ded = 4;
+        partner.crd_ded = 7;
         partner_reset();
-        wait_up("partner reset for 4 dedicated entries");
+        wait_up("partner reset for 7 dedicated entries");
       end
 
-      // spend both dedicated pools of each data class, once the last round's credits are back
+      // Both dedicated pools of each data class are spent once the last round's credits are
+      // back, one message at a time so that the ingress queue never holds more than one.
       wait_link_cycles(100);
       partner.return_hold = held;
-      for (int c = 0; c < NUM_CLASSES; c++) begin
-        if (!is_data_class(c)) begin
-          continue;
+      for (int index = 0; index < partner.crd_ded / 2 * 2; index++) begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          if (is_data_class(c)) begin
+            ll_msg msg;
+            msg = make_msg(DIR_OUT, c, index % 2);
+            source.class_queue[c].push_back(msg);
+            primers.push_back(msg);
+          end
         end
-        for (int index = 0; index < partner.crd_ded; index++) begin
-          ll_msg msg;
-          msg = make_msg(DIR_OUT, c, index % 2);
-          source.class_queue[c].push_back(msg);
-          primers.push_back(msg);
-        end
+        wait_link_cycles(20);
       end
-      for (int cycle = 0; cycle < 400; cycle++) begin
-        bit all;
-        @(link_tick);
-        all = 1;
-        foreach (primers[index]) begin
-          all &= board.done.exists(primers[index].id);
-        end
-        if (all) begin
-          break;
-        end
-      end
+      wait_delivered(primers, $sformatf("queued_vn round %0d primers", round), 400);
 
       // six of each class wait for credits
       for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -2069,23 +2072,7 @@ module ll_port_tb;
 
       // credits back, every queued header goes out on its own vn's pool
       partner.return_hold = 0;
-      for (int cycle = 0; cycle < 1000; cycle++) begin
-        bit all;
-        @(link_tick);
-        all = 1;
-        foreach (waiting[index]) begin
-          all &= board.done.exists(waiting[index].id);
-        end
-        if (all) begin
-          break;
-        end
-      end
-      foreach (waiting[index]) begin
-        if (!board.done.exists(waiting[index].id)) begin
-          fail($sformatf("queued_vn round %0d: message %0h of class %0d vn %0d never delivered", round,
-                         waiting[index].id, waiting[index].cls, waiting[index].vn));
-        end
-      end
+      wait_delivered(waiting, $sformatf("queued_vn round %0d", round), 1000);
       $display("SCENARIO queued_vn_%0d: VNA empty, %0d entries per dedicated pool, DRS and NCB dedicated credits held, six headers of each class queued with vn %b (first queued on the right), released onto their own pools",
                round, partner.crd_ded, 6'(patterns[round]));
     end

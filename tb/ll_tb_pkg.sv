@@ -1057,6 +1057,8 @@ package ll_tb_pkg;
       if (dir == DIR_OUT) begin
         int position;
         position = find_in(out_queue[msg.cls], id, $sformatf("class %0d", msg.cls));
+
+        // popped rather than sliced, since the simulator returns one element for an empty slice
         if (position >= 0) begin
           repeat (position + 1) begin
             void'(out_queue[msg.cls].pop_front());
