@@ -102,3 +102,11 @@ min    = 99.0
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max    = 14
+
+# Outline at RTL freeze: 1.4:1 at 52% starting utilization, from the frozen
+# netlist with every flop counted as its scan flop (26,276 um2 as first laid
+# out); held within about half a percent either way
+[[goal]]
+figure = "die_area_um2"
+min    = 26150
+max    = 26400
