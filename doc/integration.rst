@@ -15,6 +15,9 @@ bus on its north edge. Test and reset pins are on its south edge. What is seen
 at each port is specified in the interface specification. These notes give what
 the top level must provide.
 
+Figures measured on the layout come from run r06, the last whole sign-off,
+and each topic keeps them in one table.
+
 Clocks
 ======
 
@@ -24,20 +27,24 @@ Clock sources
 The block takes five clocks, all asynchronous to each other. They are listed
 below with the figures the block is built to.
 
-=========  =========  ==========  ==================  ===============
-Clock      Frequency  Source      Setup uncertainty   Used in modes
-=========  =========  ==========  ==================  ===============
-core_clk   1.0 GHz    fabric PLL  30 ps               full, reduced
-phy_hi     1.0 GHz    PHY         30 ps               full
-phy_lo     700 MHz    PHY         43 ps               reduced
-apb_clk    100 MHz    system      300 ps              full, reduced
-scan_clk   100 MHz    tester      300 ps              shift
-=========  =========  ==========  ==================  ===============
+========  =========  ==========  =================  =============
+Clock     Frequency  Source      Setup uncertainty  Used in modes
+========  =========  ==========  =================  =============
+core_clk  1.0 GHz    fabric PLL  30 ps              full, reduced
+phy_hi    1.0 GHz    PHY         30 ps              full, reduced
+phy_lo    700 MHz    PHY         43 ps              full, reduced
+apb_clk   100 MHz    system      300 ps             full, reduced
+scan_clk  100 MHz    tester      300 ps             shift
+========  =========  ==========  =================  =============
 
-The hold uncertainty is 10 ps on every clock. Inside the block, each domain's
-tree has at most 80 ps of skew and at most 350 ps of insertion delay, with the
-link tree measured through the clock mux in both rate modes. The insertion delay
-of each clock, as built, is given in the timing reports handed over.
+The hold uncertainty is 10 ps on every clock. phy_hi clocks the link domain at
+full rate and phy_lo at reduced rate, through the clock mux described below.
+Behind the mux the timing reports name the link clock link_hi or link_lo, a
+clock generated on the output of each leg's clock gate (specification, section
+2.2). Inside the block, each domain's tree must have at
+most 80 ps of skew and at most 350 ps of insertion delay, with the link tree
+measured through the clock mux in both rate modes. The insertion delays as
+built are given in section 4.2.
 
 Clock mux and rate change
 -------------------------
@@ -57,6 +64,11 @@ phase is shorter than 500 ps. The PHY must keep these rules:
 * phy_link_up stays low until the switch has completed, so the link clock runs
   at the new rate before the link resumes.
 
+rst_core_n resets the mux to the phy_hi leg, so phy_hi must run during
+rst_core_n whatever phy_rate_sel is. When rst_core_n ends with phy_rate_sel at
+1, the mux switches to phy_lo by the rules above while the link domain is
+still held in reset.
+
 The link keeps its state across a rate change. When phy_link_up rises again, the
 two link partners exchange retry messages and replay, so no flit is lost or
 duplicated.
@@ -70,10 +82,32 @@ top level must provide:
 * The PHY delivers flits in order and may corrupt any flit, but it never drops
   a flit of any kind silently while phy_link_up is high.
 * The PHY round trip, from the block's transmit pins through the partner back to
-  its receive pins, is shorter than the link hold of a restart. A restart holds
-  the link for about 54 link cycles or more, and rst_core_n alone holds it for
-  the reset length and at least 17 link cycles more. A stale flit from before
-  the restart is dropped only if it arrives within the hold.
+  its receive pins, is shorter than the shortest link hold of a reset or
+  restart. A stale flit from before the restart is dropped only if it arrives
+  within the hold.
+
+The holds follow from the restart sequence of the specification, section 3.2,
+and are given below. A link cycle is a cycle of phy_hi at full rate and of
+phy_lo at reduced rate.
+
+===============================  =================================  ==============  ==============
+Cause                            Link held for                      Full rate       Reduced rate
+===============================  =================================  ==============  ==============
+link restart (rst_phy_n at its   22 link cycles and 36 core cycles  58 ns           67 ns
+minimum length, or an INIT from
+the partner's reset)
+rst_phy_n held longer            its length and 3 link cycles,
+                                 at least the restart above
+rst_core_n alone                 its length and 19 link cycles      42 ns at the    about 49 ns at
+                                                                    minimum length  the minimum
+                                                                                    length
+===============================  =================================  ==============  ==============
+
+During rst_core_n the link runs on phy_hi (section 2.2). At reduced rate the
+first one or two link cycles after the reset are therefore cycles of phy_hi,
+and the mux then pauses for up to three cycles of phy_lo before the rest. The
+PHY round trip must be shorter than 42 ns at full rate and 49 ns at reduced
+rate.
 
 Scan clock
 ----------
@@ -85,17 +119,21 @@ functional operation.
 Reset sequencing
 ================
 
-The three reset inputs are asynchronous and active low, and each is synchronized
-inside the block. They can be asserted and released in any order. The lengths
-that the top level must provide are given below.
+The three reset inputs are asynchronous and active low. Each enters a
+synchronizer in every domain that it resets, which asserts at once and
+releases at the second rising edge of that domain's clock after the input
+rises. rst_phy_n then runs the link restart, whose holds are given in section
+2.3. The inputs can be asserted and released in any order and at any time
+relative to each other.
+The lengths that the top level must provide are given below.
 
-============  ========================================================  ==========================
-Reset         Minimum length                                            Clocks that must run
-============  ========================================================  ==========================
-rst_core_n    16 cycles of the slower of core_clk and phy_lo, 23 ns     core_clk, phy_hi, phy_lo
-rst_phy_n     16 cycles of the slower of core_clk and phy_lo, 23 ns     core_clk, phy_hi, phy_lo
-rst_apb_n     4 apb_clk cycles, 40 ns                                   apb_clk
-============  ========================================================  ==========================
+==========  =====================================================  ========================
+Reset       Minimum length                                         Clocks that must run
+==========  =====================================================  ========================
+rst_core_n  16 cycles of the slower of core_clk and phy_lo, 23 ns  core_clk, phy_hi, phy_lo
+rst_phy_n   16 cycles of the slower of core_clk and phy_lo, 23 ns  core_clk, phy_hi, phy_lo
+rst_apb_n   4 apb_clk cycles, 40 ns                                apb_clk
+==========  =====================================================  ========================
 
 The following rules apply at the top level:
 
@@ -107,12 +145,14 @@ The following rules apply at the top level:
   so the partner needs no reset of its own.
 * rst_apb_n returns the registers to their defaults, which are operating values,
   so it can be used alone at any time.
-* Link configuration (CRD_VNA, CRD_DED, RETRY_TIMER) is best written while
-  rst_phy_n is held, and FAB_CRD while rst_core_n is held. CRD_VNA and CRD_DED
-  are sampled when the link comes up, FAB_CRD when the core reset ends, and
-  RETRY_TIMER is read while the receiver is in DISCARD.
-* An APB access whose setup phase falls in rst_apb_n completes one cycle after
-  the reset ends, and every other access completes without wait states.
+* Link configuration (CRD_VNA, CRD_DED, RETRY_TIMER) must be written while
+  rst_phy_n is held, and FAB_CRD while rst_core_n is held, so rst_apb_n must
+  end first when software sets them. CRD_VNA and CRD_DED are sampled when the
+  link comes up, FAB_CRD in every core cycle of the core reset, and
+  RETRY_TIMER in every link cycle in which the receiver is in DISCARD.
+* An APB access whose access phase meets the end of rst_apb_n has one wait
+  state, and every other access completes without wait states (interface
+  specification, section 5).
 
 Port timing
 ===========
@@ -138,14 +178,46 @@ The budgets inside the block are the period less the external delay and the
 setup uncertainty, and are derived in the specification, section 10.2. The
 external delays that the top level must meet are given below.
 
-======================  ===========================  ==========================
-Interface               Inputs valid after the edge  Output delay (setup)
-======================  ===========================  ==========================
-PHY, full rate          450 ps                       400 ps, 40 ps hold
-PHY, reduced rate       630 ps                       560 ps, 40 ps hold
-fabric                  500 ps                       550 ps
-APB                     4 ns                         4 ns
-======================  ===========================  ==========================
+=================  ===========================  ====================
+Interface          Inputs valid after the edge  Output delay (setup)
+=================  ===========================  ====================
+PHY, full rate     450 ps                       400 ps, 40 ps hold
+PHY, reduced rate  630 ps                       560 ps, 40 ps hold
+fabric             500 ps                       550 ps
+APB                4 ns                         4 ns
+=================  ===========================  ====================
+
+Clock insertion
+---------------
+
+The table below gives, for each mode and clock, the arrival at the block's
+registers counted from the clock pin of the block, from run r06. The mean at
+the port registers is the edge that the port budgets count from, so the top
+level aligns the interface's reference edge to it. It is taken midway between
+the early and the late arrival of each port register, as the sign-off
+timing does, at SS and at FF. The mean, the latest arrival and the skew over
+all the domain's registers come from the clock-tree check at SS, with late
+arrivals under the 5% late derate. The link figures run from phy_hi (link_hi)
+or phy_lo (link_lo) through the clock mux.
+
+=======  ========  ==============  ==================  =============  ================  ===========
+Mode     Clock     Port registers  Mean at port        Mean at all    Latest register,  Skew, SS
+                                   registers, SS / FF  registers, SS  SS
+=======  ========  ==============  ==================  =============  ================  ===========
+full     core_clk  760             319.1 / 190.3 ps    343.7 ps       356.3 ps (a)      29.1 ps
+full     link_hi   514             210.0 / 121.6 ps    232.6 ps       246.3 ps          27.8 ps
+full     apb_clk   73              162.5 / 98.0 ps     173.7 ps       184.2 ps          15.6 ps
+reduced  core_clk  760             319.1 / 190.3 ps    343.7 ps       356.3 ps (a)      29.1 ps
+reduced  link_lo   514             211.8 / 122.7 ps    232.6 ps       246.3 ps          27.8 ps
+reduced  apb_clk   73              162.5 / 98.0 ps     173.7 ps       184.2 ps          15.6 ps
+shift    scan_clk  1,360           322.5 / 185.8 ps    344.7 ps (b)   360.8 ps (b)      28.8 ps (b)
+=======  ========  ==============  ==================  =============  ================  ===========
+
+(a) Above the specification's 350 ps. The miss is an open sign-off item.
+
+(b) Over the 1,984 registers outside clock gates only. In shift the test
+enable holds every gate open, and the check's timer gives the gated registers
+no arrival.
 
 Input hold
 ----------
@@ -156,8 +228,51 @@ mean then needs hold buffers on its input path. Repair inserts them, and the
 floorplan leaves room for them beside the pin edges. An input that can change
 before the reference edge is outside the block's constraints.
 
-Macros and power
-================
+Floorplan, macros and power
+===========================
+
+Outline and pins
+----------------
+
+The block is a rectangle 1.4 times as tall as it is wide. Its pins are placed
+by interface on the edges given below. PHY and fabric pins are on M4 and APB,
+test and reset pins on M5, each 0.024 um wide and 0.084 um deep, and signals
+use M1 to M7. The outline and the pin positions are those of run r06.
+
+=======================  ========================================================
+Item                     Value
+=======================  ========================================================
+outline, width x height  136.998 um x 191.797 um
+core area                (2.160, 2.160) to (134.838, 189.540) um
+west edge, M4, 518 pins  PHY receive at y = 97.4 to 186.8 um, PHY transmit at
+                         y = 0.8 to 69.6 um, phy_hi, phy_link_up, phy_lo and
+                         phy_rate_sel at y = 87.9 to 88.2 um
+east edge, M4, 753 pins  fabric receive at y = 112.9 to 191.0 um, fabric transmit
+                         at y = 0.8 to 88.1 um, core_clk at y = 92.0 um
+north edge, M5, 83 pins  APB at x = 0.8 to 136.2 um
+south edge, M5, 38 pins  scan and resets at x = 4.4 to 126.6 um
+supply pins              VDD and VSS on M9 (section 5.4)
+keep-out                 (34.236, 85.860) to (54.236, 105.860) um
+=======================  ========================================================
+
+The abstract (LEF view) obstructs the whole outline on every layer from M1 to
+M9 and on the threshold-voltage implant layers, so the top level routes
+nothing over the block. Its obstruction also covers the keep-out, which the
+abstract does not show as an opening. The keep-out is free of the block's
+cells and of its shapes on M1 to M4 in the DEF and GDS views, and the
+coordinates above are its reference for the top level.
+
+Keep-out
+--------
+
+The block leaves a 20 um by 20 um area west of its center free of cells and of
+M1 to M4 for the die's process and thermal monitor, which the top level places
+at the node controller's hottest spot. The area's south-west corner is at
+(0.25 W, H/2 - 10 um) in block coordinates, snapped to the site grid, which
+gives the coordinates of section 5.1. The M1 and M2 rails stop at its edges.
+The block's straps on M5 to M9 run over it, and its signals may cross it on M5
+to M7. The RX buffer macros stand north of the keep-out and the TX FIFO
+macros south of it, each group about 16 um away.
 
 Macros
 ------
@@ -166,29 +281,55 @@ The block contains eight ``fakeregfile_128x64`` two-clock register files, 8.36 u
 by 33.6 um each, with all signal pins on one long edge on M4. Four form the TX
 FIFO south of the keep-out and four the RX buffer north of it. The macro's
 Liberty view is characterized only at TT (0.7 V, 25 C), with a 218 ps
-clock-to-output delay and 50 ps setup and hold. Timing of paths at the macro
-pins at SS and FF therefore rests on a typical-only model, and those figures are
-estimates.
+clock-to-output delay and 50 ps setup and hold. Sign-off times the paths at
+the macro pins at SS and FF on that view with a 10% derate, and the macro
+power comes from the same view and the specification's 1.5 mW. The figures
+below rest on it and are estimates.
 
-Keep-out
---------
-
-The block leaves a 20 um by 20 um area west of its center free of cells and of
-M1 to M4 for the die's process and thermal monitor, which the top level places
-at the node controller's hottest spot. The area's south-west corner is at
-(0.25 W, H/2 - 10 um) in block coordinates, snapped to the site grid.
+=====================================  ===============================================
+Figure (run r06, estimates)            Value
+=====================================  ===============================================
+worst hold slack at FF, every mode     +10.1 ps, TX FIFO write address into a TX macro
+total power, full rate workload at SS  72.6 mW
+static drop                            section 5.4
+=====================================  ===============================================
 
 Power grid
 ----------
 
-The block's grid ends in M8 and M9 straps, which carry only power. It assumes
-that VDD and VSS are fed on the M9 straps at points on a 50 um grid, standing
-for the node controller's bumps. The static drop target of 3% per rail (18.9 mV
-at 0.63 V, SS) covers the drop from those feed points to the cells. Any drop
-above them, in the bumps, the package or a top-level grid, adds to it and must
-fit the node controller's own share of the supply budget. The analysis takes
-1.5 mW for each macro. If the top level feeds the block more sparsely, or the
-macros draw more, the drop must be analyzed again.
+The block's grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9
+straps, which carry only power. It assumes that VDD and VSS are fed on the M9
+straps at the node controller's bumps, on a 50 um grid, as given below.
+
+=====================  ================================================
+Item                   Value
+=====================  ================================================
+feed sites             12, centered at x = 25, 75 and 125 um and
+                       y = 25, 75, 125 and 175 um
+area of a site         16 um by 16 um, the bump pad
+supply pins at a site  2 VDD and 2 VSS on M9, each 1.6 um by 16 um over
+                       one strap of its net
+supply pins in all     24 VDD, 24 VSS
+=====================  ================================================
+
+Each site feeds both nets, and the analysis takes every pin as an ideal
+supply. A bump map that puts VDD and VSS on different bumps, or feeds the block
+more sparsely, needs the drop analyzed again, and so does a macro that draws
+more than its Liberty power and 1.5 mW.
+
+The static drop limit of the specification is 3% per rail (18.9 mV at 0.63 V,
+SS), and it covers the whole drop from the supply to the cells. The drops of
+the levels add, so the limit is shared between the block and the levels above
+its feed pins (bumps, package and any top-level grid). The block's share, as
+used in run r06, and what is left for the levels above are given below. The
+figures rest on the macros' typical-only power and are estimates.
+
+====  ===================  ===================================  =========================
+Rail  Block drop, run r06  Worst point                          Left for the levels above
+====  ===================  ===================================  =========================
+VDD   2.34% (14.7 mV)      RX buffer macro 2, (46.8, 172.8) um  0.66% (4.2 mV)
+VSS   2.24% (14.1 mV)      RX buffer macro 2, (46.8, 172.5) um  0.76% (4.8 mV)
+====  ===================  ===================================  =========================
 
 Scan
 ====
@@ -208,9 +349,9 @@ scan_out       out   16     chain i ends at scan_out[i]
 
 In shift the scan ports are timed against scan_clk with 4 ns of external delay
 each way. In scan_mode all internal resets are deasserted, so the reset inputs
-do not disturb the chains. The reset synchronizers and the clock-mux control flops are
-not on the chains. The chains are stitched by location in the layout, and
-scan_out is tied low in the RTL, so the chain order comes from the netlist
+do not disturb the chains. The reset synchronizers and the clock-mux control
+flops are not on the chains. The chains are stitched by location in the layout,
+and scan_out is tied low in the RTL, so the chain order comes from the netlist
 handed over, not from the RTL.
 
 Hand-off views
@@ -225,7 +366,7 @@ View                        Content
 ==========================  ==================================================================
 GDS                         the block's layout, merged with the cell and macro layouts
 DEF                         the placed and routed design
-LEF                         the block abstract with pins, obstructions and power straps
+LEF                         the block abstract with pins, obstructions and supply pins
 Liberty                     the block's timing model at the slow and the fast corner
 netlist                     the final Verilog netlist with scan chains
 SPEF                        the extracted parasitics at the slow and the fast corner

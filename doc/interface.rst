@@ -10,10 +10,13 @@ Interfaces
 ll_port has a PHY interface on its west edge, a fabric interface on its east
 edge and an APB register interface on its north edge. Test and reset pins are
 on the south edge. Each interface is synchronous to its own clock, and the
-clocks are asynchronous to each other. Every input is registered at the pin in
-its domain except fab_rx_rdy (section 3.2), and every output comes from a flop,
-except that some valid, ready and credit outputs are also gated by the raw reset
-input (section 5).
+clocks are asynchronous to each other. Every PHY and fabric input is registered
+at the pin in its domain, except fab_rx_rdy (section 3.2). fab_tx_vld and the
+class bits fab_tx_hdr[2:0] pass a class decode ahead of their register, and the
+APB inputs reach their first flops through the register decode. phy_link_up,
+phy_rate_sel and the resets enter synchronizers. Every output comes from a
+flop, except that some valid, ready and credit outputs are also gated by the
+raw reset input (section 5).
 
 The interfaces and their clocks are listed below.
 
@@ -59,8 +62,9 @@ sections 5 to 8.
 Timing
 ------
 
-The PHY ports are timed against phy_hi at full rate and phy_lo at reduced rate.
-Their external delays are given below.
+The PHY ports are timed against the link clock behind the clock mux, which the
+timing reports name link_hi at full rate (from phy_hi) and link_lo at reduced
+rate (from phy_lo). Their external delays are given below.
 
 ==================================  =========  ============
 Parameter                           Full rate  Reduced rate
@@ -78,9 +82,9 @@ Receive
 A flit is received in every link cycle with phy_rx_vld high, and a cycle with
 phy_rx_vld low carries nothing. The block never stalls the PHY. The PHY delivers
 flits in order and may corrupt any of them, but it must never drop a flit of any
-kind silently.
-phy_rx is ignored while the synchronized phy_link_up is low and while the link
-is in reset or restart.
+kind silently. phy_rx is ignored while the synchronized phy_link_up is low and
+while the link is in reset or restart. What the block does with each flit is
+given in the specification, sections 7 and 8.
 
 Transmit
 --------
@@ -115,10 +119,18 @@ transmitter spends the partner's credits in the same way.
 Link status inputs
 ------------------
 
-phy_link_up and phy_rate_sel are asynchronous and are synchronized in the block.
-The PHY changes phy_rate_sel only while phy_link_up is low. A rise of phy_link_up
-after the link was up starts the retry exchange, and a rise before
-initialization completed starts initialization over.
+phy_link_up and phy_rate_sel are asynchronous and are synchronized in the block,
+phy_link_up by a two-flop synchronizer on the link clock and phy_rate_sel by
+the clock mux on the falling edges of phy_hi and phy_lo. The PHY changes
+phy_rate_sel only while phy_link_up is low, by the rules of the integration
+notes.
+
+The synchronized phy_link_up follows phy_link_up at the second link clock edge
+after the change, or at the third. After a fall, a flit registered at the PHY
+receive port before that edge is still received, and phy_tx_vld is low from
+the next edge. After a rise, phy_tx_vld is high from the third edge after it.
+A rise of phy_link_up after the link was up starts the retry exchange, and a
+rise before initialization completed starts initialization over.
 
 Fabric interface
 ================
@@ -149,7 +161,7 @@ fab_rx_crd     in    6      one pulse on bit c returns one class-c credit to the
 
 The class codes are HOM 0, SNP 1, NDR 2, DRS 3, NCS 4 and NCB 5. Codes 6 and 7
 must not be sent. Once the block raises fab_rx_vld, it holds it with the same
-header and data until the transfer.
+header and data until the transfer or a core reset.
 
 Timing
 ------
@@ -172,24 +184,26 @@ which fab_rx_vld and fab_rx_rdy are both high, and a ready seen a cycle late
 cannot give a correct handshake per class at one message per cycle. fab_rx_rdy
 therefore enables the fabric output register, through its clock gate, and a few
 control flops through one or two gates. A two-entry queue behind the output
-register keeps the rate of one message per cycle. The path met the same 470 ps
-input budget as the other fabric inputs, with over 140 ps of slack in the unit's
-trial synthesis.
+register keeps the rate of one message per cycle. The path meets the same
+470 ps input budget as the other fabric inputs. In run r06 it is the block's
+worst setup path, into the clock gate of the fabric output register, with
+87.8 ps of slack at SS.
 
 Fabric transmit credits
 -----------------------
 
-fab_tx_rdy is high whenever the core is out of reset, and the flow of messages
-is controlled by credits. The fabric sends a class-c message only while it holds
-a class-c credit. After
-core reset the fabric holds no credits, and the block returns FAB_TX_CRD credits
-per class (6 by default) as pulses on fab_tx_crd. From then on the block returns
-one pulse on bit c for each class-c message, once its last ingress entry (the
-header, and the data word for DRS and NCB) has been freed. The fabric holds at
-most FAB_TX_CRD credits of a class, and each ingress class queue has 6 entries
-to cover them. Pulses on several bits can come in one cycle, and a bit can
-pulse in consecutive cycles. The fabric may send on a returned credit from the
-cycle after its pulse.
+fab_tx_rdy rises at the first core_clk edge after the internal core reset ends
+and stays high until the next core reset, and the flow of messages is controlled
+by credits. The fabric sends a class-c message only while it holds a class-c
+credit. After core reset the fabric holds no credits, and the block returns
+FAB_TX_CRD credits per class (6 by default) as pulses on fab_tx_crd, one per
+cycle on every bit, in the first FAB_TX_CRD cycles in which fab_tx_rdy is high.
+From then on the block returns one pulse on bit c for each class-c message, once
+its last ingress entry (the header, and the data word for DRS and NCB) has been
+freed. The fabric holds at most FAB_TX_CRD credits of a class, and each ingress
+class queue has 6 entries to cover them. Pulses on several bits can come in one
+cycle, and a bit can pulse in consecutive cycles. The fabric may send on a
+returned credit from the cycle after its pulse.
 
 Fabric receive credits
 ----------------------
@@ -222,72 +236,106 @@ Where two requests can meet on one resource, the outcome is given below, or the
 order is stated to be free. A verification model must accept every outcome that
 the table allows.
 
-==========================================  ===========================================================
+==========================================  ==============================================================
 Case                                        Outcome
-==========================================  ===========================================================
-two classes have a message and a fab_rx     One message is sent per cycle, and the classes take turns
-credit in the same cycle                    round-robin.
+==========================================  ==============================================================
+two classes have a message and a fab_rx     One message is granted per core cycle, round-robin over the
+credit in the same cycle                    classes in code order. The order between classes is free.
 a HOM and a non-HOM message to one address  No order is kept between them. Ordering by address applies to
                                             HOM only.
 two HOM messages to different addresses     The order is free.
-two HOM messages to one address             Link arrival order, also across virtual networks.
-messages of two classes at the fabric       Each class keeps its own order on the link. The arbiter takes
-transmit port                               the classes round-robin among those it can send.
+two HOM messages to one address             Link arrival order, also across virtual networks, and slot 0
+                                            before slot 1 of one flit.
+messages of two classes at the fabric       Each class keeps its own order on the link. The arbiter grants
+transmit port                               one header flit per core cycle, round-robin over the classes
+                                            that it can send, and the order between classes is free.
+two classes that can both spend VNA         Only the granted class is charged in that cycle. The other
+credits in one cycle                        class sees the pool after the charge from the next cycle, and
+                                            takes the dedicated pool of its head header when VNA no longer
+                                            covers its cost.
 fab_rx_crd[c] pulse in the cycle the block  Both count, and no credit is lost. The returned credit can be
 sends class c on its last credit            used at a later cycle, whose distance is free.
 fab_tx_crd[c] pulse and a class-c transfer  Both count. The transfer uses a credit the fabric held before
 in one cycle                                the pulse.
 a link credit return for a pool in the      Both are applied in one update of the pool's count. No credit
 cycle the arbiter spends from that pool     is lost.
+an RX buffer entry freed in the cycle in    The freed credit joins the pool's pending returns and leaves
+which a flit carries its pool's credit      in a later flit. No credit is lost.
+return
 rst_core_n asserts during a fabric cycle    fab_tx_rdy, fab_tx_crd and fab_rx_vld fall with the raw reset,
-                                            so no transfer completes at an edge at which rst_core_n is low.
-                                            The fabric's port logic shares rst_core_n, so a transfer caught
-                                            by the assertion is dropped by both sides.
-a fabric transfer during a link restart     Fabric transmit transfers continue into the ingress queues.
-(rst_phy_n or partner reset)                Messages waiting in the TX FIFO, the RX buffer and the egress
-                                            queues are discarded and counted. Each message is delivered
-                                            at most once.
-an APB write to a configuration register    The register changes at once, and the running value changes at
-while the link is up                        the next sampling event (section 8.3).
-a counter event in the cycle of its read    The event is counted. The read returns the latest copy, and
-                                            a read at least 8 apb_clk cycles later includes it.
+                                            so no transfer completes at an edge at which rst_core_n is
+                                            low. The fabric's port logic shares rst_core_n, so a transfer
+                                            caught by the assertion is dropped by both sides.
+a fabric transfer during a link restart     Fabric transmit transfers continue into the ingress queues,
+(rst_phy_n or partner reset)                which the restart keeps with both fabric credit counts.
+                                            Messages granted by the arbiter and not yet released from the
+                                            TX FIFO are discarded and counted in CNT_TX_DISCARD. Received
+                                            messages in the RX buffer, the ordering table and the egress's
+                                            header registers are discarded and counted in CNT_RX_DISCARD.
+                                            Messages to which the egress had already granted a fab_rx
+                                            credit still leave on the fabric receive port. Each message is
+                                            delivered at most once.
+a trigger of a link restart while one is    The restart runs once, and the trigger has no further effect.
+in progress                                 rst_phy_n still low when the restart would end holds the link
+                                            until the third link clock edge after it rises.
+an APB write to a configuration register    The register changes at the end of the access, and the running
+while the link is up                        value at the next sampling event, with the outcome given in
+                                            section 8.3.
+an APB read of a register that the          The read returns the value held at the clock edge that ends
+hardware updates in the same cycle          its setup cycle. An update at that edge or later shows in the
+                                            next read.
+reads of clear-on-read registers            The block has none. No read changes a register.
+a counter event in the cycle of its read    The event is counted, and a later read shows it as section 8.1
+                                            gives.
 a W1C write and a new event for the same    The event wins, and the bit stays set.
 IRQ_STATUS bit in one apb_clk cycle
-a second ERR_INJ request before the first   The requests merge into one injection. A request is never
-has completed its handshake                 served twice, and an APB reset alone injects nothing.
-==========================================  ===========================================================
+rst_core_n and a counter event in one       The reset wins. The counters read their old copies until the
+cycle                                       first copy after the reset, and then count from 0 (section
+                                            8.1).
+an ERR_INJ request while an earlier one is  The requests merge into one injection (section 7.10).
+raised, acknowledged or waiting for its
+flit
+==========================================  ==============================================================
 
 Every message sent over the link is delivered exactly once while neither side
-restarts its link layer, across CRC errors, replays and retraining. At a link restart on either
-side, a message is delivered at most once, and a message that is not delivered
-is counted in CNT_TX_DISCARD of its sender or CNT_RX_DISCARD of its receiver. A
-message in the sender's TX FIFO at a restart is counted there even if the
-partner had already received it.
+restarts its link layer, across CRC errors, replays and retraining. At a link
+restart on either side, a message is delivered at most once, and a message that
+is not delivered is counted in CNT_TX_DISCARD of its sender or CNT_RX_DISCARD of
+its receiver. A message in the sender's TX FIFO at a restart is counted there
+even if the partner had already received it.
 
 Resets at the ports
 ===================
 
 Each port's behaviour in reset is given below. A reset input is asynchronous and
-active low. Its internal reset ends a few cycles after the input rises, through
-a synchronizer in each domain.
+active low. It asserts its internal resets at once, and each ends at the
+second edge of its domain's clock after the input rises, through a
+synchronizer in each domain. rst_phy_n then runs the link restart of the
+specification, section 3.2.
 
 ============  ============================================================================
 Port          Behaviour
 ============  ============================================================================
-phy_tx        phy_tx_vld is low while rst_phy_n or rst_core_n is low and during a link
-              restart. After the reset, INIT is sent once phy_link_up is high.
+phy_tx        phy_tx_vld falls with the raw rst_phy_n or rst_core_n, and stays low during
+              a link restart and while the synchronized phy_link_up is low. After the
+              reset, INIT is sent once phy_link_up is high.
 phy_rx        Ignored during reset and link restart.
-fab_tx        fab_tx_rdy and fab_tx_crd are low while rst_core_n is low, and fab_tx_vld
-              is ignored until the internal core reset ends. The first transfer after a
-              core reset needs a credit, which the block returns after its reset ends.
-              rst_phy_n alone keeps the ingress queues and the fabric credits.
-fab_rx        fab_rx_vld is low while rst_core_n is low. The block then holds FAB_RX_CRD
-              credits per class. rst_phy_n alone keeps the credit counts and discards the
-              messages waiting in the RX buffer and the egress.
-APB           apb_pready is low while rst_apb_n is low, and an access in progress is
-              dropped. An access whose setup phase fell in reset completes one cycle
-              after the internal reset ends.
-apb_irq       Low after rst_apb_n, since IRQ_STATUS and IRQ_ENABLE are cleared.
+fab_tx        fab_tx_rdy and fab_tx_crd fall with the raw rst_core_n and stay low until
+              the first core_clk edge after the internal core reset ends, and fab_tx_vld
+              is ignored until then. The first transfer after a core reset needs a credit,
+              which the block returns from that edge on (section 3.3). rst_phy_n alone
+              keeps the ingress queues and the fabric credits.
+fab_rx        fab_rx_vld falls with the raw rst_core_n, and the messages in the output
+              register and its queue are dropped. The block then holds FAB_RX_CRD credits
+              per class. rst_phy_n alone keeps the credit counts, lets the messages
+              already granted a credit leave, and discards the others (section 4).
+APB           apb_pready falls with the raw rst_apb_n, and an access in progress is
+              dropped. The internal reset ends at the second apb_clk edge after rst_apb_n
+              rises. An access whose access phase is then under way sees apb_pready high
+              from the next edge, so it completes at the second edge after the internal
+              reset ends, with one wait state.
+apb_irq       Low from the first apb_clk edge in reset, since IRQ_STATUS and IRQ_ENABLE
+              are cleared.
 ============  ============================================================================
 
 The minimum lengths are 16 cycles of the slowest running clock among core_clk
@@ -303,8 +351,9 @@ Signals and timing
 ------------------
 
 The register interface follows the APB protocol with error response and
-inserts no wait states. Its signals are listed below. All are timed against apb_clk (100 MHz)
-with 4 ns of external delay in each direction and a minimum delay of 0.
+inserts no wait states outside the end of a reset (section 5). Its signals are
+listed below. All are timed against apb_clk (100 MHz) with 4 ns of external
+delay in each direction and a minimum delay of 0.
 
 =============  ====  =====  ===============================================================
 Signal         Dir   Width  Function
@@ -326,11 +375,13 @@ Transfer
 
 An access takes a setup cycle with apb_psel high and apb_penable low, then an
 access cycle with both high, in which apb_pready is high and the access
-completes. A write takes effect at the end of its access cycle. An access
-to an address that is not in the register map, including an address that is not
-a multiple of 4, completes with apb_pslverr high and apb_prdata zero, and a
-write to it has no effect. A write to a read-only register completes without
-error and has no effect.
+completes. A write takes effect at the end of its access cycle. A read returns
+the register's value at the clock edge that ends its setup cycle, and no read
+changes a register. An access to an address that is not in the register map,
+including an address that is not a multiple of 4, completes with apb_pslverr
+high and apb_prdata zero, and a write to it has no effect. A write to a
+read-only register completes without error and has no effect. apb_prdata is
+zero in a write.
 
 Registers
 =========
@@ -379,10 +430,11 @@ Bits     Field       Access  Reset       Description
 STATUS (0x004)
 --------------
 
-STATUS shows the latest copies of the link state and the table-full flag, and
-the PHY inputs through synchronizers, so it lags the state by up to 8 apb_clk
-cycles. LINK reads 0 while phy_link_up is low, in retraining too, and during a
-link restart. Its fields are given below.
+STATUS shows the latest copies of the link state and the table-full flag, which
+lag the state by up to 8 apb_clk cycles (section 8.1), and the PHY inputs
+through two-flop synchronizers on apb_clk. LINK reads 0 while phy_link_up is
+low, in retraining too, during a link restart, and after rst_apb_n until the
+first copy has arrived. Its fields are given below.
 
 =======  ============  ======  ==================================================================
 Bits     Field         Access  Description
@@ -409,16 +461,19 @@ Bits     Field           Access  Reset  Set by
 [3]      PARTNER_RESET   W1C     0      an INIT with seen flag 0 received while up
 =======  ==============  ======  =====  =============================================
 
-A bit is set when the APB copy of its event counter changes (an internal count
-for PARTNER_RESET). The first copy after an APB reset only sets the reference,
-so no bit is set for events before it. Several events between two reads set a
-bit once. The counters give the number of events.
+A bit is set at the apb_clk edge after a copy of its event counter arrives
+that differs from the one before (a 4-bit internal count for PARTNER_RESET).
+The first copy after an APB reset only sets the reference, so no bit is set for
+events before it. Several events between two copies set a bit once, and the
+counters give the number of events. rst_core_n clears the counters, so the
+first copy after it also sets the bit of each counter that was not 0.
 
 IRQ_ENABLE (0x00C)
 ------------------
 
 IRQ_ENABLE holds one enable per IRQ_STATUS bit, as given below. apb_irq is the
-OR of IRQ_STATUS AND IRQ_ENABLE over the four bits, taken from a flop.
+OR of IRQ_STATUS AND IRQ_ENABLE over the four bits, taken from a flop, so it
+follows both registers one apb_clk cycle later.
 
 =======  ==============  ======  =====  =============================================
 Bits     Field           Access  Reset  Description
@@ -470,21 +525,26 @@ Bits     Field        Access  Reset  Description
 RETRY_TIMER (0x01C)
 -------------------
 
-RETRY_TIMER sets the retry timeout, as given below.
+RETRY_TIMER sets the retry timeout, as given below. While the receiver stays in
+DISCARD with the link active, repeated RETRY_REQ flits leave CYCLES + 4 link
+cycles apart. The count restarts with every RETRY_REQ sent and stands at 0
+while the link is inactive. CYCLES must be above 0. A value below the running
+count, written in DISCARD, delays the next repeat until the 10-bit count wraps.
 
 =======  ========  ======  =====  ==================================================================
 Bits     Field     Access  Reset  Description
 =======  ========  ======  =====  ==================================================================
-[9:0]    CYCLES    RW      256    link cycles in DISCARD without an accepted RETRY_ACK before
-                                  RETRY_REQ is sent again
+[9:0]    CYCLES    RW      256    link cycles in DISCARD after a RETRY_REQ, without an accepted
+                                  RETRY_ACK, before the RETRY_REQ is repeated
 =======  ========  ======  =====  ==================================================================
 
 ERR_INJ (0x020)
 ---------------
 
 ERR_INJ corrupts the CRC of one transmitted flit, for tests of the partner and
-of the link. The block inverts bit 240 of the next transmitted flit of the
-chosen kind. The fields are given below.
+of the link. The block inverts bit 240 of the first flit of the chosen kind
+that it sends after the link has taken the request. The fields are given
+below.
 
 =======  ========  ======  =====  ==================================================================
 Bits     Field     Access  Reset  Description
@@ -493,13 +553,21 @@ Bits     Field     Access  Reset  Description
 [8]      REQUEST   W       0      writing 1 requests one injection
 =======  ========  ======  =====  ==================================================================
 
-KIND may be written in the same write as REQUEST. The request is a four-phase
-handshake with the link. The link injects once when the request rises, then
-acknowledges, and the request falls when the acknowledge is seen. A request
-written before the previous handshake has completed merges with it, and an APB
-reset clears a pending request without an injection. KIND is read while the
-injection waits for a matching flit. The register gives no indication that an
-injection was made, and CNT_CRC_ERR of the receiving side counts it.
+KIND may be written in the same write as REQUEST. Writing REQUEST at 1 raises a
+four-phase request to the link. The link takes the request within four link
+cycles after it rises and acknowledges it at once, without waiting for the
+flit. The request falls when the APB side sees the acknowledge, and a new one
+can be raised once the acknowledge has fallen again, about 6 apb_clk cycles
+after the write. A write of REQUEST at 1 while the request or its acknowledge
+is still high raises no new request, and a request taken while an earlier
+injection still waits for its flit merges with it. Several requests can
+therefore give one injection, and a request is never served twice. KIND is
+read in every link cycle while an injection waits for its flit, and the
+injection waits while the link is inactive. A link restart drops a waiting
+injection, and a request still raised when the restart ends is taken again.
+rst_apb_n clears a request that the link has not yet taken and never causes an
+injection by itself. The register gives no indication that an injection was
+made, and CNT_CRC_ERR of the receiving side counts it.
 
 Counters and interrupt
 ======================
@@ -521,18 +589,22 @@ CNT_RX_DISCARD  core    messages discarded on the receive side at a link restart
 ==============  ======  =================================================================
 
 Each counter counts in its source domain, so no event is lost to a crossing,
-and wraps from 0xFFFF to 0. A handshake copies every counter into the APB domain
-continuously, and a read returns the latest copy with no wait states, at most 8
-apb_clk cycles old. The counters are cleared only by rst_core_n. A link restart
-and rst_apb_n leave them unchanged, but the copies read 0 after rst_apb_n until
-the first copy has arrived. CNT_CRC_ERR also counts errors received during
-initialization.
+and wraps from 0xFFFF to 0. A handshake copies the counters of each domain into
+the APB domain continuously, once every 3 or 4 apb_clk cycles, and a read
+returns the latest copy with no wait states. A read whose setup cycle starts at
+least 8 apb_clk cycles after an event includes it, while the source domain's
+clock runs. The counters are cleared only by rst_core_n, and a link restart and
+rst_apb_n leave them unchanged. After rst_apb_n the copies read 0 until the
+first copy has arrived, and after rst_core_n they read the old counts until
+the first copy taken after the reset. CNT_CRC_ERR also counts errors received
+during initialization.
 
 Interrupt
 ---------
 
-apb_irq is a level output. It is high while any IRQ_STATUS bit and its enable
-are both set, and it falls once no status bit is set with its enable.
+apb_irq is a level output. It rises at the apb_clk edge after an IRQ_STATUS bit
+and its enable are both set, and falls at the edge after no status bit is set
+with its enable.
 
 Configuration changes
 ---------------------
@@ -546,13 +618,14 @@ Register                        Sampled at
 ==============================  ===========================================================
 CRD_VNA, CRD_DED                link-up, when initialization completes
 RETRY_TIMER                     every link cycle in DISCARD
-FAB_CRD                         the end of core reset
+FAB_CRD                         every core_clk edge in core reset, the last one counting
 ERR_INJ KIND                    every link cycle while an injection waits
 ==============================  ===========================================================
 
 A write takes effect at the next sampling event, and rst_apb_n returns every
-register to its reset value, which is also the operating default. To change a
-value, software writes it while the domain that samples it is held in reset
+register to its reset value, which is also the operating default. A write that
+meets its sampling event can be taken as the old value, the new value or a mix
+of their bits. To change a value, software writes it while the domain that samples it is held in reset
 (rst_phy_n for CRD_VNA, CRD_DED and RETRY_TIMER, rst_core_n for FAB_CRD), so
 that the write cannot meet the sampling event. The registers take any value.
 CRD_VNA + 12 x CRD_DED must not exceed 128, CRD_DED must be at least 2 for the

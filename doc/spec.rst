@@ -76,24 +76,72 @@ Clock structure
 ---------------
 
 The clock structure is built once, in ``ll_clkgen``. Each of the four
-functional clock ports first passes a scan mux that selects scan_clk while
-``scan_mode`` is 1. This gives ``clk_core`` and ``clk_apb`` directly.
+functional clock ports first passes a scan mux (``ll_clkmux2``) that selects
+scan_clk while ``scan_mode`` is 1. This gives ``clk_core`` and ``clk_apb``
+directly.
 
 The two muxed PHY clocks then meet in a glitch-free mux whose output is
 ``clk_link``. Its select is ``phy_rate_sel`` (0 selects phy_hi). Each leg has a
 two-flop synchronizer clocked on the falling edge of that leg's own clock and a
-gating cell. A leg's enable rises only after the other leg's synchronized
-enable has fallen, so the output is low for at least one phase between the last
-pulse of the old clock and the first pulse of the new one. Because each enable
-changes while its own clock is low, every high phase of ``clk_link`` is a
-whole high phase of one input, and no phase of ``clk_link`` is shorter than
-the shorter phase of its inputs. The gating cells give the timer a clock-gating
-check on each leg's enable in both functional modes. In scan_mode the phy_hi leg
-is forced on and the phy_lo leg off.
+clock gate (``u_hi_gate`` and ``u_lo_gate``, both ``ll_icg``), and an OR cell
+(``ll_clkor2``) joins the two gated legs into ``clk_link``. A leg's enable
+rises only after the other leg's synchronized enable has fallen, so the output
+is low for at least one phase between the last pulse of the old clock and the
+first pulse of the new one. Because each enable changes while its own clock is
+low, every high phase of ``clk_link`` is a whole high phase of one input, and
+no phase of ``clk_link`` is shorter than the shorter phase of its inputs. The
+enable of each gate is checked against that leg's clock by the gate cell's own
+setup and hold arcs, which are the clock-gating checks on the mux select in
+both functional modes. In scan_mode the phy_hi leg is forced on through its
+gate's test enable and the phy_lo leg is held off.
 
-No generated clock is defined on a mux output. Both PHY clocks propagate through
-the glitch-free mux and are declared logically exclusive behind it. The link
-tree is built and measured through the mux in both rate modes.
+The sign-off constraints define the clocks below, and the timing reports use
+the same names. Every clock except link_hi and link_lo is defined on its port.
+link_hi and link_lo are generated clocks with a division of 1, taken
+combinationally from phy_hi and phy_lo, on the output pins of the two leg
+gates ahead of the OR cell. No clock is defined on the OR cell or on a scan
+mux.
+
+========  ========================================  ===========  =================  =============  ==================================
+Clock     Defined at                                Period       Setup uncertainty  Modes          Clocks
+========  ========================================  ===========  =================  =============  ==================================
+core_clk  port core_clk                             1000 ps      30 ps              full, reduced  core domain
+phy_hi    port phy_hi                               1000 ps      30 ps              full, reduced  phy_hi leg synchronizer and gate,
+                                                                                                   master of link_hi
+phy_lo    port phy_lo                               1428.571 ps  43 ps              full, reduced  phy_lo leg synchronizer and gate,
+                                                                                                   master of link_lo
+link_hi   pin GCLK of ``u_clkgen.u_hi_gate.u_icg``  1000 ps      30 ps              full, reduced  link domain through the phy_hi leg
+link_lo   pin GCLK of ``u_clkgen.u_lo_gate.u_icg``  1428.571 ps  43 ps              full, reduced  link domain through the phy_lo leg
+apb_clk   port apb_clk                              10 ns        300 ps             full, reduced  apb domain
+scan_clk  port scan_clk                             10 ns        300 ps             shift          every root through the scan muxes,
+                                                                                                   the link domain through the phy_hi
+                                                                                                   leg
+========  ========================================  ===========  =================  =============  ==================================
+
+The hold uncertainty is 10 ps on every clock. The case analysis on
+phy_rate_sel stops at the leg synchronizers, so link_hi and link_lo both reach
+every link register through the OR cell in both rate modes. They are declared
+logically exclusive, and a link path is timed against each of them but never
+from one to the other. The rate mode only chooses the clock of the PHY port
+budgets. The link tree is built through the mux and measured as link_hi in
+full and as link_lo in reduced.
+
+In both functional modes the crossings between core_clk, apb_clk and the two
+link clocks, and the crossing between phy_hi and phy_lo at the leg
+synchronizers, each have a maximum delay of 1000 ps that ignores clock latency,
+and no hold check. In shift only scan_clk is defined, so no path crosses
+between clocks.
+
+The flow's own constraints define core_clk, phy_hi, phy_lo, apb_clk and
+scan_clk on their ports and no generated clock. There the link registers are
+timed against phy_hi and phy_lo through the mux, declared logically exclusive,
+and scan_clk is declared logically exclusive with the four functional clocks.
+The flow leaves out the generated clocks because, in a session that holds the
+slow and the fast corner together, their latency mixes the two corners, which
+would mislead hold repair. The
+flow's constraints also disable the arcs from the select pins of the scan
+muxes, because scan_mode stands still through a test and the timer would
+otherwise check it as a clock gate against scan_clk.
 
 Modes
 -----
@@ -101,20 +149,22 @@ Modes
 The three modes are set by case analysis in the sign-off constraints, as shown
 below.
 
-=========  ===========================================  =================  ==================================
+=========  ===========================================  =================  =============================================
 Mode       Case analysis                                PHY ports timed    Clocks defined
-=========  ===========================================  =================  ==================================
-full       scan_mode 0, scan_en 0, phy_rate_sel 0       phy_hi             core_clk, phy_hi, phy_lo, apb_clk
-reduced    scan_mode 0, scan_en 0, phy_rate_sel 1       phy_lo             core_clk, phy_hi, phy_lo, apb_clk
-shift      scan_mode 1, scan_en 1                       scan_clk           scan_clk on all four roots
-=========  ===========================================  =================  ==================================
+=========  ===========================================  =================  =============================================
+full       scan_mode 0, scan_en 0, phy_rate_sel 0       link_hi            core_clk, phy_hi, phy_lo, link_hi, link_lo,
+                                                                           apb_clk
+reduced    scan_mode 0, scan_en 0, phy_rate_sel 1       link_lo            core_clk, phy_hi, phy_lo, link_hi, link_lo,
+                                                                           apb_clk
+shift      scan_mode 1, scan_en 1                       scan_clk           scan_clk
+=========  ===========================================  =================  =============================================
 
-The flow's own constraints leave scan_mode and scan_en free. The timer passes
-no clock edge through a clock gate whose test enable is held at 1, so with
-scan_en held the flow would leave the gated registers untimed in shift and
-repair no hold among them. Placement, clock tree and repair therefore see the
-functional and shift paths in one pass, and only sign-off applies the case
-analysis above.
+The flow's own constraints leave scan_mode, scan_en and phy_rate_sel free. The
+flow's timer passes no clock edge through a clock gate whose test enable is
+held at 1, so with scan_en held the flow would leave the gated registers
+untimed in shift and repair no hold among them. Placement, clock tree and
+repair therefore see the functional and shift paths in one pass, and only
+sign-off applies the case analysis above.
 
 Clock gates
 -----------
@@ -123,8 +173,8 @@ Every queue, table, buffer and FIFO storage bank is clocked through ``ll_icg``
 with its write enable. This covers the ingress queues, the ordering-table
 entries, the receive list arrays, the gearbox and skid registers, the
 asynchronous FIFO storage and the APB register file. The test enable of every
-gate is scan_en. Storage written through a gate has no reset. Valid bits and
-pointers stay on the free-running clock with a synchronous reset.
+storage gate is scan_en. Storage written through a gate has no reset. Valid
+bits and pointers stay on the free-running clock with a synchronous reset.
 
 Resets
 ======
@@ -828,17 +878,17 @@ that edge is the interface's reference edge (see the integration notes). The
 time left inside the block is the period less the external delay and the setup
 uncertainty, as listed below.
 
-=================  =======  ========  ==========  ===========  =================================
-Path               Clock    Period    External    Uncertainty  Inside the block
-=================  =======  ========  ==========  ===========  =================================
-PHY input          phy_hi   1000 ps   450 ps      30 ps        520 ps, pin to first flop
-PHY input          phy_lo   1429 ps   630 ps      43 ps        756 ps, pin to first flop
-PHY output         phy_hi   1000 ps   400 ps      30 ps        570 ps, clock to pin
-PHY output         phy_lo   1429 ps   560 ps      43 ps        826 ps, clock to pin
-fabric input       core     1000 ps   500 ps      30 ps        470 ps, pin to first flop
-fabric output      core     1000 ps   550 ps      30 ps        420 ps, clock to pin
-APB input, output  apb      10 ns     4 ns        300 ps       5.7 ns
-=================  =======  ========  ==========  ===========  =================================
+=================  ========  ========  ==========  ===========  =================================
+Path               Clock     Period    External    Uncertainty  Inside the block
+=================  ========  ========  ==========  ===========  =================================
+PHY input          link_hi   1000 ps   450 ps      30 ps        520 ps, pin to first flop
+PHY input          link_lo   1429 ps   630 ps      43 ps        756 ps, pin to first flop
+PHY output         link_hi   1000 ps   400 ps      30 ps        570 ps, clock to pin
+PHY output         link_lo   1429 ps   560 ps      43 ps        826 ps, clock to pin
+fabric input       core_clk  1000 ps   500 ps      30 ps        470 ps, pin to first flop
+fabric output      core_clk  1000 ps   550 ps      30 ps        420 ps, clock to pin
+APB input, output  apb_clk   10 ns     4 ns        300 ps       5.7 ns
+=================  ========  ========  ==========  ===========  =================================
 
 The PHY needs 40 ps of hold on its inputs, so the shortest path from a PHY
 output flop to its pin must be at least 40 ps plus the 10 ps hold uncertainty.
@@ -1108,4 +1158,5 @@ Sign-off names
 The level is ``ll_port``, configured in ``signoff/ll_port.toml``, which includes
 the locked ``signoff/ll_port.limits.toml``. The modes are ``full``, ``reduced``
 and ``shift``. The corners are the kit's SS, TT and FF. The clock names of
-section 2.1 are used unchanged in the constraints and the limits.
+sections 2.1 and 2.2 are used unchanged in the constraints, the sign-off
+configuration and the timing reports.
