@@ -70,8 +70,8 @@ checks test-checks:
 
 # the README's picture, from the final GDS; committed as doc/figures/layout.png
 picture: gds
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp doc/figures/layout.png 560 780
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def doc/figures/layout.png \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # -----------------------------------------------------------------------------
 # Skew and insertion delay per domain, the link tree through the mux in both
