@@ -2,7 +2,7 @@
 # config.mk    Layout settings of ll_port for the flow
 # =============================================================================
 
-# LL_PORT_ROOT, LL_PORT_NETLIST and LL_PORT_SIZE come from flow.mk
+# LL_PORT_ROOT and LL_PORT_NETLIST come from flow.mk
 
 # -----------------------------------------------------------------------------
 # Design
@@ -36,9 +36,11 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# DIE_AREA and CORE_AREA, sized from the netlist with every flop at its scan
-# cell's area
-include $(LL_PORT_SIZE)
+# Outline frozen at RTL freeze: 1.4:1 at 52% of the core for the netlist of
+# commit f30bef8 with every flop at its scan cell's area (size.tcl). A later
+# netlist is reported against it and never moves it.
+export DIE_AREA            = 0 0 136.998 191.797
+export CORE_AREA           = 2.160 2.160 134.838 189.540
 
 export LL_KEEPOUT_SIZE     = 20
 export LL_MACRO_CHANNEL    = 8
@@ -66,8 +68,11 @@ export PNR_SEED            = 1
 # -----------------------------------------------------------------------------
 
 # LVT buffers, and a skew bound, without which the tree builder spends skew
-# on data paths; the specification allows 80 ps in each domain
-export CTS_ARGS               = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -max_skew 50
+# on data paths. The specification allows 80 ps in each domain, but the
+# latest register sets the insertion delay: with 50 ps the ungated
+# registers' delay chains ended up to 25 ps behind the mean. BUFx4f drove
+# long wires in those chains.
+export CTS_ARGS               = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 30
 export PRE_CTS_TCL            = $(LL_PORT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(LL_PORT_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -13,7 +13,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # the nearest leaf buffer of its domain's tree, placed just outside the pin
 # edge and fed by that leaf buffer's own driver net. Leaves are found from
 # the old root net through the tree's buffers, before any macro buffer goes
-# in; gated branches are left out.
+# in. Leaves that drive only clock gates sit a gate and its branch ahead of
+# the registers, so only leaves with registers of their own count.
 proc is_tree_buffer {inst} {
   string match {BUF*} [[$inst getMaster] getName]
 }
@@ -32,7 +33,7 @@ proc leaf_buffers {block root} {
       set load_inst [$load getInst]
       if {[is_tree_buffer $load_inst]} {
         lappend queue [[$load_inst findITerm Y] getNet]
-      } else {
+      } elseif {![string match ICG* [[$load_inst getMaster] getName]]} {
         incr sinks
       }
     }
@@ -92,6 +93,51 @@ detailed_placement
 # -----------------------------------------------------------------------------
 
 source $::env(LL_PORT_ROOT)/flow/scan_reorder.tcl
+
+# -----------------------------------------------------------------------------
+# Scan clock legs
+# -----------------------------------------------------------------------------
+
+# The tree builder feeds the four scan legs from one branch point west of
+# the core mux and delays them all to the latest, so scan_clk reached the
+# core tree through three buffers and about 160 um of wire. Each leg gets a
+# buffer of its own at the port instead, the idle tree goes, and the shift
+# balance below delays the shallower trees.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set core     [$block getCoreArea]
+set port_x   [expr {min(max([$port_box xCenter], [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+set port_y   [expr {min(max([$port_box yCenter], [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+set idle     {}
+foreach mux {u_core_mux u_apb_mux u_hi_mux u_lo_mux} {
+  set leg [[$block findInst u_clkgen.$mux.u_ao22] findITerm B1]
+  set old_driver [[$leg getNet] getFirstOutput]
+  if {$old_driver ne "NULL"} {
+    lappend idle [[$old_driver getInst] getName]
+  }
+  $leg disconnect
+  $leg connect $scan_net
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $leg] \
+    -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]] -buffer_name clkbuf_scan_$mux -net_name clknet_scan_$mux
+}
+
+# A tree buffer left without loads goes, with any driver that it leaves idle
+while {[llength $idle]} {
+  set name [lindex $idle 0]
+  set idle [lrange $idle 1 end]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![is_tree_buffer $inst] || [llength [[[$inst findITerm Y] getNet] getITerms]] > 1} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input  [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  puts "clock tree: removed the idle scan tree buffer $name"
+  if {[$input getFirstOutput] ne "NULL"} {
+    lappend idle [[[$input getFirstOutput] getInst] getName]
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Balance for shift

@@ -24,3 +24,56 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: [llength $::ll_macro_clocks] macro clock pins set aside"
+
+# -----------------------------------------------------------------------------
+# Core clock root
+# -----------------------------------------------------------------------------
+
+# Global placement leaves the core scan mux beside the other clock muxes at
+# the PHY edge, so core_clk crossed the die from the east edge and came back.
+# The mux goes to the centroid of the registers and clock gates that it
+# drives, each gate weighed by its own registers, where the tree starts.
+set dbu  [$block getDbUnitsPerMicron]
+set mux  [$block findInst u_clkgen.u_core_mux.u_ao22]
+set root [[$mux findITerm Y] getNet]
+set sum_x 0
+set sum_y 0
+set count 0
+foreach load [$root getITerms] {
+  if {![$load isInputSignal]} {
+    continue
+  }
+  set weight 1
+  set gated [[$load getInst] findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    set weight [expr {[llength [[$gated getNet] getITerms]] - 1}]
+  }
+  lassign [$load getAvgXY] found x y
+  set sum_x [expr {$sum_x + $weight * $x}]
+  set sum_y [expr {$sum_y + $weight * $y}]
+  incr count $weight
+}
+set x [expr {round($sum_x / $count)}]
+set y [expr {round($sum_y / $count)}]
+$mux setLocation $x $y
+puts [format "clock tree: core clock mux at (%.1f %.1f), centroid of %d registers" \
+  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Repair after the tree may rebuffer a port's net and drop the buffer that
+# stands between each data port and its logic (seen on rst_core_n, whose
+# loads then met the port directly). The nets between the data ports and
+# their buffers are left alone from here on.
+set clock_ports {core_clk phy_hi phy_lo apb_clk scan_clk}
+set port_nets {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_name $port] ni $clock_ports} {
+    lappend port_nets [get_nets -of_objects $port]
+  }
+}
+set_dont_touch $port_nets
+puts "clock tree: [llength $port_nets] port nets kept as they are"

@@ -34,7 +34,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LL_PORT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
-  LL_PORT_ROOT=$(LL_PORT_ROOT) LL_PORT_NETLIST=$(NETLIST) LL_PORT_SIZE=$(SIZE_MK) \
+  LL_PORT_ROOT=$(LL_PORT_ROOT) LL_PORT_NETLIST=$(NETLIST) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_VARIABLES)
 
 # -----------------------------------------------------------------------------
@@ -77,7 +77,8 @@ $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
 	$(call synthesize,$(SYNTH_DIR),ll_port,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)),$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc)
 	touch $@
 
-# Outline from the netlist, then the flow's floorplan steps
+# The area that the netlist needs against the frozen outline, then the
+# flow's floorplan steps
 floorplan: $(FLOW_STAMPS)/floorplan.done
 $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sum
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)

@@ -25,4 +25,9 @@ set_io_pin_constraint -region [edge_range right [expr {$middle - 4}] [expr {$mid
   -pin_names [get_ports core_clk]
 
 set_io_pin_constraint -region top:*    -pin_names [get_ports {apb_*}]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_* rst_*}]
+
+# scan_clk enters beside core_clk, since the core tree is the deepest and
+# sets the latest shift arrival; the other scan legs have time to spare
+set_io_pin_constraint -region [edge_range right [expr {$middle + 4}] [expr {$middle + 8}]] \
+  -pin_names [get_ports scan_clk]
+set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_in* scan_out* scan_en scan_mode rst_*}]

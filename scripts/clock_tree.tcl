@@ -2,13 +2,11 @@
 # clock_tree.tcl    Skew and insertion delay of each clock tree
 # =============================================================================
 
-# Reads the final DEF with its parasitics at SS in one mode and prints
-# the insertion delay (latest arrival at a register clock pin) and the skew
-# (latest minus earliest arrival, both late, as one corner and one derate
-# see them) of the rising-edge registers of each clock; macros' clock pins
-# and the falling-edge clock-mux control flops are left out, then a verdict against the
-# limits. Environment: LL_DEF, LL_SPEF, LL_MODE, LL_CLOCKS, LL_MAX_SKEW_PS and
-# LL_MAX_LATENCY_PS.
+# Insertion is the latest late arrival at a rising-edge register clock pin,
+# skew the latest minus the earliest, at SS with the mode's derates. The
+# falling-edge clock-mux control flops are left out. Macro clock pins are
+# judged on lines of their own against the same limits, and the path to the
+# latest register is listed stage by stage with its wires.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib $platform/lib/NLDM
 set libraries [glob $lib/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*]
@@ -27,18 +25,142 @@ read_sdc constraints/ll_port_$::env(LL_MODE).sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(LL_SPEF)
 
+# -----------------------------------------------------------------------------
+# Wires and clock paths
+# -----------------------------------------------------------------------------
+
+# Routed length of a net by layer, in um, from the DEF's wires
+proc wire_by_layer {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    return "unrouted"
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set lengths [dict create]
+  set layer {}
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+      }
+      4 - 5 {
+        set point [$decoder getPoint]
+        if {$last ne {}} {
+          dict incr lengths $layer [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        }
+        set last $point
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [[$decoder getVia] getTechVia] : [$decoder getTechVia]}]
+        set top [[$via getTopLayer] getName]
+        set layer [expr {$layer eq $top ? [[$via getBottomLayer] getName] : $top}]
+      }
+      12 {
+        break
+      }
+    }
+  }
+  set text {}
+  dict for {layer length} $lengths {
+    if {$length >= 500} {
+      lappend text [format "%s %.1f" $layer [expr {$length / 1000.0}]]
+    }
+  }
+  return [join [lsort $text] ", "]
+}
+
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return {}
+  }
+  return $arrival
+}
+
+# Stages from the clock port to a sink, each with its cell delay, the wire
+# delay to the next stage, the fanout and the routed wire
+proc print_clock_path {clock sink} {
+  set stages {}
+  set pin $sink
+  while {1} {
+    set net     [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    set port    [get_ports -quiet -of_objects $net]
+    set load_arrival [late_arrival $pin]
+    set fanout  [expr {[llength [get_pins -of_objects $net]] - [llength $drivers]}]
+    if {![llength $drivers]} {
+      lappend stages [list [get_full_name $port] port {} 0.0 {} $load_arrival $fanout [wire_by_layer [get_full_name $net]]]
+      break
+    }
+    set driver [lindex $drivers 0]
+    set inst   [get_cells -of_objects $driver]
+    # A generated clock's source pin carries its master clock alone
+    set input  {}
+    foreach any {0 1} {
+      foreach candidate [get_pins -of_objects $inst -filter "direction == input"] {
+        set clocks [lmap c [get_property $candidate clocks] {get_name $c}]
+        if {!($any ? [llength $clocks] : $clock in $clocks)} {
+          continue
+        }
+        set arrival [late_arrival $candidate]
+        if {$arrival ne {} && ($input eq {} || $arrival > [late_arrival $input])} {
+          set input $candidate
+        }
+      }
+      if {$input ne {}} {
+        break
+      }
+    }
+    lappend stages [list [get_full_name $inst] [get_property $inst ref_name] \
+      [expr {$input eq {} ? {} : [late_arrival $input]}] [late_arrival $driver] {} $load_arrival $fanout [wire_by_layer [get_full_name $net]]]
+    if {$input eq {}} {
+      break
+    }
+    set pin $input
+  }
+  puts "path  $clock to [get_full_name $sink]"
+  puts [format "path  %-44s %-22s %7s %7s %7s %4s  %s" stage cell arrival cell wire load "wire by layer (um)"]
+  foreach stage [lreverse $stages] {
+    lassign $stage name cell input output unused load fanout wires
+    set cell_delay [expr {$input eq {} ? {} : [format %.1f [expr {$output - $input}]]}]
+    set wire_delay [expr {$output eq {} ? {} : [format %.1f [expr {$load - $output}]]}]
+    puts [format "path  %-44s %-22s %7.1f %7s %7s %4d  %s" $name $cell $output $cell_delay $wire_delay $fanout $wires]
+  }
+  puts [format "path  %-44s %-22s %7.1f" [get_full_name $sink] sink $load]
+}
+
+# The timer passes no edge through a clock gate whose test enable is held
+# at 1, so in shift the gated registers and macros have no arrival here. In
+# the functional modes every pin must have one.
+proc untimed_pins {clock what} {
+  if {$::env(LL_MODE) eq "shift"} {
+    puts "note: $clock reaches $what with no arrival in shift"
+  } else {
+    puts "FAIL $clock reaches $what with no arrival"
+    set ::failed 1
+  }
+}
+
 set failed 0
 foreach clock $::env(LL_CLOCKS) {
   set late {}
   set untimed 0
+  set latest_pin {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     if {[string match fakeregfile* [get_property [$pin instance] ref_name]]} {
       continue
     }
-    set rise [get_property $pin arrival_max_rise]
-    if {![string is double -strict $rise] || abs($rise) > 1e6} {
+    set rise [late_arrival $pin]
+    if {$rise eq {}} {
       incr untimed
       continue
+    }
+    if {![llength $late] || $rise > [tcl::mathfunc::max {*}$late]} {
+      set latest_pin $pin
     }
     lappend late $rise
   }
@@ -57,11 +179,32 @@ foreach clock $::env(LL_CLOCKS) {
   }
   puts [format "%s %-9s mode %-8s sinks %6d  insertion %6.1f ps (mean %6.1f)  skew %6.1f ps" \
     $verdict $clock $::env(LL_MODE) [llength $late] $latency $mean $skew]
-  # The timer passes no edge through a clock gate whose test enable is held
-  # at 1, so in shift the gated registers have no arrival here.
   if {$untimed} {
-    puts "note: $clock has $untimed register clock pins with no arrival in this mode"
+    untimed_pins $clock "$untimed register clock pins"
   }
+
+  # Macro clock pins, on the domain's register tree
+  set earliest [tcl::mathfunc::min {*}$late]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeregfile*" *] -filter "name == wclk || name == rclk"] {
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} {
+      continue
+    }
+    set rise [late_arrival $pin]
+    if {$rise eq {}} {
+      untimed_pins $clock "macro [get_full_name $pin]"
+      continue
+    }
+    set low  [expr {min($earliest, $rise)}]
+    set high [expr {max($latency, $rise)}]
+    set verdict PASS
+    if {$rise > $::env(LL_MAX_LATENCY_PS) || $high - $low > $::env(LL_MAX_SKEW_PS)} {
+      set verdict FAIL
+      set failed 1
+    }
+    puts [format "%s %-9s mode %-8s macro %-40s insertion %6.1f ps  skew with registers %6.1f ps" \
+      $verdict $clock $::env(LL_MODE) [get_full_name $pin] $rise [expr {$high - $low}]]
+  }
+  print_clock_path $clock $latest_pin
 }
 if {$failed} {
   puts "FAIL: a clock tree is outside its limits"
