@@ -11,7 +11,8 @@ ll_port is one port of the node controller's socket links, a flat ASAP7 block
 with eight register-file macros, implemented for 1.0 GHz. The node controller
 instantiates it four times, once per x16 socket link. The block connects to the
 PHY on its west edge, to the fabric crossbar on its east edge and to the APB
-bus on its north edge. Test and reset pins are on its south edge. What is seen
+bus on its north edge. Test and reset pins are on its south edge, except
+scan_clk, which enters beside core_clk on the east edge. What is seen
 at each port is specified in the interface specification. These notes give what
 the top level must provide.
 

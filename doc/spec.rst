@@ -321,7 +321,7 @@ core_clk                  in    1      clock        east   fabric clock, 1.0 GHz
 phy_hi                    in    1      clock        west   PHY word clock, full rate
 phy_lo                    in    1      clock        west   PHY word clock, reduced rate
 apb_clk                   in    1      clock        north  register clock, 100 MHz
-scan_clk                  in    1      clock        south  shift clock, 100 MHz
+scan_clk                  in    1      clock        east   shift clock, 100 MHz
 rst_core_n                in    1      async        south  core reset, active low
 rst_phy_n                 in    1      async        south  link reset, active low
 rst_apb_n                 in    1      async        south  register reset, active low
@@ -990,17 +990,22 @@ enters it, power rails included.
 Pins
 ----
 
-The pins are placed by interface, as counted below.
+The pins are placed by interface, as counted below. The core tree is the
+deepest, so its scan mux is placed at the centroid of the registers that it
+drives, and scan_clk enters beside core_clk in the middle of the east edge
+rather than with the other test pins. Both legs of the core mux then have a
+short way in, and the latest shift arrival is set by the core tree alone
+(run r07).
 
 =======  ===============================================================  =====
 Edge     Interfaces                                                       Pins
 =======  ===============================================================  =====
 west     PHY receive (north half), PHY transmit (south half), phy_hi,      518
          phy_lo, phy_link_up and phy_rate_sel (middle)
-east     fabric receive (north half), fabric transmit (south half),       753
-         core_clk (middle)
+east     fabric receive (north half), fabric transmit (south half),       754
+         core_clk and scan_clk (middle)
 north    APB                                                               83
-south    scan and resets                                                   38
+south    scan data and control, resets                                     37
 =======  ===============================================================  =====
 
 Power grid
