@@ -55,7 +55,7 @@ define hold-eco
 	mkdir -p $(dir $(3))
 	rm -f $(3).timing $(3).*.list
 	for mode in $(4); do for corner in FF SS; do \
-	  list=$$(test $$corner = FF && echo LL_ECO_LIST=$(3).$$mode.list); \
+	  list=$$(test $$corner = FF && echo LL_ECO_LIST=$(3).$$mode.list || true); \
 	  env LL_ECO_STEP=time LL_ECO_STAGE=before LL_DB=$(2) LL_SPEF=$(basename $(2)).spef LL_MODE=$$mode LL_CORNER=$$corner \
 	    LL_ECO_TABLE=$(3).timing $$list \
 	    $(PNR_EXE) -threads $(TOOL_THREADS) -no_init -exit $(1) > $(3).before_$${mode}_$$corner.log 2>&1 \
