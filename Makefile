@@ -19,8 +19,67 @@ include model/model.mk
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-signoff: gds
-	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full
+
+# The closing run on the final layout, then every own check of that layout.
+# Each item runs even when an earlier one fails, with its log in
+# build/signoff/own.
+SIGNOFF_ARGS  ?=
+SIGNOFF_LOGS   = $(BUILD)/signoff/own
+SIGNOFF_ITEMS  = signoff-full scanflush-final xprop-rtl xprop-final modeswitch-rtl modeswitch-final \
+  clock-tree vt-share clock-gates floorplan-final
+
+# The items are held to the layout that the closing run judged: the ECO
+# stage, and so every stage before it, never runs again under them.
+SIGNOFF_HELD = -o $(FLOW_STAMPS)/eco.done
+SIGNOFF_DRY  = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: signoff-full scanflush-final xprop-rtl xprop-final modeswitch-rtl modeswitch-final vt-share floorplan-final
+
+signoff: eco
+	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=""; \
+	for item in $(SIGNOFF_ITEMS); do \
+	  $(if $(SIGNOFF_DRY),echo "# $$item"; $(MAKE) --no-print-directory $(SIGNOFF_HELD) $$item; continue;) \
+	  if $(MAKE) --no-print-directory $(SIGNOFF_HELD) $$item > $(SIGNOFF_LOGS)/$$item.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$item"; \
+	  else \
+	    failed="$$failed $$item"; echo "FAIL $$item, see $(SIGNOFF_LOGS)/$$item.log"; \
+	  fi; \
+	done; \
+	$(if $(SIGNOFF_DRY),exit 0;) \
+	echo "$$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }
+
+# A run that ends without its verdict line fails too
+signoff-full: eco
+	mkdir -p $(SIGNOFF_LOGS)
+	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full -j 8 $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/closing_run.log || true
+	python3 scripts/worst_paths.py $(BUILD)/signoff/full/timing 5 > $(SIGNOFF_LOGS)/worst_paths.txt
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/closing_run.log
+
+scanflush-final: eco
+	$(MAKE) --no-print-directory -f tests/checks.mk scanflush SCAN_NETLIST=$(FINAL_NETLIST)
+
+xprop-rtl:
+	$(MAKE) --no-print-directory -f tests/checks.mk xprop
+
+xprop-final: eco
+	$(MAKE) --no-print-directory -f tests/checks.mk xprop-netlist XPROP_NETLIST=$(FINAL_NETLIST)
+
+modeswitch-rtl:
+	$(MAKE) --no-print-directory -f tests/checks.mk modeswitch
+
+modeswitch-final: eco
+	$(MAKE) --no-print-directory -f tests/checks.mk modeswitch-netlist MODESWITCH_NETLIST=$(FINAL_NETLIST)
+
+vt-share: eco
+	python3 scripts/vt_share.py $(FINAL_NETLIST) 32
+
+# The placement of the same run for the starting utilization, then the final
+# database for the rest; the placement stages are held
+floorplan-final: eco
+	$(MAKE) --no-print-directory -o $(FLOW_STAMPS)/place.done check-floorplan
+	$(MAKE) --no-print-directory -o $(FLOW_STAMPS)/place.done check-floorplan \
+	  CHECK_DB=$(FINAL_ODB) CHECK_LOG=$(FLOW_LOGS)/check_floorplan_final.log CHECK_UTILIZATION=""
 
 signoff-early: place
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -57,8 +116,8 @@ check-own:
 
 # clock-gate coverage of the queue and buffer banks, after the clock tree
 .PHONY: clock-gates
-clock-gates: gds
-	python3 scripts/clock_gate_coverage.py $(FLOW_RESULTS)/6_final.v scripts/clock_gate_banks.txt
+clock-gates: eco
+	python3 scripts/clock_gate_coverage.py $(FINAL_NETLIST) scripts/clock_gate_banks.txt
 
 # -----------------------------------------------------------------------------
 # Own checks and the layout picture
@@ -83,12 +142,12 @@ CLOCK_TREE_full    = core_clk link_hi apb_clk
 CLOCK_TREE_reduced = core_clk link_lo apb_clk
 CLOCK_TREE_shift   = scan_clk
 
-clock-tree: gds
+clock-tree: eco
 	@status=0; for mode in full reduced shift; do \
 	  case $$mode in full) clocks="$(CLOCK_TREE_full)";; reduced) clocks="$(CLOCK_TREE_reduced)";; \
 	    *) clocks="$(CLOCK_TREE_shift)";; esac; \
-	  LL_DEF=$(FLOW_RESULTS)/6_final.def LL_SPEF=$(FLOW_RESULTS)/6_final.spef LL_MODE=$$mode \
+	  LL_DEF=$(FINAL_DEF) LL_SPEF=$(FINAL_SPEF) LL_MODE=$$mode \
 	  LL_CLOCKS="$$clocks" LL_MAX_SKEW_PS=80 LL_MAX_LATENCY_PS=350 \
 	  openroad -no_init -exit scripts/clock_tree.tcl > $(BUILD)/clock_tree_$$mode.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|note)" $(BUILD)/clock_tree_$$mode.log; \
+	  grep -E "^(PASS|FAIL|note|path)" $(BUILD)/clock_tree_$$mode.log; \
 	done; exit $$status

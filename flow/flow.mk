@@ -61,7 +61,6 @@ $(eval $(call content-stamp,place,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flo
 $(eval $(call content-stamp,cts,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_reorder.tcl)))
 $(eval $(call content-stamp,route,$(FLOW_SHARED) $(LL_PORT_ROOT)/tools/route_repair.tcl))
 $(eval $(call content-stamp,final,$(FLOW_SHARED) $(LL_PORT_ROOT)/flow/layer_rc.tcl))
-$(eval $(call content-stamp,views,$(FLOW_SHARED) $(LL_PORT_ROOT)/flow/views.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -127,30 +126,6 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/final.done
 	touch $@
 
 # -----------------------------------------------------------------------------
-# Hand-off views
-# -----------------------------------------------------------------------------
-
-# One session for each view, and for each corner of the timing views, so
-# that no corner's figures leak into another's
-VIEW_KINDS = def netlist lef liberty-slow liberty-fast spef-slow spef-fast sdc-full sdc-reduced sdc-shift
-
-views: $(FLOW_STAMPS)/views.done
-$(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/views.sum $(FLOW_STAMPS)/gds.done
-	mkdir -p $(FLOW_VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/ll_port.gds
-	$(foreach kind,$(VIEW_KINDS),\
-	  LL_VIEW=$(kind) LL_VIEWS=$(FLOW_VIEWS) LL_PORT_ROOT=$(LL_PORT_ROOT) LL_DB=$(FLOW_RESULTS)/6_final.odb \
-	  LL_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
-	  LL_PLATFORM=$(PLATFORM_DIR) \
-	  $(call layout-script,$(LL_PORT_ROOT)/flow/views.tcl,$(FLOW_LOGS)/7_view_$(kind).log)$(newline))
-	touch $@
-
-define newline
-
-
-endef
-
-# -----------------------------------------------------------------------------
 # Hold ECO on the routed block
 # -----------------------------------------------------------------------------
 
@@ -160,6 +135,16 @@ endef
 ECO_DIR    = $(FLOW_BUILD)/eco
 ECO_PREFIX = $(ECO_DIR)/7_eco
 ECO_MODES  = full reduced shift
+
+# The final layout, which sign-off, the own checks and the views read. The
+# netlist has no physical cells, and the parasitics are those that the timing
+# at SS reads.
+FINAL_DIR     = $(FLOW_BUILD)/final
+FINAL_ODB     = $(FINAL_DIR)/ll_port.odb
+FINAL_DEF     = $(FINAL_DIR)/ll_port.def
+FINAL_GDS     = $(FINAL_DIR)/ll_port.gds
+FINAL_NETLIST = $(FINAL_DIR)/ll_port.v
+FINAL_SPEF    = $(FINAL_DIR)/ll_port.spef
 
 # A variable of the flow as its own makefiles set it
 orfs-value = $(filter-out $(1):,$(shell $(ORFS) print-$(1)))
@@ -184,6 +169,7 @@ $(FLOW_STAMPS)/eco.done: export LL_MIN_CLK_ROUTING_LAYER  = $(call orfs-value,MI
 .PHONY: eco
 eco: $(FLOW_STAMPS)/eco.done
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/gds.done
+	rm -f $(FINAL_DIR)/ll_port.*
 	$(call hold-eco,$(LL_PORT_ROOT)/flow/eco_hold.tcl,$(FLOW_RESULTS)/6_final.odb,$(ECO_PREFIX),$(ECO_MODES))
 	$(ORFS) RESULTS_DIR=$(ECO_DIR) OBJECTS_DIR=$(ECO_DIR)/objects do-klayout_tech do-klayout
 	GDS_ALLOW_EMPTY='$(call orfs-value,GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=ll_port \
@@ -200,6 +186,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/gds.done
 	  $(ECO_PREFIX).timing >> $(ECO_PREFIX).rpt
 	cat $(ECO_PREFIX).rpt
 	$(call eco-clean,$(ECO_PREFIX))
+	$(call final-layout,$(ECO_PREFIX))
 	touch $@
 
 # The ECO passes with a clean route and every mode met at both corners
@@ -207,6 +194,180 @@ define eco-clean
 	grep -q "routing violations 0, antenna violations 0$$" $(1).rpt || (echo "eco: the route is not clean"; false)
 	awk '$$1 == "after" && $$7 > 0 { print "eco: " $$2 " " $$3 " " $$4 " fails at " $$7 " endpoints"; failed = 1 } \
 	     END { exit failed }' $(1).timing
+endef
+
+# Copies of 6_final when the ECO added no cell, so that sign-off judges the
+# layout that the flow wrote; otherwise the ECO's outputs
+define final-layout
+	mkdir -p $(FINAL_DIR)
+	if grep -q "^eco: buffers 0," $(1).edit.log; then source=$(FLOW_RESULTS)/6_final; else source=$(1); fi; \
+	for kind in odb def gds v spef; do cp $$source.$$kind $(FINAL_DIR)/ll_port.$$kind; done; \
+	echo "final: $(FINAL_DIR)/ll_port.* copied from $$(basename $$source)" | tee -a $(1).rpt
+endef
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The final layout. The views read these files as they stand and never start
+# a layout stage, so run the stage that writes them first.
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+
+# The sum holds the paths too, so the views follow a new FINAL_ODB even where
+# that file is older than they are
+$(eval $(call content-stamp,final-views,$(FINAL_ODB) $(FINAL_GDS)))
+VIEW_FINAL = $(FLOW_STAMPS)/final-views.sum
+
+VIEW_MODES   = full reduced shift
+VIEW_MODELS  = full reduced
+VIEW_CORNERS = SS TT FF
+VIEW_JOBS   ?= 3
+VIEW_LOGS    = $(FLOW_VIEWS)/logs
+VIEW_LIBS    = $(FLOW_BUILD)/view_libs
+VIEW_SCRIPT  = $(LL_PORT_ROOT)/flow/views.tcl
+VIEW_CHECK   = $(LL_PORT_ROOT)/flow/views_check.tcl
+VIEW_RULES   = $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_MAKE  := $(firstword $(MAKEFILE_LIST))
+
+VIEW_FILES = $(addprefix $(FLOW_VIEWS)/,ll_port.gds ll_port.lef ll_port.v \
+  $(foreach corner,$(VIEW_CORNERS),ll_port_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),ll_port_$(mode).sdc) \
+  $(foreach mode,$(VIEW_MODELS),$(foreach corner,$(VIEW_CORNERS),ll_port_$(mode)_$(corner).lib)) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),timing/ll_port_$(mode)_$(corner).rpt)))
+
+# The libraries of one corner as sign-off reads them: four groups of each
+# threshold without the later SIMPLE release at FF, the sequential cells from
+# the copies below, and the register file's typical view, which the
+# constraints derate
+view-libs = $(filter-out %_250407.lib.gz,$(foreach vt,R L SL,\
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib.gz)) \
+  $(VIEW_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Run-time copies of the sequential libraries without the condition on the
+# clock gates' GCLK arc, as sign-off reads them. With it, a gate whose ENA or
+# SE is held at 1 passes no rising edge, and its registers go untimed. Each
+# library has ten clock gates.
+$(VIEW_LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(dir $@)
+	awk '!(/^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ && last ~ /timing_type : combinational_fall;/) { print } { last = $$0 }' $< > $@.new
+	test $$(diff $< $@.new | grep -c '^<') -eq 10
+	mv $@.new $@
+
+# $(call view-session,VIEW,LOG,VARIABLES): one view in a layout session;
+# the command is long, so the log's name stands for it
+define view-session
+	@mkdir -p $(FLOW_VIEWS)/timing $(VIEW_LOGS)
+	@echo "view: $(VIEW_LOGS)/$(2).log"
+	@LL_VIEW=$(1) LL_VIEWS=$(FLOW_VIEWS) LL_PORT_ROOT=$(LL_PORT_ROOT) LL_DB=$(FINAL_ODB) \
+	LL_LEFS="$(FLOW_LEFS)" LL_RC_RULES=$(VIEW_RULES) $(3) \
+	$(call layout-script,$(VIEW_SCRIPT),$(VIEW_LOGS)/$(2).log)
+endef
+
+.PHONY: views views-check test-views-check view-files
+
+# Written in parallel sessions, then read back
+views:
+	+@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(VIEWS_MAKE) -j $(VIEW_JOBS) view-files; \
+	$(MAKE) --no-print-directory -f $(VIEWS_MAKE) views-check; \
+	echo "views: written and read back in $$(( $$(date +%s) - start )) s"
+
+view-files: $(VIEW_FILES)
+
+$(FLOW_VIEWS)/ll_port.gds: $(VIEW_FINAL)
+	mkdir -p $(dir $@)
+	cp $(FINAL_GDS) $@
+
+$(FLOW_VIEWS)/ll_port.v: $(VIEW_FINAL) $(VIEW_SCRIPT)
+	$(call view-session,netlist,netlist)
+
+$(FLOW_VIEWS)/ll_port.lef: $(VIEW_FINAL) $(VIEW_SCRIPT)
+	$(call view-session,lef,lef)
+
+# ASAP7 has one set of extraction rules, so the three corners share one
+# extraction, as in sign-off
+$(FLOW_VIEWS)/ll_port_SS.spef: $(VIEW_FINAL) $(VIEW_SCRIPT)
+	$(call view-session,spef,spef,LL_SPEF=$@)
+
+$(FLOW_VIEWS)/ll_port_TT.spef $(FLOW_VIEWS)/ll_port_FF.spef: $(FLOW_VIEWS)/ll_port_SS.spef
+	cp $< $@
+
+# Constraints and models leave out set_driving_cell; the reports keep it
+view-corner = LL_MODE=$(1) LL_CORNER=$(2) LL_SPEF=$(FLOW_VIEWS)/ll_port_$(2).spef LL_LIBS="$(call view-libs,$(2))"
+
+define view-timing
+$(FLOW_VIEWS)/$(1): $(VIEW_FINAL) $(VIEW_SCRIPT) $(CONSTRAINTS) $(FLOW_VIEWS)/ll_port_$(3).spef $(call view-libs,$(3))
+	$$(call view-session,$(4),$(4)_$(basename $(notdir $(1))),$(call view-corner,$(2),$(3)) LL_REPORT=$(FLOW_VIEWS)/$(1))
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view-timing,ll_port_$(mode).sdc,$(mode),SS,sdc)))
+$(foreach mode,$(VIEW_MODELS),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view-timing,ll_port_$(mode)_$(corner).lib,$(mode),$(corner),liberty))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view-timing,timing/ll_port_$(mode)_$(corner).rpt,$(mode),$(corner),timing))))
+
+# -----------------------------------------------------------------------------
+# Read-back of the views
+# -----------------------------------------------------------------------------
+
+# Each view is read in a session of its own and leaves one verdict line
+VIEW_CHECKS = $(addprefix $(FLOW_VIEWS)/check/,abstract.verdict \
+  $(foreach mode,$(VIEW_MODELS),$(foreach corner,$(VIEW_CORNERS),liberty_$(mode)_$(corner).verdict)) \
+  $(foreach mode,$(VIEW_MODES),sdc_$(mode).verdict) \
+  $(foreach corner,$(VIEW_CORNERS),spef_$(corner).verdict))
+
+# $(call read-back,CHECK,PREFIX,VARIABLES): the session's log in PREFIX.log
+# and its PASS or FAIL line in PREFIX.verdict, FAIL also where the session
+# stops without one
+define read-back
+	@mkdir -p $(dir $(2))
+	@echo "read-back: $(2).log"
+	@if LL_CHECK=$(1) LL_LEFS="$(FLOW_LEFS)" LL_LIBS="$(call view-libs,SS)" $(3) \
+	   $(PNR_EXE) -threads $(TOOL_THREADS) -no_init -exit $(VIEW_CHECK) > $(2).log 2>&1 \
+	   && grep -q '^PASS ' $(2).log; then \
+	  grep '^PASS ' $(2).log > $(2).verdict; \
+	else \
+	  grep '^FAIL ' $(2).log > $(2).verdict || echo "FAIL $(notdir $(2)): the session stopped, see $(2).log" > $(2).verdict; \
+	fi
+endef
+
+VIEW_NETLIST = LL_LEF=$(FLOW_VIEWS)/ll_port.lef LL_NETLIST=$(FLOW_VIEWS)/ll_port.v
+
+views-check:
+	rm -f $(VIEW_CHECKS)
+	$(MAKE) --no-print-directory -f $(VIEWS_MAKE) -j $(VIEW_JOBS) $(VIEW_CHECKS)
+	@cat $(VIEW_CHECKS)
+	@! grep -q '^FAIL' $(VIEW_CHECKS)
+
+$(FLOW_VIEWS)/check/abstract.verdict: $(FLOW_VIEWS)/ll_port.lef $(FLOW_VIEWS)/ll_port.v
+	$(call read-back,abstract,$(basename $@),$(VIEW_NETLIST))
+
+$(FLOW_VIEWS)/check/liberty_%.verdict: $(FLOW_VIEWS)/ll_port_%.lib
+	$(call read-back,liberty,$(basename $@),LL_MODEL=$< LL_MODE=$(firstword $(subst _, ,$*)))
+
+$(FLOW_VIEWS)/check/sdc_%.verdict: $(FLOW_VIEWS)/ll_port_%.sdc $(FLOW_VIEWS)/ll_port.v
+	$(call read-back,sdc,$(basename $@),$(VIEW_NETLIST) LL_SDC=$<)
+
+$(FLOW_VIEWS)/check/spef_%.verdict: $(FLOW_VIEWS)/ll_port_%.spef $(FLOW_VIEWS)/ll_port.v
+	$(call read-back,spef,$(basename $@),$(VIEW_NETLIST) LL_SPEF=$<)
+
+# The read-back must fail on a model cut off halfway and on constraints
+# that name a missing port
+VIEW_BAD = $(FLOW_BUILD)/tests/views_bad
+test-views-check: $(FLOW_VIEWS)/ll_port_full_SS.lib $(FLOW_VIEWS)/ll_port.v $(FLOW_VIEWS)/ll_port.lef
+	rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
+	head -n $$(( $$(wc -l < $<) / 2 )) $< > $(VIEW_BAD)/ll_port_full_SS.lib
+	$(call read-back,liberty,$(VIEW_BAD)/liberty_cut,LL_MODEL=$(VIEW_BAD)/ll_port_full_SS.lib LL_MODE=full)
+	$(call read-back,sdc,$(VIEW_BAD)/sdc_missing_port,$(VIEW_NETLIST) LL_SDC=$(LL_PORT_ROOT)/tests/cases/views_missing_port.sdc)
+	cat $(VIEW_BAD)/*.verdict
+	grep -q '^FAIL ' $(VIEW_BAD)/liberty_cut.verdict
+	grep -q '^FAIL ' $(VIEW_BAD)/sdc_missing_port.verdict
+	echo "the read-back failed on both bad views, as it must"
+
+define newline
+
+
 endef
 
 # -----------------------------------------------------------------------------
@@ -219,16 +380,22 @@ FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 FLOW_SS_LIBS = $(foreach vt,R L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# The legalized placement, after the scan swap and before the tree
+# The legalized placement, after the scan swap and before the tree, or any
+# layout database given as CHECK_DB
 CHECK_STAGE ?= 3_place
+CHECK_DB    ?= $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+CHECK_LOG   ?= $(FLOW_LOGS)/check_floorplan.log
 
 .PHONY: check-floorplan test-check-floorplan test-check-placed
+# The starting utilization is judged on the placement alone
+CHECK_UTILIZATION ?= $(FLOW_UTILIZATION)
 check-floorplan: $(FLOW_STAMPS)/place.done
-	CHECK_DB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb CHECK_CONFIG=$(LL_PORT_ROOT)/flow/config.mk \
-	CHECK_UTILIZATION=$(FLOW_UTILIZATION) CHECK_SDC=$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc \
+	mkdir -p $(dir $(CHECK_LOG))
+	CHECK_DB=$(CHECK_DB) CHECK_CONFIG=$(LL_PORT_ROOT)/flow/config.mk \
+	CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_SDC=$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc \
 	CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(FLOW_SS_LIBS)" \
-	$(call layout-script,$(LL_PORT_ROOT)/scripts/check_floorplan.tcl,$(FLOW_LOGS)/check_floorplan.log)
-	grep -E "^(PASS|FAIL)|passed" $(FLOW_LOGS)/check_floorplan.log
+	$(call layout-script,$(LL_PORT_ROOT)/scripts/check_floorplan.tcl,$(CHECK_LOG))
+	grep -E "^(PASS|FAIL|note)|passed" $(CHECK_LOG)
 
 # The check must fail on a floorplan whose transmit group faces itself and
 # whose keep-out is off its place

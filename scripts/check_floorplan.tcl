@@ -111,10 +111,17 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set target [expr {100.0 * $::env(CHECK_UTILIZATION)}]
-result [expr {abs($utilization - $target) <= 2.0}] utilization \
-  [format "%.1f%% of the core (target %.0f%%, cells and taps %.1f um2, macros %.1f um2)" \
-   $utilization $target $cell_area $macro_area]
+# The target is the starting utilization, after the scan swap and before the
+# tree; a later layout only reports its own
+if {$::env(CHECK_UTILIZATION) eq ""} {
+  puts [format "note utilization: %.1f%% of the core after the tree and repair (cells and taps %.1f um2, macros %.1f um2)" \
+    $utilization $cell_area $macro_area]
+} else {
+  set target [expr {100.0 * $::env(CHECK_UTILIZATION)}]
+  result [expr {abs($utilization - $target) <= 2.0}] utilization \
+    [format "%.1f%% of the core (target %.0f%%, cells and taps %.1f um2, macros %.1f um2)" \
+     $utilization $target $cell_area $macro_area]
+}
 
 # -----------------------------------------------------------------------------
 # Keep-out

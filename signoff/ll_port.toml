@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/ll_port.v"
-def   = "build/flow/results/asap7/ll_port/base/6_final.def"
-gds   = "build/flow/results/asap7/ll_port/base/6_final.gds"
+def   = "build/flow/final/ll_port.def"
+gds   = "build/flow/final/ll_port.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -11,10 +11,11 @@ CHECKS_FLOW    ?= $(CHECKS_ROOT)/build/flow
 CHECKS_RESULTS  = $(CHECKS_FLOW)/results/asap7/ll_port/base
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: checks test-checks modeswitch modeswitch-netlist test-modeswitch xprop test-xprop scanflush test-scanflush
+.PHONY: checks test-checks modeswitch modeswitch-netlist test-modeswitch xprop xprop-netlist test-xprop \
+  test-xprop-netlist scanflush test-scanflush
 
-checks: modeswitch modeswitch-netlist xprop scanflush
-test-checks: test-modeswitch test-xprop test-scanflush
+checks: modeswitch modeswitch-netlist xprop xprop-netlist scanflush
+test-checks: test-modeswitch test-xprop test-xprop-netlist test-scanflush
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -102,12 +103,38 @@ xprop: $(CHECKS_BUILD)/rtl_cells.f
 	$(call check-simulate,$< $(XPROP_BUILD)/rtl/files.f,xprop_tb,$(XPROP_BUILD)/rtl/run.log)
 	grep -E "^(link|FIGURE)" $(XPROP_BUILD)/rtl/run.log
 
+# Any netlist of the flow, the synthesized one by default:
+#   make xprop-netlist XPROP_NETLIST=build/flow/final/ll_port.v
+# Every flop of a netlist starts unknown, so scan flops, the clock-mux
+# control flops and storage without reset show here what the RTL hides.
+XPROP_NETLIST ?= $(CHECKS_FLOW)/synth/ll_port.v
+XPROP_TAG      = $(notdir $(patsubst %/,%,$(dir $(abspath $(XPROP_NETLIST)))))_$(basename $(notdir $(XPROP_NETLIST)))
+XPROP_NET_DIR  = $(XPROP_BUILD)/$(XPROP_TAG)
+
+xprop-netlist: $(CHECKS_CELLS)/cells.f
+	test -f $(XPROP_NETLIST) || (echo "no netlist $(XPROP_NETLIST)"; false)
+	$(call file-list,$(XPROP_NET_DIR)/files.f,$(abspath $(XPROP_NETLIST)) $(CHECKS_MACROS) $(CHECKS_DIR)/xprop/xprop_tb.sv)
+	$(call check-simulate,$< $(XPROP_NET_DIR)/files.f,xprop_tb,$(XPROP_NET_DIR)/run.log)
+	grep -E "^(link|unknown|note|FIGURE)" $(XPROP_NET_DIR)/run.log
+	grep -q "^XPROP PASS" $(XPROP_NET_DIR)/run.log || (echo "no verdict in $(XPROP_NET_DIR)/run.log"; false)
+
 # A unit left out of reset must fail
 test-xprop: $(CHECKS_BUILD)/rtl_cells.f
 	$(call file-list,$(XPROP_BUILD)/reset_off/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_DIR)/xprop/xprop_tb.sv \
 	  $(CHECKS_DIR)/cases/xprop_egress_reset_off.sv)
 	$(call check-simulate-fails,$< $(XPROP_BUILD)/reset_off/files.f,xprop_egress_reset_off,\
 	  $(XPROP_BUILD)/reset_off/run.log,,unknown control output)
+
+# The core reset synchronizer of a netlist copy never asserts, so the core
+# domain keeps its unknown start
+XPROP_RESET_OFF = $(XPROP_BUILD)/core_reset_off
+
+test-xprop-netlist: $(CHECKS_CELLS)/cells.f
+	test -f $(XPROP_NETLIST) || (echo "no netlist $(XPROP_NETLIST)"; false)
+	mkdir -p $(XPROP_RESET_OFF)
+	python3 $(CHECKS_DIR)/xprop/tie_resets.py $(XPROP_NETLIST) 'u_rstgen.u_core_sync.*' --out $(XPROP_RESET_OFF)/ll_port.v
+	$(call file-list,$(XPROP_RESET_OFF)/files.f,$(XPROP_RESET_OFF)/ll_port.v $(CHECKS_MACROS) $(CHECKS_DIR)/xprop/xprop_tb.sv)
+	$(call check-simulate-fails,$< $(XPROP_RESET_OFF)/files.f,xprop_tb,$(XPROP_RESET_OFF)/run.log,,fab_rx_vld x)
 
 # -----------------------------------------------------------------------------
 # Scan flush through every chain
@@ -125,24 +152,30 @@ SCAN_LEFS    = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(CHECKS_PLATFORM)/lef/fakeregfile_128x64.lef
 SCAN_TB      = $(CHECKS_DIR)/scanflush/scanflush_tb.sv
 
+# Chain lists and runs of each netlist apart, since the tree and repair
+# stages reorder and buffer the chains
+SCAN_TAG     = $(notdir $(patsubst %/,%,$(dir $(abspath $(SCAN_NETLIST)))))_$(basename $(notdir $(SCAN_NETLIST)))
+SCAN_RUN     = $(SCAN_BUILD)/$(SCAN_TAG)
+
 $(SCAN_PLACED): $(SCAN_DB)
 	test -n "$(SCAN_DB)" || (echo "no 3_place.odb or 3_3_place_gp.odb in $(CHECKS_RESULTS)"; false)
 	mkdir -p $(dir $@)
 	$(call check-write-netlist,$(SCAN_DB),$@,$(SCAN_LEFS),$(SCAN_BUILD)/write_netlist.log)
 
-$(SCAN_BUILD)/chains.txt: $(SCAN_NETLIST) $(CHECKS_DIR)/scanflush/scan_chains.py
-	python3 $(CHECKS_DIR)/scanflush/scan_chains.py $< --out $@ --bypass 5 --bypass-out $(SCAN_BUILD)/bypass.v \
-	  > $(SCAN_BUILD)/chains.log
-	tail -3 $(SCAN_BUILD)/chains.log
+$(SCAN_RUN)/chains.txt: $(SCAN_NETLIST) $(CHECKS_DIR)/scanflush/scan_chains.py
+	mkdir -p $(dir $@)
+	python3 $(CHECKS_DIR)/scanflush/scan_chains.py $< --out $@ --bypass 5 --bypass-out $(SCAN_RUN)/bypass.v \
+	  > $(SCAN_RUN)/chains.log
+	tail -3 $(SCAN_RUN)/chains.log
 
-scanflush: $(CHECKS_CELLS)/cells.f $(SCAN_BUILD)/chains.txt
-	$(call file-list,$(SCAN_BUILD)/good/files.f,$(abspath $(SCAN_NETLIST)) $(CHECKS_MACROS) $(SCAN_TB))
-	$(call check-simulate,$< $(SCAN_BUILD)/good/files.f,scanflush_tb,$(SCAN_BUILD)/good/run.log,+chains=$(SCAN_BUILD)/chains.txt)
-	grep -E "^chain|FIGURE" $(SCAN_BUILD)/good/run.log
+scanflush: $(CHECKS_CELLS)/cells.f $(SCAN_RUN)/chains.txt
+	$(call file-list,$(SCAN_RUN)/good/files.f,$(abspath $(SCAN_NETLIST)) $(CHECKS_MACROS) $(SCAN_TB))
+	$(call check-simulate,$< $(SCAN_RUN)/good/files.f,scanflush_tb,$(SCAN_RUN)/good/run.log,+chains=$(SCAN_RUN)/chains.txt)
+	grep -E "^chain|FIGURE" $(SCAN_RUN)/good/run.log
 
 # One flop of chain 5 bypassed in a copy of the netlist must fail against
 # the chain list of the original
-test-scanflush: $(CHECKS_CELLS)/cells.f $(SCAN_BUILD)/chains.txt
-	$(call file-list,$(SCAN_BUILD)/bypass/files.f,$(SCAN_BUILD)/bypass.v $(CHECKS_MACROS) $(SCAN_TB))
-	$(call check-simulate-fails,$< $(SCAN_BUILD)/bypass/files.f,scanflush_tb,$(SCAN_BUILD)/bypass/run.log,\
-	  +chains=$(SCAN_BUILD)/chains.txt,15 of 16 chains flushed)
+test-scanflush: $(CHECKS_CELLS)/cells.f $(SCAN_RUN)/chains.txt
+	$(call file-list,$(SCAN_RUN)/bypass/files.f,$(SCAN_RUN)/bypass.v $(CHECKS_MACROS) $(SCAN_TB))
+	$(call check-simulate-fails,$< $(SCAN_RUN)/bypass/files.f,scanflush_tb,$(SCAN_RUN)/bypass/run.log,\
+	  +chains=$(SCAN_RUN)/chains.txt,15 of 16 chains flushed)

@@ -169,17 +169,20 @@ module xprop_tb #(
     if (!checking) begin
       return;
     end
-    if ($isunknown({fab_tx_rdy, fab_tx_crd, fab_rx_vld, phy_tx_vld, apb_pready, apb_pslverr, apb_irq, scan_out})) begin
+    if ($isunknown({fab_tx_rdy, fab_tx_crd, fab_rx_vld, phy_tx_vld, apb_pready, apb_pslverr, apb_irq})) begin
       unknowns++;
       unknown_controls++;
       if (unknowns <= 10) begin
-        $error("unknown control output %s: fab_tx_rdy %b fab_tx_crd %b fab_rx_vld %b phy_tx_vld %b apb_pready %b apb_pslverr %b apb_irq %b scan_out %b",
-               when, fab_tx_rdy, fab_tx_crd, fab_rx_vld, phy_tx_vld, apb_pready, apb_pslverr, apb_irq, scan_out);
+        $error("unknown control output %s: fab_tx_rdy %b fab_tx_crd %b fab_rx_vld %b phy_tx_vld %b apb_pready %b apb_pslverr %b apb_irq %b",
+               when, fab_tx_rdy, fab_tx_crd, fab_rx_vld, phy_tx_vld, apb_pready, apb_pslverr, apb_irq);
       end
     end
   endfunction
 
-  always @(fab_tx_rdy or fab_tx_crd or fab_rx_vld or phy_tx_vld or apb_pready or apb_pslverr or apb_irq or scan_out) begin
+  // scan_out is test data, not control. In a netlist it is the last flop of
+  // each chain, storage without reset, so it stays unknown until the first
+  // shift or capture; its unknown bits are counted at the end.
+  always @(fab_tx_rdy or fab_tx_crd or fab_rx_vld or phy_tx_vld or apb_pready or apb_pslverr or apb_irq) begin
     check_controls($sformatf("at %t", $realtime));
   end
 
@@ -358,6 +361,7 @@ module xprop_tb #(
     $display("link: %0d flits sent, %0d numbered; fabric: %0d of %0d messages back; apb: %0d reads",
              flits_sent, flits_numbered, received, MESSAGES, reads);
     $display("unknown: %0d control output changes, %0d valid data words", unknown_controls, unknown_data);
+    $display("note: scan_out %b at the end, %0d unknown bits (test data)", scan_out, $countbits(scan_out, 1'bx, 1'bz));
     $display("FIGURE xprop_unknowns %0d", unknowns);
     if (flits_numbered == 0 || received != MESSAGES || reads == 0) begin
       $error("the loop did not come up: %0d numbered flits, %0d of %0d messages, %0d reads", flits_numbered,
