@@ -142,12 +142,16 @@ CLOCK_TREE_full    = core_clk link_hi apb_clk
 CLOCK_TREE_reduced = core_clk link_lo apb_clk
 CLOCK_TREE_shift   = scan_clk
 
+# The limits hold at SS; CLOCK_TREE_CORNER=FF gives the fast corner's
+# arrivals for the integration notes
+CLOCK_TREE_CORNER ?= SS
+
 clock-tree: eco
 	@status=0; for mode in full reduced shift; do \
 	  case $$mode in full) clocks="$(CLOCK_TREE_full)";; reduced) clocks="$(CLOCK_TREE_reduced)";; \
 	    *) clocks="$(CLOCK_TREE_shift)";; esac; \
-	  LL_DEF=$(FINAL_DEF) LL_SPEF=$(FINAL_SPEF) LL_MODE=$$mode \
+	  LL_DEF=$(FINAL_DEF) LL_SPEF=$(FINAL_SPEF) LL_MODE=$$mode LL_CORNER=$(CLOCK_TREE_CORNER) \
 	  LL_CLOCKS="$$clocks" LL_MAX_SKEW_PS=80 LL_MAX_LATENCY_PS=350 \
-	  openroad -no_init -exit scripts/clock_tree.tcl > $(BUILD)/clock_tree_$$mode.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|note|path)" $(BUILD)/clock_tree_$$mode.log; \
+	  openroad -no_init -exit scripts/clock_tree.tcl > $(BUILD)/clock_tree_$${mode}_$(CLOCK_TREE_CORNER).log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|note|port|path)" $(BUILD)/clock_tree_$${mode}_$(CLOCK_TREE_CORNER).log; \
 	done; exit $$status

@@ -130,10 +130,11 @@ M6    A NULL, RETRY_REQ or RETRY_ACK dropped          deadlock,      None in the
       lets a replay be accepted twice, since nothing                 integration notes, section 2.3).                ll_model_lost_null,
       starts a retry.                                                                                                ll_model_lost_retry_req and
                                                                                                                      ll_model_lost_retry_ack
-M7    A link reset that ends with flits in flight     overflow       A restart holds the link for about 54 link      make model (link passes,
-      lets a stale INIT with the seen flag at 1                      cycles or more, and the PHY round trip must be  link_short_reset fails),
-      bring the reset side up while the partner                      shorter than the hold (spec 3.2, integration    case ll_model_short_reset,
-      keeps its old credits.                                         notes, section 2.3).                            +test=reset_phy, +test=init
+M7    A link reset that ends with flits in flight     overflow       The shortest hold of the link is 42 ns at       make model (link passes,
+      lets a stale INIT with the seen flag at 1                      full rate and about 49 ns at reduced rate       link_short_reset fails),
+      bring the reset side up while the partner                      (rst_core_n at its minimum length), and the     case ll_model_short_reset,
+      keeps its old credits.                                         PHY round trip must be shorter (spec 3.2,       +test=reset_phy, +test=init
+                                                                     integration notes, section 2.3).
 ====  ==============================================  =============  ==============================================  ============================
 
 The checks in the last column that name neither a run nor a make target are

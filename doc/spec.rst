@@ -232,9 +232,12 @@ earlier, and a trigger that arrives during a restart has no further effect.
 rst_core_n enters the same sequence at step 5 through link_crst, and link_rst
 then also waits for core_rst to end.
 
-A restart holds the link for about 54 link cycles or more, and rst_phy_n
-holds it for at least the length of the reset. rst_core_n alone holds it for
-the length of the reset and at least 17 link cycles more. Flits that the
+A restart holds the link for 22 link cycles and 36 core cycles (58 link
+cycles at full rate, about 47 at reduced rate), and rst_phy_n holds it for at
+least the length of the reset. rst_core_n alone holds it for the length of the
+reset and 19 link cycles more, which at its minimum length is the shortest
+hold: 42 ns at full rate and about 49 ns at reduced rate (integration notes,
+section 2.3). Flits that the
 partner sent before the restart are dropped only if they arrive while the link
 is held, so the PHY round trip, from the block's transmit pins through the
 partner back to its receive pins, must be shorter than the hold. A stale INIT

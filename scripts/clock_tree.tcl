@@ -3,13 +3,16 @@
 # =============================================================================
 
 # Insertion is the latest late arrival at a rising-edge register clock pin,
-# skew the latest minus the earliest, at SS with the mode's derates. The
+# skew the latest minus the earliest, at SS (LL_CORNER) with the mode's
+# derates. The mean at the interface's port registers, the edge that the port
+# budgets count from, is given midway between early and late arrival. The
 # falling-edge clock-mux control flops are left out. Macro clock pins are
 # judged on lines of their own against the same limits, and the path to the
 # latest register is listed stage by stage with its wires.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib $platform/lib/NLDM
-set libraries [glob $lib/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*]
+set corner [expr {[info exists ::env(LL_CORNER)] ? $::env(LL_CORNER) : "SS"}]
+set libraries [glob $lib/asap7sc7p5t_*_{R,L,SL}VT_${corner}_nldm_2*.lib*]
 foreach file [lsearch -all -inline -not -glob $libraries *_250407*] {
   read_liberty $file
 }
@@ -145,6 +148,47 @@ proc untimed_pins {clock what} {
   }
 }
 
+# Registers behind the interface ports, found through the logic between
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen  [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[string match {fab_*} [$bterm getName]] || [string match {phy_[rt]x_*} [$bterm getName]] ||
+        [string match {apb_p*} [$bterm getName]] || [$bterm getName] in {phy_link_up apb_irq}} {
+      lappend queue [list [$bterm getNet] [$bterm getIoType]]
+    }
+  }
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net direction
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen "$direction [$net getName]"]} {
+      continue
+    }
+    dict set seen "$direction [$net getName]" 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set ahead [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {!$ahead} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master getType] eq "BLOCK" || [regexp {^(ASYNC_)?DFF|^SDF|^DHL|^DLL|^ICG} [$master getName]]} {
+        dict set found [string map {\\ {}} [$inst getName]] 1
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next getNet] ne "NULL" && ($direction eq "INPUT" ? [$next isOutputSignal] : [$next isInputSignal])} {
+          lappend queue [list [$next getNet] $direction]
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_registers [port_registers]
+
 set failed 0
 foreach clock $::env(LL_CLOCKS) {
   set late {}
@@ -169,6 +213,23 @@ foreach clock $::env(LL_CLOCKS) {
     set failed 1
     continue
   }
+  set port_sum 0.0
+  set port_count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      set early [get_property $pin arrival_min_rise]
+      set rise  [late_arrival $pin]
+      if {$rise ne {} && [string is double -strict $early]} {
+        set port_sum [expr {$port_sum + ($early + $rise) / 2.0}]
+        incr port_count
+      }
+    }
+  }
+  if {$port_count} {
+    puts [format "port  %-9s mode %-8s corner %s  port registers %5d  mean arrival %6.1f ps" \
+      $clock $::env(LL_MODE) $corner $port_count [expr {$port_sum / $port_count}]]
+  }
+
   set latency [tcl::mathfunc::max {*}$late]
   set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
   set skew [expr {$latency - [tcl::mathfunc::min {*}$late]}]
