@@ -223,6 +223,7 @@ set sides {
   fab_tx_*      east  south
   core_clk      east  any
   apb_*         north any
+  scan_clk      east  any
   scan_*        south any
   rst_*         south any
 }
