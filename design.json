@@ -87,9 +87,9 @@
       "+test=replay",
       "+test=init",
       "+test=rate_change",
-      "+test=reset_core",
-      "+test=reset_phy",
-      "+test=reset_apb_all",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_phy +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_apb_all +verilator+rand+reset+2 +verilator+seed+4",
       "+test=vn_fallback",
       "+test=hot_saturation",
       "+test=backpressure",

@@ -935,19 +935,45 @@ before the clock tree. The swap to scan flops adds about 0.07 um2 per flop, so
 the core is sized from the synthesized netlist with every flop counted at the
 area of its scan cell.
 
-The flow derives the size from the synthesized netlist on every run. The last
-placement gave the figures below.
+The outline was frozen at RTL freeze (commit f30bef8) from the netlist of
+that commit, and a later netlist is placed in the same die and core. The
+figures below come from the closing run r08 on that outline.
 
 =================================================  ================
 Item                                               Value
 =================================================  ================
 8 macros, 8.36 um x 33.6 um each                   2,247 um2
-standard cells with every flop at its scan cell    10,409 um2
-flops swapped to scan cells                        18,973
-cells, taps and macros at placement                13,097 um2
-utilization measured after the swap                52.7%
-die, width x height                                136.9 um x 191.7 um
+die, width x height                                136.998 um x 191.797 um
+die area (goal 26,150 to 26,400 um2)               26,275.8 um2
+core                                               (2.160, 2.160) to (134.838, 189.540) um
+utilization after the scan swap, at placement      52.7%
+utilization of the final layout                    55.9%
 =================================================  ================
+
+Sizes and margins
+-----------------
+
+The table gives each size and margin of the floorplan and clock plan, the
+reason for it, and the figure that the closing run r08 reached against it.
+
+=========================  ==========================  =====================================  ==========================
+Size or margin             Value                       Reason                                 Closing run r08
+=========================  ==========================  =====================================  ==========================
+outline                    1.4:1, 52% at placement     the requirements' shape and starting   52.7% after the
+                                                       utilization                            scan swap
+macro pin channels         at least 8 um               hold buffers at the macro pins, which  every pin edge open for
+                                                       need about 50 ps of hold at FF         8 um
+hold-buffer strips         2.5 um at the west and      input hold buffers for ports with a    hold +10.3 ps at FF
+                           east core edges             minimum delay of 0
+M5 / M6 / M7 strap pitch   2.7 / 5.4 / 10.8 um         three M5 straps over each 8.4 um       IR drop 2.34%
+                                                       macro, and the drop under 3%
+feed points                16 um pads on M9 at a       the node controller's bumps            see above
+                           50 um grid
+tree skew bound            30 ps in the tree builder   the latest register sets insertion,    skew at most 29.1 ps
+                                                       so skew is kept well under 80 ps
+insertion aim              335 ps or less              15 ps under the 350 ps limit, so that  core_clk 296.5 ps,
+                                                       placement changes keep it met          scan_clk 320.0 ps
+=========================  ==========================  =====================================  ==========================
 
 Data flow and placement
 -----------------------
@@ -1089,8 +1115,8 @@ two fabric models. It checks that every message arrives exactly once, in queue
 order, and that HOM arrives in per-address order. Every run ends idle and checks
 that each credit pool is back at its advertised size and the TX FIFO is empty.
 Fabric models assert that credits never exceed entries and that no transfer
-completes in reset. The bench has 12 runs, each taking 0.1 s to 0.5 s, as listed
-below.
+completes in reset. The bench has 12 runs, each simulating 3 us to 14 us, which
+took 0.3 s to 1.7 s in the last bench run. They are listed below.
 
 ==============  ==========================================================================
 Run             Content
@@ -1106,11 +1132,15 @@ init            phy_link_up falling during initialization, one INIT corrupted ea
                 a 20-cycle line, and the partner's link layer reset alone twice in
                 mid-traffic
 rate_change     full to reduced and back under retraining, in mid-traffic
-reset_core      rst_core_n alone at its minimum length, in each of the cycles after a
-                data-class header flit and with the TX FIFO full, then a counter read
-reset_phy       the same for rst_phy_n, with fabric transfers in the first cycle after it
-reset_apb_all   rst_apb_n in each phase of a counter read followed by an access, then all
-                three resets together at their minimum lengths in mid-traffic
+reset_core      power-up at the minimum reset lengths from a random state, rst_core_n alone
+                in each of the cycles after a data-class header flit and with the TX FIFO
+                full, over 40 crossing offsets and twice at reduced rate, then a link
+                restart with the fabric receive port held
+reset_phy       the same for rst_phy_n over 45 crossing offsets, with fabric transfers in
+                the first cycle after it
+reset_apb_all   power-up as in reset_core, rst_apb_n in each phase of a counter read, of
+                the counter copy handshakes and of an ERR_INJ request, then all three
+                resets together over 40 crossing offsets and in mid-traffic at both rates
 vn_fallback     VNA at 0 both ways, back-to-back same-vn DRS and NCB headers
 hot_saturation  two same-line HOM headers in one flit into an empty table, then more HOM
                 messages on one line than the table holds, with HOM held at the fabric
@@ -1121,8 +1151,8 @@ apb             every register, unmapped addresses, W1C, apb_irq and the counter
 ``FIGURE link_util_pct`` is the lower of the two directions' payload flits per
 link cycle, in percent. ``FIGURE rx_latency_cycles`` is the largest uncontended
 receive latency in core cycles. Each reset run also makes an access in the first
-cycle after the reset ends. Runs are selected with ``+test=NAME``. The figures
-of the last runs are given below.
+cycle after the reset ends (section 13.3). Runs are selected with ``+test=NAME``.
+The figures of the last runs are given below.
 
 =====================  ==========  =====
 Figure                 Result      Limit
@@ -1133,9 +1163,134 @@ rx_latency_cycles      10          14
 =====================  ==========  =====
 
 The latency figure is 10 for HOM and 8 for the other classes. Sign-off's bench
-check passed 19 of 19 items, and its coverage check passed with line and branch
-coverage of at least 90%. In the last full draw of mutants the bench caught 25
-of 30, where 85% is needed, and the control draw passed. This item is open.
+check passed 19 of 19 items. Its coverage check reached 99.8% of the lines and
+99.6% of the branches, where 90% is needed. Of the mutants, the bench caught 28
+of the 30 drawn over all modules (85% needed) and 20 of the 20 drawn in control
+logic (70% needed). The two survivors change no port value that the
+specification defines, as listed below.
+
+=========================================  ======================================================
+Survivor                                   Why no run can catch it
+=========================================  ======================================================
+``ll_crd_xfer``, bit 5 of the RETRY total  The mutant is in pool 10 (NCS, VN1), a dedicated pool.
+difference stuck at 1                      Bit 5 carries into higher bits only, so bits 3 to 0 of
+                                           its sum stay correct, and ``ll_tx_arb`` reads only
+                                           those 4 bits of a dedicated pool's sum. The mutant can
+                                           start one extra credit handshake with a delta of 0,
+                                           which delays a later credit return by one round trip.
+                                           The specification sets no credit latency. The RTL
+                                           assertion ``arb_pool_over`` would catch it, but
+                                           sign-off removes assertions from the mutated design.
+``u_txq`` macro 2 read enable stuck at 1   The link consumes the read data only in the cycle after
+                                           a read that it enabled itself. Otherwise the stuck
+                                           enable changes payload bits [191:128] and the CRC of
+                                           phy_tx_flit only while phy_tx_vld is low. There the
+                                           interface specification leaves phy_tx_flit undefined.
+=========================================  ======================================================
+
+Reset cases
+-----------
+
+Every reset pulse in the reset runs lasts the minimum length of section 3.5,
+23 ns for rst_core_n and rst_phy_n and 40 ns for rst_apb_n. A pulse starts
+where both of its edges lie more than 80 ps from every clock edge, so no clock
+rounds its length. At reduced rate 23 ns is 16 cycles of phy_lo, which is the
+case the minimum is derived from.
+
+The three reset runs start from a random state. Their entries in the bench list
+of the design file add ``+verilator+rand+reset+2`` with seeds 2, 3 and 4, which
+fill every flop, latch and memory of the block with random values. The resets
+fall 10 ps after time 0, because the simulator applies an asynchronous clear
+only on an edge. A reset that is low from time 0 leaves the reset synchronizers
+at their random values until the first clock edge, where ``a_rel_gray_one_bit``
+in ``ll_txq`` then fails on random pointers (seed 3). In silicon the reset level
+clears the synchronizers at once. Each run then releases rst_core_n and
+rst_phy_n at the first point after 23 ns that is clear of clock edges
+(23.075 ns), and rst_apb_n after 40 ns (40.180 ns). phy_link_up is high
+throughout, and messages wait on both sides, so every port is used as early as
+it may be.
+
+The crossing sweeps send one DRS message in each direction onto an idle link.
+At full rate their crossings take 37 link cycles. The TX FIFO write pointer and
+the descriptor pointer cross first, then the entry return and the release
+pointer, and the credit handshake last. rst_core_n clears both sides of every
+crossing within two cycles of its assertion, so it is asserted 0 to 39 link
+cycles after the messages start, shifted by 0 to 0.68 ns within the cycle. The
+three resets together are swept in the same way. rst_phy_n clears the core
+about 40 link cycles after its assertion, once the restart has drained the link.
+Its sweep therefore also sends an outgoing message as many cycles after the
+assertion as the pair went before it, over 45 offsets. A round trip of the
+counter copy handshakes takes three apb_clk cycles, so 6 offsets meet each of
+its cycles twice. An ERR_INJ request takes five apb_clk cycles from its setup
+phase to the fall of the request, and 7 offsets cover them.
+
+The reset cases of the requirements are mapped to the runs and checks below.
+
+==============================  =============  ==========================================================
+Case                            Run            Check
+==============================  =============  ==========================================================
+rst_core_n alone, mid-traffic   reset_core     5 pulses in the 4 link cycles after a data-class HDR2 flit
+                                               and with the TX FIFO full, 2 more at reduced rate. Fabric
+                                               outputs and phy_tx_vld are low in reset and for 2 cycles
+                                               after. The link comes up again after the partner's
+                                               restart, no message arrives twice, CNT_CRC_ERR reads 0,
+                                               and STATUS shows the rate after each reduced-rate pulse
+rst_phy_n alone, mid-traffic    reset_phy      the same 7 pulses. The fabric credits are kept and never
+                                               exceed FAB_TX_CRD. Discards stay within the bounds of
+                                               CNT_TX_DISCARD and CNT_RX_DISCARD, and CNT_LINK_UP counts
+                                               every link-up of the run
+rst_apb_n alone, mid-traffic    reset_apb_all  18 pulses, 4 in a counter read, 6 over the copy handshakes,
+                                               7 over an ERR_INJ request and 1 with the line down.
+                                               RETRY_TIMER reads 256 after the first 4. Across all 18 no
+                                               message is lost and neither side restarts
+all three, mid-traffic          reset_apb_all  one pulse at full rate and one at reduced rate, link up
+                                               again
+access in the first cycle       reset_core     a stray message offered at fab_tx in every cycle with
+after rst_core_n                               fab_tx_rdy low is never taken, while the partner's flits
+                                               arrive in every link cycle
+access in the first cycle       reset_phy      a fabric transfer in the first core cycle after the
+after rst_phy_n                                release. The run fails if no pulse had one
+access in the first cycle       reset_apb_all  an access with its setup phase in the first apb_clk
+after rst_apb_n                                cycle. RETRY_TIMER reads 256, CNT_RX_DISCARD reads 0 or
+                                               its kept value, and STATUS shows the PHY pins
+access in the first cycle       reset runs     ID read with its setup phase in the first apb_clk cycle
+after all three                                after power-up and after both mid-traffic pulses of all
+                                               three
+minimum length, alone           reset runs     every pulse lasts 23 ns or 40 ns. rst_core_n and rst_phy_n
+                                               are also pulsed at reduced rate
+minimum length, together        reset runs     power-up in every reset run, then in reset_apb_all one
+                                               pulse at each rate and 40 swept pulses
+random start state              reset runs     seeds 2, 3 and 4, power-up at the minimum lengths, then
+                                               the whole run. The other nine runs start from zero
+rst_core_n in each cycle of a   reset_core     40 offsets. The link comes up each time. At the end every
+crossing                                       credit is home, the TX FIFO is empty, and each lost
+                                               message was undelivered at a core reset
+rst_phy_n in each cycle of a    reset_phy      45 offsets. Lost messages are counted in CNT_TX_DISCARD
+crossing                                       and CNT_RX_DISCARD
+all three in each cycle of a    reset_apb_all  40 offsets, as for rst_core_n
+crossing
+rst_apb_n in each cycle of a    reset_apb_all  6 offsets over the counter copy handshakes.
+crossing                                       CNT_RX_DISCARD and CNT_LINK_UP read their kept values
+                                               within 8 apb_clk cycles. 7 offsets over an ERR_INJ
+                                               request. A dropped write injects nothing, and no
+                                               request is served twice
+counters after rst_core_n       reset_core     a link restart with the fabric receive port held after
+                                               the core resets must raise CNT_RX_DISCARD
+crossing sweeps at reduced      miss           The sweeps run at full rate only, where core_clk and the
+rate                                           link clock share one frequency at a fixed phase of
+                                               0.37 ns. Each crossing is met in each of its cycles, but
+                                               at one phase of the two clocks. At reduced rate the
+                                               pulses of each reset are in mid-traffic only. A sweep
+                                               there would add about 1 s to each run
+random start in the netlists    not run        sign-off's gatesim check runs every run from three random
+                                               starts on the synthesized and final netlists. It was not
+                                               run with this bench
+==============================  =============  ==========================================================
+
+Each new check was seen to fail once. The expectation was broken, or a bad input
+was applied, in a scratch copy of the testbench, and an ingress that takes a
+message while fab_tx_rdy is low was placed in a scratch copy of the RTL. All 12
+runs of the earlier bench pass on that RTL, and all three reset runs fail on it.
 
 Own checks
 ----------

@@ -119,19 +119,34 @@ module ll_port_tb;
     return offset < half - offset ? offset : half - offset;
   endfunction
 
+  function automatic bit clear_of_edges(realtime at);
+    return edge_distance(at, 0.001, CORE_PERIOD / 2) > 0.08
+           && edge_distance(at, HI_PHASE, HI_PERIOD / 2) > 0.08
+           && edge_distance(at, LO_PHASE, LO_PERIOD / 2) > 0.08
+           && edge_distance(at, APB_PHASE, APB_PERIOD / 2) > 0.08;
+  endfunction
+
   // moves an asynchronous input change away from every clock edge
   task automatic safe_point();
     for (int attempt = 0; attempt < 40; attempt++) begin
-      realtime now;
-      now = $realtime;
-      if (edge_distance(now, 0.001, CORE_PERIOD / 2) > 0.08
-          && edge_distance(now, HI_PHASE, HI_PERIOD / 2) > 0.08
-          && edge_distance(now, LO_PHASE, LO_PERIOD / 2) > 0.08
-          && edge_distance(now, APB_PHASE, APB_PERIOD / 2) > 0.08) begin
+      if (clear_of_edges($realtime)) begin
         return;
       end
       #0.037;
     end
+  endtask
+
+  // moves to a start point whose releases after the given lengths are clear of every edge too,
+  // so that a reset pulse has exactly its length
+  task automatic exact_start(realtime first_ns, realtime second_ns = 0.0);
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      if (clear_of_edges($realtime) && clear_of_edges($realtime + first_ns)
+          && (second_ns == 0.0 || clear_of_edges($realtime + second_ns))) begin
+        return;
+      end
+      #0.013;
+    end
+    fail($sformatf("no start point clear of clock edges for reset pulses of %0.3f and %0.3f ns", first_ns, second_ns));
   endtask
 
   // ===========================================================================
@@ -210,10 +225,14 @@ module ll_port_tb;
     .apb_irq      (apb_irq)
   );
 
+  // The resets fall just after time 0, so that the asynchronous clear acts on a random start
+  // state as the reset level does in silicon.
+  localparam realtime POWER_ON_NS = 0.01;
+
   initial begin
-    rst_core_n = 0;
-    rst_phy_n = 0;
-    rst_apb_n = 0;
+    rst_core_n = 1;
+    rst_phy_n = 1;
+    rst_apb_n = 1;
     scan_mode = 0;
     scan_en = 0;
     scan_in = '0;
@@ -231,6 +250,10 @@ module ll_port_tb;
     apb_pwrite = 0;
     apb_paddr = '0;
     apb_pwdata = '0;
+    #POWER_ON_NS;
+    rst_core_n = 0;
+    rst_phy_n = 0;
+    rst_apb_n = 0;
   end
 
   // ===========================================================================
@@ -736,8 +759,12 @@ module ll_port_tb;
   longint  class_delivered [NUM_CLASSES];
   int      first_cycle_sends;
   bit      resume_after_reset;
+  bit      stray_offers;
+  int      stray_count;
 
   initial begin
+    stray_offers = 0;
+    stray_count = 0;
     core_cycles = 0;
     measure_latency = 0;
     latency_max = 0;
@@ -891,8 +918,26 @@ module ll_port_tb;
       fab_tx_dat = drive_tx_vld ? drive_tx_dat : '0;
       fab_rx_rdy = drive_rx_rdy;
       fab_rx_crd = drive_rx_crd;
+      if (stray_offers && fab_tx_rdy !== 1'b1) begin
+        offer_stray();
+      end
     end
   end
+
+  // A stray message is offered whenever fab_tx_rdy is low, so also through every core reset. Its
+  // identifier is unknown to the scoreboard, and a block that took it would return one credit too
+  // many and deliver a message that was never sent.
+  function automatic void offer_stray();
+    hdr_t hdr;
+    hdr = '0;
+    hdr[111:80] = 32'h8000_0000 | 32'(stray_count);
+    hdr[79:52] = 28'($urandom);
+    hdr[2:0] = 3'(CLS_DRS);
+    stray_count++;
+    fab_tx_vld = 1;
+    fab_tx_hdr = hdr;
+    fab_tx_dat = {8{32'hDEAD_0000 | 32'(stray_count)}};
+  endfunction
 
   // ===========================================================================
   // APB master
@@ -1134,14 +1179,15 @@ module ll_port_tb;
   endtask
 
   // waits for an idle link with every credit home
-  task automatic drain(string what, int limit_cycles = 20000);
+  task automatic drain(string what, int limit_cycles = 20000, int margin = 0);
     string text;
     int    calm;
-    int    margin;
     gen_out = 0;
     gen_in = 0;
     calm = 0;
-    margin = 2 * (to_partner.delay + to_block.delay) + 80;
+    if (margin == 0) begin
+      margin = 2 * (to_partner.delay + to_block.delay) + 80;
+    end
     for (int cycle = 0; cycle < limit_cycles; cycle++) begin
       bit idle;
       @(link_tick);
@@ -1282,9 +1328,8 @@ module ll_port_tb;
     partner.restart(0);
   endtask
 
-  task automatic pulse_core_reset();
-    safe_point();
-    rst_core_n = 0;
+  // the core counters and the link start over
+  task automatic core_reset_asserted();
     board.excuse_outstanding();
     note_link_reset();
     board.unacked_allowance = 0;
@@ -1293,20 +1338,26 @@ module ll_port_tb;
     block_crc_expected = 0;
     block_in_init = 0;
     block_up = 0;
+  endtask
+
+  // Each pulse starts where its release is clear of every clock edge as well, so that it lasts
+  // exactly the minimum length.
+  task automatic pulse_core_reset();
+    exact_start(RESET_LINK_NS);
+    rst_core_n = 0;
+    core_reset_asserted();
     #RESET_LINK_NS;
-    safe_point();
     rst_core_n = 1;
   endtask
 
   // the fabric holds its credits through the reset and sends in the first cycle after it
   task automatic pulse_phy_reset();
-    safe_point();
+    exact_start(RESET_LINK_NS);
     rst_phy_n = 0;
     note_link_reset();
     block_in_init = 0;
     block_up = 0;
     #RESET_LINK_NS;
-    safe_point();
     rst_phy_n = 1;
     source.paused = 0;
     source.choose();
@@ -1319,6 +1370,173 @@ module ll_port_tb;
       fab_tx_dat = source.offer.dat;
     end
     resume_after_reset = 1;
+  endtask
+
+  task automatic pulse_apb_reset();
+    exact_start(RESET_APB_NS);
+    rst_apb_n = 0;
+    #RESET_APB_NS;
+    rst_apb_n = 1;
+    apb_blind_until = $realtime + 4 * APB_PERIOD;
+    clear_irq_events();
+  endtask
+
+  task automatic pulse_all_resets();
+    exact_start(RESET_LINK_NS, RESET_APB_NS);
+    rst_core_n = 0;
+    rst_phy_n = 0;
+    rst_apb_n = 0;
+    core_reset_asserted();
+    clear_irq_events();
+    #RESET_LINK_NS;
+    rst_core_n = 1;
+    rst_phy_n = 1;
+    #(RESET_APB_NS - RESET_LINK_NS);
+    rst_apb_n = 1;
+    apb_blind_until = $realtime + 4 * APB_PERIOD;
+  endtask
+
+  // first point after now that is clear of every clock edge, in fine steps
+  task automatic nearest_clear_point();
+    for (int attempt = 0; attempt < 400 && !clear_of_edges($realtime); attempt++) begin
+      #0.005;
+    end
+  endtask
+
+  // Power-up at the minimum lengths from whatever state the flops hold. rst_core_n and rst_phy_n
+  // rise 23 ns after the resets fell and rst_apb_n 40 ns after, each at the first point clear of
+  // the clock edges. The registers keep their defaults, phy_link_up is high throughout, and the
+  // fabric and the partner have messages waiting, so every port is used as early as it may be.
+  task automatic start_at_minimum();
+    logic [31:0] id;
+    realtime     link_ns;
+    realtime     apb_ns;
+    partner.far_vna = cfg_crd_vna;
+    partner.far_ded = cfg_crd_ded;
+    source.credit_limit = cfg_fab_tx_crd;
+    sink.depth = cfg_fab_rx_crd;
+    sink.ready_pct = 100;
+    phy_link_up = 1;
+    gen_out = 1;
+    gen_in = 1;
+
+    #(POWER_ON_NS + RESET_LINK_NS - $realtime);
+    nearest_clear_point();
+    rst_core_n = 1;
+    rst_phy_n = 1;
+    link_ns = $realtime - POWER_ON_NS;
+    #(POWER_ON_NS + RESET_APB_NS - $realtime);
+    nearest_clear_point();
+    rst_apb_n = 1;
+    apb_ns = $realtime - POWER_ON_NS;
+
+    // the setup phase falls in the first apb cycle, while the internal reset still holds
+    apb_read(REG_ID, id);
+    if (id[31:8] != 24'h4C4C00 || id[7:0] < 8'd16 || id[7:0] > 8'd48) begin
+      fail($sformatf("ID reads %h in the first access after power-up", id));
+    end else begin
+      hot_depth = int'(id[7:0]);
+    end
+    wait_up("power-up at the minimum reset lengths");
+    $display("SCENARIO power_up_minimum: rst_core_n and rst_phy_n held %0.3f ns, rst_apb_n %0.3f ns from power-up, ID read in the first apb cycle after, link up",
+             link_ns, apb_ns);
+  endtask
+
+  task automatic change_rate(bit reduced);
+    safe_point();
+    phy_link_up = 0;
+    #30.0;
+    safe_point();
+    phy_rate_sel = reduced;
+    #40.0;
+    safe_point();
+    phy_link_up = 1;
+    wait_retrained();
+  endtask
+
+  // One DRS message each way leaves an idle link, and the reset follows some link cycles later.
+  // Their crossings take 37 link cycles at full rate, and rst_core_n, alone or with the others,
+  // clears both sides within two cycles, so 40 offsets meet every cycle of each crossing.
+  // rst_phy_n clears the core only about 40 link cycles after its assertion, once the restart has
+  // drained the link. A second outgoing message therefore follows the assertion by the same offset,
+  // so that core_lrst and link_rst meet the TX FIFO write pointer in each cycle of its crossing.
+  localparam int SWEEP_CORE_CYCLES = 40;
+  localparam int SWEEP_PHY_CYCLES  = 45;
+  localparam int SWEEP_CORE = 0;
+  localparam int SWEEP_PHY  = 1;
+  localparam int SWEEP_ALL  = 2;
+
+  task automatic sweep_crossings(int mode);
+    string reset_name;
+    string unit;
+    int    lost_before;
+    int    sent_before;
+    int    offsets;
+    bit    core;
+    core = mode != SWEEP_PHY;
+    reset_name = mode == SWEEP_ALL ? "all three resets" : core ? "rst_core_n" : "rst_phy_n";
+    unit = mode == SWEEP_ALL ? "all" : core ? "core" : "phy";
+    offsets = core ? SWEEP_CORE_CYCLES : SWEEP_PHY_CYCLES;
+    lost_before = board.outstanding(DIR_OUT) + board.outstanding(DIR_IN);
+    sent_before = board.sent[DIR_OUT] + board.sent[DIR_IN];
+    for (int offset = 0; offset < offsets; offset++) begin
+      ll_msg msg;
+      drain($sformatf("%s sweep, offset %0d", reset_name, offset), 4000,
+            to_partner.delay + to_block.delay + 8);
+      msg = make_msg(DIR_OUT, CLS_DRS, 0);
+      source.class_queue[CLS_DRS].push_back(msg);
+      msg = make_msg(DIR_IN, CLS_DRS, 0);
+      partner.packer.class_queue[CLS_DRS].push_back(msg);
+      wait_link_cycles(offset);
+      #(0.17 * (offset % 5));
+      if (mode == SWEEP_ALL) begin
+        pulse_all_resets();
+      end else if (core) begin
+        pulse_core_reset();
+      end else begin
+        fork
+          pulse_phy_reset();
+          begin
+            ll_msg late;
+            wait_link_cycles(offset);
+            late = make_msg(DIR_OUT, CLS_DRS, 0);
+            source.class_queue[CLS_DRS].push_back(late);
+          end
+        join
+      end
+      wait_up($sformatf("%s sweep, offset %0d", reset_name, offset));
+    end
+    drain($sformatf("%s sweep end", reset_name));
+    $display("SCENARIO %s_crossing_sweep: %s asserted at %0d link cycle offsets from DRS messages on an idle link, %0d of their %0d messages lost and accounted, link up each time",
+             unit, reset_name, offsets, board.outstanding(DIR_OUT) + board.outstanding(DIR_IN) - lost_before,
+             board.sent[DIR_OUT] + board.sent[DIR_IN] - sent_before);
+  endtask
+
+  // Incoming messages wait in the RX buffer behind a fabric that stopped returning credits, and a
+  // link restart must discard and count them. After a core reset this also needs the counter copy
+  // handshake, which the core reset met in some phase, to have started again.
+  task automatic restart_with_rx_held();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    apb_read(REG_CNT_RX_DISCARD, count_before);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      sink.blocked[c] = 1;
+    end
+    gen_in = 1;
+    wait_link_cycles(150);
+    pulse_phy_reset();
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      sink.blocked[c] = 0;
+    end
+    wait_up("rst_phy_n with the fabric receive port held");
+    settle();
+    apb_read(REG_CNT_RX_DISCARD, count_after);
+    if (count_after[15:0] <= count_before[15:0]) begin
+      fail($sformatf("CNT_RX_DISCARD reads %0d before and %0d after a link restart with messages held in the RX buffer",
+                     count_before[15:0], count_after[15:0]));
+    end
+    $display("SCENARIO phy_reset_rx_held: rst_phy_n with the fabric receive port held, CNT_RX_DISCARD %0d to %0d",
+             count_before[15:0], count_after[15:0]);
   endtask
 
   // ===========================================================================
@@ -1790,12 +2008,11 @@ module ll_port_tb;
     partner.seen_on_restart = core;
     unit = core ? "core" : "phy";
     reset_name = core ? "rst_core_n" : "rst_phy_n";
+    stray_offers = 1;
     workload_mix();
     gen_out_pct = 90;
     gen_in_pct = 90;
-    start_run();
-    gen_out = 1;
-    gen_in = 1;
+    start_at_minimum();
     for (int offset = 0; offset < 5; offset++) begin
       wait_link_cycles(300);
       if (offset == 4) begin
@@ -1830,9 +2047,43 @@ module ll_port_tb;
                  unit, offset, reset_name, offset);
       end
     end
-    if (!core) begin
+    if (core) begin
+      $display("SCENARIO core_reset_stray: %0d stray offers at fab_tx while fab_tx_rdy was low, none taken",
+               stray_count);
+    end else begin
+      if (first_cycle_sends == 0) begin
+        fail("no fabric transfer in the first core cycle after any rst_phy_n");
+      end
       $display("SCENARIO phy_reset_first_cycle: %0d fabric transfers in the first core cycle after rst_phy_n released",
                first_cycle_sends);
+    end
+    sweep_crossings(core ? SWEEP_CORE : SWEEP_PHY);
+
+    // at the reduced rate the minimum length is 16 cycles of the link clock
+    gen_out = 1;
+    gen_in = 1;
+    change_rate(1);
+    for (int offset = 0; offset < 2; offset++) begin
+      wait_link_cycles(200);
+      source.paused = !core;
+      @(data_pair_out);
+      wait_link_cycles(2 * offset);
+      if (core) begin
+        pulse_core_reset();
+      end else begin
+        pulse_phy_reset();
+      end
+      wait_up($sformatf("%s at the reduced rate", reset_name));
+      settle();
+      apb_read(REG_STATUS, value);
+      if (value[3:0] != 4'hE) begin
+        fail($sformatf("STATUS %h after %s at the reduced rate", value, reset_name));
+      end
+      $display("SCENARIO %s_reset_reduced_%0d: %s for 16 phy_lo cycles, %0d link cycles after a data-class HDR2 flit, link up again at the reduced rate",
+               unit, offset, reset_name, 2 * offset);
+    end
+    if (core) begin
+      restart_with_rx_held();
     end
     wait_link_cycles(800);
     finish_run();
@@ -1840,13 +2091,27 @@ module ll_port_tb;
 
   task automatic run_reset_apb_all();
     logic [31:0] value;
+    logic [31:0] rx_kept;
     string       outcome;
     bit          slverr;
     bit          done;
+    int          lost_before;
+    int          ups_before;
+    int          restarts_before;
+    stray_offers = 1;
     workload_mix();
     gen_out_pct = 80;
     gen_in_pct = 80;
-    start_run();
+    start_at_minimum();
+    wait_link_cycles(300);
+
+    // discarded messages, so that the core's counter copy has a value to keep
+    restart_with_rx_held();
+    drain("after the restart with the receive port held");
+    lost_before = board.outstanding(DIR_OUT) + board.outstanding(DIR_IN);
+    ups_before = block_link_ups;
+    restarts_before = partner.restarts;
+    apb_read(REG_CNT_RX_DISCARD, rx_kept);
     gen_out = 1;
     gen_in = 1;
     wait_link_cycles(300);
@@ -1860,13 +2125,7 @@ module ll_port_tb;
           @(posedge apb_clk);
           repeat (phase) @(posedge apb_clk);
           #1.1;
-          safe_point();
-          rst_apb_n = 0;
-          #RESET_APB_NS;
-          safe_point();
-          rst_apb_n = 1;
-          apb_blind_until = $realtime + 4 * APB_PERIOD;
-          clear_irq_events();
+          pulse_apb_reset();
         end
       join
       apb_read(REG_RETRY_TIMER, value);
@@ -1879,17 +2138,61 @@ module ll_port_tb;
       wait_link_cycles(200);
     end
 
+    // Each round trip of the counter copy handshakes takes three apb cycles. Six offsets put the
+    // reset into each of its cycles twice, and the copies must come back with the kept counts.
+    for (int offset = 0; offset < 6; offset++) begin
+      repeat (offset + 1) @(posedge apb_clk);
+      #1.1;
+      pulse_apb_reset();
+      apb_read(REG_CNT_RX_DISCARD, value);
+      if (value != 0 && value != rx_kept) begin
+        fail($sformatf("CNT_RX_DISCARD reads %0d in the first access after rst_apb_n, neither 0 nor the kept %0d",
+                       value, rx_kept));
+      end
+      settle();
+      apb_expect(REG_CNT_RX_DISCARD, rx_kept, "core counter copy after rst_apb_n");
+      apb_expect(REG_CNT_LINK_UP, block_link_ups, "link counter copy after rst_apb_n");
+      apb_read(REG_STATUS, value);
+      if (value[3:0] != 4'h6) begin
+        fail($sformatf("STATUS %h after rst_apb_n with the link up at full rate", value));
+      end
+      $display("SCENARIO apb_reset_copy_%0d: rst_apb_n %0d apb cycles after the last access, counter copies back with CNT_RX_DISCARD %0d and CNT_LINK_UP %0d",
+               offset, offset + 1, rx_kept, block_link_ups);
+    end
+
+    // ERR_INJ request with rst_apb_n in each apb cycle from its setup phase to the end of its
+    // handshake. A dropped write must inject nothing, and a request is served once at most.
+    for (int offset = 0; offset < 7; offset++) begin
+      int served;
+      served = inj_seen;
+      inj_kind = 0;
+      inj_pending = 1;
+      fork
+        apb_access(1, REG_ERR_INJ, 32'h100, value, slverr, done);
+        begin
+          @(posedge apb_clk);
+          repeat (offset) @(posedge apb_clk);
+          #1.1;
+          pulse_apb_reset();
+        end
+      join
+      wait_link_cycles(100);
+      served = inj_seen - served;
+      inj_pending = 0;
+      if (!done && served != 0) begin
+        fail($sformatf("ERR_INJ write dropped by rst_apb_n %0d apb cycles after its setup, yet a flit was injected",
+                       offset + 1));
+      end
+      outcome = done ? "write completed" : "write dropped";
+      $display("SCENARIO apb_reset_inject_%0d: rst_apb_n %0d apb cycles after the setup phase of an ERR_INJ request (%s), %0d injected",
+               offset, offset + 1, outcome, served);
+    end
+
     // apb reset alone with the line down at full rate, STATUS in the first access after it
     safe_point();
     phy_link_up = 0;
     repeat (12) @(posedge apb_clk);
-    safe_point();
-    rst_apb_n = 0;
-    #RESET_APB_NS;
-    safe_point();
-    rst_apb_n = 1;
-    apb_blind_until = $realtime + 4 * APB_PERIOD;
-    clear_irq_events();
+    pulse_apb_reset();
     apb_read(REG_STATUS, value);
     if (value[2] !== 1'b0 || value[3] !== 1'b0) begin
       fail($sformatf("STATUS reads %h in the first access after rst_apb_n with phy_link_up and phy_rate_sel low", value));
@@ -1900,32 +2203,37 @@ module ll_port_tb;
     $display("SCENARIO apb_reset_line_down: rst_apb_n alone with phy_link_up and phy_rate_sel low, first STATUS read %h, link retrained",
              value);
 
-    // all three together in mid-traffic
-    wait_link_cycles(300);
-    safe_point();
-    rst_core_n = 0;
-    rst_phy_n = 0;
-    rst_apb_n = 0;
-    board.excuse_outstanding();
-    note_link_reset();
-    board.unacked_allowance = 0;
-    block_link_ups = 0;
-    block_retry_reqs = 0;
-    block_crc_expected = 0;
-    block_in_init = 0;
-    block_up = 0;
-    clear_irq_events();
-    #RESET_LINK_NS;
-    safe_point();
-    rst_core_n = 1;
-    rst_phy_n = 1;
-    #(RESET_APB_NS - RESET_LINK_NS);
-    safe_point();
-    rst_apb_n = 1;
-    apb_blind_until = $realtime + 4 * APB_PERIOD;
-    apb_expect(REG_ID, 32'h4C4C_0000 + hot_depth, "first access after all resets");
-    wait_up("all resets");
-    $display("SCENARIO all_resets: rst_core_n, rst_phy_n and rst_apb_n together at their minimum lengths, link up again");
+    // traffic went on through every apb reset alone
+    drain("after the apb resets");
+    if (board.outstanding(DIR_OUT) + board.outstanding(DIR_IN) != lost_before || block_link_ups != ups_before
+        || partner.restarts != restarts_before) begin
+      fail($sformatf("apb resets alone: %0d messages undelivered against %0d before them, %0d block link-ups against %0d, %0d partner restarts against %0d",
+                     board.outstanding(DIR_OUT) + board.outstanding(DIR_IN), lost_before, block_link_ups, ups_before,
+                     partner.restarts, restarts_before));
+    end
+    $display("SCENARIO apb_reset_traffic: 18 rst_apb_n pulses alone, no message lost and no link restart");
+    gen_out = 1;
+    gen_in = 1;
+
+    sweep_crossings(SWEEP_ALL);
+    gen_out = 1;
+    gen_in = 1;
+
+    // all three together in mid-traffic, at full and at reduced rate
+    for (int reduced = 0; reduced < 2; reduced++) begin
+      string rate;
+      rate = "full";
+      if (reduced == 1) begin
+        change_rate(1);
+        rate = "reduced";
+      end
+      wait_link_cycles(300);
+      pulse_all_resets();
+      apb_expect(REG_ID, 32'h4C4C_0000 + hot_depth, "first access after all resets");
+      wait_up("all resets");
+      $display("SCENARIO all_resets_%s: rst_core_n, rst_phy_n and rst_apb_n together at their minimum lengths, link up again",
+               rate);
+    end
     wait_link_cycles(800);
     finish_run();
   endtask
