@@ -127,9 +127,9 @@ clock-gates: eco
 checks test-checks:
 	$(MAKE) --no-print-directory -f tests/checks.mk $@
 
-# the README's picture, from the final GDS; committed as doc/figures/layout.png
-picture: gds
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def doc/figures/layout.png \
+# the README's picture, from the final DEF; committed as doc/figures/layout.png
+picture: eco
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) doc/figures/layout.png \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # -----------------------------------------------------------------------------

@@ -16,8 +16,8 @@ scan_clk, which enters beside core_clk on the east edge. What is seen
 at each port is specified in the interface specification. These notes give what
 the top level must provide.
 
-Figures measured on the layout come from run r06, the last whole sign-off,
-and each topic keeps them in one table.
+Figures measured on the layout come from the closing run r08, whose layout
+the release run r09 rebuilt, and each topic keeps them in one table.
 
 Clocks
 ======
@@ -192,29 +192,32 @@ Clock insertion
 ---------------
 
 The table below gives, for each mode and clock, the arrival at the block's
-registers counted from the clock pin of the block, from run r06. The mean at
-the port registers is the edge that the port budgets count from, so the top
-level aligns the interface's reference edge to it. It is taken midway between
-the early and the late arrival of each port register, as the sign-off
-timing does, at SS and at FF. The mean, the latest arrival and the skew over
-all the domain's registers come from the clock-tree check at SS, with late
-arrivals under the 5% late derate. The link figures run from phy_hi (link_hi)
-or phy_lo (link_lo) through the clock mux.
+registers counted from the clock pin of the block, from ``make clock-tree``
+on the final layout of run r08 (``CLOCK_TREE_CORNER=FF`` for the FF column).
+The mean at the port registers is the edge that the port budgets count from,
+so the top level aligns the interface's reference edge to it. It is taken
+midway between the early and the late arrival of each register behind a
+fabric, PHY or APB port, as the sign-off timing does. The mean, the latest
+arrival and the skew over all the domain's registers are at SS, with late
+arrivals under the 5% late derate. The link figures run from phy_hi
+(link_hi) or phy_lo (link_lo) through the clock mux.
 
 =======  ========  ==============  ==================  =============  ================  ===========
 Mode     Clock     Port registers  Mean at port        Mean at all    Latest register,  Skew, SS
                                    registers, SS / FF  registers, SS  SS
 =======  ========  ==============  ==================  =============  ================  ===========
-full     core_clk  760             319.1 / 190.3 ps    343.7 ps       356.3 ps (a)      29.1 ps
-full     link_hi   514             210.0 / 121.6 ps    232.6 ps       246.3 ps          27.8 ps
-full     apb_clk   73              162.5 / 98.0 ps     173.7 ps       184.2 ps          15.6 ps
-reduced  core_clk  760             319.1 / 190.3 ps    343.7 ps       356.3 ps (a)      29.1 ps
-reduced  link_lo   514             211.8 / 122.7 ps    232.6 ps       246.3 ps          27.8 ps
-reduced  apb_clk   73              162.5 / 98.0 ps     173.7 ps       184.2 ps          15.6 ps
-shift    scan_clk  1,360           322.5 / 185.8 ps    344.7 ps (b)   360.8 ps (b)      28.8 ps (b)
+full     core_clk  760             261.6 / 153.7 ps    286.1 ps       296.5 ps          21.7 ps
+full     link_hi   515             224.7 / 130.9 ps    248.9 ps       262.7 ps          29.1 ps
+full     apb_clk   74              187.6 / 113.3 ps    202.9 ps       204.3 ps          5.4 ps
+reduced  core_clk  760             261.6 / 153.7 ps    286.1 ps       296.5 ps          21.7 ps
+reduced  link_lo   515             224.7 / 130.9 ps    248.9 ps       262.7 ps          29.1 ps
+reduced  apb_clk   74              187.6 / 113.3 ps    202.9 ps       204.3 ps          5.4 ps
+shift    scan_clk  466 (b)         283.5 / 168.2 ps    310.3 ps (b)   320.0 ps (b)      26.2 ps (b)
 =======  ========  ==============  ==================  =============  ================  ===========
 
-(a) Above the specification's 350 ps. The miss is an open sign-off item.
+The macro clock pins hang on their domain's register tree. Their latest
+arrival is 331.0 ps at SS (an RX buffer read clock in shift), within each
+domain's skew.
 
 (b) Over the 1,984 registers outside clock gates only. In shift the test
 enable holds every gate open, and the check's timer gives the gated registers
@@ -238,7 +241,7 @@ Outline and pins
 The block is a rectangle 1.4 times as tall as it is wide. Its pins are placed
 by interface on the edges given below. PHY and fabric pins are on M4 and APB,
 test and reset pins on M5, each 0.024 um wide and 0.084 um deep, and signals
-use M1 to M7. The outline and the pin positions are those of run r06.
+use M1 to M7. The outline and the pin positions are those of run r08.
 
 =======================  ========================================================
 Item                     Value
@@ -248,10 +251,11 @@ core area                (2.160, 2.160) to (134.838, 189.540) um
 west edge, M4, 518 pins  PHY receive at y = 97.4 to 186.8 um, PHY transmit at
                          y = 0.8 to 69.6 um, phy_hi, phy_link_up, phy_lo and
                          phy_rate_sel at y = 87.9 to 88.2 um
-east edge, M4, 753 pins  fabric receive at y = 112.9 to 191.0 um, fabric transmit
-                         at y = 0.8 to 88.1 um, core_clk at y = 92.0 um
+east edge, M4, 754 pins  fabric receive at y = 112.9 to 191.0 um, fabric transmit
+                         at y = 0.8 to 88.1 um, core_clk at y = 92.0 um, scan_clk
+                         at y = 99.9 um
 north edge, M5, 83 pins  APB at x = 0.8 to 136.2 um
-south edge, M5, 38 pins  scan and resets at x = 4.4 to 126.6 um
+south edge, M5, 37 pins  scan data and control, resets at x = 5.0 to 126.5 um
 supply pins              VDD and VSS on M9 (section 5.4)
 keep-out                 (34.236, 85.860) to (54.236, 105.860) um
 =======================  ========================================================
@@ -288,10 +292,11 @@ power comes from the same view and the specification's 1.5 mW. The figures
 below rest on it and are estimates.
 
 =====================================  ===============================================
-Figure (run r06, estimates)            Value
+Figure (run r08, estimates)            Value
 =====================================  ===============================================
-worst hold slack at FF, every mode     +10.1 ps, TX FIFO write address into a TX macro
-total power, full rate workload at SS  72.6 mW
+worst hold slack at FF, every mode     +11.9 ps into a TX macro (packer payload); +10.3 ps
+                                       worst of all paths, a fabric data input in shift
+total power, full rate workload at SS  72.8 mW
 static drop                            section 5.4
 =====================================  ===============================================
 
@@ -322,11 +327,11 @@ The static drop limit of the specification is 3% per rail (18.9 mV at 0.63 V,
 SS), and it covers the whole drop from the supply to the cells. The drops of
 the levels add, so the limit is shared between the block and the levels above
 its feed pins (bumps, package and any top-level grid). The block's share, as
-used in run r06, and what is left for the levels above are given below. The
+used in run r08, and what is left for the levels above are given below. The
 figures rest on the macros' typical-only power and are estimates.
 
 ====  ===================  ===================================  =========================
-Rail  Block drop, run r06  Worst point                          Left for the levels above
+Rail  Block drop, run r08  Worst point                          Left for the levels above
 ====  ===================  ===================================  =========================
 VDD   2.34% (14.7 mV)      RX buffer macro 2, (46.8, 172.8) um  0.66% (4.2 mV)
 VSS   2.24% (14.1 mV)      RX buffer macro 2, (46.8, 172.5) um  0.76% (4.8 mV)
