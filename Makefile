@@ -152,6 +152,6 @@ clock-tree: eco
 	    *) clocks="$(CLOCK_TREE_shift)";; esac; \
 	  LL_DEF=$(FINAL_DEF) LL_SPEF=$(FINAL_SPEF) LL_MODE=$$mode LL_CORNER=$(CLOCK_TREE_CORNER) \
 	  LL_CLOCKS="$$clocks" LL_MAX_SKEW_PS=80 LL_MAX_LATENCY_PS=350 \
-	  openroad -no_init -exit scripts/clock_tree.tcl > $(BUILD)/clock_tree_$${mode}_$(CLOCK_TREE_CORNER).log 2>&1 || status=1; \
+	  $(PNR_EXE) -threads $(TOOL_THREADS) -no_init -exit scripts/clock_tree.tcl > $(BUILD)/clock_tree_$${mode}_$(CLOCK_TREE_CORNER).log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|note|port|path)" $(BUILD)/clock_tree_$${mode}_$(CLOCK_TREE_CORNER).log; \
 	done; exit $$status
