@@ -25,6 +25,7 @@ Run                          Commit   Stage      WNS     TNS  Hold WNS   Overflo
 `r06 <r06_signoff.rst>`_     1d67e8d  sign-off   +87.8   0    +10.1      16        0    13,758
 `r07 <r07_clock_tree.rst>`_  c717adb  slack (b)  +69.8   0    +10.3      10        0    13,901
 `r08 <r08_closing.rst>`_     f8c1d66  sign-off   +69.8   0    +10.3      10        0    13,901
+`r09 <r09_release.rst>`_     ba82e8c  sign-off   +69.8   0    +10.3      10        0    13,901
 ===========================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires

@@ -6,59 +6,72 @@ or 11.2 GT/s, packs them into 256-bit flits with CRC-16, keeps every flit until
 the partner acknowledges it and replays on error, and spends a shared adaptive
 credit pool before each class's two dedicated virtual networks. Home-class
 messages leave in per-address arrival order. The block is implemented flat in
-ASAP7 at 1.0 GHz, with 48,084 synthesized cells and eight two-clock 128x64
+ASAP7 at 1.0 GHz, with 48,478 synthesized cells and eight two-clock 128x64
 register-file macros, and three modes (full rate, reduced rate, scan shift) on
 one layout.
 
-<img src="doc/figures/layout.png" alt="Routed layout, signal metals M2 to M7" width="320">
+<img src="doc/figures/layout.png" alt="Final layout, standard cells coloured by unit, macros and keep-out outlined" width="428">
 
-The picture shows the routed layout of run r06 (signal metals only). The RX
-macros sit north and the TX macros south of the 20 x 20 um keep-out, with the
-PHY on the west edge and the fabric on the east edge.
+The picture shows the final layout of the release run r09 (`make picture`):
+standard cells coloured by unit, the eight macros and the 20 x 20 um keep-out
+outlined, routing left out. The RX buffer macros sit north and the TX FIFO
+macros south of the keep-out, with the PHY on the west edge, the fabric on the
+east edge and APB on the north edge.
 
-**Status: not signed off.** The whole sign-off gives SIGNOFF PASS on the
-layout of run r06 (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable). The project's own clock-tree check finds the core_clk insertion delay 6.3 ps over its limit, which stands in
-`signoff/pending`; every other own check passes.
+**Status: signed off.** The release run r09, `make signoff` from a clean
+checkout, gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable) and every own check passes on the
+same final layout (10 of 10). `signoff/pending` is empty. The known
+weaknesses below are listed, not open items.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`, the
-run table in `runs/index.rst`). Run r06 is the whole sign-off on the tree of
-commit 1d67e8d; `runs/signoff.csv` holds its recorded figures.
+Figures come from the release run r09, `make signoff` from a clean checkout
+of commit ba82e8c with an empty build folder (record in
+`runs/r09_release.rst`, run table in `runs/index.rst`, recorded figures in
+`runs/signoff.csv`), unless the last column names another run.
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Function, bench runs | all pass | 12 of 12 pass | r06 |
-| Link utilization, full rate | at least 99% | 100% | r06 bench workload |
-| Link utilization, reduced rate | at least 99% | 100% | r06 bench workload_lo |
-| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) | r06 bench workload |
-| Coverage, lines / branches | at least 90% | 99.8% / 99.4% | r06 |
-| Mutants, all / control | 85% / 70% | 90% / 95% | r06 |
-| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | r06 |
-| Setup at SS, every mode | 0 ps or better | +87.8 ps (full and reduced), +261.1 ps (shift) | r06 |
-| Hold, every mode and corner | 0 ps or better | +10.1 ps worst (FF) | r06 |
-| Static IR drop per rail, 1.5 mW a macro | at most 3% | 2.34% (VDD), 2.24% (VSS) | r06 |
-| Router DRC, kit DRC, LVS | clean | 0, clean, clean | r06 |
-| Utilization, after scan swap | 52% | 52.7% (55.8% final) | placement check, r06 |
-| Skew per domain | at most 80 ps | 29.1 ps worst (core_clk) | r06, make clock-tree |
-| Insertion delay per domain | at most 350 ps | core_clk 356.3 ps (open), link 246.3 ps in both rate modes, apb 184.2 ps | r06, make clock-tree |
-| SLVT share | at most 32% | 1.3% of the final netlist | r06 |
-| Clock gates on queue and buffer banks | all | 21 of 21 banks, 14,937 of 18,987 flops gated | r06, make clock-gates |
-| Muxed link clock phase, RTL and final netlist | at least 500 ps | 500 ps, 2 rate changes, no flit lost | own mode-switch check |
-| Control outputs known after reset | no X | none | own four-state check |
-| Scan chains flushed, final netlist | 16 | 16 | own scan flush |
+| Function, bench runs | all pass | 12 of 12 pass | r09 |
+| Link utilization, full rate | at least 99% | 100% | r09 bench workload |
+| Link utilization, reduced rate | at least 99% | 100% | r09 bench workload_lo |
+| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) | r09 bench workload |
+| Coverage, lines / branches | at least 90% | 99.8% / 99.6% | r09 |
+| Mutants, all / control | 85% / 70% | 93.3% / 100% | r09 |
+| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | r09 |
+| Die area (outline frozen at RTL freeze) | 26,150 to 26,400 um2 | 26,275.8 um2, 136.998 x 191.797 um | r09 |
+| Setup at SS, every mode | 0 ps or better | +69.8 ps (full and reduced), +116.0 ps (shift) | r09 |
+| Hold, every mode and corner | 0 ps or better | +10.3 ps worst (FF, shift) | r09 |
+| Static IR drop per rail, 1.5 mW a macro | at most 3% | 2.34% (VDD), 2.24% (VSS) | r09 |
+| Router DRC, kit DRC, LVS | clean | 0, clean, clean | r09 |
+| Utilization, after scan swap | 52% | 52.7% (55.9% final) | r09, floorplan check |
+| Skew per domain | at most 80 ps | 29.1 ps worst (link) | r09, make clock-tree |
+| Insertion delay per domain | at most 350 ps | core_clk 296.5 ps, link 262.7 ps in both rate modes, apb_clk 204.3 ps, scan_clk 320.0 ps in shift | r09, make clock-tree |
+| Macro clock pins | same limits | at most 331.0 ps, skew within each domain's | r09, make clock-tree |
+| SLVT share | at most 32% | 1.3% of the final netlist | r09 |
+| Clock gates on queue and buffer banks | all | 21 of 21 banks, 14,937 of 18,987 flops gated | r09, make clock-gates |
+| Muxed link clock phase, RTL and final netlist | at least 500 ps | 500 ps, 2 rate changes, no flit lost | r09, mode-switch check |
+| Control outputs known after reset, RTL and final netlist | no X | none | r09, four-state check |
+| Scan chains flushed, final netlist | 16 | 16 | r09, scan flush |
 
 Timing shows the clock-gating checks on both legs of the link clock mux and
 the minimum pulse width in both functional modes. The lines below are from
-r06's sign-off timing tables (full and reduced give the same figures at SS).
+the sign-off timing tables (full and reduced give the same figures at SS).
 
-    slack max setup  0.151137  u_clkgen.u_hi_gate.u_icg/ENA  u_clkgen.hi_enable$_DFF_NN1_/QN
-    slack max setup  0.300794  u_clkgen.u_lo_gate.u_icg/ENA  u_clkgen.lo_enable$_DFF_NN0_/QN
-    slack min hold   0.735315  u_clkgen.u_hi_gate.u_icg/ENA  u_clkgen.hi_enable$_DFF_NN1_/QN
-    slack min hold   0.992322  u_clkgen.u_lo_gate.u_icg/ENA  u_clkgen.lo_enable$_DFF_NN0_/QN
-    pulse_width/full/SS     0.41051 ns (at least 0), u_clkgen.hi_sync1$_DFF_NN1_/CLK
-    pulse_width/reduced/SS  0.41051 ns (at least 0), u_clkgen.hi_sync1$_DFF_NN1_/CLK
+    slack max setup  0.134490  u_clkgen.u_hi_gate.u_icg/ENA  u_clkgen.hi_enable$_DFF_NN1_/QN
+    slack max setup  0.286015  u_clkgen.u_lo_gate.u_icg/ENA  u_clkgen.lo_enable$_DFF_NN0_/QN
+    slack min hold   0.747853  u_clkgen.u_hi_gate.u_icg/ENA  u_clkgen.hi_enable$_DFF_NN1_/QN
+    slack min hold   1.004938  u_clkgen.u_lo_gate.u_icg/ENA  u_clkgen.lo_enable$_DFF_NN0_/QN
+    pulse_width/full/SS     0.40649 ns (at least 0), u_clkgen.hi_sync1$_DFF_NN1_/CLK
+    pulse_width/reduced/SS  0.40649 ns (at least 0), u_clkgen.hi_sync1$_DFF_NN1_/CLK
+
+The worst paths, each with the stage that dominates it, are listed in the
+record of r08, whose layout r09 rebuilt to the same figures. The worst setup
+path at SS (+69.8 ps, full and reduced) runs from a pool-pending bit of the
+transmit link through the pool choice and a full-adder chain; the worst hold
+paths at FF (+10.3 to +12.3 ps) are fabric inputs and header moves in the
+transmit ingress, each dominated by the launching flop.
 
 The block is flat, so flat timing across a hierarchy does not apply. Timing
 that touches the macros rests on their typical-only Liberty view with a 10%
@@ -88,10 +101,27 @@ coverage is part of CI.
   expected number and the credit totals their difference as they come. The
   protocol model shows that an in-order PHY never delivers such a message, and
   an assertion checks the ack pointer.
-- The design assumes a PHY round trip shorter than the restart's hold of
-  about 54 link cycles (integration notes).
+- The PHY round trip must be shorter than the shortest hold of a link restart,
+  42 ns at full rate and about 49 ns at reduced rate (rst_core_n at its
+  minimum length; integration notes, section 2.3).
+- rst_core_n alone raises interrupt bits for counters that it clears from a
+  non-zero value, since a counter going back to 0 counts as a change.
+- scan_out shows each chain's last flop, which has no reset, so it is unknown
+  in a netlist until the first shift or capture. The four-state check counts
+  it as test data and prints its unknown bits.
+- The full and reduced timing models differ only in the pulse width on
+  phy_hi and phy_lo: both mode constraints define link_hi and link_lo, since
+  the case on phy_rate_sel does not reach the leg gates, so both models carry
+  both link clocks.
+- Two mutants survive: bit 5 of a dedicated pool's credit total in
+  ll_crd_xfer, which the arbiter never reads, and the read enable of TX FIFO
+  macro 2 stuck on, which changes phy_tx_flit only while phy_tx_vld is low.
+  Both are equivalent at every port that the specification defines.
+- The reset sweeps over each cycle of a crossing run at full rate only.
 - The IR drop and the timing of paths at the macros rest on the macros'
-  typical-only Liberty view and are estimates.
+  typical-only Liberty view and are estimates. The feed points stand for the
+  node controller's bumps on a 50 um grid, which is an assumption about the
+  top level.
 
 ## Building and testing
 
@@ -108,10 +138,12 @@ script. Other targets:
 | Target | What it does |
 |---|---|
 | `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
-| `make signoff` | the whole sign-off on the final layout |
+| `make views` | the hand-off views from the final layout: GDS, LEF, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty for full and reduced at SS, TT and FF, timing reports per mode and corner, each read back |
+| `make signoff` | from the committed files to the final layout (hold ECO included), then the whole sign-off and every own check on that layout: scan flush, four-state and mode-switch runs on the RTL and the final netlist, clock trees, SLVT share, clock gates, floorplan; exits non-zero and names what failed |
+| `make clock-tree` | skew and insertion per domain and mode, macro clock pins, the path to each latest register, mean arrival at the port registers |
+| `make picture` | the layout picture above, from the final layout |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
-| `make -f tests/checks.mk checks` | the mode-switch, four-state and scan flush checks |
+| `make -f tests/checks.mk checks` | the mode-switch, four-state and scan flush checks on the synthesized netlist |
 
 Every stage keeps its database under `build/` and runs again only when the
 content of its inputs changes.
