@@ -45,3 +45,8 @@ abstract with the netlist (1,392 ports matching), the six Liberty models
 no warning, and the SPEF of each corner, all PASS. The GDS is copied and not
 read back. The clock-tree item of this run ran in the open timer; from commit
 a85f28f it runs in the layout tool, which reads within 1 ps of it.
+
+After the run, ``signoff run --release`` on the same checkout and layout
+compared the recorded figures as well (record: 18 of 18) and ended with::
+
+  SIGNOFF PASS ll_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -21,8 +21,12 @@ east edge and APB on the north edge.
 **Status: signed off.** The release run r09, `make signoff` from a clean
 checkout, gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record not applicable) and every own check passes on the
-same final layout (10 of 10). `signoff/pending` is empty. The known
-weaknesses below are listed, not open items.
+same final layout (10 of 10). `signoff/pending` is empty. After it,
+`signoff run --release` on the same checkout and layout ended with
+
+    SIGNOFF PASS ll_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The known weaknesses below are listed, not open items.
 
 ## Targets and results
 
