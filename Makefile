@@ -155,3 +155,15 @@ clock-tree: eco
 	  $(PNR_EXE) -threads $(TOOL_THREADS) -no_init -exit scripts/clock_tree.tcl > $(BUILD)/clock_tree_$${mode}_$(CLOCK_TREE_CORNER).log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|note|port|path)" $(BUILD)/clock_tree_$${mode}_$(CLOCK_TREE_CORNER).log; \
 	done; exit $$status
+
+# The open timer passes no edge through a clock gate whose test enable is
+# held, so in shift it leaves the gated registers without an arrival, which
+# the check must fail
+.PHONY: test-clock-tree
+test-clock-tree: eco
+	LL_DEF=$(FINAL_DEF) LL_SPEF=$(FINAL_SPEF) LL_MODE=shift LL_CORNER=SS LL_CLOCKS="$(CLOCK_TREE_shift)" \
+	  LL_MAX_SKEW_PS=80 LL_MAX_LATENCY_PS=350 \
+	  openroad -threads $(TOOL_THREADS) -no_init -exit scripts/clock_tree.tcl > $(BUILD)/clock_tree_open_timer.log 2>&1 \
+	  && { echo "the clock-tree check passed in the open timer"; exit 1; } || true
+	grep -E "^FAIL scan_clk reaches [0-9]+ register clock pins with no arrival" $(BUILD)/clock_tree_open_timer.log
+	echo "the clock-tree check failed on the sinks without an arrival, as it must"

@@ -43,6 +43,12 @@ export DIE_AREA            = 0 0 136.998 191.797
 export CORE_AREA           = 2.160 2.160 134.838 189.540
 
 export LL_KEEPOUT_SIZE     = 20
+
+# The monitor's signal corridor on M5 and M6, from the west edge to 2 um
+# inside the keep-out, between two M6 strap pairs
+export LL_CORRIDOR_HEIGHT  = 2.0
+export LL_CORRIDOR_REACH   = 2.0
+
 export LL_MACRO_CHANNEL    = 8
 export LL_NONSCAN_FLOPS    = u_clkgen.* *.rst_stage*
 

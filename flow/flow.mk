@@ -55,7 +55,7 @@ FLOW_SHARED = $(LL_PORT_ROOT)/flow/config.mk $(CONSTRAINTS)
 $(eval $(call content-stamp,synth,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)) \
   $(LL_PORT_ROOT)/tools/synth.tcl $(CONSTRAINTS)))
 $(eval $(call content-stamp,floorplan,$(NETLIST) $(FLOW_SHARED) \
-  $(addprefix $(LL_PORT_ROOT)/flow/,size.tcl floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl pdn_feeds.tcl layer_rc.tcl),\
+  $(addprefix $(LL_PORT_ROOT)/flow/,size.tcl floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl pdn_feeds.tcl monitor.tcl layer_rc.tcl),\
   $(FLOW_STAMPS)/synth.done))
 $(eval $(call content-stamp,place,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,pins.tcl scan_stitch.tcl)))
 $(eval $(call content-stamp,cts,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_reorder.tcl)))

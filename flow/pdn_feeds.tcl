@@ -54,4 +54,7 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# The monitor's corridor needs the straps in place
+source $::env(LL_PORT_ROOT)/flow/monitor.tcl
+
 source $::env(LL_PORT_ROOT)/flow/layer_rc.tcl

@@ -136,16 +136,12 @@ proc print_clock_path {clock sink} {
   puts [format "path  %-44s %-22s %7.1f" [get_full_name $sink] sink $load]
 }
 
-# The timer passes no edge through a clock gate whose test enable is held
-# at 1, so in shift the gated registers and macros have no arrival here. In
-# the functional modes every pin must have one.
+# Every register and macro clock pin on a tree must have an arrival, in shift
+# as in the functional modes. The open timer passes no edge through a clock
+# gate whose test enable is held at 1, so this check runs in the layout tool.
 proc untimed_pins {clock what} {
-  if {$::env(LL_MODE) eq "shift"} {
-    puts "note: $clock reaches $what with no arrival in shift"
-  } else {
-    puts "FAIL $clock reaches $what with no arrival"
-    set ::failed 1
-  }
+  puts "FAIL $clock reaches $what with no arrival"
+  set ::failed 1
 }
 
 # Registers behind the interface ports, found through the logic between
