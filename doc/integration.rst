@@ -258,14 +258,28 @@ north edge, M5, 83 pins  APB at x = 0.8 to 136.2 um
 south edge, M5, 37 pins  scan data and control, resets at x = 5.0 to 126.5 um
 supply pins              VDD and VSS on M9 (section 5.4)
 keep-out                 (34.236, 85.860) to (54.236, 105.860) um
+monitor corridor         (0, 95.065) to (36.236, 97.065) um on M5 and M6
 =======================  ========================================================
 
-The abstract (LEF view) obstructs the whole outline on every layer from M1 to
-M9 and on the threshold-voltage implant layers, so the top level routes
-nothing over the block. Its obstruction also covers the keep-out, which the
-abstract does not show as an opening. The keep-out is free of the block's
-cells and of its shapes on M1 to M4 in the DEF and GDS views, and the
-coordinates above are its reference for the top level.
+The abstract (LEF view) obstructs the outline on every layer from M1 to M9
+and on the threshold-voltage implant layers, so the top level routes nothing
+over the block, except in two openings. Over the keep-out it has no
+obstruction on M1 to M4 or on the implant layers, and the block's M5 straps
+there are VDD and VSS pin shapes. Over the monitor corridor it has no
+obstruction on M5 and M6 but the block's own M5 straps that cross it, which
+are shown at their drawn size. The openings are cut from the final layout's
+placement blockage and routing blockages when the abstract is written, and
+the read-back of the views checks them against the same layout.
+
+The obstructions are rectangles on the routing and implant layers, because
+the kit's technology LEF has no OVERLAP layer. An obstruction on OVERLAP is
+refused with that LEF, and one of the layout tools tried then drops every
+obstruction of the block. A placer therefore sees the whole outline as the
+block, so the monitor must be placed as a fixed instance. Detailed placement
+leaves it where it is put, and the placement check reports its overlap with
+the block, which is expected. A top level whose technology LEF defines
+OVERLAP can add the outline less the keep-out on that layer, and placement
+then takes the keep-out as free.
 
 Keep-out
 --------
@@ -278,6 +292,38 @@ gives the coordinates of section 5.1. The M1 and M2 rails stop at its edges.
 The block's straps on M5 to M9 run over it, and its signals may cross it on M5
 to M7. The RX buffer macros stand north of the keep-out and the TX FIFO
 macros south of it, each group about 16 um away.
+
+The top level may place the monitor in the keep-out, with its cells and
+wires on M1 to M4 inside the 20 um by 20 um area and nothing else there. Its
+supply is taken by vias from its M4 pins up to the block's M5 straps over the
+keep-out, which the abstract gives as VDD and VSS pins. Its signals leave
+through the monitor corridor, a band 2.0 um high between two M6 strap pairs,
+which runs on M5 and M6 from the die's west edge to 2 um inside the keep-out
+and carries none of the block's signals. M6 is open over the whole corridor.
+M5 is open only between the block's straps, which cross the corridor every
+2.7 um, so the signals run west on M6 and use M5 only inside the keep-out, to
+climb from M4 to M6. The straps over the keep-out and the corridor are given
+below.
+
+===========================  ================================================
+Item                         Value
+===========================  ================================================
+VSS straps on M5             8, left edges at x = 34.800 + n x 2.700 um
+                             (n = 0 to 7), 0.120 um wide
+VDD straps on M5             8, left edges at x = 34.992 + n x 2.700 um
+                             (n = 0 to 7), 0.120 um wide
+strap length over keep-out   y = 85.860 to 105.860 um
+corridor                     (0, 95.065) to (36.236, 97.065) um
+free M5 inside the keep-out  x = 34.236 to 34.800 um and 35.112 to
+                             36.236 um, over the corridor's height
+signal tracks on M6          15 at 0.128 um, twice the minimum pitch
+===========================  ================================================
+
+The corridor is sized for a monitor with at most 15 signals, routed at twice
+the minimum pitch to keep their coupling low, and the supply for one that
+draws its current through the 16 straps above it. A monitor with more
+signals, or one routed at the minimum pitch, needs the corridor laid out
+again.
 
 Macros
 ------

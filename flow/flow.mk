@@ -283,8 +283,11 @@ $(FLOW_VIEWS)/ll_port.gds: $(VIEW_FINAL)
 $(FLOW_VIEWS)/ll_port.v: $(VIEW_FINAL) $(VIEW_SCRIPT)
 	$(call view-session,netlist,netlist)
 
-$(FLOW_VIEWS)/ll_port.lef: $(VIEW_FINAL) $(VIEW_SCRIPT)
-	$(call view-session,lef,lef)
+# The layout tool's own abstract, which closes the keep-out, is kept beside
+# the views as the read-back's bad case
+VIEW_OCCUPIED = $(FLOW_BUILD)/view_abstract/ll_port_occupied.lef
+$(FLOW_VIEWS)/ll_port.lef: $(VIEW_FINAL) $(VIEW_SCRIPT) $(LL_PORT_ROOT)/flow/abstract.tcl
+	$(call view-session,lef,lef,LL_LEF_OCCUPIED=$(VIEW_OCCUPIED))
 
 # ASAP7 has one set of extraction rules, so the three corners share one
 # extraction, as in sign-off
@@ -340,8 +343,10 @@ views-check:
 	@cat $(VIEW_CHECKS)
 	@! grep -q '^FAIL' $(VIEW_CHECKS)
 
-$(FLOW_VIEWS)/check/abstract.verdict: $(FLOW_VIEWS)/ll_port.lef $(FLOW_VIEWS)/ll_port.v
-	$(call read-back,abstract,$(basename $@),$(VIEW_NETLIST))
+# The abstract's opening is judged against the keep-out and corridor of the
+# layout that it comes from
+$(FLOW_VIEWS)/check/abstract.verdict: $(FLOW_VIEWS)/ll_port.lef $(FLOW_VIEWS)/ll_port.v $(VIEW_FINAL) $(call view-libs,SS)
+	$(call read-back,abstract,$(basename $@),$(VIEW_NETLIST) LL_DB=$(FINAL_ODB))
 
 $(FLOW_VIEWS)/check/liberty_%.verdict: $(FLOW_VIEWS)/ll_port_%.lib
 	$(call read-back,liberty,$(basename $@),LL_MODEL=$< LL_MODE=$(firstword $(subst _, ,$*)))
@@ -352,18 +357,21 @@ $(FLOW_VIEWS)/check/sdc_%.verdict: $(FLOW_VIEWS)/ll_port_%.sdc $(FLOW_VIEWS)/ll_
 $(FLOW_VIEWS)/check/spef_%.verdict: $(FLOW_VIEWS)/ll_port_%.spef $(FLOW_VIEWS)/ll_port.v
 	$(call read-back,spef,$(basename $@),$(VIEW_NETLIST) LL_SPEF=$<)
 
-# The read-back must fail on a model cut off halfway and on constraints
-# that name a missing port
+# The read-back must fail on a model cut off halfway, on constraints that
+# name a missing port and on the layout tool's abstract, which closes the
+# keep-out as release 1.0 did
 VIEW_BAD = $(FLOW_BUILD)/tests/views_bad
 test-views-check: $(FLOW_VIEWS)/ll_port_full_SS.lib $(FLOW_VIEWS)/ll_port.v $(FLOW_VIEWS)/ll_port.lef
 	rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
 	head -n $$(( $$(wc -l < $<) / 2 )) $< > $(VIEW_BAD)/ll_port_full_SS.lib
 	$(call read-back,liberty,$(VIEW_BAD)/liberty_cut,LL_MODEL=$(VIEW_BAD)/ll_port_full_SS.lib LL_MODE=full)
 	$(call read-back,sdc,$(VIEW_BAD)/sdc_missing_port,$(VIEW_NETLIST) LL_SDC=$(LL_PORT_ROOT)/tests/cases/views_missing_port.sdc)
+	$(call read-back,abstract,$(VIEW_BAD)/abstract_closed,LL_LEF=$(VIEW_OCCUPIED) LL_NETLIST=$(FLOW_VIEWS)/ll_port.v LL_DB=$(FINAL_ODB))
 	cat $(VIEW_BAD)/*.verdict
 	grep -q '^FAIL ' $(VIEW_BAD)/liberty_cut.verdict
 	grep -q '^FAIL ' $(VIEW_BAD)/sdc_missing_port.verdict
-	echo "the read-back failed on both bad views, as it must"
+	grep -q '^FAIL .*over the keep-out.*in the corridor other than straps' $(VIEW_BAD)/abstract_closed.verdict
+	echo "the read-back failed on all three bad views, as it must"
 
 define newline
 

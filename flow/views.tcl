@@ -38,7 +38,7 @@ switch -- $view {
     exit
   }
   lef {
-    write_abstract_lef -bloat_occupied_layers $out/ll_port.lef
+    source $root/flow/abstract.tcl
     exit
   }
   spef {

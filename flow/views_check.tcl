@@ -98,6 +98,113 @@ if {$check eq "liberty"} {
 }
 
 # -----------------------------------------------------------------------------
+# Keep-out and corridor of the final layout
+# -----------------------------------------------------------------------------
+
+proc corners {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# The overlap of two boxes, empty where they share no area
+proc clip {box region} {
+  lassign $box x0 y0 x1 y1
+  lassign $region rx0 ry0 rx1 ry1
+  set x0 [expr {max($x0, $rx0)}]
+  set y0 [expr {max($y0, $ry0)}]
+  set x1 [expr {min($x1, $rx1)}]
+  set y1 [expr {min($y1, $ry1)}]
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    return {}
+  }
+  list $x0 $y0 $x1 $y1
+}
+
+proc inside_any {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach outer $boxes {
+    lassign $outer ox0 oy0 ox1 oy1
+    if {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc microns {box} {
+  join [lmap value $box { regsub {\.?0+$} [format %.3f [expr {double($value) / $::dbu}]] {} }]
+}
+
+# The layout's boxes are taken relative to its die and scaled to the
+# abstract's units once it is read. The straps are the supply shapes, vias
+# included, and those of the layer above the keep-out's top layer cross it
+# as the monitor's supply.
+set opening {}
+if {$check eq "abstract"} {
+  read_db $::env(LL_DB)
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  proc local {box} {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - [$::die xMin]}] [expr {$y0 - [$::die yMin]}] [expr {$x1 - [$::die xMin]}] [expr {$y1 - [$::die yMin]}]
+  }
+
+  set keepout [lmap blockage [$block getBlockages] {
+    expr {[$blockage isSoft] ? [continue] : [corners [$blockage getBBox]]}
+  }]
+  set keepout_layers {}
+  set corridor_layers {}
+  set corridor {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {[llength $keepout] == 1 && [corners $box] eq [lindex $keepout 0]} {
+      lappend keepout_layers $layer
+    } elseif {[$box xMin] == [$die xMin]} {
+      lappend corridor_layers $layer
+      if {$corridor eq "" || [$box dx] > [lindex $corridor 2] - [lindex $corridor 0]} {
+        set corridor [corners $box]
+      }
+    }
+  }
+  set corridor_layers [lsort -unique $corridor_layers]
+
+  if {[llength $keepout] == 1 && [llength $keepout_layers] && $corridor ne ""} {
+    set keepout  [local [lindex $keepout 0]]
+    set corridor [local $corridor]
+    set top [lindex [lsort -integer [lmap layer $keepout_layers { [$tech findLayer $layer] getRoutingLevel }]] end]
+    set strap_layer [[$tech findRoutingLayer [expr {$top + 1}]] getName]
+    set straps [dict create]
+    set supply [dict create VDD {} VSS {}]
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          set parts [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+          foreach part $parts {
+            set layer [[$part getTechLayer] getName]
+            set shape [local [corners $part]]
+            if {$layer in $corridor_layers && [set piece [clip $shape $corridor]] ne ""} {
+              dict lappend straps $layer $piece
+            }
+            if {![$box isVia] && $layer eq $strap_layer && [$box getWireShapeType] eq "STRIPE"
+                && [set piece [clip $shape $keepout]] ne ""} {
+              dict lappend supply $net_name $piece
+            }
+          }
+        }
+      }
+    }
+    set opening [dict create keepout $keepout keepout_layers $keepout_layers corridor $corridor \
+      corridor_layers $corridor_layers straps $straps strap_layer $strap_layer supply $supply dbu $dbu]
+  } else {
+    set opening [dict create fault "the layout has no keep-out or no corridor (hard placement blockages\
+      [llength $keepout], keep-out layers '$keepout_layers', corridor '[microns $corridor]')"]
+  }
+  ord::clear
+}
+
+# -----------------------------------------------------------------------------
 # Netlist with the kit, the abstract and the corner's libraries
 # -----------------------------------------------------------------------------
 
@@ -107,11 +214,12 @@ foreach lef $::env(LL_LEFS) {
 foreach file $::env(LL_LIBS) {
   read_liberty $file
 }
+set faults {}
 if {$check eq "abstract"} {
-  read_lef $::env(LL_LEF)
+  set faults [quiet [list read_lef $::env(LL_LEF)]]
 }
 set netlist $::env(LL_NETLIST)
-set faults [quiet [list read_verilog $netlist]]
+lappend faults {*}[quiet [list read_verilog $netlist]]
 lappend faults {*}[quiet {link_design ll_port}]
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -158,8 +266,126 @@ switch -- $check {
     if {[llength $untimed]} {
       lappend faults "[llength $untimed] cells without Liberty, first [lindex $untimed 0]"
     }
+
+    # The keep-out, open on its layers, and the corridor, open on its own
+    # but for the straps, which the abstract must show
+    if {[dict exists $opening fault]} {
+      verdict $name [concat $faults [list [dict get $opening fault]]] ""
+    }
+    set scale [expr {double([[ord::get_db_tech] getDbUnitsPerMicron]) / [dict get $opening dbu]}]
+    proc scaled {box} {
+      lmap value $box { expr {round($value * $::scale)} }
+    }
+    set keepout  [scaled [dict get $opening keepout]]
+    set corridor [scaled [dict get $opening corridor]]
+    set strap_layer [dict get $opening strap_layer]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    set shown [dict create]
+    foreach box [$master getObstructions] {
+      set layer [expr {[$box getTechLayer] eq "NULL" ? "" : [[$box getTechLayer] getName]}]
+      dict lappend shown $layer [list obstruction [corners $box]]
+    }
+    set terms [dict create]
+    foreach term [$master getMTerms] {
+      foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+          set layer [expr {[$box getTechLayer] eq "NULL" ? "" : [[$box getTechLayer] getName]}]
+          dict lappend shown $layer [list [$term getName] [corners $box]]
+          dict lappend terms [$term getName] $layer [corners $box]
+        }
+      }
+    }
+
+    foreach layer [dict get $opening keepout_layers] {
+      set over {}
+      if {[dict exists $shown $layer]} {
+        foreach item [dict get $shown $layer] {
+          lassign $item owner box
+          if {[clip $box $keepout] ne ""} {
+            lappend over "$owner ([microns $box])"
+          }
+        }
+      }
+      if {[llength $over]} {
+        lappend faults "$layer shapes over the keep-out: [llength $over], first [lindex $over 0]"
+      }
+    }
+
+    set strap_count 0
+    foreach layer [dict get $opening corridor_layers] {
+      set straps [lmap box [expr {[dict exists $opening straps $layer] ? [dict get $opening straps $layer] : {}}] {
+        scaled $box
+      }]
+      incr strap_count [llength $straps]
+      set items [expr {[dict exists $shown $layer] ? [dict get $shown $layer] : {}}]
+      set over {}
+      set cover {}
+      foreach item $items {
+        lassign $item owner box
+        set part [clip $box $corridor]
+        if {$part eq ""} {
+          continue
+        }
+        lappend cover $part
+        if {$owner eq "obstruction" && ![inside_any $part $straps]} {
+          lappend over "([microns $part])"
+        }
+      }
+      if {[llength $over]} {
+        lappend faults "$layer obstructions in the corridor other than straps: [llength $over], first [lindex $over 0]"
+      }
+      set hidden [lmap strap $straps { expr {[inside_any $strap $cover] ? [continue] : "([microns $strap])"} }]
+      if {[llength $hidden]} {
+        lappend faults "$layer straps in the corridor missing from the abstract: [llength $hidden], first [lindex $hidden 0]"
+      }
+    }
+
+    # The straps over the keep-out are their net's ports, free of obstruction
+    set supply_count 0
+    set obstructions [lmap item [expr {[dict exists $shown $strap_layer] ? [dict get $shown $strap_layer] : {}}] {
+      expr {[lindex $item 0] eq "obstruction" ? [lindex $item 1] : [continue]}
+    }]
+    dict for {net_name straps} [dict get $opening supply] {
+      set own {}
+      if {[dict exists $terms $net_name]} {
+        foreach {layer box} [dict get $terms $net_name] {
+          if {$layer eq $strap_layer} {
+            lappend own $box
+          }
+        }
+      }
+      set missing {}
+      set covered {}
+      foreach strap $straps {
+        set strap [scaled $strap]
+        incr supply_count
+        if {![inside_any $strap $own]} {
+          lappend missing "([microns $strap])"
+        }
+        foreach box $obstructions {
+          if {[clip $box $strap] ne ""} {
+            lappend covered "([microns $strap])"
+            break
+          }
+        }
+      }
+      if {![llength $straps]} {
+        lappend faults "no $net_name strap on $strap_layer crosses the keep-out"
+      }
+      if {[llength $missing]} {
+        lappend faults "$net_name straps over the keep-out without a $net_name port on $strap_layer: [llength $missing], first [lindex $missing 0]"
+      }
+      if {[llength $covered]} {
+        lappend faults "$net_name straps over the keep-out under an obstruction: [llength $covered], first [lindex $covered 0]"
+      }
+    }
+
     verdict $name $faults "linked with the kit's LEF and SS Liberty, [llength $cells] cells,\
-      $ports ports matching [dict size $pins] signal pins by name and direction"
+      $ports ports matching [dict size $pins] signal pins by name and direction;\
+      keep-out ([microns $keepout]) open on [join [dict get $opening keepout_layers] {, }],\
+      corridor ([microns $corridor]) open on [join [dict get $opening corridor_layers] {, }] but for $strap_count supply shapes,\
+      $supply_count supply ports on $strap_layer over the keep-out"
   }
   sdc {
     set sdc $::env(LL_SDC)
