@@ -167,3 +167,19 @@ test-clock-tree: eco
 	  && { echo "the clock-tree check passed in the open timer"; exit 1; } || true
 	grep -E "^FAIL scan_clk reaches [0-9]+ register clock pins with no arrival" $(BUILD)/clock_tree_open_timer.log
 	echo "the clock-tree check failed on the sinks without an arrival, as it must"
+
+# -----------------------------------------------------------------------------
+# Exceptions table of the specification
+# -----------------------------------------------------------------------------
+.PHONY: exceptions-table test-exceptions-table
+
+# SIGNOFF_OUT is a sign-off folder that ran the exceptions and constrained checks
+exceptions-table:
+	$(if $(SIGNOFF_OUT),,$(error give SIGNOFF_OUT=<sign-off out folder>))
+	python3 scripts/exceptions_table.py $(SIGNOFF_OUT) --into doc/spec.rst
+
+# A report that lacks the exceptions check must be refused with its reason
+test-exceptions-table:
+	@if out=$$(python3 scripts/exceptions_table.py tests/cases/exceptions_no_check 2>&1); then \
+	  echo "FAIL: a report without the exceptions check was accepted"; exit 1; fi; \
+	echo "$$out"; grep -q "has no check 'exceptions'" <<< "$$out"; echo "PASS: refused"
