@@ -75,7 +75,7 @@ where it ran).
 =======  ==========================================  ========  =====  =====  =====  =====  =======  =====
 Trial    Change                                      core_clk  link   apb    scan   macro  Setup    Hold
 =======  ==========================================  ========  =====  =====  =====  =====  =======  =====
-r06      as signed off                               356.3     246.3  184.2  360.8  357.0  +87.8    +10.1
+r06      as signed off                               356.3     246.3  184.2  360.8  361.7  +87.8    +10.1
 r07a     core mux at the centroid                    297.3     246.2  188.9  n/a    fail   n/a      n/a
 r07b     macros on register leaves                   294.7     245.9  188.9  365.4  362.6  +100.6   +8.2
 r07c/e   scan_clk south, a buffer a leg              314.0     259.0  193.7  350.2  364.7  +97.9    +11.8
@@ -92,3 +92,12 @@ record of the closing run.
 Not judged here: the scan_clk figure counts only the 1,984 registers outside
 clock gates, because the timer passes no edge through a gate whose test
 enable is held at 1; sign-off times the gated ones.
+
+Correction
+----------
+
+This record first gave 357.0 ps as the latest macro clock pin of r06, which
+is the latest in full and reduced mode. The shift reading of the check on
+the layout of r06 is later::
+
+  FAIL scan_clk  mode shift    macro u_txq.g_ram[0].u_ram.u_macro/wclk        insertion  361.7 ps  skew with registers   29.7 ps

@@ -45,6 +45,9 @@ Utilization after the scan swap / final  52.7% / 55.8%   52.7% / 55.9%
 Power at SS, workload                    72.6 mW         72.8 mW
 =======================================  ==============  ==============
 
+The scan_clk insertion covers only the 1,984 registers outside clock gates,
+which the open timer gives an arrival in shift.
+
 The own checks on the final layout:
 
 ====================  ======  ==========================================================
@@ -52,12 +55,12 @@ Check                 Result  Figure
 ====================  ======  ==========================================================
 scan flush            pass    16 of 16 chains, 18,975 scan flops
 four-state, RTL       pass    no unknown control output
-four-state, netlist   pass    no unknown control output; scan_out ends with 9 unknown
+four-state, netlist   pass    no unknown control output; scan_out ends with 11 unknown
                               bits, the chain-end flops, which have no reset
 mode switch, RTL      pass    shortest link clock phase 500 ps, 2 rate changes
 mode switch, netlist  pass    the same on the final netlist
 clock trees           pass    figures above, every macro clock pin within the limits
-SLVT share            pass    1.3%
+SLVT share            pass    2.84%, 1,702 of 60,022 cells
 clock gates           pass    every listed bank, 14,937 of 18,987 flops gated
 floorplan             fail    pin_sides (stale rule for scan_clk), 46 of 47 items pass
 ====================  ======  ==========================================================
@@ -92,15 +95,47 @@ outputs (+116.0 ps to fab_rx_vld, +184.4 to +192.3 ps to fab_tx_crd[0], [2],
 leaves them far from critical.
 
 The five worst hold paths at FF in full and reduced mode are header moves
-inside the transmit ingress (+10.5, +11.8 ps), the egress hold register into
+inside the transmit ingress (+10.5, +11.8 ps), the egress wait register into
 fab_rx_hdr (+11.8 ps), the packer into a TX FIFO macro (+11.9 ps) and the
 fab_tx_dat[86] input (+12.3 ps). In shift the worst are the fabric data
 inputs (+10.3 to +11.4 ps, fab_tx_dat[86], [3], [95], fab_tx_hdr[92]) and the
-same ingress move (+10.5 ps). Each is dominated by the launching flop's
-clock to QN, 40 to 64 ps; the flow keeps a 15 ps hold margin at FF and the
-ECO buffers any end under 8 ps, so none was added. More margin would come
-from a larger HOLD_SLACK_MARGIN at the cost of hold buffers.
+same ingress move (+10.5 ps). Each path from a register is dominated by the
+launching flop's clock to QN, 40.7 to 64.0 ps, and each path from a fabric
+input by a clock stage, a core_clk leaf buffer (27.6 ps) in full and reduced
+and the clock mux u_clkgen.u_hi_mux (32.8 ps) in shift. The flow
+keeps a 15 ps hold margin at FF and the ECO buffers any end under 8 ps, so
+none was added. More margin would come from a larger HOLD_SLACK_MARGIN at
+the cost of hold buffers.
 
 Not judged here: the link tree's shift arrivals behind clock gates (the
 timer passes no edge through a gate whose test enable is held at 1, see
 r07), which sign-off times.
+
+Correction
+----------
+
+This record first gave the SLVT share as 1.3%, carried over from the layout
+of r06 (``PASS: SLVT 1.31 % of 60363 cells``). The check of this run
+(build/signoff/own/vt-share.log) reads::
+
+  PASS: SLVT 2.84 % of 60022 cells, limit 32.0 %
+
+It first gave 9 unknown scan_out bits, the count of an earlier four-state
+run on the layout of r06. The run on this layout
+(build/signoff/own/xprop-final.log) reads::
+
+  note: scan_out 111xxxxx0xxxxxx1 at the end, 11 unknown bits (test data)
+
+It first said that every worst hold path is dominated by the launching
+flop's clock to QN and named the egress hold register. The worst-path list
+of this run (build/signoff/own/worst_paths.txt) starts that path at
+u_rx_egress.g_wait[1].header0[14], and gives the fabric inputs' largest
+stage as clkbuf_leaf_0__019506_ (27.6 ps) in full and reduced and
+u_clkgen.u_hi_mux.u_ao22 (32.8 ps) in shift.
+
+The scan_clk figure of 320.0 ps, and the 360.8 ps of r06, count only the
+registers that have an arrival in shift. The clock-tree log of this run
+(build/signoff/own/clock-tree.log) reads::
+
+  PASS scan_clk  mode shift    sinks   1984  insertion  320.0 ps (mean  310.3)  skew   26.2 ps
+  note: scan_clk reaches 16999 register clock pins with no arrival in shift
