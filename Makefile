@@ -113,6 +113,7 @@ check-own:
 	python3 scripts/vt_share.py $(NETLIST) 32
 	! python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v 32
 	! python3 scripts/clock_gate_coverage.py tests/cases/clock_gate_ungated.v tests/cases/clock_gate_ungated.banks
+	$(MAKE) --no-print-directory test-exceptions-table
 
 # clock-gate coverage of the queue and buffer banks, after the clock tree
 .PHONY: clock-gates

@@ -1315,6 +1315,81 @@ points stand for the node controller's bumps, which is an assumption about the
 top level. The static drop must not exceed 3% per rail (18.9 mV at 0.63 V) at
 SS, with 1.5 mW per macro.
 
+Spare cells
+-----------
+
+Spare cells let a logic fix after tape-out be made in the metal layers alone.
+They are placed in 24 groups of 20, 480 spares in all, which is 1% of the
+48,478 synthesized cells. A fix of a few gates and a flop can then be built
+from one group. Every cell lies within 45 um of a group, and 95% of them
+within 23 um. The groups are inserted after global placement and legalized
+with the other cells. They add 61 um2, 0.25% of the core, and the utilization
+figures count them.
+
+Each group holds the RVT cells listed below. The \*xp\* and \*x1p\* cells are
+dont-use in the flow, so the mux is an AO22x1 with a spare inverter on its
+select.
+
+=========  =========  ======  ====================================================
+Cell       Per group  In all  Use
+=========  =========  ======  ====================================================
+INVx2      3          72      polarity fixes, and the select inverter of a mux
+BUFx2      2          48      drive or delay on a rerouted net
+NAND2x1    2          48      a qualifier or enable added to a term
+NOR2x1     2          48      the same in the other polarity
+NAND3x1    1          24      a three-input qualifier in one stage
+NOR3x1     1          24      the same in the other polarity
+AOI22x1    1          24      two-level logic in one stage
+OAI22x1    1          24      two-level logic in one stage
+AO22x1     1          24      a 2:1 mux, with one of the inverters
+XOR2x1     1          24      a parity, CRC or compare term
+OR4x1      1          24      a wider condition, such as error flags
+SDFHx1     2          48      a new register or pipeline stage (see below)
+TIEHIx1    1          24      a new constant 1
+TIELOx1    1          24      a new constant 0
+=========  =========  ======  ====================================================
+
+The third inverter leaves two free once a mux is built. The kit has no scan
+flop with a reset, and the design's resets are synchronous, so a spare
+AND-type gate in front of an SDFHx1 serves as its reset.
+
+Spares are placed by a clustering of the placed cells in which the cells of
+the arbiter and packer (u_tx_arb, u_tx_pack), the transmit and receive link
+(u_tx_link, u_rx_link), the ordering table (u_hot) and APB (u_apb) weigh six
+times as much as the others. Half the groups therefore lie among the control
+logic. A group centre is kept 3 um from the macros, the keep-out and the core
+edge and 12 um from other centres, and it lies within 4 um of a register or
+clock gate on the root net of its domain. Each spare must lie within 4 um of
+its centre on the final layout.
+
+A spare is named spare_gNN_xXXXyYYY_KIND_I, with NN the group number from
+south to north, XXX and YYY the group centre in whole um, KIND the cell name
+in lower case without its size (nand2, sdfh) and I its number within the kind
+from 1, for example spare_g07_x087y051_nand2_1. The group's tie cell is
+spare_gNN_xXXXyYYY_tie, and its net has the suffix _tie_net.
+
+Every group has a TIELOx1 of its own that ties every input of its spares
+low, 43 pins with the flops' D, SI and SE. Neither the SDC nor the kit's
+Liberty limits fanout, and a tie output has no timing arc, so the tie is not
+split. The combinational spares, the ties and the tie nets are dont_touch, so
+that repair and sizing leave them as they are.
+
+The spare flops are left free of dont_touch, because the clock tree stage
+must connect them and the tree builder skips a dont_touch flop. After global
+placement the clock pin of each is on the root net of the domain whose scan
+flops surround the group, never behind a clock gate. That is the output of
+the core or apb scan mux, or the output of the OR cell of the link clock mux.
+The tree builder then sets them aside like the macro clock pins, and each is
+connected afterwards to the nearest leaf buffer of that domain that drives
+registers, one sink more on that leaf. With the 48 spare flops among its
+sinks the tree builder grew the core tree by a level, which put every core
+register about 23 ps later and scan_clk's macro clock pins over 350 ps in
+shift. D, SI and SE are tied low by the group's tie, and the flops stay off
+the scan chains. On a chain a spare flop would drive the next flop's SI, and
+the proof of the placed netlist against synthesis, which pairs registers by
+name, finds no partner for it. The floorplan check counts the spare flops
+apart from the chains, and no sign-off allowance is needed for them.
+
 Scan
 ====
 

@@ -70,6 +70,29 @@ export PLACE_DENSITY       = 0.62
 export PNR_SEED            = 1
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Groups of 20 after global placement, each with a TIELO of its own. The
+# third INVx2 leaves two free inverters once the AO22 and one of them make
+# a mux. Control cells weigh six times as much as others in the placement
+# of the groups. Each group stands within 4 um of a register or clock gate
+# on its domain's root net, because spare flops amid gated registers alone
+# became the core tree's latest sinks, 20 ps behind the mean.
+export POST_GLOBAL_PLACE_TCL   = $(LL_PORT_ROOT)/flow/spares.tcl
+export LL_SPARE_GROUPS         = 24
+export LL_SPARE_MIX            = INVx2 3 BUFx2 2 NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1 AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1 OR4x1 1 SDFHx1 2 TIEHIx1 1 TIELOx1 1
+export LL_SPARE_FLAVOUR        = _ASAP7_75t_R
+export LL_SPARE_TIE            = TIELOx1
+export LL_SPARE_CONTROL        = u_tx_arb u_tx_pack u_tx_link u_rx_link u_hot u_apb
+export LL_SPARE_CONTROL_WEIGHT = 6
+export LL_SPARE_MARGIN         = 3.0
+export LL_SPARE_ROWS           = 4
+export LL_SPARE_REACH          = 4.0
+export LL_SPARE_CLOCK_REACH    = 4.0
+export LL_SPARE_SPACING        = 12.0
+
+# -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 

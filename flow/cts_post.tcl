@@ -46,13 +46,41 @@ proc leaf_buffers {block root} {
 }
 
 set leaves [dict create]
-foreach entry $::ll_macro_clocks {
-  set root [lindex $entry 2]
+foreach entry [concat $::ll_macro_clocks $::ll_spare_clocks] {
+  set root [lindex $entry end]
   if {![dict exists $leaves $root]} {
     dict set leaves $root [leaf_buffers $block $root]
   }
 }
 
+proc nearest_leaf {leaves x y} {
+  set best {}
+  foreach leaf $leaves {
+    lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  lindex $best 1
+}
+
+# -----------------------------------------------------------------------------
+# Spare flops
+# -----------------------------------------------------------------------------
+
+# Each spare flop joins the registers of the nearest leaf buffer of its
+# domain, one sink more on that leaf
+foreach entry $::ll_spare_clocks {
+  lassign $entry inst_name root
+  set iterm [[$block findInst $inst_name] findITerm CLK]
+  set box   [[$block findInst $inst_name] getBBox]
+  set leaf  [nearest_leaf [dict get $leaves $root] [$box xCenter] [$box yCenter]]
+  $iterm connect [[$leaf findITerm Y] getNet]
+}
+puts "clock tree: [llength $::ll_spare_clocks] spare flops on leaves of their trees"
+
+# Macro pins, each through a buffer of its own
 set macro_count 0
 foreach entry $::ll_macro_clocks {
   lassign $entry inst_name pin_name root
@@ -60,15 +88,7 @@ foreach entry $::ll_macro_clocks {
   set iterm [$inst findITerm $pin_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
 
-  set best {}
-  foreach leaf [dict get $leaves $root] {
-    lassign [[$leaf findITerm Y] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $leaf]
-    }
-  }
-  set leaf [lindex $best 1]
+  set leaf [nearest_leaf [dict get $leaves $root] $pin_x $pin_y]
 
   # Outside the macro's pin edge, level with the pin. The pin loads 25 fF,
   # so its buffer is the tree's strongest.

@@ -25,6 +25,20 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $::ll_macro_clocks] macro clock pins set aside"
 
+# Spare flops are set aside too and hung on a leaf of their domain's tree
+# afterwards, so that the tree builder sees the sinks of the design alone.
+# With them among its sinks it grew the core tree by a level, 23 ps later
+# at every register.
+set ::ll_spare_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match {spare_g*_sdfh_*} [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend ::ll_spare_clocks [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $::ll_spare_clocks] spare flop clock pins set aside"
+
 # -----------------------------------------------------------------------------
 # Core clock root
 # -----------------------------------------------------------------------------

@@ -57,7 +57,7 @@ $(eval $(call content-stamp,synth,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)
 $(eval $(call content-stamp,floorplan,$(NETLIST) $(FLOW_SHARED) \
   $(addprefix $(LL_PORT_ROOT)/flow/,size.tcl floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl pdn_feeds.tcl monitor.tcl layer_rc.tcl),\
   $(FLOW_STAMPS)/synth.done))
-$(eval $(call content-stamp,place,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,pins.tcl scan_stitch.tcl)))
+$(eval $(call content-stamp,place,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,pins.tcl scan_stitch.tcl spares.tcl)))
 $(eval $(call content-stamp,cts,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_reorder.tcl)))
 $(eval $(call content-stamp,route,$(FLOW_SHARED) $(LL_PORT_ROOT)/tools/route_repair.tcl))
 $(eval $(call content-stamp,final,$(FLOW_SHARED) $(LL_PORT_ROOT)/flow/layer_rc.tcl))
@@ -418,6 +418,25 @@ test-check-floorplan:
 	grep -q "^FAIL keepout:" $(FLOW_BUILD)/tests/floorplan_bad.log
 	grep -q "^FAIL macro_pins: u_txq" $(FLOW_BUILD)/tests/floorplan_bad.log
 	echo "check_floorplan failed on the bad floorplan, as it must"
+
+# The spare section must fail on a copy of the layout that lacks one spare
+# and has another resized
+.PHONY: test-check-spares
+SPARES_BAD    = $(FLOW_BUILD)/tests/spares_bad
+SPARES_BAD_DB = $(SPARES_BAD)/ll_port.odb
+test-check-spares: $(FLOW_STAMPS)/place.done
+	mkdir -p $(SPARES_BAD)
+	CHECK_DB=$(CHECK_DB) CHECK_LEFS="$(FLOW_LEFS)" BAD_DB=$(SPARES_BAD_DB) \
+	$(call layout-script,$(LL_PORT_ROOT)/tests/cases/spares_bad/spares_bad.tcl,$(SPARES_BAD)/edit.log)
+	grep "^spares_bad:" $(SPARES_BAD)/edit.log
+	if CHECK_DB=$(SPARES_BAD_DB) CHECK_CONFIG=$(LL_PORT_ROOT)/flow/config.mk CHECK_UTILIZATION="" \
+	   CHECK_SDC=$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(FLOW_SS_LIBS)" \
+	   $(PNR_EXE) -threads 1 -no_init -exit $(LL_PORT_ROOT)/scripts/check_floorplan.tcl > $(SPARES_BAD)/check.log 2>&1; \
+	then echo "check_floorplan passed a layout with a spare missing and one resized"; false; fi
+	grep "^FAIL spare" $(SPARES_BAD)/check.log
+	grep -q "^FAIL spare_mix: .*has 1 nand2 of 2" $(SPARES_BAD)/check.log
+	grep -q "^FAIL spare_mix: .*_inv_1 is INVx3_ASAP7_75t_R" $(SPARES_BAD)/check.log
+	echo "check_floorplan failed on the bad spares, as it must"
 
 PLACED_DIR     = $(FLOW_BUILD)/placed
 PLACED_DEF     = $(PLACED_DIR)/ll_port.def

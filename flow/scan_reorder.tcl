@@ -125,7 +125,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![is_repeater $inst]} {
+    if {![is_repeater $inst] || [$inst isDoNotTouch]} {
       continue
     }
     set out [[$inst findITerm Y] getNet]

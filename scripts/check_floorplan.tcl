@@ -400,13 +400,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   result $ok scan_chain_$chain "[llength $flops] flops in [join $domains {, }], ends on $last into $ends"
   incr stitched [llength $flops]
 }
+# Spare flops stay off the chains, with their scan pins tied (see below)
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match {SDF*} [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
-result [expr {$stitched == $scan_flops}] scan_coverage "$stitched of $scan_flops scan flops on a chain"
+result [expr {$stitched == $scan_flops}] scan_coverage \
+  "$stitched of $scan_flops scan flops on a chain, $spare_flops spare flops off the chains"
 
 # The port and every buffer of the scan_en tree drive 64 pins at most
 set scan_en [[$block findBTerm scan_en] getNet]
@@ -433,6 +440,129 @@ while {[llength $queue]} {
   set widest [expr {max($widest, $loads)}]
 }
 result [expr {$widest <= 64}] scan_en_tree "the widest net of the scan_en tree drives $widest pins"
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Groups by name, spare_gNN_xXXXyYYY_KIND_I, each with its tie as _tie
+set flavour [dict get $settings LL_SPARE_FLAVOUR]
+set reach   [expr {round([dict get $settings LL_SPARE_REACH] * $dbu)}]
+set wanted  [dict create]
+foreach {cell count} [dict get $settings LL_SPARE_MIX] {
+  dict set wanted [string tolower [regsub {x[0-9p]+$} $cell {}]] [list $cell$flavour $count]
+}
+set tie_master [dict get $settings LL_SPARE_TIE]$flavour
+
+set groups [dict create]
+set misnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {[regexp {^spare_g(\d\d)_x(\d{3})y(\d{3})_(?:(tie)|([a-z0-9]+)_(\d+))$} $name -> group x y tie kind index]} {
+    dict lappend groups $group [list $inst [expr {[scan $x %d] * $dbu}] [expr {[scan $y %d] * $dbu}] [expr {$tie ne "" ? "tie" : $kind}] $index]
+  } else {
+    lappend misnamed $name
+  }
+}
+result [expr {[dict size $groups] == [dict get $settings LL_SPARE_GROUPS] && [llength $misnamed] == 0}] spare_groups \
+  "[dict size $groups] groups of [dict get $settings LL_SPARE_GROUPS], [llength $misnamed] other spare names [lrange $misnamed 0 4]"
+
+# Each group: the mix at its own sizes, the tie driving every input but the
+# flops' clock, every cell near the centre, flops clocked without a clock
+# gate
+proc clock_gated {net} {
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set mix_faults   {}
+set tie_faults   {}
+set place_faults {}
+set flop_faults  {}
+set spare_total  0
+dict for {group members} $groups {
+  set counts [dict create]
+  set tie_net NULL
+  foreach member $members {
+    lassign $member inst x y kind index
+    if {$kind eq "tie"} {
+      if {[[$inst getMaster] getName] ne $tie_master} {
+        lappend mix_faults "[$inst getName] is [[$inst getMaster] getName]"
+      }
+      set tie_net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] { $iterm isOutputSignal }] 1]] getNet]
+    }
+  }
+  foreach member $members {
+    lassign $member inst x y kind index
+    set name [$inst getName]
+    lassign [$inst getLocation] cell_x cell_y
+    if {abs($cell_x - $x) > $reach || abs($cell_y - $y) > $reach} {
+      lappend place_faults "$name at ([um $cell_x] [um $cell_y])"
+    }
+    if {$kind eq "tie"} {
+      continue
+    }
+    incr spare_total
+    dict incr counts $kind
+    if {![dict exists $wanted $kind]} {
+      lappend mix_faults "$name of no listed kind"
+      continue
+    }
+    lassign [dict get $wanted $kind] master count
+    if {[[$inst getMaster] getName] ne $master || $index < 1 || $index > $count} {
+      lappend mix_faults "$name is [[$inst getMaster] getName]"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $pin eq "CLK"} {
+        continue
+      }
+      if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+        lappend tie_faults "$name/$pin"
+      }
+    }
+    if {$kind eq "sdfh"} {
+      set clock [[$inst findITerm CLK] getNet]
+      if {![dict exists $domain_of $name] || [clock_gated $clock]} {
+        lappend flop_faults "$name on [expr {$clock eq "NULL" ? "no net" : [$clock getName]}]"
+      }
+    }
+  }
+  dict for {kind entry} $wanted {
+    set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if {$found != [lindex $entry 1]} {
+      lappend mix_faults "group $group has $found $kind of [lindex $entry 1]"
+    }
+  }
+  if {$tie_net eq "NULL"} {
+    lappend tie_faults "group $group has no tie"
+  } else {
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match "spare_g${group}_*" [[$iterm getInst] getName]]} {
+        lappend tie_faults "[$tie_net getName] reaches [[$iterm getInst] getName]"
+      }
+    }
+  }
+}
+result [expr {[llength $mix_faults] == 0}] spare_mix "$spare_total spares, [llength $mix_faults] faults [lrange $mix_faults 0 4]"
+result [expr {[llength $tie_faults] == 0}] spare_ties "[llength $tie_faults] inputs off their group's tie [lrange $tie_faults 0 4]"
+result [expr {[llength $place_faults] == 0}] spare_places \
+  "[llength $place_faults] cells over [um $reach] um from their centre [lrange $place_faults 0 4]"
+result [expr {[llength $flop_faults] == 0}] spare_flops \
+  "[llength $flop_faults] spare flops unclocked or behind a clock gate [lrange $flop_faults 0 4]"
 
 # -----------------------------------------------------------------------------
 # Layers

@@ -10,10 +10,10 @@ cd "$(dirname "$0")/.."
 make -f flow/flow.mk synth place
 
 # Constraints, macros and supplies, then the floorplan and scan targets, and
-# the floorplan check on its known bad case
+# the floorplan check on its known bad cases, the spares among them
 make -f flow/flow.mk check-placed
 make -f flow/flow.mk check-floorplan
-make -f flow/flow.mk test-check-floorplan test-check-placed
+make -f flow/flow.mk test-check-floorplan test-check-placed test-check-spares
 
 # The placed netlist against the RTL
 make -f flow/flow.mk equivalence EQUIV_BUDGET=420
