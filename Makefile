@@ -15,6 +15,7 @@ all: gds
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off

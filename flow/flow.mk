@@ -399,7 +399,7 @@ CHECK_LOG   ?= $(FLOW_LOGS)/check_floorplan.log
 CHECK_UTILIZATION ?= $(FLOW_UTILIZATION)
 check-floorplan: $(FLOW_STAMPS)/place.done
 	mkdir -p $(dir $(CHECK_LOG))
-	CHECK_DB=$(CHECK_DB) CHECK_CONFIG=$(LL_PORT_ROOT)/flow/config.mk \
+	CHECK_DB=$(CHECK_DB) CHECK_CONFIG=$(LL_PORT_ROOT)/flow/config.mk CHECK_SPARES_USED=$(CHECK_SPARES_USED) \
 	CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_SDC=$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc \
 	CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(FLOW_SS_LIBS)" \
 	$(call layout-script,$(LL_PORT_ROOT)/scripts/check_floorplan.tcl,$(CHECK_LOG))

@@ -400,12 +400,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   result $ok scan_chain_$chain "[llength $flops] flops in [join $domains {, }], ends on $last into $ends"
   incr stitched [llength $flops]
 }
+# After a functional ECO, CHECK_SPARES_USED lists each spare that it used as
+# "SPARE NAME", NAME being the register that a spare flop became. A used
+# spare is counted in its group, and its inputs and clock are the ECO's.
+set used [dict create]
+set renamed [dict create]
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  set handle [open $::env(CHECK_SPARES_USED)]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} {
+      lassign $line spare current
+      dict set used $spare $current
+      if {$current ne $spare} {
+        dict set renamed [string map {\\ {}} $current] $spare
+      }
+    }
+  }
+  close $handle
+}
+
 # Spare flops stay off the chains, with their scan pins tied (see below)
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match {SDF*} [[$inst getMaster] getName]]} {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] || [dict exists $renamed [string map {\\ {}} [$inst getName]]]} {
       incr spare_flops
     } else {
       incr scan_flops
@@ -458,11 +477,13 @@ set groups [dict create]
 set misnamed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match spare_* $name]} {
+  if {[dict exists $renamed [string map {\\ {}} $name]]} {
+    set name [dict get $renamed [string map {\\ {}} $name]]
+  } elseif {![string match spare_* $name]} {
     continue
   }
   if {[regexp {^spare_g(\d\d)_x(\d{3})y(\d{3})_(?:(tie)|([a-z0-9]+)_(\d+))$} $name -> group x y tie kind index]} {
-    dict lappend groups $group [list $inst [expr {[scan $x %d] * $dbu}] [expr {[scan $y %d] * $dbu}] [expr {$tie ne "" ? "tie" : $kind}] $index]
+    dict lappend groups $group [list $inst [expr {[scan $x %d] * $dbu}] [expr {[scan $y %d] * $dbu}] [expr {$tie ne "" ? "tie" : $kind}] $index $name]
   } else {
     lappend misnamed $name
   }
@@ -506,8 +527,7 @@ dict for {group members} $groups {
     }
   }
   foreach member $members {
-    lassign $member inst x y kind index
-    set name [$inst getName]
+    lassign $member inst x y kind index name
     lassign [$inst getLocation] cell_x cell_y
     if {abs($cell_x - $x) > $reach || abs($cell_y - $y) > $reach} {
       lappend place_faults "$name at ([um $cell_x] [um $cell_y])"
@@ -524,6 +544,9 @@ dict for {group members} $groups {
     lassign [dict get $wanted $kind] master count
     if {[[$inst getMaster] getName] ne $master || $index < 1 || $index > $count} {
       lappend mix_faults "$name is [[$inst getMaster] getName]"
+    }
+    if {[dict exists $used $name]} {
+      continue
     }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
@@ -551,13 +574,18 @@ dict for {group members} $groups {
     lappend tie_faults "group $group has no tie"
   } else {
     foreach iterm [$tie_net getITerms] {
-      if {[$iterm isInputSignal] && ![string match "spare_g${group}_*" [[$iterm getInst] getName]]} {
+      set reached [string map {\\ {}} [[$iterm getInst] getName]]
+      if {[dict exists $renamed $reached]} {
+        set reached [dict get $renamed $reached]
+      }
+      if {[$iterm isInputSignal] && ![string match "spare_g${group}_*" $reached]} {
         lappend tie_faults "[$tie_net getName] reaches [[$iterm getInst] getName]"
       }
     }
   }
 }
-result [expr {[llength $mix_faults] == 0}] spare_mix "$spare_total spares, [llength $mix_faults] faults [lrange $mix_faults 0 4]"
+result [expr {[llength $mix_faults] == 0}] spare_mix \
+  "$spare_total spares, [dict size $used] used by an ECO, [llength $mix_faults] faults [lrange $mix_faults 0 4]"
 result [expr {[llength $tie_faults] == 0}] spare_ties "[llength $tie_faults] inputs off their group's tie [lrange $tie_faults 0 4]"
 result [expr {[llength $place_faults] == 0}] spare_places \
   "[llength $place_faults] cells over [um $reach] um from their centre [lrange $place_faults 0 4]"
