@@ -21,6 +21,7 @@ UNITS = [
     ("ordering table",    0x3a9b48, ["u_hot"]),
     ("link and CRC",      0x8c4fb0, ["u_tx_link", "u_rx_link", "u_crd_xfer"]),
     ("APB registers",     0xd9b526, ["u_apb"]),
+    ("spare cells",       0x101010, ["spare_"]),
     ("clocks and resets", 0xd1303a, ["u_clkgen", "u_rstgen", "clkbuf_"]),
 ]
 CLOCKS   = len(UNITS) - 1

@@ -71,3 +71,15 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 50
+
+# Release 1.1 signed off at +71.7 ps of setup and +12.0 ps of hold. The
+# ECO's new crossing into the reference counts may spend setup down to 20 ps,
+# the 2% of the period that the record allows as noise, and hold may lose
+# 2 ps at most.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
