@@ -2,16 +2,16 @@ name,figure,value
 ll_port,bench_link_util_lo_pct,100
 ll_port,bench_link_util_pct,100
 ll_port,bench_rx_latency_cycles,10
-ll_port,cell_area_um2,11536.7
+ll_port,cell_area_um2,11709.9
 ll_port,core_area_um2,24861.2
 ll_port,die_area_um2,26275.8
 ll_port,excepted_endpoints,18512
 ll_port,exceptions,21
-ll_port,hold_slack_ns,0.010339
+ll_port,hold_slack_ns,0.011969
 ll_port,max_delays_ns,10.51
 ll_port,period_ns,1
-ll_port,power_mw,72.8491
-ll_port,setup_slack_ns,0.069845
+ll_port,power_mw,73.4378
+ll_port,setup_slack_ns,0.071739
 ll_port,synth_cells,48478
 ll_port,timed_endpoints,119009
-ll_port,wire_length_um,558081
+ll_port,wire_length_um,551294

@@ -18,15 +18,26 @@ outlined, routing left out. The RX buffer macros sit north and the TX FIFO
 macros south of the keep-out, with the PHY on the west edge, the fabric on the
 east edge and APB on the north edge.
 
-**Status: signed off.** The release run r09, `make signoff` from a clean
-checkout, gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable) and every own check passes on the
-same final layout (10 of 10). `signoff/pending` is empty. After it,
-`signoff run --release` on the same checkout and layout ended with
+**Status: release 1.1 signed off; release 1.2 (metal ECO) open.** Release
+1.1 (commit db7b66a, tag v1.1, run r11) adds 480 spare cells and opens the
+keep-out in the abstract with a signal corridor for the monitor. Its
+`make signoff-full SIGNOFF_ARGS=--record` and `signoff run --release` on a
+clean checkout ended with
 
     SIGNOFF PASS ll_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The known weaknesses below are listed, not open items.
+and every own check passed on its layout (runs/r11_release_1_1.rst). The
+figures below are still those of r09 unless r11 is named; r11's table holds
+the 1.1 figures.
+
+Release 1.2 stops rst_core_n's counter clear from setting IRQ_STATUS bits,
+as patches in `eco/` applied to a copy of the project and a metal-only ECO on
+1.1's database (`make signoff-eco`). Its run from a clean checkout of 9dcc98c
+used 23 spares, added, moved and resized no cell, and passed 25 sign-off
+checks (frozen, goals, slack, bench, gatesim and DRC among them), but is not
+signed off: four nets of the ECO's route carry no or partial parasitics
+(`parasitics`, and from it `equiv`, `power` and `ir` fail), and the own
+clock-tree item failed on a missing log folder. There is no v1.2 tag.
 
 ## Targets and results
 
@@ -109,7 +120,9 @@ coverage is part of CI.
   42 ns at full rate and about 49 ns at reduced rate (rst_core_n at its
   minimum length; integration notes, section 2.3).
 - rst_core_n alone raises interrupt bits for counters that it clears from a
-  non-zero value, since a counter going back to 0 counts as a change.
+  non-zero value in release 1.1; release 1.2 mends it and is open.
+- scan_clk's insertion in shift is 341.0 ps and its latest macro pin 346.2 ps
+  in 1.1, within 350 ps but over the 335 ps aim (r11).
 - scan_out shows each chain's last flop, which has no reset, so it is unknown
   in a netlist until the first shift or capture. The four-state check counts
   it as test data and prints its unknown bits.
