@@ -39,6 +39,10 @@ while {[gets $file line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue
   }
+  # Words as written: a list read would take the escapes out of names such
+  # as u_apb.link_snap\[54\], and a register renamed so would no longer
+  # match its neighbours in the netlist and the parasitics
+  set line [regexp -all -inline {\S+} $line]
   switch [lindex $line 0] {
     gate {
       set pins {}
