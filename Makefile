@@ -149,7 +149,7 @@ CLOCK_TREE_shift   = scan_clk
 CLOCK_TREE_CORNER ?= SS
 
 clock-tree: eco
-	@status=0; for mode in full reduced shift; do \
+	@mkdir -p $(BUILD); status=0; for mode in full reduced shift; do \
 	  case $$mode in full) clocks="$(CLOCK_TREE_full)";; reduced) clocks="$(CLOCK_TREE_reduced)";; \
 	    *) clocks="$(CLOCK_TREE_shift)";; esac; \
 	  LL_DEF=$(FINAL_DEF) LL_SPEF=$(FINAL_SPEF) LL_MODE=$$mode LL_CORNER=$(CLOCK_TREE_CORNER) \
@@ -163,6 +163,7 @@ clock-tree: eco
 # the check must fail
 .PHONY: test-clock-tree
 test-clock-tree: eco
+	mkdir -p $(BUILD)
 	LL_DEF=$(FINAL_DEF) LL_SPEF=$(FINAL_SPEF) LL_MODE=shift LL_CORNER=SS LL_CLOCKS="$(CLOCK_TREE_shift)" \
 	  LL_MAX_SKEW_PS=80 LL_MAX_LATENCY_PS=350 \
 	  openroad -threads $(TOOL_THREADS) -no_init -exit scripts/clock_tree.tcl > $(BUILD)/clock_tree_open_timer.log 2>&1 \

@@ -144,6 +144,13 @@ eco-check:
 	$(call prove-eco,$(ECO_BUILD)/equivalence,ll_port,$(ECO_SYNTH)/ll_port.v,$(ECO_OUT).v,$(FLOW_SS_LIBS),$(FLOW_CLOCKS)) \
 	  | tee -a $(ECO_FINAL)/eco.rpt
 
+# The hand-off views of the ECO's layout, written and read back as those of
+# the release, in a folder of the ECO's own
+.PHONY: eco-views
+eco-views: $(ECO_STAMPS)/layout.done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_ITEMS_HELD) views \
+	  FINAL_DIR=$(abspath $(ECO_FINAL)) FLOW_VIEWS=$(abspath $(ECO_BUILD))/views FLOW_STAMPS=$(abspath $(ECO_STAMPS))
+
 # -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
