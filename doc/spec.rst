@@ -1205,7 +1205,7 @@ area of its scan cell.
 
 The outline was frozen at RTL freeze (commit f30bef8) from the netlist of
 that commit, and a later netlist is placed in the same die and core. The
-figures below come from the closing run r08 on that outline.
+figures below come from the release run r11 (release 1.1) on that outline.
 
 =================================================  ================
 Item                                               Value
@@ -1214,34 +1214,39 @@ Item                                               Value
 die, width x height                                136.998 um x 191.797 um
 die area (goal 26,150 to 26,400 um2)               26,275.8 um2
 core                                               (2.160, 2.160) to (134.838, 189.540) um
-utilization after the scan swap, at placement      52.7%
-utilization of the final layout                    55.9%
+utilization after the scan swap, at placement      53.0%
+utilization of the final layout                    56.6%
 =================================================  ================
 
 Sizes and margins
 -----------------
 
 The table gives each size and margin of the floorplan and clock plan, the
-reason for it, and the figure that the closing run r08 reached against it.
+reason for it, and the figure that the release run r11 (release 1.1) reached
+against it.
 
 =========================  ==========================  =====================================  ==========================
-Size or margin             Value                       Reason                                 Closing run r08
+Size or margin             Value                       Reason                                 Release run r11
 =========================  ==========================  =====================================  ==========================
-outline                    1.4:1, 52% at placement     the requirements' shape and starting   52.7% after the
+outline                    1.4:1, 52% at placement     the requirements' shape and starting   53.0% after the
                                                        utilization                            scan swap
 macro pin channels         at least 8 um               hold buffers at the macro pins, which  every pin edge open for
                                                        need about 50 ps of hold at FF         8 um
-hold-buffer strips         2.5 um at the west and      input hold buffers for ports with a    hold +10.3 ps at FF
+hold-buffer strips         2.5 um at the west and      input hold buffers for ports with a    hold +12.0 ps at FF
                            east core edges             minimum delay of 0
 M5 / M6 / M7 strap pitch   2.7 / 5.4 / 10.8 um         three M5 straps over each 8.4 um       IR drop 2.34%
                                                        macro, and the drop under 3%
 feed points                16 um pads on M9 at a       the node controller's bumps            see above
                            50 um grid
-tree skew bound            30 ps in the tree builder   the latest register sets insertion,    skew at most 29.1 ps
+tree skew bound            30 ps in the tree builder   the latest register sets insertion,    skew at most 30.4 ps
                                                        so skew is kept well under 80 ps
-insertion aim              335 ps or less              15 ps under the 350 ps limit, so that  core_clk 296.5 ps,
-                                                       placement changes keep it met          scan_clk 320.0 ps
+insertion aim              335 ps or less              15 ps under the 350 ps limit, so that  core_clk 304.7 ps,
+                                                       placement changes keep it met          scan_clk 341.0 ps (a)
 =========================  ==========================  =====================================  ==========================
+
+(a) In shift: over the aim and within the limit. The shift trees are
+balanced to the link tree, whose mean arrival in shift is the latest
+(run r11).
 
 Data flow and placement
 -----------------------
