@@ -172,13 +172,30 @@ test-eco:
 	grep -q "^eco: FAIL the spares cannot make this change as a metal-only ECO" $(ECO_TESTS)/reach.log
 	echo "the ECO stage failed on both bad inputs, as it must"
 
+# The bench's new run for the change (in the apb run) must fail on release
+# 1.1's RTL with the bench patch alone, and pass on the patched copy
+ECO_BENCH      = $(ECO_BUILD)/bench
+ECO_BENCH_MISS = IRQ_STATUS reads
+ECO_CHECKS     = $(MAKE) --no-print-directory -f $(LL_PORT_ROOT)/tests/checks.mk
+
+.PHONY: test-eco-bench
+test-eco-bench: $(ECO_STAMPS)/copy.done
+	rm -rf $(ECO_BENCH) && mkdir -p $(ECO_BENCH)/released
+	git -C $(LL_PORT_ROOT) archive HEAD | tar -x -C $(ECO_BENCH)/released
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_BENCH)/released < $(LL_PORT_ROOT)/eco/bench.patch
+	$(ECO_CHECKS) bench-run-fails BENCH_TEST=apb BENCH_MISS="$(ECO_BENCH_MISS)" \
+	  CHECKS_ROOT=$(abspath $(ECO_BENCH))/released CHECKS_BUILD=$(abspath $(ECO_BENCH))/released_checks
+	$(ECO_CHECKS) bench-run BENCH_TEST=apb CHECKS_ROOT=$(abspath $(ECO_PROJECT)) CHECKS_BUILD=$(abspath $(ECO_BENCH))/patched_checks
+	echo "the change's bench run failed on release 1.1's RTL and passed on the patched RTL, as it must"
+
 # -----------------------------------------------------------------------------
 # Sign-off of the ECO
 # -----------------------------------------------------------------------------
 
 # The whole sign-off of the ECO's layout from signoff/ll_port_eco.toml, then
 # every own check of make signoff on that layout, the RTL checks on the
-# patched copy. Each item runs even when an earlier one fails.
+# patched copy, and the change's bench run on both RTLs. Each item runs even
+# when an earlier one fails.
 ECO_SIGNOFF_CFG  = signoff/ll_port_eco.toml
 ECO_SIGNOFF_ARGS ?=
 ECO_SIGNOFF_LOGS = $(BUILD)/signoff/eco_own
@@ -213,7 +230,7 @@ signoff-eco: $(ECO_STAMPS)/layout.done $(ECO_BUILD)/design.json $(ECO_SPARES_USE
 	@mkdir -p $(ECO_SIGNOFF_LOGS); passed=0; failed=""; \
 	if $(MAKE) --no-print-directory $(ECO_ITEMS_HELD) signoff-eco-full > $(ECO_SIGNOFF_LOGS)/signoff-eco-full.log 2>&1; then \
 	  passed=1; echo "PASS signoff-eco-full"; else failed=" signoff-eco-full"; echo "FAIL signoff-eco-full, see $(ECO_SIGNOFF_LOGS)/signoff-eco-full.log"; fi; \
-	for item in $(filter-out signoff-full,$(SIGNOFF_ITEMS)); do \
+	for item in $(filter-out signoff-full,$(SIGNOFF_ITEMS)) test-eco-bench; do \
 	  if $(MAKE) --no-print-directory $(ECO_ITEMS_HELD) $(ECO_ITEM_VARIABLES) $$item > $(ECO_SIGNOFF_LOGS)/$$item.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$item"; \
 	  else \

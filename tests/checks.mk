@@ -25,6 +25,7 @@ CHECKS_JSON   ?= $(CHECKS_ROOT)/design.json
 CHECKS_RTL    := $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_JSON)"))["files"]))'))
 CHECKS_BENCH  := $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_JSON)"))["bench"]["files"]))'))
 CHECKS_MACROS  = $(CHECKS_ROOT)/tb/fakeregfile_128x64.sv
+CHECKS_TB_TOP := $(shell python3 -c 'import json; print(json.load(open("$(CHECKS_JSON)"))["bench"]["top"])')
 
 # The RTL instantiates RVT cells in its clock and gate wrappers. The kit
 # models RVT alone, so netlists get LVT and SLVT copies under their names.
@@ -179,3 +180,26 @@ test-scanflush: $(CHECKS_CELLS)/cells.f $(SCAN_RUN)/chains.txt
 	$(call file-list,$(SCAN_RUN)/bypass/files.f,$(SCAN_RUN)/bypass.v $(CHECKS_MACROS) $(SCAN_TB))
 	$(call check-simulate-fails,$< $(SCAN_RUN)/bypass/files.f,scanflush_tb,$(SCAN_RUN)/bypass/run.log,\
 	  +chains=$(SCAN_RUN)/chains.txt,15 of 16 chains flushed)
+
+# -----------------------------------------------------------------------------
+# One bench run on the sources under CHECKS_ROOT
+# -----------------------------------------------------------------------------
+
+# BENCH_TEST names the run. bench-run-fails is the bad case: the run must
+# fail with BENCH_MISS in its log.
+BENCH_TEST ?= apb
+BENCH_MISS ?=
+BENCH_RUN   = $(CHECKS_BUILD)/bench_$(BENCH_TEST)
+
+.PHONY: bench-run bench-run-fails
+
+bench-run: $(CHECKS_BUILD)/rtl_cells.f
+	$(call file-list,$(BENCH_RUN)/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH))
+	$(call check-simulate,$< $(BENCH_RUN)/files.f,$(CHECKS_TB_TOP),$(BENCH_RUN)/run.log,+test=$(BENCH_TEST))
+	echo "bench run $(BENCH_TEST) passed on $(CHECKS_ROOT)"
+
+bench-run-fails: $(CHECKS_BUILD)/rtl_cells.f
+	$(if $(BENCH_MISS),,$(error give BENCH_MISS, the message that the run must fail with))
+	$(call file-list,$(BENCH_RUN)/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH))
+	$(call check-simulate-fails,$< $(BENCH_RUN)/files.f,$(CHECKS_TB_TOP),$(BENCH_RUN)/run.log,\
+	  +test=$(BENCH_TEST),$(BENCH_MISS))
