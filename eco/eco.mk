@@ -151,6 +151,14 @@ eco-views: $(ECO_STAMPS)/layout.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_ITEMS_HELD) views \
 	  FINAL_DIR=$(abspath $(ECO_FINAL)) FLOW_VIEWS=$(abspath $(ECO_BUILD))/views FLOW_STAMPS=$(abspath $(ECO_STAMPS))
 
+# The README's picture of the change, doc/figures/eco.png: used spares, gates
+# with moved pins and the wires of every net whose routing differs from 1.1
+.PHONY: eco-picture
+eco-picture: $(ECO_STAMPS)/layout.done
+	$(PYTHON_EXE) $(LL_PORT_ROOT)/scripts/eco_picture.py $(ECO_RELEASE)/ll_port.def $(ECO_OUT).def \
+	  $(LL_PORT_ROOT)/doc/figures/eco.png \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
 # -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
