@@ -20,10 +20,11 @@ SIM_EXE       ?= poppy
 
 # $(call synthesize,OUT_DIR,TOP,SOURCES,SDC)
 # SS libraries of LVT, RVT and SLVT, the macro's last. The stages folder
-# guides equivalence.
+# guides equivalence. The first line may be prefixed with a 'cd' to the
+# project root that the constraints' paths count from; OUT_DIR is then
+# absolute.
 define synthesize
-	mkdir -p $(1)
-	SYNTH_TOP=$(2) SYNTH_SOURCES="$(3)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SIGNOFF_SDC) \
+	mkdir -p $(1) && SYNTH_TOP=$(2) SYNTH_SOURCES="$(3)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SIGNOFF_SDC) \
 	SYNTH_OUT=$(abspath $(1)) SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_VT="LVT RVT SLVT" \
 	$(SYNTH_EXE) $(TOOLS_DIR)synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
