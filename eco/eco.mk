@@ -52,11 +52,16 @@ $(ECO_STAMPS)/copy.done: $(ECO_PATCHES)
 	! find $(ECO_PROJECT) -name '*.rej' | grep .
 	touch $@
 
+# The constraints source their parts by paths from the project's root, so
+# the copy is synthesized from its own root, and any line that synthesis
+# could not run stops the stage
 eco-synth: $(ECO_STAMPS)/synth.done
+$(ECO_STAMPS)/synth.done: TOOLS_DIR := $(abspath $(TOOLS_DIR))/
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/copy.done
 	mkdir -p $(ECO_SYNTH)
 	cd $(ECO_PROJECT) && python3 -c 'import json; print(" ".join("$(abspath $(ECO_PROJECT))/" + f for f in json.load(open("design.json"))["files"]))' > $(abspath $(ECO_SYNTH))/sources.txt
-	$(call synthesize,$(ECO_SYNTH),ll_port,$$(cat $(ECO_SYNTH)/sources.txt),$(abspath $(ECO_PROJECT))/constraints/ll_port_flow.sdc)
+	cd $(ECO_PROJECT) && $(call synthesize,$(abspath $(ECO_SYNTH)),ll_port,$$(cat $(abspath $(ECO_SYNTH))/sources.txt),$(abspath $(ECO_PROJECT))/constraints/ll_port_flow.sdc)
+	$(call synthesis-read-sdc,$(ECO_SYNTH))
 	touch $@
 
 # -----------------------------------------------------------------------------
@@ -164,8 +169,9 @@ eco-picture: $(ECO_STAMPS)/layout.done
 # -----------------------------------------------------------------------------
 
 # The stage must stop on a patch that needs a register kind that no spare
-# has, and on spares out of reach, the latter with the planted change and a
-# reach of 5 um; each run must fail with its own message
+# has, on spares out of reach, the latter with the planted change and a
+# reach of 5 um, each run with its own message, and on a synthesis log with
+# unread constraints
 ECO_TESTS = $(ECO_BUILD)/tests
 ECO_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -178,7 +184,8 @@ test-eco:
 	if $(ECO_MAKE) ECO_BUILD=$(ECO_TESTS)/reach ECO_PATCHES=$(LL_PORT_ROOT)/tests/cases/eco_planted/rtl.patch ECO_REACH=5 \
 	   eco-layout > $(ECO_TESTS)/reach.log 2>&1; then echo "eco: a change with its spares out of reach passed"; false; fi
 	grep -q "^eco: FAIL the spares cannot make this change as a metal-only ECO" $(ECO_TESTS)/reach.log
-	echo "the ECO stage failed on both bad inputs, as it must"
+	if $(call synthesis-read-sdc,$(SYNTH_SDC_UNREAD)); then echo "eco: a synthesis with unread constraints passed"; false; fi
+	echo "the ECO stage failed on all three bad inputs, as it must"
 
 # The bench's new run for the change (in the apb run) must fail on release
 # 1.1's RTL with the bench patch alone, and pass on the patched copy
