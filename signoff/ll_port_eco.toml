@@ -22,13 +22,12 @@ gds   = "build/eco/final/ll_port.gds"
 [frozen]
 start  = "build/flow/final/ll_port.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "spares wired by the ECO (23: 21 gates and buffers, and the flops spare_g13_x017y109_sdfh_1 and _2 renamed to the new registers), the 52 gates of u_apb.seen_* whose reset and load pins move to the new nets, and the two new registers, which the clock tree gains and the spare flops leave"
+reason = "spares wired by the ECO (20: 18 gates and buffers, and the flops spare_g13_x017y109_sdfh_1 and _2 renamed to the new registers), the 52 gates of u_apb.seen_* whose reset and load pins move to the new nets, and the two new registers, which the clock tree gains and the spare flops leave"
 except = [
   "spare_g05_x019y037_buf_1", "spare_g05_x019y037_buf_2", "spare_g09_x015y071_buf_1",
-  "spare_g09_x015y071_buf_2", "spare_g09_x015y071_inv_1", "spare_g09_x015y071_inv_2",
-  "spare_g09_x015y071_inv_3", "spare_g09_x015y071_nand2_1", "spare_g09_x015y071_nand2_2",
-  "spare_g09_x015y071_nor2_1", "spare_g09_x015y071_nor2_2", "spare_g09_x015y071_or4_1",
-  "spare_g11_x035y081_buf_1", "spare_g11_x035y081_buf_2", "spare_g11_x035y081_inv_3",
+  "spare_g09_x015y071_buf_2", "spare_g09_x015y071_inv_2", "spare_g09_x015y071_inv_3",
+  "spare_g09_x015y071_nand2_1", "spare_g09_x015y071_nand2_2", "spare_g11_x035y081_buf_1",
+  "spare_g11_x035y081_buf_2", "spare_g11_x035y081_nand2_2", "spare_g11_x035y081_nor2_2",
   "spare_g13_x017y109_buf_1", "spare_g13_x017y109_buf_2", "spare_g13_x017y109_inv_1",
   "spare_g13_x017y109_inv_3", "spare_g13_x017y109_nand2_1", "spare_g13_x017y109_nand2_2",
   "spare_g13_x017y109_sdfh_1", "spare_g13_x017y109_sdfh_2",
@@ -66,8 +65,9 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# 23 new nets (13 gates, 8 fan-out buffers, 2 registers) and 20 nets that lose
-# or gain pins; sign-off counts 45 of them, and the goal leaves 5
+# 20 new nets (10 gates, 8 fan-out buffers, 2 registers) and 19 nets that lose
+# or gain pins; the router also reroutes 5 untouched neighbours, so 44 nets
+# differ from 1.1, and the goal leaves 6
 [[goal]]
 figure = "nets_rerouted"
 max    = 50
