@@ -28,6 +28,7 @@ Run                          Commit   Stage      WNS     TNS  Hold WNS   Overflo
 `r09 <r09_release.rst>`_      ba82e8c  sign-off   +69.8   0    +10.3      10        0    13,901
 `r10 <r10_rebuild.rst>`_      65c1542  GDS        +69.8   0    +10.3      10        0    13,901
 `r11 <r11_release_1_1.rst>`_  db7b66a  sign-off   +71.7   0    +12.0      3         0    13,957
+`r12 <r12_release_1_2.rst>`_  00a3e59  ECO (c)    +45.2   0    +12.0      n/a       0    13,957
 ============================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires
@@ -35,3 +36,6 @@ back; sign-off read +12.5 ps on the layout of r05.
 
 (b) Sign-off's slack and electrical checks alone, on the last of the clock
 tree trials (r07h).
+
+(c) The metal-only ECO of release 1.2 on r11's layout, with its own
+sign-off; overflow does not apply to its incremental route.

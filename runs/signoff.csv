@@ -15,3 +15,19 @@ ll_port,setup_slack_ns,0.071739
 ll_port,synth_cells,48478
 ll_port,timed_endpoints,119009
 ll_port,wire_length_um,551294
+ll_port_eco,bench_link_util_lo_pct,100
+ll_port_eco,bench_link_util_pct,100
+ll_port_eco,bench_rx_latency_cycles,10
+ll_port_eco,cell_area_um2,11709.9
+ll_port_eco,core_area_um2,24861.2
+ll_port_eco,die_area_um2,26275.8
+ll_port_eco,excepted_endpoints,18932
+ll_port_eco,exceptions,21
+ll_port_eco,hold_slack_ns,0.011969
+ll_port_eco,max_delays_ns,10.51
+ll_port_eco,period_ns,1
+ll_port_eco,power_mw,73.4383
+ll_port_eco,setup_slack_ns,0.045174
+ll_port_eco,synth_cells,49244
+ll_port_eco,timed_endpoints,119015
+ll_port_eco,wire_length_um,552058
