@@ -1,12 +1,14 @@
---- a/tb/ll_port_tb.sv	2026-12-23 21:25:38.000000000 +0000
-+++ b/tb/ll_port_tb.sv	2026-12-23 21:26:38.130890966 +0000
-@@ -2568,6 +2568,163 @@
+--- a/tb/ll_port_tb.sv
++++ b/tb/ll_port_tb.sv
+@@ -2568,6 +2568,223 @@
      apb_expect(addr, reset_value, "restored");
    endtask
  
 +  // A read set up 8 apb_clk cycles after the release sees a copy taken after the reset, and copies
 +  // follow every 3 or 4 cycles, so the window holds at least 6 of them.
 +  localparam int IRQ_WINDOW_APB_CYCLES = 32;
++  localparam int QUIET_RESTART_TRAFFIC = 3000;
++  localparam int QUIET_RESTART_LOADS [4] = '{15, 90, 35, 60};
 +
 +  // The first $error stops a run in Verilator. The count also fails the run in a simulator that
 +  // goes on.
@@ -37,6 +39,64 @@
 +    apb_read(addr, value);
 +    if (value !== 32'(count)) begin
 +      irq_miss($sformatf("%s: %s reads %0d, expected %0d", what, name, value, count));
++    end
++  endtask
++
++  // A link restart with nothing in flight discards nothing. After a stretch of single and paired
++  // messages the link is drained and the TX FIFO shown empty, so the packer's count of messages
++  // between grant and release has come back to 0 through the message counts of every slot, and
++  // the restart must leave CNT_TX_DISCARD and CNT_RX_DISCARD as they were.
++  task automatic quiet_restart_discards_nothing();
++    logic [31:0] value;
++    int          tx_before;
++    int          tx_after;
++    int          rx_before;
++    int          rx_after;
++    int          sent_before;
++
++    // light and heavy loads in turn, so that flits carry one message or two
++    sent_before = board.sent[DIR_OUT];
++    gen_out = 1;
++    gen_in = 1;
++    foreach (QUIET_RESTART_LOADS[phase]) begin
++      gen_out_pct = QUIET_RESTART_LOADS[phase];
++      gen_in_pct = QUIET_RESTART_LOADS[phase];
++      wait_link_cycles(QUIET_RESTART_TRAFFIC / $size(QUIET_RESTART_LOADS));
++    end
++    drain("ahead of the quiet link restart");
++    probe_fifo_empty();
++    settle();
++    apb_read(REG_CNT_TX_DISCARD, value);
++    tx_before = int'(value[15:0]);
++    apb_read(REG_CNT_RX_DISCARD, value);
++    rx_before = int'(value[15:0]);
++
++    safe_point();
++    rst_phy_n = 0;
++    note_link_reset();
++    block_in_init = 0;
++    block_up = 0;
++    #60.0;
++    safe_point();
++    rst_phy_n = 1;
++    wait_up("quiet link restart");
++    settle();
++
++    apb_read(REG_CNT_TX_DISCARD, value);
++    tx_after = int'(value[15:0]);
++    apb_read(REG_CNT_RX_DISCARD, value);
++    rx_after = int'(value[15:0]);
++    $display("SCENARIO quiet_restart: %0d outgoing messages over %0d link cycles at loads of %0d, %0d, %0d and %0d%%, drained, TX FIFO empty, link restarted; CNT_TX_DISCARD %0d -> %0d, CNT_RX_DISCARD %0d -> %0d",
++             board.sent[DIR_OUT] - sent_before, QUIET_RESTART_TRAFFIC, QUIET_RESTART_LOADS[0],
++             QUIET_RESTART_LOADS[1], QUIET_RESTART_LOADS[2], QUIET_RESTART_LOADS[3], tx_before, tx_after,
++             rx_before, rx_after);
++    if (tx_after != tx_before) begin
++      fail($sformatf("quiet link restart: CNT_TX_DISCARD went from %0d to %0d with no message in flight",
++                     tx_before, tx_after));
++    end
++    if (rx_after != rx_before) begin
++      fail($sformatf("quiet link restart: CNT_RX_DISCARD went from %0d to %0d with no message in flight",
++                     rx_before, rx_after));
 +    end
 +  endtask
 +
@@ -164,27 +224,29 @@
    task automatic run_apb();
      logic [31:0] value;
      logic [11:0] unmapped [6];
-@@ -2707,6 +2864,7 @@
+@@ -2707,6 +2924,8 @@
      apb_expect(REG_CNT_RETRY, block_retry_reqs, "CNT_RETRY");
      $display("SCENARIO apb_registers: every register read and written, 6 unmapped addresses answered pslverr, W1C, apb_irq and the four link states checked, longest wait %0d apb cycles",
               apb_waits_max);
++    quiet_restart_discards_nothing();
 +    irq_across_core_reset();
      finish_run();
    endtask
  
---- a/doc/spec.rst	2026-12-23 21:25:38.000000000 +0000
-+++ b/doc/spec.rst	2026-12-23 21:26:38.131473096 +0000
-@@ -1413,7 +1413,8 @@
+--- a/doc/spec.rst
++++ b/doc/spec.rst
+@@ -1494,7 +1494,9 @@
  hot_saturation  two same-line HOM headers in one flit into an empty table, then more HOM
                  messages on one line than the table holds, with HOM held at the fabric
  backpressure    each class held at the fabric in turn, and the partner's buffer held
 -apb             every register, unmapped addresses, W1C, apb_irq and the counters
-+apb             every register, unmapped addresses, W1C, apb_irq and the counters, then
-+                IRQ_STATUS across rst_core_n alone in mid-traffic with every counter nonzero
++apb             every register, unmapped addresses, W1C, apb_irq and the counters, a link
++                restart with nothing in flight, then IRQ_STATUS across rst_core_n alone in
++                mid-traffic with every counter nonzero
  ==============  ==========================================================================
  
  ``FIGURE link_util_pct`` is the lower of the two directions' payload flits per
-@@ -1544,6 +1545,13 @@
+@@ -1625,6 +1627,19 @@
                                                 request is served twice
  counters after rst_core_n       reset_core     a link restart with the fabric receive port held after
                                                 the core resets must raise CNT_RX_DISCARD
@@ -195,6 +257,12 @@
 +                                               taken after the reset, and the counters read 0. The
 +                                               link-up and a CRC error that follow set their own bits
 +                                               and no other
++discards at a quiet link       apb            Light and heavy loads in turn, so that flits carry one
++restart                                        message or two, then the link drained and the TX FIFO
++                                               shown empty. A link restart then leaves CNT_TX_DISCARD
++                                               and CNT_RX_DISCARD as they were, which holds the
++                                               packer's count of messages between grant and release
++                                               to each slot's message count
  crossing sweeps at reduced      miss           The sweeps run at full rate only, where core_clk and the
  rate                                           link clock share one frequency at a fixed phase of
                                                 0.37 ns. Each crossing is met in each of its cycles, but

@@ -188,7 +188,10 @@ test-eco:
 	echo "the ECO stage failed on all three bad inputs, as it must"
 
 # The bench's new run for the change (in the apb run) must fail on release
-# 1.1's RTL with the bench patch alone, and pass on the patched copy
+# 1.1's RTL with the bench patch alone, and pass on the patched copy. The
+# quiet link restart of the same run must fail on the patched copy with slot
+# 2's clock-gate enable inverted in the packer, a control mutant that the
+# bench of release 1.1 let through.
 ECO_BENCH      = $(ECO_BUILD)/bench
 ECO_BENCH_MISS = IRQ_STATUS reads
 ECO_CHECKS     = $(MAKE) --no-print-directory -f $(LL_PORT_ROOT)/tests/checks.mk
@@ -201,7 +204,11 @@ test-eco-bench: $(ECO_STAMPS)/copy.done
 	$(ECO_CHECKS) bench-run-fails BENCH_TEST=apb BENCH_MISS="$(ECO_BENCH_MISS)" \
 	  CHECKS_ROOT=$(abspath $(ECO_BENCH))/released CHECKS_BUILD=$(abspath $(ECO_BENCH))/released_checks
 	$(ECO_CHECKS) bench-run BENCH_TEST=apb CHECKS_ROOT=$(abspath $(ECO_PROJECT)) CHECKS_BUILD=$(abspath $(ECO_BENCH))/patched_checks
-	echo "the change's bench run failed on release 1.1's RTL and passed on the patched RTL, as it must"
+	mkdir -p $(ECO_BENCH)/mutant && cp -r $(ECO_PROJECT)/. $(ECO_BENCH)/mutant
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_BENCH)/mutant < $(LL_PORT_ROOT)/tests/cases/eco_slot_gate_mutant.patch
+	$(ECO_CHECKS) bench-run-fails BENCH_TEST=apb BENCH_MISS="quiet link restart: CNT_TX_DISCARD went from" \
+	  CHECKS_ROOT=$(abspath $(ECO_BENCH))/mutant CHECKS_BUILD=$(abspath $(ECO_BENCH))/mutant_checks
+	echo "the change's bench run failed on release 1.1's RTL and passed on the patched RTL, and the quiet restart failed on the mutant, as they must"
 
 # -----------------------------------------------------------------------------
 # Sign-off of the ECO

@@ -185,8 +185,10 @@ test-scanflush: $(CHECKS_CELLS)/cells.f $(SCAN_RUN)/chains.txt
 # One bench run on the sources under CHECKS_ROOT
 # -----------------------------------------------------------------------------
 
-# BENCH_TEST names the run. bench-run-fails is the bad case: the run must
-# fail with BENCH_MISS in its log.
+# BENCH_TEST names the run, which passes when the bench prints BENCH PASS and
+# no BENCH FAIL, and the simulator ends without an error. bench-run-fails is
+# the bad case: the run must fail so, with BENCH_MISS in its log. Its design
+# assertions are off, so that the failure is the bench's.
 BENCH_TEST ?= apb
 BENCH_MISS ?=
 BENCH_RUN   = $(CHECKS_BUILD)/bench_$(BENCH_TEST)
@@ -196,10 +198,17 @@ BENCH_RUN   = $(CHECKS_BUILD)/bench_$(BENCH_TEST)
 bench-run: $(CHECKS_BUILD)/rtl_cells.f
 	$(call file-list,$(BENCH_RUN)/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH))
 	$(call check-simulate,$< $(BENCH_RUN)/files.f,$(CHECKS_TB_TOP),$(BENCH_RUN)/run.log,+test=$(BENCH_TEST))
+	grep -q "^BENCH PASS$$" $(BENCH_RUN)/run.log && ! grep -q "^BENCH FAIL$$" $(BENCH_RUN)/run.log \
+	  || (grep -E "ERROR|BENCH" $(BENCH_RUN)/run.log | tail -20; false)
 	echo "bench run $(BENCH_TEST) passed on $(CHECKS_ROOT)"
 
 bench-run-fails: $(CHECKS_BUILD)/rtl_cells.f
 	$(if $(BENCH_MISS),,$(error give BENCH_MISS, the message that the run must fail with))
 	$(call file-list,$(BENCH_RUN)/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH))
-	$(call check-simulate-fails,$< $(BENCH_RUN)/files.f,$(CHECKS_TB_TOP),$(BENCH_RUN)/run.log,\
-	  +test=$(BENCH_TEST),$(BENCH_MISS))
+	if $(call check-sim-command,$< $(BENCH_RUN)/files.f,$(CHECKS_TB_TOP),,+test=$(BENCH_TEST) --no-assert) \
+	     > $(BENCH_RUN)/run.log 2>&1 && grep -q "^BENCH PASS$$" $(BENCH_RUN)/run.log \
+	     && ! grep -q "^BENCH FAIL$$" $(BENCH_RUN)/run.log; then \
+	  echo "bench run $(BENCH_TEST) passed on $(CHECKS_ROOT)"; false; fi
+	grep -q "$(BENCH_MISS)" $(BENCH_RUN)/run.log || (grep -E "ERROR|BENCH" $(BENCH_RUN)/run.log | tail -20; \
+	  echo "bench run $(BENCH_TEST) failed without: $(BENCH_MISS)"; false)
+	grep -m 3 "$(BENCH_MISS)" $(BENCH_RUN)/run.log
