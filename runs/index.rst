@@ -29,6 +29,7 @@ Run                          Commit   Stage      WNS     TNS  Hold WNS   Overflo
 `r10 <r10_rebuild.rst>`_      65c1542  GDS        +69.8   0    +10.3      10        0    13,901
 `r11 <r11_release_1_1.rst>`_  db7b66a  sign-off   +71.7   0    +12.0      3         0    13,957
 `r12 <r12_release_1_2.rst>`_  00a3e59  ECO (c)    +45.2   0    +12.0      n/a       0    13,957
+`r13 <r13_release_1_2.rst>`_  123a291  ECO (c)    +45.2   0    +12.0      n/a       0    13,957
 ============================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires

@@ -129,5 +129,5 @@ Open and unchecked
   slot 2's clock gate in ``u_tx_pack``. The slot's message count then comes
   from the wrong flit, which only moves CNT_TX_DISCARD at a link restart;
   the bench checks that count against bounds, not exactly. No better test was
-  written in this run.
+  written in this run; r13 adds one, which catches it.
 - ``signoff run --release`` was not run: its bars allow nothing open.

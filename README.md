@@ -29,12 +29,14 @@ sign-off item open as a tool limitation.**
   and every own check passed on its layout (`runs/r11_release_1_1.rst`).
   `make signoff` still rebuilds it: its RTL, bench, constraints and flow are
   unchanged by release 1.2.
-- Release 1.2 (commit 00a3e59, tag v1.2, run r12) stops rst_core_n's counter
+- Release 1.2 (commit 123a291, tag v1.2, run r13) stops rst_core_n's counter
   clear from setting IRQ_STATUS bits. It is made as a metal-only ECO on 1.1's
   final database with 20 spare cells (`make signoff-eco`, below). From a
   clean checkout its sign-off ended with
   `SIGNOFF OPEN ll_port_eco (not signed off): 28 passed; open: equiv`, and
-  every own check passed on the ECO's layout (`runs/r12_release_1_2.rst`).
+  every own check passed on the ECO's layout (`runs/r13_release_1_2.rst`;
+  the layout's figures are in `runs/r12_release_1_2.rst`, whose run of
+  00a3e59 gave the same DEF).
   `equiv` is open as a tool row in `signoff/pending`: sign-off's prover
   leaves 29 registers behind the receive CRC-16 check undecided, because the
   ECO's netlist keeps 1.1's XOR trees and the resynthesis of the patched RTL
@@ -49,8 +51,9 @@ sign-off item open as a tool limitation.**
 The change lives in `eco/`: `rtl.patch` (a link-domain mark travels in a new
 snapshot bit and zeroes the reference of the first counter copy after
 rst_core_n; two registers), `doc.patch` (interface specification section
-7.4, integration notes, specification) and `bench.patch` (a run with
-rst_core_n alone in mid-traffic, appended to the `apb` bench run). Make
+7.4, integration notes, specification) and `bench.patch` (rst_core_n alone
+in mid-traffic, and a link restart with nothing in flight that must leave
+the discard counters unchanged, both appended to the `apb` bench run). Make
 applies them to a copy of the project under `build/eco/project`, so the
 released files are never edited. The ECO stage then
 
@@ -68,7 +71,7 @@ The picture above (`make eco-picture`) shows the change: the spares used,
 the 52 `u_apb.seen_*` gates whose pins moved, and the wires of the 44 nets
 whose routing differs from 1.1, by layer.
 
-| Figure of the change (r12) | Goal | Result |
+| Figure of the change (r12, same layout in r13) | Goal | Result |
 |---|---|---|
 | Spares used | | 20 of 480: buf 8, nand2 5, inv 4, nor2 1, sdfh 2 |
 | Cells added / removed (sign-off) | at most 2 / 2 | 2 / 2, the two spare flops renamed to the new registers |
@@ -93,19 +96,20 @@ constraints) and `make test-eco-bench`.
 ## Targets and results
 
 Figures come from the release runs: r11 for release 1.1 (`make signoff` from
-a clean checkout of db7b66a) and r12 for release 1.2 (`make signoff-eco` from
-a clean checkout of 00a3e59), each with an empty build folder. Records are in
+a clean checkout of db7b66a) and r13 for release 1.2 (`make signoff-eco` from
+a clean checkout of 123a291, whose layout figures equal those of r12 on
+00a3e59), each with an empty build folder. Records are in
 `runs/`, the run table in `runs/index.rst` and the recorded figures in
 `runs/signoff.csv`. A figure that neither run recorded is from r09 (release
 1.0), whose RTL and bench 1.1 keeps, and says so.
 
 | Target | Limit | 1.1 | 1.2 |
 |---|---|---|---|
-| Function, bench runs | all pass | 12 of 12 (r11) | 12 of 12, the `apb` run with the new test |
+| Function, bench runs | all pass | 12 of 12 (r11) | 12 of 12, the `apb` run with the two new tests |
 | Link utilization, full / reduced rate | at least 99% | 100% / 100% | 100% / 100% |
 | Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) (r09) | 10 |
 | Coverage, lines / branches | at least 90% | 99.8% / 99.6% (r09) | 99.8% / 99.6% |
-| Mutants, all / control | 85% / 70% | 93.3% / 100% (r09) | 93.3% / 95% |
+| Mutants, all / control | 85% / 70% | 93.3% / 100% (r09) | 93.3% / 100% |
 | Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | 49,244 (the patched copy's own synthesis; the layout keeps 1.1's cells) |
 | Die area (outline frozen at RTL freeze) | 26,150 to 26,400 um2 | 26,275.8 um2, 136.998 x 191.797 um | same |
 | Setup at SS, every mode | 0 ps or better | +71.7 ps | +45.2 ps (full and reduced), +337.3 ps (shift) |
@@ -178,12 +182,11 @@ coverage is part of CI.
   non-zero value in release 1.1; release 1.2 mends it.
 - Release 1.2's sign-off item equiv is open as a tool row (see the status
   above); the flow's own equivalence proof stands in for it.
-- A control mutant of the patched RTL's sample survives in release 1.2's run
-  (r12): `load_ptr == i` inverted in the enable of slot 2's clock gate in
-  `u_tx_pack`. The slot's message count then comes from the wrong flit, which
-  only moves CNT_TX_DISCARD at a link restart, and the bench checks that
-  count against bounds rather than exactly. No better test has been written
-  yet; the same RTL is in release 1.1, whose run did not draw this mutant.
+- Release 1.1's bench lets through a mutant that inverts the enable of slot
+  2's clock gate in `u_tx_pack` (drawn in r12's sample, not in 1.1's): it only
+  moves CNT_TX_DISCARD at a link restart, which that bench holds to bounds.
+  Release 1.2's bench catches it with a link restart after a drain (r13);
+  the bench of 1.1 is left as released.
 - scan_clk's insertion in shift is 341.0 ps and its latest macro pin 346.2 ps
   in 1.1, within 350 ps but over the 335 ps aim (r11).
 - scan_out shows each chain's last flop, which has no reset, so it is unknown
