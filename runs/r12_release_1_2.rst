@@ -118,8 +118,9 @@ Open and unchecked
 
 - ``equiv`` is open: its prover leaves undecided the 29 registers of
   ``u_rx_link`` that follow the receive CRC-16 check. The ECO's netlist keeps
-  1.1's XOR trees, and the resynthesis of the patched RTL builds them in
-  another order. Its remaining problem, 7,453 AND nodes, stayed unsolved by
+  1.1's XOR trees, and the resynthesis of the patched RTL builds them
+  differently (2,252 XOR and XNOR cells in all of 1.1's synthesis, 1,918 in the
+  patched copy's). Its remaining problem, 7,453 AND nodes, stayed unsolved by
   the same prover run by hand at 1,000,000 conflicts for two minutes. Its
   command line kept the same limits at a higher patience. The flow's
   equivalence checker proves the two netlists EQUIVALENT, and ``rtl``

@@ -40,7 +40,8 @@ sign-off item open as a tool limitation.**
   `equiv` is open as a tool row in `signoff/pending`: sign-off's prover
   leaves 29 registers behind the receive CRC-16 check undecided, because the
   ECO's netlist keeps 1.1's XOR trees and the resynthesis of the patched RTL
-  builds them in another order. The flow's own equivalence check proves the
+  builds them differently (2,252 XOR and XNOR cells in all of 1.1's synthesis, 1,918
+  in the patched copy's). The flow's own equivalence check proves the
   two netlists equivalent and stands in. Release 1.2 is therefore not
   signed off, and `make signoff-eco` exits non-zero.
 
