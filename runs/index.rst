@@ -30,6 +30,7 @@ Run                          Commit   Stage      WNS     TNS  Hold WNS   Overflo
 `r11 <r11_release_1_1.rst>`_  db7b66a  sign-off   +71.7   0    +12.0      3         0    13,957
 `r12 <r12_release_1_2.rst>`_  00a3e59  ECO (c)    +45.2   0    +12.0      n/a       0    13,957
 `r13 <r13_release_1_2.rst>`_  123a291  ECO (c)    +45.2   0    +12.0      n/a       0    13,957
+`r14 <r14_recheck_1_1.rst>`_  ea0c907  sign-off   +71.7   0    +12.0      3         0    13,957
 ============================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires

@@ -28,7 +28,8 @@ sign-off item open as a tool limitation.**
   `SIGNOFF PASS ll_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
   and every own check passed on its layout (`runs/r11_release_1_1.rst`).
   `make signoff` still rebuilds it: its RTL, bench, constraints and flow are
-  unchanged by release 1.2.
+  unchanged by release 1.2, and on ea0c907 it gave SIGNOFF PASS with 29
+  checks and 10 of 10 own checks (run r14).
 - Release 1.2 (commit 123a291, tag v1.2, run r13) stops rst_core_n's counter
   clear from setting IRQ_STATUS bits. It is made as a metal-only ECO on 1.1's
   final database with 20 spare cells (`make signoff-eco`, below). From a
