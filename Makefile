@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 BUILD       ?= build
 SIGNOFF_CFG := signoff/ll_port.toml
 
-.PHONY: all signoff signoff-early clean
+.PHONY: all signoff signoff-ll_port signoff-early clean
 
 all: gds
 
@@ -16,9 +16,50 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # -----------------------------------------------------------------------------
-# Sign-off
+# Sign-off of every design
+# -----------------------------------------------------------------------------
+
+# Release 1.1 (ll_port), its metal ECO (release 1.2) and the 1.1 GHz grade,
+# each with its own build and sign-off folders. The grade's flow runs beside
+# release 1.1's, and the ECO waits for release 1.1's layout; three sign-off
+# runs share the machine's cores. Each design's log is
+# build/signoff/DESIGN.log.
+SIGNOFF_DESIGNS  = ll_port eco 1p1g
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_VERDICTS = $(foreach design,$(SIGNOFF_DESIGNS),$(BUILD)/signoff/$(design).verdict)
+
+signoff:
+	@rm -f $(SIGNOFF_VERDICTS)
+	@$(MAKE) --no-print-directory -j 3 SIGNOFF_JOBS=5 $(SIGNOFF_VERDICTS) || true
+	@failed=0; \
+	$(foreach design,$(SIGNOFF_DESIGNS),\
+	  echo "== $(design)"; \
+	  grep -h "^SIGNOFF " $(SIGNOFF_RUN_$(design)) 2>/dev/null | tail -1 || echo "no verdict in $(SIGNOFF_RUN_$(design))"; \
+	  grep -E "^(PASS|FAIL) |passed, [0-9]+ failed$$" $(BUILD)/signoff/$(design).log || true; \
+	  grep -q "^PASS" $(BUILD)/signoff/$(design).verdict 2>/dev/null || failed=$$((failed + 1));) \
+	echo "$$(( $(words $(SIGNOFF_DESIGNS)) - failed )) of $(words $(SIGNOFF_DESIGNS)) designs passed"; \
+	test $$failed -eq 0
+
+# The sign-off command's own log of each design
+SIGNOFF_RUN_ll_port = $(SIGNOFF_LOGS)/closing_run.log
+SIGNOFF_RUN_eco     = $(ECO_SIGNOFF_LOGS)/closing_run.log
+SIGNOFF_RUN_1p1g    = $(GRADE_SIGNOFF_LOGS)/closing_run.log
+
+$(BUILD)/signoff/ll_port.verdict $(BUILD)/signoff/eco.verdict: $(FLOW_STAMPS)/eco.done
+$(BUILD)/signoff/1p1g.verdict: $(FLOW_STAMPS)/eco.done grade
+
+$(BUILD)/signoff/%.verdict:
+	@mkdir -p $(dir $@)
+	@echo "signoff: $* started, see $(BUILD)/signoff/$*.log"
+	@if $(MAKE) --no-print-directory signoff-$* > $(BUILD)/signoff/$*.log 2>&1; then \
+	  echo "PASS $*" > $@; else echo "FAIL $*" > $@; fi
+	@echo "signoff: $* ended, $$(cat $@)"
+
+# -----------------------------------------------------------------------------
+# Sign-off of release 1.1
 # -----------------------------------------------------------------------------
 
 # The closing run on the final layout, then every own check of that layout.
@@ -36,7 +77,7 @@ SIGNOFF_DRY  = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: signoff-full scanflush-final xprop-rtl xprop-final modeswitch-rtl modeswitch-final vt-share floorplan-final
 
-signoff: eco
+signoff-ll_port: eco
 	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=""; \
 	for item in $(SIGNOFF_ITEMS); do \
 	  $(if $(SIGNOFF_DRY),echo "# $$item"; $(MAKE) --no-print-directory $(SIGNOFF_HELD) $$item; continue;) \
@@ -53,7 +94,7 @@ signoff: eco
 # A run that ends without its verdict line fails too
 signoff-full: eco
 	mkdir -p $(SIGNOFF_LOGS)
-	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full -j 8 $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/closing_run.log || true
+	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/closing_run.log || true
 	python3 scripts/worst_paths.py $(BUILD)/signoff/full/timing 5 > $(SIGNOFF_LOGS)/worst_paths.txt
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/closing_run.log
 
@@ -145,15 +186,22 @@ CLOCK_TREE_reduced = core_clk link_lo apb_clk
 CLOCK_TREE_shift   = scan_clk
 
 # The limits hold at SS; CLOCK_TREE_CORNER=FF gives the fast corner's
-# arrivals for the integration notes
+# arrivals for the integration notes. A grade may keep a margin under the
+# insertion limit in some modes.
 CLOCK_TREE_CORNER ?= SS
+CLOCK_TREE_SKEW_PS            ?= 80
+CLOCK_TREE_INSERTION_PS       ?= 350
+CLOCK_TREE_INSERTION_full     ?= $(CLOCK_TREE_INSERTION_PS)
+CLOCK_TREE_INSERTION_reduced  ?= $(CLOCK_TREE_INSERTION_PS)
+CLOCK_TREE_INSERTION_shift    ?= $(CLOCK_TREE_INSERTION_PS)
 
 clock-tree: eco
 	@mkdir -p $(BUILD); status=0; for mode in full reduced shift; do \
-	  case $$mode in full) clocks="$(CLOCK_TREE_full)";; reduced) clocks="$(CLOCK_TREE_reduced)";; \
-	    *) clocks="$(CLOCK_TREE_shift)";; esac; \
+	  case $$mode in full) clocks="$(CLOCK_TREE_full)"; limit=$(CLOCK_TREE_INSERTION_full);; \
+	    reduced) clocks="$(CLOCK_TREE_reduced)"; limit=$(CLOCK_TREE_INSERTION_reduced);; \
+	    *) clocks="$(CLOCK_TREE_shift)"; limit=$(CLOCK_TREE_INSERTION_shift);; esac; \
 	  LL_DEF=$(FINAL_DEF) LL_SPEF=$(FINAL_SPEF) LL_MODE=$$mode LL_CORNER=$(CLOCK_TREE_CORNER) \
-	  LL_CLOCKS="$$clocks" LL_MAX_SKEW_PS=80 LL_MAX_LATENCY_PS=350 \
+	  LL_CLOCKS="$$clocks" LL_MAX_SKEW_PS=$(CLOCK_TREE_SKEW_PS) LL_MAX_LATENCY_PS=$$limit \
 	  $(PNR_EXE) -threads $(TOOL_THREADS) -no_init -exit scripts/clock_tree.tcl > $(BUILD)/clock_tree_$${mode}_$(CLOCK_TREE_CORNER).log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|note|port|path)" $(BUILD)/clock_tree_$${mode}_$(CLOCK_TREE_CORNER).log; \
 	done; exit $$status

@@ -3,12 +3,13 @@
 # =============================================================================
 
 # Times in ps, capacitance in fF
+source constraints/ll_port_period.sdc
 
 # -----------------------------------------------------------------------------
 # Clocks at the ports
 # -----------------------------------------------------------------------------
 
-create_clock -name core_clk -period  1000.000 [get_ports core_clk]
+create_clock -name core_clk -period $ll_core_period [get_ports core_clk]
 create_clock -name phy_hi   -period  1000.000 [get_ports phy_hi]
 create_clock -name phy_lo   -period  1428.571 [get_ports phy_lo]
 create_clock -name apb_clk  -period 10000.000 [get_ports apb_clk]

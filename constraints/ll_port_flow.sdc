@@ -87,16 +87,16 @@ set_disable_timing $scan_mux_selects
 # Crossings
 # -----------------------------------------------------------------------------
 
-set crossings {
-  core_clk phy_hi    phy_hi  core_clk
-  core_clk phy_lo    phy_lo  core_clk
-  core_clk apb_clk   apb_clk core_clk
-  phy_hi   apb_clk   apb_clk phy_hi
-  phy_lo   apb_clk   apb_clk phy_lo
-}
-foreach {launch capture} $crossings {
+set crossings [subst {
+  core_clk phy_hi   $ll_core_period   phy_hi  core_clk  $ll_core_period
+  core_clk phy_lo   $ll_core_period   phy_lo  core_clk  $ll_core_period
+  core_clk apb_clk  $ll_core_period   apb_clk core_clk  $ll_core_period
+  phy_hi   apb_clk  1000              apb_clk phy_hi    1000
+  phy_lo   apb_clk  1000              apb_clk phy_lo    1000
+}]
+foreach {launch capture bound} $crossings {
   # Asynchronous crossing: bounded to one fast period, as in the modes
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   # Asynchronous crossing: no hold relation between the two clocks
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

@@ -53,7 +53,7 @@ set async_inputs [get_ports {phy_link_up rst_core_n rst_phy_n rst_apb_n}]
 
 # Link-up and the resets are synchronized inside: bounded to one core period
 # from the pin, with no hold relation to any clock
-set_max_delay 1000 -from $async_inputs
+set_max_delay $ll_core_period -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # The raw resets also gate the valid, ready and credit outputs. The timer
@@ -61,11 +61,11 @@ set_false_path -hold -from $async_inputs
 # is one core period on chip plus its output budget.
 set resets [get_ports {rst_core_n rst_phy_n rst_apb_n}]
 # Raw reset to the PHY outputs, one core period on chip
-set_max_delay [expr {1000 + $phy_output_max}] -from $resets -to $phy_outputs
+set_max_delay [expr {$ll_core_period + $phy_output_max}] -from $resets -to $phy_outputs
 # Raw reset to the fabric outputs, one core period on chip
-set_max_delay [expr {1000 + 550}] -from $resets -to $fabric_outputs
+set_max_delay [expr {$ll_core_period + 550}] -from $resets -to $fabric_outputs
 # Raw reset to the APB outputs, one core period on chip
-set_max_delay [expr {1000 + 4000}] -from $resets -to $apb_outputs
+set_max_delay [expr {$ll_core_period + 4000}] -from $resets -to $apb_outputs
 
 # -----------------------------------------------------------------------------
 # Test ports
@@ -76,4 +76,4 @@ set_max_delay [expr {1000 + 4000}] -from $resets -to $apb_outputs
 # times both
 set_case_analysis 0 [get_ports {scan_in[*]}]
 # scan_out is bounded to one core period from its flop
-set_max_delay 1000 -to [get_ports {scan_out[*]}]
+set_max_delay $ll_core_period -to [get_ports {scan_out[*]}]

@@ -3,6 +3,7 @@
 # =============================================================================
 
 # Times in ps, capacitance in fF
+source constraints/ll_port_period.sdc
 
 # -----------------------------------------------------------------------------
 # Clock
@@ -45,10 +46,10 @@ set async_inputs [get_ports {rst_core_n rst_phy_n rst_apb_n phy_link_up phy_rate
 # the resets still reach the synchronizers and the clock-mux control flops,
 # which the falling edge clocks. They are bounded to one core period from
 # the pin, with no hold relation to scan_clk.
-set_max_delay 1000 -from $async_inputs
+set_max_delay $ll_core_period -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # The raw resets also gate the valid, ready and credit outputs. The timer
 # counts an output's own delay into such a bound, so the bound is one core
 # period on chip plus the 4 ns output budget.
-set_max_delay [expr {1000 + 4000}] -from [get_ports {rst_core_n rst_phy_n rst_apb_n}] -to [all_outputs]
+set_max_delay [expr {$ll_core_period + 4000}] -from [get_ports {rst_core_n rst_phy_n rst_apb_n}] -to [all_outputs]

@@ -244,7 +244,7 @@ $(ECO_SPARES_USED): $(ECO_STAMPS)/layout.done
 
 signoff-eco-full: $(ECO_STAMPS)/layout.done $(ECO_BUILD)/design.json
 	mkdir -p $(ECO_SIGNOFF_LOGS)
-	signoff run $(ECO_SIGNOFF_CFG) --out $(BUILD)/signoff/eco -j 8 $(ECO_SIGNOFF_ARGS) 2>&1 | tee $(ECO_SIGNOFF_LOGS)/closing_run.log || true
+	signoff run $(ECO_SIGNOFF_CFG) --out $(BUILD)/signoff/eco -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) 2>&1 | tee $(ECO_SIGNOFF_LOGS)/closing_run.log || true
 	python3 scripts/worst_paths.py $(BUILD)/signoff/eco/timing 5 > $(ECO_SIGNOFF_LOGS)/worst_paths.txt
 	grep -q "^SIGNOFF PASS" $(ECO_SIGNOFF_LOGS)/closing_run.log
 

@@ -81,6 +81,7 @@ foreach entry $::ll_spare_clocks {
 puts "clock tree: [llength $::ll_spare_clocks] spare flops on leaves of their trees"
 
 # Macro pins, each through a buffer of its own
+set raise [expr {[info exists ::env(LL_MACRO_CLOCK_RAISE)] ? $::env(LL_MACRO_CLOCK_RAISE) : {}}]
 set macro_count 0
 foreach entry $::ll_macro_clocks {
   lassign $entry inst_name pin_name root
@@ -89,6 +90,17 @@ foreach entry $::ll_macro_clocks {
   lassign [$iterm getAvgXY] found pin_x pin_y
 
   set leaf [nearest_leaf [dict get $leaves $root] $pin_x $pin_y]
+  set net  [[$leaf findITerm A] getNet]
+
+  # A pin in LL_MACRO_CLOCK_RAISE hangs one level above its leaf, where the
+  # deeper tree of a faster grade puts it past the insertion limit in shift
+  foreach pattern $raise {
+    set driver [$net getFirstOutput]
+    if {[string match $pattern $inst_name/$pin_name] && $driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      break
+    }
+  }
 
   # Outside the macro's pin edge, level with the pin. The pin loads 25 fF,
   # so its buffer is the tree's strongest.
@@ -100,10 +112,10 @@ foreach entry $::ll_macro_clocks {
   }
   set y [expr {double($pin_y) / $dbu}]
 
-  $iterm connect [[$leaf findITerm A] getNet]
+  $iterm connect $net
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $iterm] \
     -location [list $x $y] -buffer_name clkbuf_macro_$macro_count -net_name clknet_macro_$macro_count
-  puts "clock tree: $inst_name/$pin_name beside [$leaf getName]"
+  puts "clock tree: $inst_name/$pin_name beside [$leaf getName] on [$net getName]"
   incr macro_count
 }
 detailed_placement

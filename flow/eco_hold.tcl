@@ -45,7 +45,7 @@ set dbu   [$block getDbUnitsPerMicron]
 proc time_mode {mode} {
   read_spef $::env(LL_SPEF)
   set ::clock_tree_built 1
-  read_sdc $::env(LL_PORT_ROOT)/constraints/ll_port_$mode.sdc
+  read_sdc $::env(LL_PORT_ROOT)/constraints/$::env(LL_SDC_NAME)_$mode.sdc
   set_propagated_clock [all_clocks]
 }
 

@@ -25,6 +25,12 @@ DESIGN_JSON    ?= $(LL_PORT_ROOT)/design.json
 DESIGN_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CONSTRAINTS    := $(wildcard $(LL_PORT_ROOT)/constraints/*.sdc)
 
+# The grade's settings and constraints. A faster grade gives its own; its
+# mode files are constraints/NAME_MODE.sdc.
+FLOW_CONFIG        ?= $(LL_PORT_ROOT)/flow/config.mk
+FLOW_SDC           ?= $(LL_PORT_ROOT)/constraints/ll_port_flow.sdc
+export LL_SDC_NAME ?= ll_port
+
 # Cells, taps and macros over the core after the scan swap
 FLOW_UTILIZATION ?= 0.52
 
@@ -33,7 +39,7 @@ FLOW_UTILIZATION ?= 0.52
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LL_PORT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
   LL_PORT_ROOT=$(LL_PORT_ROOT) LL_PORT_NETLIST=$(NETLIST) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_VARIABLES)
 
@@ -50,7 +56,7 @@ $(FLOW_STAMPS)/$(1).sum: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_SHARED = $(LL_PORT_ROOT)/flow/config.mk $(CONSTRAINTS)
+FLOW_SHARED = $(sort $(LL_PORT_ROOT)/flow/config.mk $(FLOW_CONFIG)) $(CONSTRAINTS)
 
 $(eval $(call content-stamp,synth,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)) \
   $(LL_PORT_ROOT)/tools/synth.tcl $(CONSTRAINTS)))
@@ -73,7 +79,7 @@ FORCE:
 
 synth: $(FLOW_STAMPS)/synth.done
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
-	$(call synthesize,$(SYNTH_DIR),ll_port,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)),$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc)
+	$(call synthesize,$(SYNTH_DIR),ll_port,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)),$(FLOW_SDC))
 	touch $@
 
 # The area that the netlist needs against the frozen outline, then the
@@ -87,8 +93,8 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sum
 	$(call layout-script,$(LL_PORT_ROOT)/flow/size.tcl,$(FLOW_LOGS)/0_size.log)
 	tail -1 $(FLOW_LOGS)/0_size.log
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp $(LL_PORT_ROOT)/constraints/ll_port_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
-	cp $(LL_PORT_ROOT)/constraints/ll_port_flow.sdc $(FLOW_RESULTS)/1_synth.sdc
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-1_synth do-floorplan
 	touch $@
 
@@ -399,8 +405,8 @@ CHECK_LOG   ?= $(FLOW_LOGS)/check_floorplan.log
 CHECK_UTILIZATION ?= $(FLOW_UTILIZATION)
 check-floorplan: $(FLOW_STAMPS)/place.done
 	mkdir -p $(dir $(CHECK_LOG))
-	CHECK_DB=$(CHECK_DB) CHECK_CONFIG=$(LL_PORT_ROOT)/flow/config.mk CHECK_SPARES_USED=$(CHECK_SPARES_USED) \
-	CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_SDC=$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc \
+	CHECK_DB=$(CHECK_DB) CHECK_CONFIG=$(LL_PORT_ROOT)/flow/config.mk CHECK_SPARES_USED=$(CHECK_SPARES_USED) CHECK_MACROS_FROM=$(CHECK_MACROS_FROM) \
+	CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_SDC=$(FLOW_SDC) \
 	CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(FLOW_SS_LIBS)" \
 	$(call layout-script,$(LL_PORT_ROOT)/scripts/check_floorplan.tcl,$(CHECK_LOG))
 	grep -E "^(PASS|FAIL|note)|passed" $(CHECK_LOG)
@@ -455,7 +461,7 @@ $(FLOW_STAMPS)/placed-views.done: $(FLOW_STAMPS)/place.done $(LL_PORT_ROOT)/flow
 # Constraints that match, endpoints that are timed, legal macros, joined
 # supplies
 check-placed: $(FLOW_STAMPS)/place.done
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=$(LL_PORT_ROOT)/constraints/ll_port_flow.sdc \
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=$(FLOW_SDC) \
 	CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(FLOW_SS_LIBS)" \
 	$(call layout-script,$(LL_PORT_ROOT)/scripts/check_placed.tcl,$(FLOW_LOGS)/check_placed.log)
 	grep -E "^(PASS|FAIL)|passed" $(FLOW_LOGS)/check_placed.log

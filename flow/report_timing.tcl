@@ -23,7 +23,7 @@ read_liberty $lib/fakeregfile_128x64.lib
 read_db $::env(LL_DB)
 
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
-read_sdc $root/constraints/ll_port_$::env(LL_MODE).sdc
+read_sdc $root/constraints/$::env(LL_SDC_NAME)_$::env(LL_MODE).sdc
 source $::env(LL_PLATFORM)/setRC.tcl
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -78,7 +78,7 @@ if {$view ne "timing"} {
   set ::ll_port_views 1
 }
 set ::clock_tree_built 1
-set sdc constraints/ll_port_$mode.sdc
+set sdc constraints/$::env(LL_SDC_NAME)_$mode.sdc
 cd $root
 read_sdc $sdc
 set_propagated_clock [all_clocks]

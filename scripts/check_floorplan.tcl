@@ -309,6 +309,36 @@ foreach inst $macros {
   result $clear macro_pins "$name pins face $facing, [expr {$clear ? {open} : {blocked}}] for [um $channel] um"
 }
 
+# A grade that drops into a released floorplan keeps every macro at its
+# place and orientation there (CHECK_MACROS_FROM, that layout's DEF)
+if {[info exists ::env(CHECK_MACROS_FROM)] && $::env(CHECK_MACROS_FROM) ne ""} {
+  set orients {N R0 S R180 FN MY FS MX W R90 E R270 FW MX90 FE MY90}
+  set released [dict create]
+  set def_units 1000
+  set def [open $::env(CHECK_MACROS_FROM)]
+  foreach line [split [read $def] \n] {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> name master x y orient]
+        && $master in [lmap inst $macros {[$inst getMaster] getName}]} {
+      dict set released [string map {\\ {}} $name] [list [expr {double($x) / $def_units}] [expr {double($y) / $def_units}] [dict get $orients $orient]]
+    }
+  }
+  close $def
+  foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    lassign [$inst getLocation] x y
+    set here [format "(%.3f %.3f) %s" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+    if {![dict exists $released $name]} {
+      result 0 macro_released "$name at $here is not in $::env(CHECK_MACROS_FROM)"
+      continue
+    }
+    lassign [dict get $released $name] released_x released_y released_orient
+    set there [format "(%.3f %.3f) %s" $released_x $released_y $released_orient]
+    result [expr {$here eq $there}] macro_released "$name at $here, released at $there"
+  }
+  result [expr {[dict size $released] == [llength $macros]}] macro_count "[llength $macros] macros, [dict size $released] released"
+}
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

@@ -24,7 +24,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(LL_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/ll_port_$::env(LL_MODE).sdc
+read_sdc constraints/$::env(LL_SDC_NAME)_$::env(LL_MODE).sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(LL_SPEF)
 

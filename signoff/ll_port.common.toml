@@ -1,5 +1,5 @@
 # ==============================================================================
-# ll_port.common.toml    Sign-off settings shared by release and ECO runs
+# ll_port.common.toml    Sign-off settings shared by every grade and ECO
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -12,22 +12,6 @@ name  = "fakeregfile_128x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/fakeregfile_128x64.sv"]
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "full"
-sdc  = ["constraints/ll_port_full.sdc"]
-
-[[mode]]
-name = "reduced"
-sdc  = ["constraints/ll_port_reduced.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ll_port_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Link clocks

@@ -2,7 +2,7 @@
 # ll_port.toml    Sign-off configuration of the link-layer port
 # ==============================================================================
 
-include = ["signoff/ll_port.limits.toml", "signoff/ll_port.common.toml"]
+include = ["signoff/ll_port.limits.toml", "signoff/ll_port.common.toml", "signoff/ll_port.modes.toml"]
 design  = "design.json"
 patience = 3
 

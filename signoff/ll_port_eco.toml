@@ -2,7 +2,7 @@
 # ll_port_eco.toml    Sign-off configuration of the release 1.2 metal ECO
 # ==============================================================================
 
-include = ["signoff/ll_port.limits.toml", "signoff/ll_port.common.toml"]
+include = ["signoff/ll_port.limits.toml", "signoff/ll_port.common.toml", "signoff/ll_port.modes.toml"]
 design  = "build/eco/design.json"
 patience = 3
 

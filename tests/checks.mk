@@ -186,18 +186,20 @@ test-scanflush: $(CHECKS_CELLS)/cells.f $(SCAN_RUN)/chains.txt
 # -----------------------------------------------------------------------------
 
 # BENCH_TEST names the run, which passes when the bench prints BENCH PASS and
-# no BENCH FAIL, and the simulator ends without an error. bench-run-fails is
-# the bad case: the run must fail so, with BENCH_MISS in its log. Its design
-# assertions are off, so that the failure is the bench's.
-BENCH_TEST ?= apb
-BENCH_MISS ?=
-BENCH_RUN   = $(CHECKS_BUILD)/bench_$(BENCH_TEST)
+# no BENCH FAIL, and the simulator ends without an error. BENCH_PLUSARGS
+# follow +test. bench-run-fails is the bad case: the run must fail so, with
+# BENCH_MISS in its log. Its design assertions are off, so that the failure is
+# the bench's.
+BENCH_TEST     ?= apb
+BENCH_MISS     ?=
+BENCH_PLUSARGS ?=
+BENCH_RUN       = $(CHECKS_BUILD)/bench_$(BENCH_TEST)
 
 .PHONY: bench-run bench-run-fails
 
 bench-run: $(CHECKS_BUILD)/rtl_cells.f
 	$(call file-list,$(BENCH_RUN)/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH))
-	$(call check-simulate,$< $(BENCH_RUN)/files.f,$(CHECKS_TB_TOP),$(BENCH_RUN)/run.log,+test=$(BENCH_TEST))
+	$(call check-simulate,$< $(BENCH_RUN)/files.f,$(CHECKS_TB_TOP),$(BENCH_RUN)/run.log,+test=$(BENCH_TEST) $(BENCH_PLUSARGS))
 	grep -q "^BENCH PASS$$" $(BENCH_RUN)/run.log && ! grep -q "^BENCH FAIL$$" $(BENCH_RUN)/run.log \
 	  || (grep -E "ERROR|BENCH" $(BENCH_RUN)/run.log | tail -20; false)
 	echo "bench run $(BENCH_TEST) passed on $(CHECKS_ROOT)"

@@ -1,0 +1,24 @@
+# =============================================================================
+# config_1p1g.mk    Layout settings of the 1.1 GHz grade
+# =============================================================================
+
+# Release 1.1's floorplan, pins, macros, keep-out, corridor and spares, with
+# core_clk at 909 ps
+include $(LL_PORT_ROOT)/flow/config.mk
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+export SDC_FILE    = $(LL_PORT_ROOT)/constraints/ll_port_1p1g_flow.sdc
+export LL_PORT_SDC = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The receive buffers' read clocks hang one level above their nearest leaf.
+# On the deeper core tree of this grade they reached 351 ps in shift, past
+# the 350 ps limit, and the earlier read clock also gives the macro read
+# into the ordering table's compare more time.
+export LL_MACRO_CLOCK_RAISE = u_rxb.*/rclk
