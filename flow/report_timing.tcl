@@ -85,6 +85,26 @@ proc slack_table {out delay} {
   return $paths
 }
 
+# The cell output or port with the largest delay of a path's data part
+proc largest_stage {end} {
+  sta::with_output_to_variable text { sta::report_path_end $end }
+  set best {}
+  foreach line [split $text \n] {
+    if {[string match "*data arrival time*" $line]} {
+      break
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> delay pin cell]
+        && ($best eq {} || $delay > [lindex $best 0])} {
+      set best [list $delay $pin [regsub {_ASAP7_75t_\w+$} $cell {}]]
+    }
+  }
+  if {$best eq {}} {
+    return "none"
+  }
+  lassign $best delay pin cell
+  format "%s (%s) %.1f ps" $pin $cell $delay
+}
+
 proc worst_paths {out paths delay} {
   foreach name [lsort [dict keys $paths]] {
     puts $out "\nworst $delay paths captured by $name"
@@ -114,6 +134,7 @@ proc worst_paths {out paths delay} {
       puts $out [format "%8.1f ps  %s -> %s  (%s to %s, %d cells)" $slack $start $stop \
                  [unit_of $start] [unit_of $stop] [llength $cells]]
       puts $out "          [join [lmap cell $cells { regsub {_ASAP7_75t_\w+$} $cell {} }] { }]"
+      puts $out "          largest stage [largest_stage $end]"
       if {[incr shown] == 5} {
         break
       }
