@@ -141,6 +141,11 @@ set core     [$block getCoreArea]
 set port_x   [expr {min(max([$port_box xCenter], [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
 set port_y   [expr {min(max([$port_box yCenter], [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
 set idle     {}
+
+# A leg in LL_SCAN_DIRECT_LEGS is driven from the port without a buffer, as
+# the functional clock drives its own leg, where the deepest tree in shift
+# needs the buffer's delay back
+set direct [expr {[info exists ::env(LL_SCAN_DIRECT_LEGS)] ? $::env(LL_SCAN_DIRECT_LEGS) : {}}]
 foreach mux {u_core_mux u_apb_mux u_hi_mux u_lo_mux} {
   set leg [[$block findInst u_clkgen.$mux.u_ao22] findITerm B1]
   set old_driver [[$leg getNet] getFirstOutput]
@@ -149,6 +154,10 @@ foreach mux {u_core_mux u_apb_mux u_hi_mux u_lo_mux} {
   }
   $leg disconnect
   $leg connect $scan_net
+  if {$mux in $direct} {
+    puts "clock tree: scan_clk drives u_clkgen.$mux from its port"
+    continue
+  }
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $leg] \
     -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]] -buffer_name clkbuf_scan_$mux -net_name clknet_scan_$mux
 }

@@ -63,7 +63,7 @@ $(eval $(call content-stamp,synth,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)
 $(eval $(call content-stamp,floorplan,$(NETLIST) $(FLOW_SHARED) \
   $(addprefix $(LL_PORT_ROOT)/flow/,size.tcl floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl pdn_feeds.tcl monitor.tcl layer_rc.tcl),\
   $(FLOW_STAMPS)/synth.done))
-$(eval $(call content-stamp,place,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,pins.tcl scan_stitch.tcl spares.tcl)))
+$(eval $(call content-stamp,place,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,pins.tcl pins_release_1_1.tcl scan_stitch.tcl spares.tcl)))
 $(eval $(call content-stamp,cts,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_reorder.tcl)))
 $(eval $(call content-stamp,route,$(FLOW_SHARED) $(LL_PORT_ROOT)/tools/route_repair.tcl))
 $(eval $(call content-stamp,final,$(FLOW_SHARED) $(LL_PORT_ROOT)/flow/layer_rc.tcl))

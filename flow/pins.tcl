@@ -31,3 +31,9 @@ set_io_pin_constraint -region top:*    -pin_names [get_ports {apb_*}]
 set_io_pin_constraint -region [edge_range right [expr {$middle + 4}] [expr {$middle + 8}]] \
   -pin_names [get_ports scan_clk]
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_in* scan_out* scan_en scan_mode rst_*}]
+
+# A grade that drops into a released floorplan places every signal pin where
+# that layout has it; the pin placer leaves placed pins alone
+if {[info exists ::env(LL_PINS_FILE)] && $::env(LL_PINS_FILE) ne ""} {
+  source $::env(LL_PINS_FILE)
+}

@@ -67,6 +67,12 @@ grade-route: grade-synth
 grade: grade-synth
 	$(GRADE_MAKE) eco
 
+# Release 1.1's signal pins for the grade's pin step, from its final DEF
+.PHONY: released-pins
+released-pins: $(FLOW_STAMPS)/eco.done
+	python3 $(LL_PORT_ROOT)/scripts/pins_from_def.py $(FINAL_DEF) pins_release_1_1.tcl "release 1.1" \
+	  > $(LL_PORT_ROOT)/flow/pins_release_1_1.tcl
+
 # Timing by mode at a stage: make grade-timing TIMING_STAGE=3_place
 grade-timing: grade-copy
 	$(GRADE_MAKE) timing TIMING_STAGE=$(TIMING_STAGE) TIMING_CORNER=$(TIMING_CORNER)
