@@ -224,13 +224,30 @@ test-clock-tree: eco
 # -----------------------------------------------------------------------------
 .PHONY: exceptions-table test-exceptions-table
 
-# SIGNOFF_OUT is a sign-off folder that ran the exceptions and constrained checks
+# SIGNOFF_OUT is a sign-off folder of release 1.1 that ran the exceptions and
+# constrained checks, named in the table as EXCEPTIONS_RUN at EXCEPTIONS_COMMIT.
+# The constraints are read as committed there, so the commit must be the one
+# that the run read. GRADE_SIGNOFF_OUT adds the 1.1 GHz grade's column from a
+# run of its own, named likewise.
+EXCEPTIONS_GRADE_ARGS = $(if $(GRADE_SIGNOFF_OUT),--grade $(GRADE_SIGNOFF_OUT) \
+  --grade-run "$(EXCEPTIONS_GRADE_RUN)" --grade-commit $(EXCEPTIONS_GRADE_COMMIT))
+
 exceptions-table:
 	$(if $(SIGNOFF_OUT),,$(error give SIGNOFF_OUT=<sign-off out folder>))
-	python3 scripts/exceptions_table.py $(SIGNOFF_OUT) --into doc/spec.rst
+	$(if $(EXCEPTIONS_RUN),,$(error give EXCEPTIONS_RUN=<name of the run in the table>))
+	$(if $(EXCEPTIONS_COMMIT),,$(error give EXCEPTIONS_COMMIT=<commit that the run read>))
+	$(if $(GRADE_SIGNOFF_OUT),$(if $(EXCEPTIONS_GRADE_RUN),,$(error give EXCEPTIONS_GRADE_RUN=<name of the grade's run>)))
+	$(if $(GRADE_SIGNOFF_OUT),$(if $(EXCEPTIONS_GRADE_COMMIT),,$(error give EXCEPTIONS_GRADE_COMMIT=<commit that the grade's run read>)))
+	python3 scripts/exceptions_table.py $(SIGNOFF_OUT) --run "$(EXCEPTIONS_RUN)" --commit $(EXCEPTIONS_COMMIT) \
+	  $(EXCEPTIONS_GRADE_ARGS) --into doc/spec.rst
 
-# A report that lacks the exceptions check must be refused with its reason
+# A report that lacks the exceptions check must be refused with its reason,
+# and so must a grade's report, after a release report that has both checks
 test-exceptions-table:
-	@if out=$$(python3 scripts/exceptions_table.py tests/cases/exceptions_no_check 2>&1); then \
+	@if out=$$(python3 scripts/exceptions_table.py tests/cases/exceptions_no_check --run bad --commit HEAD 2>&1); then \
 	  echo "FAIL: a report without the exceptions check was accepted"; exit 1; fi; \
 	echo "$$out"; grep -q "has no check 'exceptions'" <<< "$$out"; echo "PASS: refused"
+	@if out=$$(python3 scripts/exceptions_table.py tests/cases/exceptions_checks_only --run release --commit HEAD \
+	  --grade tests/cases/exceptions_no_check --grade-run bad --grade-commit HEAD 2>&1); then \
+	  echo "FAIL: a grade report without the exceptions check was accepted"; exit 1; fi; \
+	echo "$$out"; grep -q "^exceptions_table: bad: .* has no check 'exceptions'" <<< "$$out"; echo "PASS: grade refused"

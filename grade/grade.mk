@@ -19,7 +19,8 @@ GRADE_THREADS ?= 8
 GRADE_SETTINGS = BUILD=$(abspath $(GRADE_BUILD))/own FLOW_BUILD=$(abspath $(GRADE_FLOW)) \
   FLOW_CONFIG=$(abspath $(GRADE_PROJECT))/flow/config_1p1g.mk \
   FLOW_SDC=$(abspath $(GRADE_PROJECT))/constraints/ll_port_1p1g_flow.sdc \
-  LL_SDC_NAME=ll_port_1p1g TOOL_THREADS=$(GRADE_THREADS)
+  LL_SDC_NAME=ll_port_1p1g TOOL_THREADS=$(GRADE_THREADS) \
+  CHECKS_FLOW=$(abspath $(GRADE_FLOW)) CHECKS_BUILD=$(abspath $(GRADE_BUILD))/checks
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_PROJECT) $(GRADE_SETTINGS)
 
 # The bench's period patch and the grade's bench runs
@@ -149,3 +150,4 @@ test-grade-macros: grade-place $(FLOW_STAMPS)/eco.done
 	  echo "the floorplan check passed a moved macro"; false; fi
 	grep "^FAIL macro_released" $(GRADE_BUILD)/tests/macros_moved.log
 	echo "the floorplan check failed on the moved macro, as it must"
+

@@ -4,11 +4,13 @@
 # =============================================================================
 
 import argparse
+import hashlib
 import json
 import re
+import subprocess
 import sys
 import textwrap
-from pathlib import Path
+from pathlib import Path, PurePosixPath
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -31,9 +33,57 @@ PROOFS = {
 
 NO_PROOF = "none: no proof or assertion covers it"
 
+SPEED = "1.1 GHz"
+GRADE = f"{SPEED} grade"
+
 
 class Refused(Exception):
     pass
+
+
+# -----------------------------------------------------------------------------
+# Constraint files at a commit
+# -----------------------------------------------------------------------------
+
+class Tree:
+    """The repository's files as committed at the run's commit."""
+
+    def __init__(self, commit):
+        found = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--verify", "--quiet", "--short=7",
+                                f"{commit}^{{commit}}"], capture_output=True, text=True)
+        if found.returncode:
+            raise Refused(f"commit {commit} is not in the repository")
+        self.commit = found.stdout.strip()
+        self.files = {}
+
+    def data(self, name):
+        if name not in self.files:
+            shown = subprocess.run(["git", "-C", str(ROOT), "show", f"{self.commit}:{name}"], capture_output=True)
+            if shown.returncode:
+                raise Refused(f"{name} is not in commit {self.commit}")
+            self.files[name] = shown.stdout
+        return self.files[name]
+
+    def text(self, name):
+        return self.data(name).decode(errors="replace")
+
+    def lines(self, name):
+        return self.text(name).split("\n")
+
+
+def repo_name(file):
+    """A constraint file of a run, named from the repository's top."""
+    path = PurePosixPath(file)
+    if not path.is_absolute():
+        return str(path)
+    if "constraints" not in path.parts:
+        raise Refused(f"{file} is not a constraint file of the repository")
+    at = len(path.parts) - 1 - path.parts[::-1].index("constraints")
+    return str(PurePosixPath(*path.parts[at:]))
+
+
+def number(value):
+    return f"{float(value):f}".rstrip("0").rstrip(".")
 
 
 # -----------------------------------------------------------------------------
@@ -61,9 +111,8 @@ def words(text):
     return found
 
 
-def statements(path):
-    """Top-level commands of a Tcl file, with the line each starts on."""
-    text = path.read_text(errors="replace")
+def statements(text):
+    """Top-level commands of Tcl text, with the line each starts on."""
     found, current, start, depth, line = [], "", 1, 0, 1
     at = 0
     while at < len(text):
@@ -99,11 +148,11 @@ def statements(path):
     return found
 
 
-def command_at(path, number):
+def command_at(tree, name, number):
     """The command that starts on a line, continuation lines joined."""
-    lines = path.read_text(errors="replace").split("\n")
+    lines = tree.lines(name)
     if number > len(lines):
-        raise Refused(f"{path}:{number} is past the end of the file")
+        raise Refused(f"{name}:{number} is past the end of the file at {tree.commit}")
     text = ""
     for line in lines[number - 1:]:
         if line.rstrip().endswith("\\"):
@@ -114,9 +163,9 @@ def command_at(path, number):
     return re.sub(r";\s*#.*$", "", text).strip()
 
 
-def comment_at(path, number):
+def comment_at(tree, name, number):
     """The comment after a command, or the comment block heading its run of exceptions."""
-    lines = path.read_text(errors="replace").split("\n")
+    lines = tree.lines(name)
     after = re.search(r";\s*#(.*)", lines[number - 1])
     if after and len(after[1].split()) >= 3:
         return after[1].strip()
@@ -135,6 +184,73 @@ def comment_at(path, number):
     return text if len(text.split()) >= 3 else ""
 
 
+def substitute(text, values):
+    def one(match):
+        return values.get(match[1] or match[2], match[0])
+    text = re.sub(r"\$\{(\w+)\}|\$(\w+)", one, text)
+    text = re.sub(r"\$\{(\w+)\}|\$(\w+)", one, text)
+
+    def evaluate(match):
+        expression = match[1]
+        if re.fullmatch(r"[\d.\s+\-*/()]+", expression):
+            return number(eval(expression))
+        return match[0]
+    return re.sub(r"\[expr \{([^{}]*)\}\]", evaluate, text)
+
+
+def walk(tree, tops):
+    """Variables as every top-level line of a mode sees them, its files followed through source."""
+    values, seen, files = {}, {}, []
+
+    def visit(name, text, offset):
+        if name not in files:
+            files.append(name)
+        for start, command in statements(text):
+            line = start + offset
+            seen[name, line] = dict(values)
+            parts = words(command)
+            if parts[0] == "set" and len(parts) == 3:
+                listed = re.fullmatch(r"\[subst \{(.*)\}\]", parts[2], re.S)
+                if listed:
+                    values[parts[1]] = "{" + substitute(listed[1], values) + "}"
+                elif parts[2].startswith("{"):
+                    values[parts[1]] = parts[2]
+                else:
+                    values[parts[1]] = substitute(parts[2], values)
+            elif parts[0] == "if" and len(parts) == 3:
+                # a default, which a faster grade's own file sets first
+                unset = re.fullmatch(r"\{!\s*\[info exists ([\w:]+)\]\}", parts[1])
+                if not unset:
+                    raise Refused(f"{name}:{line}: only 'if {{![info exists NAME]}}' is read")
+                if unset[1] not in values:
+                    visit(name, parts[2][1:-1], line - 1)
+            elif parts[0] == "source" and len(parts) == 2 and not parts[1].startswith("/"):
+                visit(parts[1], tree.text(parts[1]), 0)
+
+    for name in tops:
+        visit(name, tree.text(name), 0)
+    return seen, files
+
+
+def loop_values(tree, seen, name, number, iteration):
+    """Loop variables of the foreach on a line, for one pass."""
+    parts = words(command_at(tree, name, number))
+    if len(parts) < 4 or parts[0] != "foreach":
+        raise Refused(f"{name}:{number} is not a foreach")
+    names = parts[1].strip("{}").split()
+    listed = parts[2]
+    if listed.startswith("$"):
+        values = seen.get((name, number), {}).get(listed[1:])
+        if values is None:
+            raise Refused(f"{name}:{number}: list {listed} not found")
+        listed = values
+    items = listed.strip("{}").split()
+    chunk = items[iteration * len(names):(iteration + 1) * len(names)]
+    if len(chunk) != len(names):
+        raise Refused(f"{name}:{number}: pass {iteration + 1} is beyond the list")
+    return dict(zip(names, chunk))
+
+
 # -----------------------------------------------------------------------------
 # Run folder
 # -----------------------------------------------------------------------------
@@ -151,18 +267,18 @@ def figure(check, name):
     return value["value"]
 
 
-def load_report(out):
+def load_report(out, label):
     path = out / "report.json"
     if not path.is_file():
-        raise Refused(f"{path} not found")
+        raise Refused(f"{label}: {path} not found")
     try:
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
-        raise Refused(f"{path} cannot be read: {error}")
+        raise Refused(f"{label}: {path} cannot be read: {error}")
     checks = report.get("checks", {})
     for name in ("exceptions", "constrained"):
         if name not in checks:
-            raise Refused(f"{path} has no check '{name}'; run sign-off with --only exceptions,constrained")
+            raise Refused(f"{label}: {path} has no check '{name}'; run sign-off with --only exceptions,constrained")
         checks[name]["_name"] = name
     return report
 
@@ -179,79 +295,46 @@ def modes_of(report):
     return modes
 
 
-def source(site):
-    """The file and line of one site, resolved against the repository."""
-    file, _, number = site.rpartition(":")
-    path = Path(file)
-    for candidate in (path, ROOT / path, ROOT / "constraints" / path.name):
-        if candidate.is_file():
-            return candidate, int(number)
-    raise Refused(f"constraint file {file} not found")
+def corner(out, mode):
+    folders = [folder for folder in sorted((out / "timing" / mode).glob("*")) if (folder / "audit.tsv").is_file()]
+    if len(folders) != 1:
+        raise Refused(f"{out}/timing/{mode}: expected one corner with audit.tsv, found {len(folders)}")
+    return folders[0]
+
+
+def mode_files(folder, tree, report):
+    """The mode's own constraint files, held to the digests that the run recorded."""
+    script = folder / "sta.tcl"
+    listed = re.search(r"set ::so::sdc \[list ([^\]]*)\]", script.read_text(errors="replace")) if script.is_file() else None
+    if not listed:
+        raise Refused(f"{script} names no constraint files")
+    tops = [repo_name(file) for file in re.findall(r'"([^"]+)"', listed[1])]
+    recorded = report.get("inputs", {})
+    for name in tops:
+        if name not in recorded:
+            raise Refused(f"report.json records no digest of {name}")
+        if hashlib.sha256(tree.data(name)).hexdigest() != recorded[name]:
+            raise Refused(f"{name} at commit {tree.commit} is not the file that the run read")
+    return tops
 
 
 # -----------------------------------------------------------------------------
 # One mode
 # -----------------------------------------------------------------------------
 
-def variables(paths, path, number):
-    """Top-level 'set' values seen by a line: its own file above it first, then the mode's other files."""
-    own, others = {}, {}
-    for file in paths:
-        for start, text in statements(file):
-            parts = words(text)
-            if len(parts) != 3 or parts[0] != "set":
-                continue
-            if file == path and start < number:
-                own[parts[1]] = parts[2]
-            elif file != path:
-                others.setdefault(parts[1], parts[2])
-    return {**others, **own}
-
-
-def loop_values(path, number, iteration):
-    """Loop variables of the foreach on a line, for one pass."""
-    parts = words(command_at(path, number))
-    if len(parts) < 4 or parts[0] != "foreach":
-        raise Refused(f"{path}:{number} is not a foreach")
-    names = parts[1].strip("{}").split()
-    listed = parts[2]
-    if listed.startswith("$"):
-        values = variables([path], path, number).get(listed[1:])
-        if values is None:
-            raise Refused(f"{path}:{number}: list {listed} not found")
-        listed = values
-    items = listed.strip("{}").split()
-    chunk = items[iteration * len(names):(iteration + 1) * len(names)]
-    if len(chunk) != len(names):
-        raise Refused(f"{path}:{number}: pass {iteration + 1} is beyond the list")
-    return dict(zip(names, chunk))
-
-
-def substitute(text, values):
-    def one(match):
-        return values.get(match[1] or match[2], match[0])
-    text = re.sub(r"\$\{(\w+)\}|\$(\w+)", one, text)
-    text = re.sub(r"\$\{(\w+)\}|\$(\w+)", one, text)
-
-    def evaluate(match):
-        expression = match[1]
-        if re.fullmatch(r"[\d.\s+\-*/()]+", expression):
-            return f"{eval(expression):g}"
-        return match[0]
-    return re.sub(r"\[expr \{([^{}]*)\}\]", evaluate, text)
-
-
 def describe(command, parts):
-    """Kind and object of one command."""
+    """Kind, object, value and shape of one command, the shape being the kind without its value."""
     options = list(parts[1:])
     value = ""
     if command in ("set_max_delay", "set_min_delay", "set_case_analysis", "set_multicycle_path"):
         numeric = [part for part in options if re.fullmatch(r"-?[\d.]+", part)]
         if numeric:
-            value = numeric[0]
-            options.remove(value)
+            options.remove(numeric[0])
+            value = number(numeric[0])
     flags = [part for part in options if part in ("-setup", "-hold")]
     objects = " ".join(part for part in options if part not in flags)
+    setting = {"set_max_delay": f"at {value} ps", "set_min_delay": f"at {value} ps",
+               "set_case_analysis": f"held at {value}"}.get(command, f"over {value} cycles") if value else ""
     if command == "set_case_analysis":
         kind = f"case analysis {value}"
     elif command == "set_max_delay":
@@ -268,18 +351,16 @@ def describe(command, parts):
         kind = "clock groups"
     else:
         kind = command.replace("set_", "").replace("_", " ")
-    return kind, objects
+    return kind, objects, setting, (command, " ".join(flags))
 
 
-def mode_rows(out, mode):
-    folders = [folder for folder in sorted((out / "timing" / mode).glob("*")) if (folder / "audit.tsv").is_file()]
-    if len(folders) != 1:
-        raise Refused(f"{out}/timing/{mode}: expected one corner with audit.tsv, found {len(folders)}")
-    folder = folders[0]
+def mode_rows(out, mode, tree, report):
+    folder = corner(out, mode)
     if not (folder / "sta.tsv").is_file():
         raise Refused(f"{folder}/sta.tsv not found")
     calls = rows(folder / "sta.tsv", "call")
     clocks = rows(folder / "sta.tsv", "clock")
+    seen, files = walk(tree, mode_files(folder, tree, report))
 
     # each covers row is followed by the clock pairs of its own paths
     covers = []
@@ -290,8 +371,6 @@ def mode_rows(out, mode):
             covers[-1][1].add((fields[5], fields[6]))
 
     table = []
-    sites = [site for _, site, *_ in calls]
-    paths = list(dict.fromkeys(source(part)[0] for site in sites for part in site.split("|")))
 
     # covers rows come in the order of the path exceptions' calls
     path_calls = [call for call in calls if call[0] in PATH_EXCEPTIONS]
@@ -306,20 +385,21 @@ def mode_rows(out, mode):
     # generated clocks on inner pins, which the calls do not list
     for name, _, master, pin in (clock[:4] for clock in clocks if len(clock) >= 4 and clock[2]):
         found = None
-        for path in paths:
-            for start, text in statements(path):
+        for file in files:
+            for start, text in statements(tree.text(file)):
                 parts = words(text)
                 if parts[:1] == ["create_generated_clock"] and "-name" in parts and parts[parts.index("-name") + 1] == name:
-                    found = (path, start)
+                    found = (file, start)
         if not found:
             raise Refused(f"generated clock {name}: its create_generated_clock is not in the mode's files")
-        reason = comment_at(*found)
+        reason = comment_at(tree, *found)
+        site = f"{PurePosixPath(found[0]).name}:{found[1]}"
         if not reason:
-            raise Refused(f"create_generated_clock {name} at {found[0].name}:{found[1]} has no reason in its comments")
+            raise Refused(f"create_generated_clock {name} at {site} has no reason in its comments")
         table.append({
-            "mode": mode, "command": "create_generated_clock", "site": f"{found[0].name}:{found[1]}", "key": None,
+            "mode": mode, "command": "create_generated_clock", "site": site, "key": None,
             "kind": "generated clock", "object": f"{name} from {master} at {pin}", "reason": reason,
-            "endpoints": None, "pairs": set(),
+            "value": "", "shape": ("create_generated_clock", ""), "endpoints": None, "pairs": set(),
         })
 
     passes = {}
@@ -327,24 +407,34 @@ def mode_rows(out, mode):
         command, site = call[0], call[1]
         if command not in EXCEPTIONS:
             continue
-        lines = [source(part) for part in site.split("|")]
-        path, number = lines[0]
-        text = command_at(path, number)
+        lines = []
+        for part in site.split("|"):
+            file, _, line = part.rpartition(":")
+            lines.append((repo_name(file), int(line)))
+        name, line = lines[0]
+        text = command_at(tree, name, line)
         if not text.startswith(command):
-            raise Refused(f"{path}:{number} holds no {command}; the constraints moved since the run")
-        values = variables(paths, path, number)
+            raise Refused(f"{name}:{line} holds no {command} at commit {tree.commit}")
+
+        # a command inside a loop sees the loop's line and its pass
+        if lines[-1] not in seen:
+            raise Refused(f"{name}:{line} is not read by mode {mode} at commit {tree.commit}")
+        values = dict(seen[lines[-1]])
         if len(lines) > 1:
             iteration = passes.get((command, site), 0)
             passes[command, site] = iteration + 1
-            values.update(loop_values(*lines[1], iteration))
-        kind, objects = describe(command, words(substitute(text, values)))
-        reason = comment_at(path, number) or (comment_at(*lines[1]) if len(lines) > 1 else "")
+            values.update(loop_values(tree, seen, *lines[1], iteration))
+
+        kind, objects, value, shape = describe(command, words(substitute(text, values)))
+        reason = comment_at(tree, name, line) or (comment_at(tree, *lines[1]) if len(lines) > 1 else "")
+        shown = f"{PurePosixPath(name).name}:{line}"
         if not reason:
-            raise Refused(f"{command} at {path.name}:{number} has no reason in its comments")
+            raise Refused(f"{command} at {shown} has no reason in its comments")
         endpoints, pairs = counts.get(id(call), (None, set()))
         table.append({
-            "mode": mode, "command": command, "site": f"{path.name}:{number}", "key": (command, site),
-            "kind": kind, "object": objects, "reason": reason, "endpoints": endpoints, "pairs": pairs,
+            "mode": mode, "command": command, "site": shown, "key": (command, site),
+            "kind": kind, "object": objects, "reason": reason, "value": value, "shape": shape,
+            "endpoints": endpoints, "pairs": pairs,
         })
 
     return table
@@ -364,17 +454,89 @@ def proof(row):
 
 
 # -----------------------------------------------------------------------------
+# One run
+# -----------------------------------------------------------------------------
+
+def timed_in(out, mode):
+    return len({pin for pin, *_ in rows(corner(out, mode) / "audit.tsv", "timed")})
+
+
+def layout(out, report):
+    """Digest of the DEF that the run judged. A grade lists release 1.1's DEF as well, for its frozen check."""
+    found = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+    script = out / "layout" / "export.tcl"
+    named = re.search(r'set ::so::def "([^"]+)"', script.read_text(errors="replace")) if script.is_file() else None
+    if named:
+        found = {name: digest for name, digest in found.items() if f"/{named[1]}".endswith(f"/{name}")}
+    if len(found) != 1:
+        raise Refused(f"{out}: the judged DEF is not one of the inputs in report.json")
+    return next(iter(found.values()))
+
+
+def read_run(out, report, label, commit):
+    """Every mode's rows of one run, checked against the totals its report records."""
+    tree = Tree(commit)
+    exceptions = report["checks"]["exceptions"]
+    constrained = report["checks"]["constrained"]
+    recorded = figure(exceptions, "exceptions")
+    excepted = figure(exceptions, "excepted_endpoints")
+    timed = figure(constrained, "timed_endpoints")
+    modes = modes_of(report)
+
+    try:
+        table = [row for mode in modes for row in mode_rows(out, mode, tree, report)]
+    except Refused as error:
+        raise Refused(f"{label}: {error}")
+    keys = {row["key"] for row in table if row["key"]}
+    if len(keys) != recorded:
+        raise Refused(f"{label}: the logs hold {len(keys)} exceptions, report.json records {recorded}")
+    sums = {mode: sum(row["endpoints"] or 0 for row in table if row["mode"] == mode) for mode in modes}
+    if sum(sums.values()) != excepted:
+        raise Refused(f"{label}: the logs give {sum(sums.values())} excepted endpoints, report.json records {excepted}")
+    reached = {mode: timed_in(out, mode) for mode in modes}
+    if sum(reached.values()) != timed:
+        raise Refused(f"{label}: the logs give {sum(reached.values())} timed endpoints, report.json records {timed}")
+
+    totals = [[mode, f"{len({row['key'] for row in table if row['mode'] == mode and row['key']}):,}",
+               f"{sums[mode]:,}", f"{reached[mode]:,}"] for mode in modes]
+    totals.append(["all", f"{recorded:,}", f"{excepted:,}", f"{timed:,}"])
+    header = (f"sign-off run {label} at commit {tree.commit} "
+              f"(signoff {report.get('version', '?')}, {report.get('name', '?')}, DEF sha256 {layout(out, report)[:12]})")
+    return {"table": table, "modes": modes, "totals": totals, "header": header}
+
+
+def match(release, grade):
+    """Pair each release row with the grade's row of the same mode, command, object, file and reason."""
+    def key(row):
+        return (row["mode"], row["shape"], row["object"], row["site"].rpartition(":")[0], row["reason"])
+
+    waiting = {}
+    for row in grade:
+        waiting.setdefault(key(row), []).append(row)
+    for row in release:
+        twins = waiting.get(key(row), [])
+        row["twin"] = twins.pop(0) if twins else None
+    return [row for twins in waiting.values() for row in twins]
+
+
+# -----------------------------------------------------------------------------
 # Table
 # -----------------------------------------------------------------------------
 
 def cell_lines(text, width):
-    return textwrap.wrap(text, width, break_long_words=False, break_on_hyphens=False) or [""]
+    if width is None:
+        return text.split("\n")
+    return [line for part in text.split("\n")
+            for line in textwrap.wrap(part, width, break_long_words=False, break_on_hyphens=False) or [""]]
 
 
 def simple_table(columns, body):
-    """An RST simple table. The first column never wraps, since a new line in it starts a row."""
+    """An RST simple table. The first column never wraps, since a new line in it starts a row.
+
+    A column of width None never wraps either.
+    """
     columns = [(columns[0][0], max([len(columns[0][0])] + [len(row[0]) for row in body]))] + columns[1:]
-    widths = [max([width, len(title)] + [len(line) for row in body for line in cell_lines(row[at], width)])
+    widths = [max([width or 0, len(title)] + [len(line) for row in body for line in cell_lines(row[at], width)])
               for at, (title, width) in enumerate(columns)]
     rule = "  ".join("=" * width for width in widths)
     out = [rule, "  ".join(title.ljust(width) for (title, _), width in zip(columns, widths)).rstrip(), rule]
@@ -387,58 +549,78 @@ def simple_table(columns, body):
     return out
 
 
-def merged(table, modes):
+def count(row):
+    return "not counted" if row["endpoints"] is None else f"{row['endpoints']:,}"
+
+
+def grade_cell(found, modes, note):
+    """The grade's count in each of its modes, then its own value where that differs, or a mark."""
+    if not found:
+        return note
+    counts = {row["mode"]: "n.c." if row["endpoints"] is None else f"{row['endpoints']:,}" for row in found}
+    text = " / ".join(counts.get(mode, "–") for mode in modes)
+    return f"{text}\n{note}" if note else text
+
+
+def merged(table, modes, grade_modes=None, extra=()):
     """One row for each exception that reads alike in several modes, with each mode's endpoints."""
-    rows_, index = [], {}
+    groups, index = [], {}
     for row in table:
-        key = (row["kind"], row["object"], row["reason"], row["site"], proof(row))
+        twin = row.get("twin")
+        differs = twin["value"] if twin and twin["value"] != row["value"] else ""
+        key = (row["kind"], row["object"], row["reason"], row["site"], proof(row), differs, bool(twin))
         if key not in index:
-            index[key] = {"cells": list(key), "counts": {}}
-            rows_.append(index[key])
-        counts = index[key]["counts"]
-        if row["mode"] in counts:
+            index[key] = {"cells": key[:5], "counts": {}, "twins": [], "note": differs if twin else "not in the grade"}
+            groups.append(index[key])
+        group = index[key]
+        if row["mode"] in group["counts"]:
             raise Refused(f"{row['command']} at {row['site']} reads alike twice in {row['mode']}")
-        counts[row["mode"]] = "not counted" if row["endpoints"] is None else f"{row['endpoints']:,}"
-    return [[kind, f"``{objects}``", *[one["counts"].get(mode, "") for mode in modes], f"{reason} ({site})", shown]
-            for one in rows_ for kind, objects, reason, site, shown in [one["cells"]]]
+        group["counts"][row["mode"]] = count(row)
+        if twin:
+            group["twins"].append(twin)
+
+    # rows that only the grade reads, after release 1.1's
+    for row in extra:
+        key = ("grade", row["kind"], row["object"], row["reason"], row["site"], proof(row))
+        if key not in index:
+            index[key] = {"cells": key[1:], "counts": {}, "twins": [], "note": "(grade only)"}
+            groups.append(index[key])
+        index[key]["twins"].append(row)
+
+    body = []
+    for group in groups:
+        kind, objects, reason, site, shown = group["cells"]
+        cells = [kind, f"``{objects}``", *[group["counts"].get(mode, "") for mode in modes]]
+        if grade_modes:
+            cells.append(grade_cell(group["twins"], grade_modes, group["note"]))
+        body.append(cells + [f"{reason} ({site})", shown])
+    return body
 
 
-def timed_in(out, mode):
-    folder = next(folder for folder in sorted((out / "timing" / mode).glob("*")) if (folder / "audit.tsv").is_file())
-    return len({pin for pin, *_ in rows(folder / "audit.tsv", "timed")})
+def render(release, grade=None):
+    named = f"{START_MARK} from {release['header']}"
+    if grade:
+        named += f" and, for the {GRADE}, from {grade['header']}"
+    lines = textwrap.wrap(named + ".", 100, subsequent_indent="   ", break_on_hyphens=False)
+    lines += ["   Regenerate it with make exceptions-table, never by hand.", ""]
 
+    modes = release["modes"]
+    columns = [("Kind", 18), ("Object", 30)] + [(mode, 7) for mode in modes]
+    if grade:
+        extra = match(release["table"], grade["table"])
+        body = merged(release["table"], modes, grade["modes"], extra)
+        columns += [(GRADE, None), ("Reason", 32), ("Proof or assertion", 22)]
+    else:
+        body = merged(release["table"], modes)
+        columns += [("Reason", 38), ("Proof or assertion", 24)]
+    lines += simple_table(columns, body)
 
-def render(out, report):
-    exceptions = report["checks"]["exceptions"]
-    constrained = report["checks"]["constrained"]
-    recorded = figure(exceptions, "exceptions")
-    excepted = figure(exceptions, "excepted_endpoints")
-    timed = figure(constrained, "timed_endpoints")
-    modes = modes_of(report)
-
-    table = [row for mode in modes for row in mode_rows(out, mode)]
-    keys = {row["key"] for row in table if row["key"]}
-    if len(keys) != recorded:
-        raise Refused(f"the logs hold {len(keys)} exceptions, report.json records {recorded}")
-    sums = {mode: sum(row["endpoints"] or 0 for row in table if row["mode"] == mode) for mode in modes}
-    if sum(sums.values()) != excepted:
-        raise Refused(f"the logs give {sum(sums.values())} excepted endpoints, report.json records {excepted}")
-    reached = {mode: timed_in(out, mode) for mode in modes}
-    if sum(reached.values()) != timed:
-        raise Refused(f"the logs give {sum(reached.values())} timed endpoints, report.json records {timed}")
-
-    inputs = report.get("inputs", {})
-    layout = next((digest for name, digest in inputs.items() if name.endswith(".def")), "")
-    lines = [f"{START_MARK} from the sign-off run {out}",
-             f"   (signoff {report.get('version', '?')}, {report.get('name', '?')}, DEF sha256 {layout[:12]}).",
-             "   Regenerate it with make exceptions-table SIGNOFF_OUT=<run>, never by hand.", ""]
-
-    columns = [("Kind", 18), ("Object", 30)] + [(mode, 7) for mode in modes] + [("Reason", 38), ("Proof or assertion", 24)]
-    lines += simple_table(columns, merged(table, modes))
-    lines += ["", "The endpoints under exceptions add up by mode as follows.", ""]
-    totals = [[mode, f"{len({row['key'] for row in table if row['mode'] == mode and row['key']}):,}",
-               f"{sums[mode]:,}", f"{reached[mode]:,}"] for mode in modes]
-    totals.append(["all", f"{recorded:,}", f"{excepted:,}", f"{timed:,}"])
+    totals = release["totals"]
+    if grade:
+        lines += ["", f"The endpoints under exceptions add up by mode as follows, for release 1.1 and the {GRADE}.", ""]
+        totals = totals + [[f"{mode}, {SPEED}", *cells] for mode, *cells in grade["totals"]]
+    else:
+        lines += ["", "The endpoints under exceptions add up by mode as follows.", ""]
     lines += simple_table([("Mode", 7), ("Exceptions", 10), ("Endpoints under exceptions", 26), ("Timed endpoints", 15)], totals)
     lines += ["", END_MARK]
     return "\n".join(lines) + "\n"
@@ -457,10 +639,22 @@ def splice(spec, block):
 def main():
     parser = argparse.ArgumentParser(description="Timing exceptions table of a sign-off run, in RST")
     parser.add_argument("out", type=Path, help="sign-off out folder with report.json and timing/")
+    parser.add_argument("--run", required=True, help="name of that run in the table's header")
+    parser.add_argument("--commit", required=True, help="commit whose constraints the run read")
+    parser.add_argument("--grade", type=Path, help=f"sign-off out folder of the {GRADE}")
+    parser.add_argument("--grade-run", help="name of the grade's run")
+    parser.add_argument("--grade-commit", help="commit whose constraints the grade's run read")
     parser.add_argument("--into", type=Path, help="replace the generated table in this RST file")
     args = parser.parse_args()
+    if args.grade and not (args.grade_run and args.grade_commit):
+        parser.error("--grade needs --grade-run and --grade-commit")
     try:
-        block = render(args.out, load_report(args.out))
+        reports = [load_report(args.out, args.run)]
+        if args.grade:
+            reports.append(load_report(args.grade, args.grade_run))
+        release = read_run(args.out, reports[0], args.run, args.commit)
+        grade = read_run(args.grade, reports[1], args.grade_run, args.grade_commit) if args.grade else None
+        block = render(release, grade)
         if args.into:
             splice(args.into, block)
         else:
