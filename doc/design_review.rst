@@ -145,3 +145,38 @@ checks that the release pointer's Gray code changes one bit per cycle, and the
 ack window assertion checks that the expected number of each RETRY message lies
 between the ack and write pointers. A case named ll_model_NAME restates the
 counterexample of a model run at full size, as a directed test.
+
+The 1.1 GHz grade
+=================
+
+The plan of the 1.1 GHz speed grade was reviewed in the same way before its
+layout began. Its findings are labelled S1 to S5 within this section and are
+listed below. Runs r15 and r16 are recorded in the run table, and the make
+targets belong to ``make signoff-1p1g``, which ``make signoff`` runs.
+
+====  ==============================================  =============  ==============================================  ============================
+No.   Failing case                                    Severity       Fix                                             Covered by
+====  ==============================================  =============  ==============================================  ============================
+S1    The bench fixes the core period at 1.0 ns and   sign-off       The grade's copy takes one bench patch that     grade-bench-same (same
+      ignores the +period_ns that sign-off appends,   failure        sets the core period from +period_ns and        lines at 1.0 ns with and
+      so sign-off's bench and power checks, which                    changes nothing else. The bench then runs       without the patch, and its
+      need core_clk at the grade's period, fail.                     the grade's own clock ratios.                   bad case), grade-bench,
+                                                                                                                     sign-off bench and power in
+                                                                                                                     r16
+S2    Fabric budgets scaled with the period give the  constraints    The grade is 1.1 GHz (909 ps), and every port   sign-off sdc, constrained
+      block time that the top level does not have,    too kind       budget stays in nanoseconds (500 ps in, 550 ps  and slack on the grade in
+      since the crossbar is wire across the die.                     out for the fabric).                            r16
+S3    1.1 placed at 53.0% against the floorplan       target miss    Vt changes, which keep the footprint, come      floorplan check on the
+      check's 54%, and the patched RTL synthesizes                   before sizing, and sizing is held to about      grade's placement and final
+      to more cells, so little area is left for                      250 um2 of added area.                          layout, area and Vt mix in
+      sizing on the frozen outline.                                                                                  r16
+S4    Every shift tree is balanced to the link        target miss    The 15 ps margin under 350 ps applies in full   clock-tree check on the
+      tree's path through the scan mux, the leg                      and reduced rate; shift keeps 350 ps with its   grade (335 ps in full and
+      gate and the OR, so a 15 ps margin in shift                    margin reported.                                reduced, 350 ps in shift),
+      is out of reach (341.0 ps in 1.1).                                                                             r15, r16
+S5    New trees move the interfaces' mean clock       integration    The grade's means, timing models, power and     integration notes, section
+      arrivals, to which the top level aligns, and                   drop go to the integrator, and the macros       8; floorplan check against
+      moved macros break the floorplan rule.                         keep release 1.1's places.                      1.1's macros and
+                                                                                                                     test-grade-macros; frozen
+                                                                                                                     pins in r16
+====  ==============================================  =============  ==============================================  ============================

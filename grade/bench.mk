@@ -112,7 +112,7 @@ grade-bench:
 	for test in $$(cut -d' ' -f1 $(GRADE_BENCH_FAST)/plan.txt); do \
 	  verdict=$$(cat $(GRADE_BENCH_FAST)/$$test.verdict 2>/dev/null); \
 	  test "$$verdict" = PASS || { status=1; grep -E "ERROR|BENCH" $(GRADE_BENCH_FAST)/$$test.log | tail -5; }; \
-	  grep '^FIGURE ' $(GRADE_BENCH_FAST)/$$test/bench_$$test/run.log 2>/dev/null \
+	  { grep '^FIGURE ' $(GRADE_BENCH_FAST)/$$test/bench_$$test/run.log 2>/dev/null || true; } \
 	    | awk -v test=$$test -v verdict="$${verdict:-none}" -v util=$(GRADE_BENCH_UTIL_MIN) -v latency=$(GRADE_BENCH_LATENCY_MAX) \
 	      '{ goal = ""; \
 	         if ($$2 ~ /^link_util/) goal = ($$3 >= util ? "met, at least " : "MISSED, at least ") util; \
