@@ -132,7 +132,7 @@ clean:
 # -----------------------------------------------------------------------------
 # The CI set: RTL checks, placement, equivalence and early sign-off
 # -----------------------------------------------------------------------------
-CHECK_STEPS = check-rtl check-flow check-own
+CHECK_STEPS = check-rtl check-flow check-own check-grade
 
 .PHONY: check $(CHECK_STEPS)
 

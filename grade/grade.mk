@@ -151,3 +151,12 @@ test-grade-macros: grade-place $(FLOW_STAMPS)/eco.done
 	grep "^FAIL macro_released" $(GRADE_BUILD)/tests/macros_moved.log
 	echo "the floorplan check failed on the moved macro, as it must"
 
+# -----------------------------------------------------------------------------
+# CI
+# -----------------------------------------------------------------------------
+
+# The grade through placement, and its constraints and taps by the early
+# sign-off on the placed DEF. Its bench runs in make signoff-1p1g.
+.PHONY: check-grade
+check-grade: grade-place grade-design
+	signoff run $(GRADE_SIGNOFF_CFG) --early $(GRADE_FLOW)/placed/ll_port.def --out $(BUILD)/signoff/grade_early
