@@ -24,16 +24,26 @@ include grade/grade.mk
 
 # Release 1.1 (ll_port), its metal ECO (release 1.2) and the 1.1 GHz grade,
 # each with its own build and sign-off folders. The grade's flow runs beside
-# release 1.1's, and the ECO waits for release 1.1's layout; three sign-off
-# runs share the machine's cores. Each design's log is
-# build/signoff/DESIGN.log.
+# release 1.1's, and then the three sign-offs run side by side and share the
+# machine's cores. Each step's log is build/signoff/NAME.log. The flow's own
+# steps must run one at a time, so no make here runs jobs in parallel.
 SIGNOFF_DESIGNS  = ll_port eco 1p1g
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_VERDICTS = $(foreach design,$(SIGNOFF_DESIGNS),$(BUILD)/signoff/$(design).verdict)
+SIGNOFF_EACH     = $(MAKE) --no-print-directory SIGNOFF_JOBS=5
 
 signoff:
-	@rm -f $(SIGNOFF_VERDICTS)
-	@$(MAKE) --no-print-directory -j 3 SIGNOFF_JOBS=5 $(SIGNOFF_VERDICTS) || true
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_VERDICTS)
+	@echo "signoff: layouts of release 1.1 and the grade, see $(BUILD)/signoff/layout_*.log"
+	@$(SIGNOFF_EACH) grade > $(BUILD)/signoff/layout_1p1g.log 2>&1 & grade=$$!; \
+	$(SIGNOFF_EACH) eco > $(BUILD)/signoff/layout_ll_port.log 2>&1 || echo "signoff: release 1.1's layout failed"; \
+	wait $$grade || echo "signoff: the grade's layout failed"
+	@$(foreach design,$(SIGNOFF_DESIGNS),\
+	  ( echo "signoff: $(design) started"; \
+	    if $(SIGNOFF_EACH) signoff-$(design) > $(BUILD)/signoff/$(design).log 2>&1; then \
+	      echo "PASS $(design)" > $(BUILD)/signoff/$(design).verdict; \
+	    else echo "FAIL $(design)" > $(BUILD)/signoff/$(design).verdict; fi; \
+	    echo "signoff: $(design) ended, $$(cat $(BUILD)/signoff/$(design).verdict)" ) & ) wait
 	@failed=0; \
 	$(foreach design,$(SIGNOFF_DESIGNS),\
 	  echo "== $(design)"; \
@@ -47,16 +57,6 @@ signoff:
 SIGNOFF_RUN_ll_port = $(SIGNOFF_LOGS)/closing_run.log
 SIGNOFF_RUN_eco     = $(ECO_SIGNOFF_LOGS)/closing_run.log
 SIGNOFF_RUN_1p1g    = $(GRADE_SIGNOFF_LOGS)/closing_run.log
-
-$(BUILD)/signoff/ll_port.verdict $(BUILD)/signoff/eco.verdict: $(FLOW_STAMPS)/eco.done
-$(BUILD)/signoff/1p1g.verdict: $(FLOW_STAMPS)/eco.done grade
-
-$(BUILD)/signoff/%.verdict:
-	@mkdir -p $(dir $@)
-	@echo "signoff: $* started, see $(BUILD)/signoff/$*.log"
-	@if $(MAKE) --no-print-directory signoff-$* > $(BUILD)/signoff/$*.log 2>&1; then \
-	  echo "PASS $*" > $@; else echo "FAIL $*" > $@; fi
-	@echo "signoff: $* ended, $$(cat $@)"
 
 # -----------------------------------------------------------------------------
 # Sign-off of release 1.1

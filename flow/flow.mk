@@ -48,12 +48,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # -----------------------------------------------------------------------------
 
 # $(FLOW_STAMPS)/NAME.sum changes its time only when the listed files change
-# their content
+# their content. Sign-off runs of several designs may check one stamp at
+# once, so each writes its own temporary file.
 define content-stamp
 $(FLOW_STAMPS)/$(1).sum: $(3) FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 FLOW_SHARED = $(sort $(LL_PORT_ROOT)/flow/config.mk $(FLOW_CONFIG)) $(CONSTRAINTS)
