@@ -425,3 +425,81 @@ SPEF                        the extracted parasitics at the slow and the fast co
 SDC                         the constraints of the modes full, reduced and shift
 timing reports              setup and hold per mode and corner, and the port budgets
 ==========================  ==================================================================
+
+The 1.1 GHz grade
+=================
+
+Drop-in
+-------
+
+The 1.1 GHz grade (``ll_port_1p1g``) is the same block with core_clk at
+909 ps and release 1.2's function. It is laid out anew on release 1.1's
+floorplan and drops into the same place at the top level. The items below
+are those of release 1.1, and each is held by the check named beside it in
+run r16.
+
+=======================================  ===================================================
+Item                                     Held by
+=======================================  ===================================================
+outline and core area                    sign-off's frozen table against release 1.1
+every signal pin: layer, place, size     sign-off's frozen table (pins, pin order)
+and order on its edge
+macros: place and orientation            the floorplan check, against release 1.1's DEF
+keep-out, monitor corridor, straps over  the same floorplan settings and grid, and the
+them                                     abstract's read-back
+supply pins and feed sites               the same grid settings (section 5.4)
+=======================================  ===================================================
+
+Every other clock, every port budget and the reset lengths are those of
+release 1.1. The fabric's budgets stay at 500 ps in and 550 ps out, since
+they are wire across the die. The crossings between core_clk and the other
+clocks, the asynchronous inputs and the raw-reset bounds follow the core
+period (909 ps, and 909 ps plus the output budget).
+
+Clock insertion
+---------------
+
+New trees move the means to which the top level aligns each interface, so
+the grade's own figures below replace those of section 4.2 where the grade
+is used. They come from ``make clock-tree`` on the grade's final layout in
+the copy of run r16, with the same conventions as section 4.2.
+
+=======  ========  ==============  ==================  =============  ================  ===========
+Mode     Clock     Port registers  Mean at port        Mean at all    Latest sink,      Skew, SS
+                                   registers, SS / FF  registers, SS  SS
+=======  ========  ==============  ==================  =============  ================  ===========
+full     core_clk  760             287.8 / 166.7 ps    313.3 ps       325.3 ps          22.1 ps
+full     link_hi   515             227.2 / 132.9 ps    246.9 ps       258.4 ps          20.1 ps
+full     apb_clk   74              181.8 / 108.4 ps    195.9 ps       198.9 ps          5.6 ps
+reduced  core_clk  760             287.8 / 166.7 ps    313.3 ps       325.3 ps          22.1 ps
+reduced  link_lo   515             227.2 / 132.9 ps    246.9 ps       258.4 ps          20.1 ps
+reduced  apb_clk   74              181.8 / 108.4 ps    195.9 ps       198.9 ps          5.6 ps
+shift    scan_clk  1,349           294.6 / 170.8 ps    322.2 ps       335.0 ps          26.7 ps
+=======  ========  ==============  ==================  =============  ================  ===========
+
+Against the figures of section 4.2 the core interface moves 26.2 ps later at SS and 13.0
+ps later at FF, the link interface 2.5 ps later and 2.0 ps later, and the
+APB interface 5.8 ps and 4.9 ps earlier. A top level that takes the grade
+aligns each interface's reference edge to these means. In full and reduced
+rate every sink, macro clock pins included, stays at least 15 ps under the
+350 ps limit. In shift the latest sink is 15.0 ps under it.
+
+Timing models, power and drop
+-----------------------------
+
+``make grade-views`` writes the grade's hand-off views as in section 7, in
+``build/grade/flow/views``: GDS, LEF with the same openings, netlist, SPEF,
+SDC for full, reduced and shift, Liberty for full and reduced at SS, TT and
+FF, each corner in a session of its own, and the timing reports, each read
+back. The timing models carry core_clk at 909 ps.
+
+====================================  =====================================
+Figure (run r16, estimates)           Value
+====================================  =====================================
+total power, full-rate workload, SS   75.6 mW (release 1.1: 73.4 mW)
+static drop, VDD / VSS                2.42% (15.2 mV) / 2.32% (14.6 mV)
+left for the levels above, VDD / VSS  0.58% (3.7 mV) / 0.68% (4.3 mV)
+====================================  =====================================
+
+The drop rests on the macros' typical-only power, as in section 5.4, and the
+feed sites are the same.

@@ -160,3 +160,10 @@ test-grade-macros: grade-place $(FLOW_STAMPS)/eco.done
 .PHONY: check-grade
 check-grade: grade-place grade-design
 	signoff run $(GRADE_SIGNOFF_CFG) --early $(GRADE_FLOW)/placed/ll_port.def --out $(BUILD)/signoff/grade_early
+
+# The README's picture of the grade, doc/figures/layout_1p1g.png, from its
+# final DEF
+.PHONY: grade-picture
+grade-picture: grade
+	$(PYTHON_EXE) scripts/layout_picture.py $(GRADE_FLOW)/final/ll_port.def doc/figures/layout_1p1g.png \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
