@@ -8,7 +8,8 @@ credit pool before each class's two dedicated virtual networks. Home-class
 messages leave in per-address arrival order. The block is implemented flat in
 ASAP7 at 1.0 GHz, with 48,478 synthesized cells and eight two-clock 128x64
 register-file macros, and three modes (full rate, reduced rate, scan shift) on
-one layout.
+one layout. A second speed grade runs the core at 1.1 GHz on the same
+outline and pins.
 
 <img src="doc/figures/layout.png" alt="Final layout, standard cells coloured by unit, macros and keep-out outlined" width="428">
 
@@ -19,32 +20,104 @@ macros sit north and the TX FIFO macros south of the keep-out, with the PHY
 on the west edge, the fabric on the east edge and APB on the north edge.
 
 **Status: release 1.1 signed off; release 1.2 (metal ECO) built, with one
-sign-off item open as a tool limitation.**
+sign-off item open as a tool limitation; release 2.0, the 1.1 GHz grade,
+signed off at 909 ps.**
 
-- Release 1.1 (commit db7b66a, tag v1.1, run r11) adds 480 spare cells and
-  opens the keep-out in the abstract with a signal corridor for the monitor.
-  Its `make signoff-full SIGNOFF_ARGS=--record` and `signoff run --release`
-  on a clean checkout ended with
-  `SIGNOFF PASS ll_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
-  and every own check passed on its layout (`runs/r11_release_1_1.rst`).
-  `make signoff` still rebuilds it: its RTL, bench, constraints and flow are
-  unchanged by release 1.2, and on ea0c907 it gave SIGNOFF PASS with 29
-  checks and 10 of 10 own checks (run r14).
-- Release 1.2 (commit 123a291, tag v1.2, run r13) stops rst_core_n's counter
-  clear from setting IRQ_STATUS bits. It is made as a metal-only ECO on 1.1's
-  final database with 20 spare cells (`make signoff-eco`, below). From a
-  clean checkout its sign-off ended with
-  `SIGNOFF OPEN ll_port_eco (not signed off): 28 passed; open: equiv`, and
-  every own check passed on the ECO's layout (`runs/r13_release_1_2.rst`;
-  the layout's figures are in `runs/r12_release_1_2.rst`, whose run of
-  00a3e59 gave the same DEF).
-  `equiv` is open as a tool row in `signoff/pending`: sign-off's prover
-  leaves 29 registers behind the receive CRC-16 check undecided, because the
-  ECO's netlist keeps 1.1's XOR trees and the resynthesis of the patched RTL
-  builds them differently (2,252 XOR and XNOR cells in all of 1.1's synthesis, 1,918
-  in the patched copy's). The flow's own equivalence check proves the
-  two netlists equivalent and stands in. Release 1.2 is therefore not
-  signed off, and `make signoff-eco` exits non-zero.
+The repository holds no release tags, so each release is named by its
+commit and the run that judged it. Its records are in `runs/`.
+
+| Release | What it is | Commit | Run | Verdict |
+|---|---|---|---|---|
+| 1.0 | the block at 1.0 GHz | ba82e8c | r09 | SIGNOFF PASS, 29 passed |
+| 1.1 | 480 spare cells, the keep-out open in the abstract with a monitor corridor | db7b66a | r11 | SIGNOFF PASS, 29 passed |
+| 1.2 | rst_core_n's counter clear no longer sets IRQ_STATUS bits, as a metal-only ECO on 1.1 | 123a291 | r13 | SIGNOFF OPEN, 28 passed, equiv open (tool) |
+| 2.0 | the 1.1 GHz grade (`ll_port_1p1g`) with release 1.2's function on 1.1's outline and pins; 1.1 and 1.2 rebuilt unchanged | 11a5440 | r16 | SIGNOFF PASS, 28 passed; `--release`: SIGNOFF PASS, 30 passed |
+
+The repository builds three designs, each with its own build and sign-off
+folders. `make signoff` builds and signs off all three side by side, prints
+each design's verdict and own checks, and exits non-zero unless every one
+passes, so release 1.2's open item makes it fail.
+
+| Design | Sign-off configuration | Layout | Sign-off and own checks |
+|---|---|---|---|
+| release 1.1, `ll_port` at 1.0 GHz | `signoff/ll_port.toml` | `make eco` (the final layout, hold ECO included) | `make signoff-ll_port` |
+| release 1.2, `ll_port_eco` | `signoff/ll_port_eco.toml` | `make eco-layout` | `make signoff-eco` |
+| release 2.0, `ll_port_1p1g` at 1.1 GHz | `signoff/ll_port_1p1g.toml` | `make grade` | `make signoff-1p1g` |
+
+- Release 1.1 signed off with `SIGNOFF PASS ll_port: 29 passed` (r11) and
+  every own check passed on its layout. On the commit of release 2.0 it is
+  rebuilt to the same DEF (sha256 f189f0314518, r16).
+- Release 1.2 ended `SIGNOFF OPEN ll_port_eco (not signed off): 28 passed;
+  open: equiv` (r13). `equiv` is open as a tool row in `signoff/pending`:
+  sign-off's prover leaves 29 registers behind the receive CRC-16 check
+  undecided, because the ECO's netlist keeps 1.1's XOR trees and the
+  resynthesis of the patched RTL builds them differently (2,252 XOR and XNOR
+  cells in all of 1.1's synthesis, 1,918 in the patched copy's). The flow's
+  own equivalence check proves the two netlists equivalent and stands in.
+  Release 1.2 is therefore not signed off. On the commit of release 2.0 its
+  ECO gives the same DEF as r13 (sha256 5b36a8b2e507, r16).
+- Release 2.0 is the 1.1 GHz grade. `make signoff` from a clean checkout
+  of 11a5440 gave `SIGNOFF PASS ll_port_1p1g: 28 passed` with 14 of 14 own
+  checks, beside 1.1's PASS and 1.2's OPEN, in 73 minutes (r16). The
+  release bars on the same checkout and layout ended
+  `SIGNOFF PASS ll_port_1p1g: 30 passed; not applicable: antenna, rebuilt, levels, faults`.
+
+## Release 2.0: the 1.1 GHz grade
+
+<img src="doc/figures/layout_1p1g.png" alt="Final layout of the 1.1 GHz grade, standard cells coloured by unit, macros and keep-out outlined" width="428">
+
+The grade (`ll_port_1p1g`) runs core_clk at 909 ps and keeps every other
+clock and every port budget of release 1.1. The fabric's 500 ps in and
+550 ps out stay, since they are wire across the die. Its function is
+release 1.2's. Make applies `eco/rtl.patch`, `eco/doc.patch`,
+`eco/bench.patch` and `grade/bench.patch` to a copy of the project under
+`build/grade/project` and runs the copy's flow there with the grade's
+settings (`flow/config_1p1g.mk`) and constraints
+(`constraints/ll_port_1p1g_*.sdc`), so the released files stay as they are.
+
+- Constraints. The core period comes from `constraints/ll_port_period.sdc`,
+  1000 ps unless a grade's files set it. Release 1.1's mode and flow
+  constraints read exactly the values that they read before (written out by
+  the timer and compared). In the grade the crossings with core_clk, the
+  asynchronous inputs and the raw-reset bounds follow the 909 ps period.
+- Floorplan. Release 1.1's outline, macros, keep-out, monitor corridor,
+  grid and the 480 spares in the same groups and mix. Every signal pin is
+  placed from `flow/pins_release_1_1.tcl`, which `make released-pins`
+  writes from 1.1's final DEF. Sign-off's frozen table holds ports, pins,
+  pin order and outline against 1.1, and the floorplan check holds each
+  macro to its place there (`test-grade-macros` is its bad case).
+- Bench. Sign-off appends the core period as `+period_ns`, which the locked
+  bench ignores. The grade's bench patch sets the core period from it and
+  changes nothing else: `make grade-bench-same` shows that at 1.0 ns every
+  run prints the same lines with and without it, and fails on a patch 1%
+  off (`test-grade-bench-same`). The bench then runs the grade's own clock
+  ratios. At 1 ps resolution 909 ps becomes a 910 ps clock, within sign-off's
+  1%.
+- Closure. The settings of release 1.1 met 909 ps at the first layout. Two
+  changes, each from a failing check, keep the clock trees inside the
+  grade's margins: the RX buffer macros' read clocks hang one level above
+  their nearest leaf, and scan_clk's port drives the core mux's scan leg
+  without a buffer, as core_clk drives its own (run r15).
+
+The grade's figures from r16, against release 1.1 (r11):
+
+| Figure | 1.1 | 1.1 GHz grade |
+|---|---|---|
+| Setup at SS / hold at FF | +71.7 / +12.0 ps | +29.7 / +7.9 ps |
+| Cell area, Vt mix (R/L/SL) | 11,709.9 um2, 93.7/5.7/0.7% | 11,768.5 um2, 91.5/7.6/0.9% |
+| Utilization, placement / final | 53.0% / 56.6% | 53.1% / 56.8% |
+| Insertion, core_clk in full / scan_clk in shift | 304.7 / 341.0 ps | 325.3 / 335.0 ps |
+| Mean clock arrival at the port registers, SS / FF: core, link, apb | 261.6/153.7, 224.7/130.9, 187.6/113.3 ps | 287.8/166.7, 227.2/132.9, 181.8/108.4 ps |
+| Static drop, power | 2.34%, 73.4 mW | 2.42%, 75.6 mW |
+| Wire length | 551,294 um | 587,046 um |
+
+The worst setup paths of the grade are a receive-buffer descriptor pointer
+into the egress space count (+29.7 ps, dominated by the launching flop) and
+fab_rx_rdy into the egress clock-gate enables (+34.0 ps); the worst hold is
++7.9 ps on a scan input in shift. The integration notes (section 8) give
+the grade's clock means, views, power and drop; the top level aligns each
+interface to the grade's own means. The grade's views come from
+`make grade-views` (13 of 13 read back in r16).
 
 ## Release 1.2: the ECO
 
@@ -98,36 +171,40 @@ constraints) and `make test-eco-bench`.
 ## Targets and results
 
 Figures come from the release runs: r11 for release 1.1 (`make signoff` from
-a clean checkout of db7b66a) and r13 for release 1.2 (`make signoff-eco` from
+a clean checkout of db7b66a), r13 for release 1.2 (`make signoff-eco` from
 a clean checkout of 123a291, whose layout figures equal those of r12 on
-00a3e59), each with an empty build folder. Records are in
+00a3e59) and r16 for release 2.0, the 1.1 GHz grade (`make signoff` from a
+clean checkout of 11a5440), each with an empty build folder. Records are in
 `runs/`, the run table in `runs/index.rst` and the recorded figures in
-`runs/signoff.csv`. A figure that neither run recorded is from r09 (release
-1.0), whose RTL and bench 1.1 keeps, and says so.
+`runs/signoff.csv`. A figure that no run recorded for 1.1 is from r09
+(release 1.0), whose RTL and bench 1.1 keeps, and says so. The grade's
+targets are those of 1.1 with core_clk at 909 ps, and its trees keep 15 ps
+under the insertion limit in full and reduced rate.
 
-| Target | Limit | 1.1 | 1.2 |
-|---|---|---|---|
-| Function, bench runs | all pass | 12 of 12 (r11) | 12 of 12, the `apb` run with the two new tests |
-| Link utilization, full / reduced rate | at least 99% | 100% / 100% | 100% / 100% |
-| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) (r09) | 10 |
-| Coverage, lines / branches | at least 90% | 99.8% / 99.6% (r09) | 99.8% / 99.6% |
-| Mutants, all / control | 85% / 70% | 93.3% / 100% (r09) | 93.3% / 100% |
-| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | 49,244 (the patched copy's own synthesis; the layout keeps 1.1's cells) |
-| Die area (outline frozen at RTL freeze) | 26,150 to 26,400 um2 | 26,275.8 um2, 136.998 x 191.797 um | same |
-| Setup at SS, every mode | 0 ps or better | +71.7 ps | +45.2 ps (full and reduced), +337.3 ps (shift) |
-| Hold, every mode and corner | 0 ps or better | +12.0 ps (FF) | +12.0 ps (FF) |
-| Static IR drop, VDD, 1.5 mW a macro | at most 3% | 2.34% | 2.34% |
-| Router DRC, kit DRC, LVS | clean | 0, clean, clean | 0, clean, clean |
-| Utilization, after scan swap / final | 52% | 53.0% / 56.6% | 56.6% final |
-| Skew per domain | at most 80 ps | 30.4 ps worst (scan_clk, shift) | 30.4 ps |
-| Insertion delay per domain | at most 350 ps | core_clk 304.7 ps, link 276.3 ps, apb_clk 213.8 ps, scan_clk 341.0 ps in shift | core_clk 304.7 ps, link 276.2 ps, apb_clk 213.8 ps, scan_clk 341.0 ps |
-| Macro clock pins | same limits | at most 346.2 ps (shift) | same layout, clock tree frozen |
-| SLVT share | at most 32% | 0.65% of 61,752 cells | 0.65% |
-| Clock gates on queue and buffer banks | all | 21 of 21 banks | 21 of 21 |
-| Muxed link clock phase, RTL and final netlist | at least 500 ps | 500 ps, no flit lost (r09) | 500 ps, 2 rate changes |
-| Control outputs known after reset, RTL and final netlist | no X | none | none |
-| Scan chains flushed, final netlist | 16 | 16 | 16, the 48 spare flops off the chains |
-| Power, full-rate workload | recorded | 73.4 mW | 73.4 mW |
+| Target | Limit | 1.1 | 1.2 | 2.0, 1.1 GHz grade |
+|---|---|---|---|---|
+| Core clock | | 1000 ps | 1000 ps | 909 ps |
+| Function, bench runs | all pass | 12 of 12 (r11) | 12 of 12, the `apb` run with the two new tests | 12 of 12 at 0.909 ns, the `apb` run as in 1.2 |
+| Link utilization, full / reduced rate | at least 99% | 100% / 100% | 100% / 100% | 100% / 100% |
+| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) (r09) | 10 | 11 cycles of 909 ps |
+| Coverage, lines / branches | at least 90% | 99.8% / 99.6% (r09) | 99.8% / 99.6% | 99.8% / 99.6% |
+| Mutants, all / control | 85% / 70% | 93.3% / 100% (r09) | 93.3% / 100% | 93.3% / 100% |
+| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | 49,244 (the patched copy's own synthesis; the layout keeps 1.1's cells) | 49,400 at 909 ps |
+| Die area (outline frozen at RTL freeze) | 26,150 to 26,400 um2 | 26,275.8 um2, 136.998 x 191.797 um | same | same, with 1.1's pins (frozen 4 of 4) |
+| Setup at SS, every mode | 0 ps or better | +71.7 ps | +45.2 ps (full and reduced), +337.3 ps (shift) | +29.7 ps (full and reduced), +180.0 ps (shift) |
+| Hold, every mode and corner | 0 ps or better | +12.0 ps (FF) | +12.0 ps (FF) | +7.9 ps (shift, FF), +12.6 ps (full and reduced, FF) |
+| Static IR drop, VDD, 1.5 mW a macro | at most 3% | 2.34% | 2.34% | 2.42% |
+| Router DRC, kit DRC, LVS | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean |
+| Utilization, after scan swap / final | 52% (floorplan check: within 2 points) | 53.0% / 56.6% | 56.6% final | 53.1% / 56.8% |
+| Skew per domain | at most 80 ps | 30.4 ps worst (scan_clk, shift) | 30.4 ps | 26.7 ps worst (scan_clk, shift) |
+| Insertion delay per domain | at most 350 ps (grade: 335 ps in full and reduced) | core_clk 304.7 ps, link 276.3 ps, apb_clk 213.8 ps, scan_clk 341.0 ps in shift | core_clk 304.7 ps, link 276.2 ps, apb_clk 213.8 ps, scan_clk 341.0 ps | core_clk 325.3 ps, link 258.4 ps, apb_clk 198.9 ps, scan_clk 335.0 ps in shift |
+| Macro clock pins | same limits | at most 346.2 ps (shift) | same layout, clock tree frozen | at most 322.1 ps (full), 331.9 ps (shift) |
+| SLVT share | at most 32% | 0.65% of 61,752 cells | 0.65% | 0.93% of 63,203 cells (LVT 7.59%) |
+| Clock gates on queue and buffer banks | all | 21 of 21 banks | 21 of 21 | 21 of 21 |
+| Muxed link clock phase, RTL and final netlist | at least 500 ps | 500 ps, no flit lost (r09) | 500 ps, 2 rate changes | 500 ps, 2 rate changes (core at 1.0 ns) |
+| Control outputs known after reset, RTL and final netlist | no X | none | none | none |
+| Scan chains flushed, final netlist | 16 | 16 | 16, the 48 spare flops off the chains | 16 |
+| Power, full-rate workload | recorded | 73.4 mW | 73.4 mW | 75.6 mW |
 
 Timing shows the clock-gating checks on both legs of the link clock mux and
 the minimum pulse width in both functional modes. The lines below are from
@@ -203,6 +280,18 @@ coverage is part of CI.
   macro 2 stuck on, which changes phy_tx_flit only while phy_tx_vld is low.
   Both are equivalent at every port that the specification defines.
 - The reset sweeps over each cycle of a crossing run at full rate only.
+- The 1.1 GHz grade's four-state and mode-switch checks run the core at the
+  bench's default 1.0 ns, since their runs take no period; its sign-off
+  bench and gate-level runs are at 909 ps. The bench makes 909 ps a 910 ps
+  clock at its 1 ps resolution.
+- The grade's hold slack in shift is +7.9 ps at FF (release 1.1: +12.0 ps),
+  and its global route left 201 tracks of overflow (1.1: 3), which detailed
+  routing cleared with no violation.
+- CI places the grade and runs its early sign-off, but not its bench, which
+  runs in `make signoff-1p1g`.
+- `make signoff` runs the layouts of release 1.1 and the grade side by side
+  at 8 threads each, 16 threads on this machine's 15 cores for about ten
+  minutes; the thread count is kept so that both layouts repeat exactly.
 - The IR drop and the timing of paths at the macros rest on the macros'
   typical-only Liberty view and are estimates. The feed points stand for the
   node controller's bumps on a 50 um grid, which is an assumption about the
@@ -218,17 +307,22 @@ It runs the sign-off command's lock, design, bench and mutant checks on the
 RTL, the flow through placement with its constraint, macro and supply checks,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan and scan check with its bad case, and the SLVT
-script. Other targets:
+script. For the 1.1 GHz grade it runs the copy's flow through placement and
+the early sign-off on its placed DEF. The grade's bench runs only in
+`make signoff-1p1g`. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS |
 | `make views` | the hand-off views from the final layout: GDS, LEF, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty for full and reduced at SS, TT and FF, timing reports per mode and corner, each read back |
-| `make signoff` | from the committed files to the final layout (hold ECO included), then the whole sign-off and every own check on that layout: scan flush, four-state and mode-switch runs on the RTL and the final netlist, clock trees, SLVT share, clock gates, floorplan; exits non-zero and names what failed |
+| `make signoff` | every design: the layouts of release 1.1 and the grade side by side, then the three sign-offs side by side, each design's verdict and own checks; exits non-zero unless all pass |
+| `make signoff-ll_port` | release 1.1: from the committed files to the final layout (hold ECO included), then the whole sign-off and every own check on that layout: scan flush, four-state and mode-switch runs on the RTL and the final netlist, clock trees, SLVT share, clock gates, floorplan; exits non-zero and names what failed |
 | `make signoff-eco` | release 1.2: the patched copy, its synthesis, the ECO on 1.1's final database, its sign-off and every own check on its layout, and the change's bench run on both RTLs; exits non-zero and names what failed |
-| `make eco-views` | the hand-off views of the ECO's layout, each read back |
+| `make signoff-1p1g` | the 1.1 GHz grade: the patched copy's layout, its sign-off, every own check of `make signoff-ll_port` on its layout (trees within 335 ps in full and reduced rate), the bench patch against the locked bench, the bench at 909 ps and the bad cases of the grade's checks |
+| `make eco-views`, `make grade-views` | the hand-off views of the ECO's and the grade's layouts, each read back |
+| `make grade`, `make grade-place`, `make grade-timing` | the grade's layout, its placement, and its timing by mode at a stage |
 | `make clock-tree` | skew and insertion per domain and mode, macro clock pins, the path to each latest register, mean arrival at the port registers |
-| `make picture`, `make eco-picture` | the layout pictures above |
+| `make picture`, `make eco-picture`, `make grade-picture` | the layout pictures above |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
 | `make -f tests/checks.mk checks` | the mode-switch, four-state and scan flush checks on the synthesized netlist |
 
@@ -252,6 +346,7 @@ place and route, simulation and equivalence run through the tools that
 | `constraints/` | the SDC of each mode and of the flow |
 | `flow/` | the flow settings and its floorplan, grid, scan, clock and repair hooks |
 | `eco/` | release 1.2: its patches and the ECO stage |
+| `grade/` | the 1.1 GHz grade: its make include, its bench patch and bench runs |
 | `tools/` | everything that names a tool |
 | `scripts/`, `tests/` | own checks and their cases |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
