@@ -17,6 +17,7 @@ include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
 include grade/grade.mk
+include compact/compact.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off of every design

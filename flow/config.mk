@@ -58,6 +58,10 @@ export TAPCELL_TCL         = $(LL_PORT_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(LL_PORT_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL        = $(LL_PORT_ROOT)/flow/pdn_feeds.tcl
 
+# Bump pads at 25 um plus 50 um steps, 12 of them on the die
+export LL_BUMP_GRID        = released
+export LL_FEED_PADS        = 12
+
 # -----------------------------------------------------------------------------
 # Placement and scan
 # -----------------------------------------------------------------------------

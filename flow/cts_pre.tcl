@@ -83,6 +83,35 @@ detailed_placement
 # loads then met the port directly). The nets between the data ports and
 # their buffers are left alone from here on.
 set clock_ports {core_clk phy_hi phy_lo apb_clk scan_clk}
+
+# Placement's own repair can take a data input's buffer away again, and the
+# register's pin then meets the port, where no hold buffer can go later
+# (two fabric inputs of the compact derivative missed hold at FF so). With
+# LL_PORT_REBUFFER set, such an input gets its buffer back beside the port.
+# Releases 1.1 and 2.0 were laid out without it.
+set rebuffered 0
+set rebuffer_ports [expr {[info exists ::env(LL_PORT_REBUFFER)] && $::env(LL_PORT_REBUFFER) ne "" ? [all_inputs] : {}}]
+foreach port $rebuffer_ports {
+  set name [get_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set net   [$block findNet $name]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 ||
+      [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_input -net_name port_input
+  incr rebuffered
+}
+if {$rebuffered > 0} {
+  detailed_placement
+  puts "clock tree: $rebuffered data inputs buffered again at their ports"
+}
+
 set port_nets {}
 foreach port [concat [all_inputs] [all_outputs]] {
   if {[get_name $port] ni $clock_ports} {

@@ -63,7 +63,7 @@ $(eval $(call content-stamp,synth,$(addprefix $(LL_PORT_ROOT)/,$(DESIGN_SOURCES)
 $(eval $(call content-stamp,floorplan,$(NETLIST) $(FLOW_SHARED) \
   $(addprefix $(LL_PORT_ROOT)/flow/,size.tcl floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl pdn_feeds.tcl monitor.tcl layer_rc.tcl),\
   $(FLOW_STAMPS)/synth.done))
-$(eval $(call content-stamp,place,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,pins.tcl pins_release_1_1.tcl scan_stitch.tcl spares.tcl)))
+$(eval $(call content-stamp,place,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,pins.tcl pins_release_1_1.tcl pins_c.tcl scan_stitch.tcl spares.tcl)))
 $(eval $(call content-stamp,cts,$(FLOW_SHARED) $(addprefix $(LL_PORT_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_reorder.tcl)))
 $(eval $(call content-stamp,route,$(FLOW_SHARED) $(LL_PORT_ROOT)/tools/route_repair.tcl))
 $(eval $(call content-stamp,final,$(FLOW_SHARED) $(LL_PORT_ROOT)/flow/layer_rc.tcl))
@@ -75,7 +75,7 @@ FORCE:
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-global cts route final gds views
+.PHONY: synth floorplan place place-global cts route-global route final gds views
 
 synth: $(FLOW_STAMPS)/synth.done
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
@@ -98,6 +98,20 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sum
 	$(ORFS) do-1_synth do-floorplan
 	touch $@
 
+# Static drop of the floorplan's grid with release 1.1's power: 7.05 mW a
+# macro and 17.0 mW of logic (run r11), at SS
+DROP_MACRO_MW ?= 7.05
+DROP_LOGIC_MW ?= 17.0
+.PHONY: drop-estimate
+drop-estimate: $(FLOW_STAMPS)/floorplan.done
+	mkdir -p $(FLOW_BUILD)/drop
+	LL_DB=$(FLOW_RESULTS)/2_floorplan.odb LL_LEFS="$(FLOW_LEFS)" LL_LIBS="$(FLOW_SS_LIBS)" LL_PORT_ROOT=$(LL_PORT_ROOT) \
+	LL_DROP_MACRO_MW=$(DROP_MACRO_MW) LL_DROP_LOGIC_MW=$(DROP_LOGIC_MW) LL_DROP_VOLTS=0.63 LL_DROP_LIMIT_PCT=3.0 \
+	LL_DROP_OUT=$(FLOW_BUILD)/drop \
+	$(call layout-script,$(LL_PORT_ROOT)/flow/drop_estimate.tcl,$(FLOW_LOGS)/2_drop_estimate.log)
+	grep -h "^feeds:" $(FLOW_LOGS)/2_4_floorplan_pdn.log
+	grep -E "^(PASS|FAIL) drop|^drop estimate:" $(FLOW_LOGS)/2_drop_estimate.log
+
 # Placement through global placement alone, for CI
 place-global: $(FLOW_STAMPS)/place-global.done
 $(FLOW_STAMPS)/place-global.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/floorplan.done
@@ -116,9 +130,17 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum $(FLOW_STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
+# Global routing alone, then detailed routing. With CONGESTION_GATE set,
+# detailed routing starts only when the overflow map passes.
+route-global: $(FLOW_STAMPS)/route-global.done
+$(FLOW_STAMPS)/route-global.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
 route: $(FLOW_STAMPS)/route.done
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/cts.done
-	$(ORFS) do-route
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route-global.done
+	$(if $(CONGESTION_GATE),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) congestion)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 final: $(FLOW_STAMPS)/final.done
@@ -508,3 +530,5 @@ test-check-placed: $(FLOW_STAMPS)/place.done
 	grep -q "^FAIL sdc_matches:" $(FLOW_BUILD)/tests/placed_bad.log
 	grep -q "^FAIL unconstrained_endpoints:" $(FLOW_BUILD)/tests/placed_bad.log
 	echo "check_placed failed on the bad constraints, as it must"
+
+include $(LL_PORT_ROOT)/flow/congestion.mk

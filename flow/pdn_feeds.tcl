@@ -14,6 +14,32 @@ set m9    [$tech findLayer M9]
 set pitch [expr {50 * $dbu}]
 set half  [expr {8 * $dbu}]
 
+# Pad centres along one side: from 25 um as in release 1.1, or centred on
+# the die. Only a pad that lies wholly on the die counts.
+proc pad_centres {length pitch half grid} {
+  if {$grid eq "centred"} {
+    set count [expr {($length - 2 * $half) / $pitch + 1}]
+    set first [expr {($length - ($count - 1) * $pitch) / 2}]
+  } else {
+    set first [expr {$pitch / 2}]
+  }
+  set centres {}
+  for {set centre $first} {$centre + $half <= $length} {incr centre $pitch} {
+    if {$centre - $half >= 0} {
+      lappend centres $centre
+    }
+  }
+  return $centres
+}
+
+set grid    [expr {[info exists ::env(LL_BUMP_GRID)] ? $::env(LL_BUMP_GRID) : "released"}]
+set planned $::env(LL_FEED_PADS)
+set pad_xs  [pad_centres [$die dx] $pitch $half $grid]
+set pad_ys  [pad_centres [$die dy] $pitch $half $grid]
+puts [format "feeds: %s bump grid, pads at x %s and y %s um" $grid \
+      [join [lmap x $pad_xs {format %.3f [expr {double($x) / $dbu}]}] ", "] \
+      [join [lmap y $pad_ys {format %.3f [expr {double($y) / $dbu}]}] ", "]]
+
 foreach net_name {VDD VSS} {
   set net   [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -32,8 +58,9 @@ foreach net_name {VDD VSS} {
     }
   }
 
-  for {set y [expr {$pitch / 2}]} {$y < [$die yMax]} {incr y $pitch} {
-    for {set x [expr {$pitch / 2}]} {$x < [$die xMax]} {incr x $pitch} {
+  set fed 0
+  foreach y $pad_ys {
+    foreach x $pad_xs {
       set under {}
       foreach strap $straps {
         lassign $strap x0 x1 y0 y1
@@ -50,7 +77,14 @@ foreach net_name {VDD VSS} {
         odb::dbBox_create $pin $m9 [lindex $strap 0] [expr {$y - $half}] [lindex $strap 1] [expr {$y + $half}]
         $pin setPlacementStatus FIRM
       }
+      if {[llength $under] > 0} {
+        incr fed
+      }
     }
+  }
+  puts [format "feeds: %s at %d of %d pads, %d planned" $net_name $fed [expr {[llength $pad_xs] * [llength $pad_ys]}] $planned]
+  if {$fed < $planned} {
+    error "feeds: $net_name reaches $fed pads, fewer than the $planned planned"
   }
 }
 
