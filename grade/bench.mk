@@ -102,7 +102,10 @@ grade-bench-same:
 # Every run at the grade's core period
 # -----------------------------------------------------------------------------
 
-GRADE_BENCH_FAST = $(GRADE_BENCH_OUT)/grade
+# Each run must also print the core_clk period that the bench measured, at
+# GRADE_BENCH_PERIOD to 0.1 ps
+GRADE_BENCH_FAST      = $(GRADE_BENCH_OUT)/grade
+GRADE_BENCH_PERIOD_PS = $(shell awk 'BEGIN { printf "%.1f", $(GRADE_BENCH_PERIOD) * 1000 }')
 
 grade-bench:
 	$(call grade-bench-copy,$(GRADE_BENCH_FAST),$(GRADE_BENCH_ECO) $(GRADE_BENCH_PATCH))
@@ -112,15 +115,17 @@ grade-bench:
 	for test in $$(cut -d' ' -f1 $(GRADE_BENCH_FAST)/plan.txt); do \
 	  verdict=$$(cat $(GRADE_BENCH_FAST)/$$test.verdict 2>/dev/null); \
 	  test "$$verdict" = PASS || { status=1; grep -E "ERROR|BENCH" $(GRADE_BENCH_FAST)/$$test.log | tail -5; }; \
+	  period=$$(sed -n 's/^ *[0-9.]* ns core_clk period \([0-9.]*\) ps$$/\1/p' $(GRADE_BENCH_FAST)/$$test/bench_$$test/run.log 2>/dev/null); \
+	  test "$$period" = $(GRADE_BENCH_PERIOD_PS) && goal="met, asked" || { status=1; goal="MISSED, asked"; }; \
+	  printf '%-16s %-8s %-20s %10s  %s\n' $$test "$${verdict:-none}" core_clk_period_ps "$${period:-none}" "$$goal $(GRADE_BENCH_PERIOD_PS)"; \
 	  { grep '^FIGURE ' $(GRADE_BENCH_FAST)/$$test/bench_$$test/run.log 2>/dev/null || true; } \
 	    | awk -v test=$$test -v verdict="$${verdict:-none}" -v util=$(GRADE_BENCH_UTIL_MIN) -v latency=$(GRADE_BENCH_LATENCY_MAX) \
 	      '{ goal = ""; \
 	         if ($$2 ~ /^link_util/) goal = ($$3 >= util ? "met, at least " : "MISSED, at least ") util; \
 	         if ($$2 == "rx_latency_cycles") goal = ($$3 <= latency ? "met, at most " : "MISSED, at most ") latency; \
-	         printf "%-16s %-8s %-20s %10s  %s\n", test, verdict, $$2, $$3, goal; shown = 1 } \
-	       END { if (!shown) printf "%-16s %-8s\n", test, verdict }'; \
+	         printf "%-16s %-8s %-20s %10s  %s\n", test, verdict, $$2, $$3, goal }'; \
 	done; \
-	test $$status -eq 0 || { echo "grade: a run failed at $(GRADE_BENCH_PERIOD) ns"; exit 1; }; \
+	test $$status -eq 0 || { echo "grade: a run failed or missed its period at $(GRADE_BENCH_PERIOD) ns"; exit 1; }; \
 	echo "grade: every run passed at $(GRADE_BENCH_PERIOD) ns"
 
 # -----------------------------------------------------------------------------
@@ -133,7 +138,7 @@ GRADE_BENCH_TEST = $(GRADE_BENCH_OUT)/test
 
 test-grade-bench-same:
 	mkdir -p $(GRADE_BENCH_TEST)
-	sed 's|(period \* 500.0 + 0.5)|(period * 505.0 + 0.5)|' $(GRADE_BENCH_PATCH) > $(GRADE_BENCH_TEST)/stretched.patch
+	sed 's|wait_ns(CORE_PERIOD / 2|wait_ns(CORE_PERIOD / 1.98|' $(GRADE_BENCH_PATCH) > $(GRADE_BENCH_TEST)/stretched.patch
 	! cmp -s $(GRADE_BENCH_PATCH) $(GRADE_BENCH_TEST)/stretched.patch
 	if $(MAKE) --no-print-directory -f $(GRADE_BENCH_MK) grade-bench-same GRADE_BENCH_BUILD=$(GRADE_BENCH_TEST) \
 	     GRADE_BENCH_PATCH=$(GRADE_BENCH_TEST)/stretched.patch > $(GRADE_BENCH_TEST)/stretched.log 2>&1; then \

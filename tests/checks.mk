@@ -12,10 +12,10 @@ CHECKS_RESULTS  = $(CHECKS_FLOW)/results/asap7/ll_port/base
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: checks test-checks modeswitch modeswitch-netlist test-modeswitch xprop xprop-netlist test-xprop \
-  test-xprop-netlist scanflush test-scanflush
+  test-xprop-netlist scanflush test-scanflush test-checks-period
 
 checks: modeswitch modeswitch-netlist xprop xprop-netlist scanflush
-test-checks: test-modeswitch test-xprop test-xprop-netlist test-scanflush
+test-checks: test-modeswitch test-xprop test-xprop-netlist test-scanflush test-checks-period
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -57,6 +57,27 @@ define newline
 endef
 
 # -----------------------------------------------------------------------------
+# Core clock period
+# -----------------------------------------------------------------------------
+
+# The four-state bench drives core_clk at +core_period_ps. In the mode switch
+# the bench drives it, at +period_ns in the grade's copy, which alone reads
+# that plusarg.
+CHECKS_CORE_PERIOD_PS ?= 1000
+CHECKS_CORE_PERIOD_NS  = $(shell awk 'BEGIN { printf "%g", $(CHECKS_CORE_PERIOD_PS) / 1000 }')
+CHECKS_CORE_PLUSARGS   = +core_period_ps=$(CHECKS_CORE_PERIOD_PS) +period_ns=$(CHECKS_CORE_PERIOD_NS)
+
+# $(call check-core-period,LOG): the one core_clk line of a run must give
+# CHECKS_CORE_PERIOD_PS
+define check-core-period
+	applied="$$(sed -n 's/^core_clk period \([0-9.]*\) ps$$/\1/p' $(1))"; \
+	asked="$$(awk 'BEGIN { printf "%.1f", $(CHECKS_CORE_PERIOD_PS) }')"; \
+	test "$$applied" = "$$asked" || { grep "^core_clk period" $(1); \
+	  echo "core_clk ran at $${applied:-no single period} ps, $$asked ps asked, in $(1)"; false; }
+	grep "^core_clk period" $(1)
+endef
+
+# -----------------------------------------------------------------------------
 # Mode switch under retraining
 # -----------------------------------------------------------------------------
 
@@ -68,8 +89,10 @@ MODESWITCH_TB    = $(CHECKS_DIR)/modeswitch/modeswitch_tb.sv
 modeswitch: $(CHECKS_BUILD)/rtl_cells.f
 	$(call file-list,$(MODESWITCH_BUILD)/rtl/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH) \
 	  $(CHECKS_DIR)/modeswitch/link_clock_rtl.sv $(MODESWITCH_TB))
-	$(call check-simulate,$< $(MODESWITCH_BUILD)/rtl/files.f,modeswitch_tb,$(MODESWITCH_BUILD)/rtl/run.log,+test=rate_change)
+	$(call check-simulate,$< $(MODESWITCH_BUILD)/rtl/files.f,modeswitch_tb,$(MODESWITCH_BUILD)/rtl/run.log,\
+	  +test=rate_change $(CHECKS_CORE_PLUSARGS))
 	grep FIGURE $(MODESWITCH_BUILD)/rtl/run.log
+	$(call check-core-period,$(MODESWITCH_BUILD)/rtl/run.log)
 
 # Any netlist of the flow, the synthesized one by default:
 #   make modeswitch-netlist MODESWITCH_NETLIST=build/flow/results/asap7/ll_port/base/6_final.v
@@ -83,15 +106,17 @@ modeswitch-netlist: $(CHECKS_CELLS)/cells.f
 	python3 $(CHECKS_DIR)/modeswitch/find_link_clock.py $(MODESWITCH_NETLIST) --out $(MODESWITCH_NET_DIR)/link_clock_tap.sv
 	$(call file-list,$(MODESWITCH_NET_DIR)/files.f,$(abspath $(MODESWITCH_NETLIST)) $(CHECKS_MACROS) $(CHECKS_BENCH) \
 	  $(MODESWITCH_NET_DIR)/link_clock_tap.sv $(MODESWITCH_TB))
-	$(call check-simulate,$< $(MODESWITCH_NET_DIR)/files.f,modeswitch_tb,$(MODESWITCH_NET_DIR)/run.log,+test=rate_change)
+	$(call check-simulate,$< $(MODESWITCH_NET_DIR)/files.f,modeswitch_tb,$(MODESWITCH_NET_DIR)/run.log,\
+	  +test=rate_change $(CHECKS_CORE_PLUSARGS))
 	grep FIGURE $(MODESWITCH_NET_DIR)/run.log
+	$(call check-core-period,$(MODESWITCH_NET_DIR)/run.log)
 
 # A plain select mux in place of the glitch-free one must fail
 test-modeswitch: $(CHECKS_BUILD)/rtl_cells.f
 	$(call file-list,$(MODESWITCH_BUILD)/plain_mux/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH) \
 	  $(CHECKS_DIR)/modeswitch/link_clock_rtl.sv $(MODESWITCH_TB) $(CHECKS_DIR)/cases/modeswitch_plain_mux.sv)
 	$(call check-simulate-fails,$< $(MODESWITCH_BUILD)/plain_mux/files.f,modeswitch_plain_mux,\
-	  $(MODESWITCH_BUILD)/plain_mux/run.log,+test=rate_change,link clock phases shorter than)
+	  $(MODESWITCH_BUILD)/plain_mux/run.log,+test=rate_change $(CHECKS_CORE_PLUSARGS),link clock phases shorter than)
 
 # -----------------------------------------------------------------------------
 # Four states after reset
@@ -101,8 +126,9 @@ XPROP_BUILD = $(CHECKS_BUILD)/xprop
 
 xprop: $(CHECKS_BUILD)/rtl_cells.f
 	$(call file-list,$(XPROP_BUILD)/rtl/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_DIR)/xprop/xprop_tb.sv)
-	$(call check-simulate,$< $(XPROP_BUILD)/rtl/files.f,xprop_tb,$(XPROP_BUILD)/rtl/run.log)
+	$(call check-simulate,$< $(XPROP_BUILD)/rtl/files.f,xprop_tb,$(XPROP_BUILD)/rtl/run.log,$(CHECKS_CORE_PLUSARGS))
 	grep -E "^(link|FIGURE)" $(XPROP_BUILD)/rtl/run.log
+	$(call check-core-period,$(XPROP_BUILD)/rtl/run.log)
 
 # Any netlist of the flow, the synthesized one by default:
 #   make xprop-netlist XPROP_NETLIST=build/flow/final/ll_port.v
@@ -115,16 +141,17 @@ XPROP_NET_DIR  = $(XPROP_BUILD)/$(XPROP_TAG)
 xprop-netlist: $(CHECKS_CELLS)/cells.f
 	test -f $(XPROP_NETLIST) || (echo "no netlist $(XPROP_NETLIST)"; false)
 	$(call file-list,$(XPROP_NET_DIR)/files.f,$(abspath $(XPROP_NETLIST)) $(CHECKS_MACROS) $(CHECKS_DIR)/xprop/xprop_tb.sv)
-	$(call check-simulate,$< $(XPROP_NET_DIR)/files.f,xprop_tb,$(XPROP_NET_DIR)/run.log)
+	$(call check-simulate,$< $(XPROP_NET_DIR)/files.f,xprop_tb,$(XPROP_NET_DIR)/run.log,$(CHECKS_CORE_PLUSARGS))
 	grep -E "^(link|unknown|note|FIGURE)" $(XPROP_NET_DIR)/run.log
 	grep -q "^XPROP PASS" $(XPROP_NET_DIR)/run.log || (echo "no verdict in $(XPROP_NET_DIR)/run.log"; false)
+	$(call check-core-period,$(XPROP_NET_DIR)/run.log)
 
 # A unit left out of reset must fail
 test-xprop: $(CHECKS_BUILD)/rtl_cells.f
 	$(call file-list,$(XPROP_BUILD)/reset_off/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_DIR)/xprop/xprop_tb.sv \
 	  $(CHECKS_DIR)/cases/xprop_egress_reset_off.sv)
 	$(call check-simulate-fails,$< $(XPROP_BUILD)/reset_off/files.f,xprop_egress_reset_off,\
-	  $(XPROP_BUILD)/reset_off/run.log,,unknown control output)
+	  $(XPROP_BUILD)/reset_off/run.log,$(CHECKS_CORE_PLUSARGS),unknown control output)
 
 # The core reset synchronizer of a netlist copy never asserts, so the core
 # domain keeps its unknown start
@@ -135,7 +162,20 @@ test-xprop-netlist: $(CHECKS_CELLS)/cells.f
 	mkdir -p $(XPROP_RESET_OFF)
 	python3 $(CHECKS_DIR)/xprop/tie_resets.py $(XPROP_NETLIST) 'u_rstgen.u_core_sync.*' --out $(XPROP_RESET_OFF)/ll_port.v
 	$(call file-list,$(XPROP_RESET_OFF)/files.f,$(XPROP_RESET_OFF)/ll_port.v $(CHECKS_MACROS) $(CHECKS_DIR)/xprop/xprop_tb.sv)
-	$(call check-simulate-fails,$< $(XPROP_RESET_OFF)/files.f,xprop_tb,$(XPROP_RESET_OFF)/run.log,,fab_rx_vld x)
+	$(call check-simulate-fails,$< $(XPROP_RESET_OFF)/files.f,xprop_tb,$(XPROP_RESET_OFF)/run.log,$(CHECKS_CORE_PLUSARGS),\
+	  fab_rx_vld x)
+
+# A run given 910 ps where 909 ps is asked must fail on its period line
+# alone
+XPROP_PERIOD_OFF = $(CHECKS_BUILD)/xprop_period_off
+
+test-checks-period: $(CHECKS_BUILD)/rtl_cells.f
+	mkdir -p $(XPROP_PERIOD_OFF)
+	if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk xprop XPROP_BUILD=$(XPROP_PERIOD_OFF) \
+	     CHECKS_CORE_PERIOD_PS=909 CHECKS_CORE_PLUSARGS=+core_period_ps=910 > $(XPROP_PERIOD_OFF)/make.log 2>&1; then \
+	  echo "xprop passed with core_clk at 910 ps, 909 ps asked"; false; fi
+	grep -q "^XPROP PASS" $(XPROP_PERIOD_OFF)/rtl/run.log || (echo "xprop failed before its period check"; false)
+	grep "^core_clk ran at 910.0 ps, 909.0 ps asked" $(XPROP_PERIOD_OFF)/make.log
 
 # -----------------------------------------------------------------------------
 # Scan flush through every chain

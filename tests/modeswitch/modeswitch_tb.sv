@@ -106,6 +106,44 @@ module modeswitch_tb;
   end
 
   // ===========================================================================
+  // core_clk as the bench ran it
+  // ===========================================================================
+  // The bench drives core_clk, at the period of +period_ns where it takes
+  // one. The check compares this line with the period it asked for.
+  int      core_rises;
+  realtime core_rise;
+  realtime core_period_min;
+  realtime core_period_max;
+
+  initial begin
+    core_rises = 0;
+  end
+
+  always @(posedge bench.core_clk) begin
+    realtime period;
+    period = $realtime - core_rise;
+    if (core_rises == 1) begin
+      core_period_min = period;
+      core_period_max = period;
+    end else if (core_rises > 1) begin
+      core_period_min = period < core_period_min ? period : core_period_min;
+      core_period_max = period > core_period_max ? period : core_period_max;
+    end
+    core_rises++;
+    core_rise = $realtime;
+  end
+
+  function automatic string core_period_line();
+    if (core_rises < 2) begin
+      return "core_clk period not seen";
+    end
+    if (core_period_max - core_period_min > 1.0e-6) begin
+      return $sformatf("core_clk period %0.3f to %0.3f ps", core_period_min * 1000.0, core_period_max * 1000.0);
+    end
+    return $sformatf("core_clk period %0.1f ps", core_period_max * 1000.0);
+  endfunction
+
+  // ===========================================================================
   // Verdict when the bench finishes
   // ===========================================================================
   final begin
@@ -116,6 +154,7 @@ module modeswitch_tb;
     $display("messages: out %0d sent %0d delivered, in %0d sent %0d delivered, bench errors %0d",
              bench.board.sent[DIR_OUT], bench.board.delivered[DIR_OUT], bench.board.sent[DIR_IN],
              bench.board.delivered[DIR_IN], error_count);
+    $display("%s", core_period_line());
     $display("FIGURE min_link_phase_ps %0d", min_phase_ps);
     $display("FIGURE link_rate_switches %0d", switches);
     if (!started) begin

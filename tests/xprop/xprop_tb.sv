@@ -25,10 +25,9 @@ module xprop_tb #(
   logic apb_clk;
   logic scan_clk;
 
-  initial begin
-    core_clk = 0;
-    forever #0.5 core_clk = !core_clk;
-  end
+  xprop_core_clock core_clock (
+    .clk(core_clk)
+  );
 
   initial begin
     phy_hi = 0;
@@ -47,6 +46,42 @@ module xprop_tb #(
     #2.3;
     forever #5.0 apb_clk = !apb_clk;
   end
+
+  // core_clk as it ran, from its rising edges
+  int      core_rises;
+  realtime core_rise;
+  realtime core_period_min;
+  realtime core_period_max;
+
+  initial begin
+    core_rises = 0;
+  end
+
+  always @(posedge core_clk) begin
+    realtime period;
+    period = $realtime - core_rise;
+    if (core_rises == 1) begin
+      core_period_min = period;
+      core_period_max = period;
+    end else if (core_rises > 1) begin
+      core_period_min = period < core_period_min ? period : core_period_min;
+      core_period_max = period > core_period_max ? period : core_period_max;
+    end
+    core_rises++;
+    core_rise = $realtime;
+  end
+
+  // The check compares this line with the period it asked for, so a period
+  // that varies, or that the time grid cannot hold, fails there.
+  function automatic string core_period_line();
+    if (core_rises < 2) begin
+      return "core_clk period not seen";
+    end
+    if (core_period_max - core_period_min > 1.0e-6) begin
+      return $sformatf("core_clk period %0.3f to %0.3f ps", core_period_min * 1000.0, core_period_max * 1000.0);
+    end
+    return $sformatf("core_clk period %0.1f ps", core_period_max * 1000.0);
+  endfunction
 
   // ===========================================================================
   // Block under test, every input unknown until the resets begin
@@ -362,6 +397,7 @@ module xprop_tb #(
              flits_sent, flits_numbered, received, MESSAGES, reads);
     $display("unknown: %0d control output changes, %0d valid data words", unknown_controls, unknown_data);
     $display("note: scan_out %b at the end, %0d unknown bits (test data)", scan_out, $countbits(scan_out, 1'bx, 1'bz));
+    $display("%s", core_period_line());
     $display("FIGURE xprop_unknowns %0d", unknowns);
     if (flits_numbered == 0 || received != MESSAGES || reads == 0) begin
       $error("the loop did not come up: %0d numbered flits, %0d of %0d messages, %0d reads", flits_numbered,
@@ -372,5 +408,32 @@ module xprop_tb #(
     end
     $finish;
   endtask
+
+endmodule
+
+// =============================================================================
+// Core clock from +core_period_ps
+// =============================================================================
+
+// A half period such as 454.5 ps is off the bench's 1 ps grid, so this
+// module keeps its own finer precision. The other clocks stay on 1 ps.
+module xprop_core_clock (
+  output logic clk
+);
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  real     period_ps;
+  realtime half_period;
+
+  initial begin
+    if (!$value$plusargs("core_period_ps=%f", period_ps)) begin
+      period_ps = 1000.0;
+    end
+    half_period = period_ps / 2000.0;
+    clk = 0;
+    forever #half_period clk = !clk;
+  end
 
 endmodule
