@@ -23,22 +23,36 @@ include compact/compact.mk
 # Sign-off of every design
 # -----------------------------------------------------------------------------
 
-# Release 1.1 (ll_port), its metal ECO (release 1.2) and the 1.1 GHz grade,
-# each with its own build and sign-off folders. The grade's flow runs beside
-# release 1.1's, and then the three sign-offs run side by side and share the
-# machine's cores. Each step's log is build/signoff/NAME.log. The flow's own
-# steps must run one at a time, so no make here runs jobs in parallel.
-SIGNOFF_DESIGNS  = ll_port eco 1p1g
+# Release 1.1 (ll_port), its metal ECO (release 1.2), the 1.1 GHz grade and
+# the compact derivative, each with its own build and sign-off folders. The
+# layouts run one after another, each at the thread count that repeats its
+# released DEF. The four sign-offs then run side by side, each with a
+# quarter of the machine's cores for its jobs and its own checks, so that no
+# more threads run at once than the machine has cores. Each step's log is
+# build/signoff/NAME.log. The flow's own steps must run one at a time, so no
+# make here runs jobs in parallel.
+SIGNOFF_DESIGNS  = ll_port eco 1p1g c
+SIGNOFF_CORES   := $(shell nproc)
+SIGNOFF_SHARE    = $(shell echo $$(( $(SIGNOFF_CORES) / $(words $(SIGNOFF_DESIGNS)) )))
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_VERDICTS = $(foreach design,$(SIGNOFF_DESIGNS),$(BUILD)/signoff/$(design).verdict)
-SIGNOFF_EACH     = $(MAKE) --no-print-directory SIGNOFF_JOBS=5
+SIGNOFF_EACH     = $(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SHARE) CHECK_THREADS=$(SIGNOFF_SHARE)
+
+# The layout target of each design, and the threads that it runs
+SIGNOFF_LAYOUT_ll_port = eco
+SIGNOFF_LAYOUT_eco     = eco-layout
+SIGNOFF_LAYOUT_1p1g    = grade
+SIGNOFF_LAYOUT_c       = compact
+SIGNOFF_LAYOUT_THREADS = 8
 
 signoff:
+	@test $(SIGNOFF_CORES) -ge $(SIGNOFF_LAYOUT_THREADS) || { echo "signoff: $(SIGNOFF_LAYOUT_THREADS) cores needed"; exit 1; }
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_VERDICTS)
-	@echo "signoff: layouts of release 1.1 and the grade, see $(BUILD)/signoff/layout_*.log"
-	@$(SIGNOFF_EACH) grade > $(BUILD)/signoff/layout_1p1g.log 2>&1 & grade=$$!; \
-	$(SIGNOFF_EACH) eco > $(BUILD)/signoff/layout_ll_port.log 2>&1 || echo "signoff: release 1.1's layout failed"; \
-	wait $$grade || echo "signoff: the grade's layout failed"
+	@$(foreach design,$(SIGNOFF_DESIGNS),\
+	  echo "signoff: layout of $(design), see $(BUILD)/signoff/layout_$(design).log"; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_LAYOUT_$(design)) > $(BUILD)/signoff/layout_$(design).log 2>&1 \
+	    || echo "signoff: the layout of $(design) failed";)
+	@echo "signoff: $(words $(SIGNOFF_DESIGNS)) sign-offs side by side, $(SIGNOFF_SHARE) threads each on $(SIGNOFF_CORES) cores"
 	@$(foreach design,$(SIGNOFF_DESIGNS),\
 	  ( echo "signoff: $(design) started"; \
 	    if $(SIGNOFF_EACH) signoff-$(design) > $(BUILD)/signoff/$(design).log 2>&1; then \
@@ -58,6 +72,7 @@ signoff:
 SIGNOFF_RUN_ll_port = $(SIGNOFF_LOGS)/closing_run.log
 SIGNOFF_RUN_eco     = $(ECO_SIGNOFF_LOGS)/closing_run.log
 SIGNOFF_RUN_1p1g    = $(GRADE_SIGNOFF_LOGS)/closing_run.log
+SIGNOFF_RUN_c       = $(COMPACT_SIGNOFF_LOGS)/closing_run.log
 
 # -----------------------------------------------------------------------------
 # Sign-off of release 1.1
@@ -74,6 +89,10 @@ SIGNOFF_ITEMS  = signoff-full scanflush-final xprop-rtl xprop-final modeswitch-r
 # The items are held to the layout that the closing run judged: the ECO
 # stage, and so every stage before it, never runs again under them.
 SIGNOFF_HELD = -o $(FLOW_STAMPS)/eco.done
+
+# Threads of the own checks, less than a layout's when sign-offs share the
+# machine
+CHECK_THREADS ?= $(TOOL_THREADS)
 SIGNOFF_DRY  = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: signoff-full scanflush-final xprop-rtl xprop-final modeswitch-rtl modeswitch-final vt-share floorplan-final
@@ -82,7 +101,7 @@ signoff-ll_port: eco
 	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=""; \
 	for item in $(SIGNOFF_ITEMS); do \
 	  $(if $(SIGNOFF_DRY),echo "# $$item"; $(MAKE) --no-print-directory $(SIGNOFF_HELD) $$item; continue;) \
-	  if $(MAKE) --no-print-directory $(SIGNOFF_HELD) $$item > $(SIGNOFF_LOGS)/$$item.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $(SIGNOFF_HELD) TOOL_THREADS=$(CHECK_THREADS) $$item > $(SIGNOFF_LOGS)/$$item.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$item"; \
 	  else \
 	    failed="$$failed $$item"; echo "FAIL $$item, see $(SIGNOFF_LOGS)/$$item.log"; \
@@ -133,7 +152,7 @@ clean:
 # -----------------------------------------------------------------------------
 # The CI set: RTL checks, placement, equivalence and early sign-off
 # -----------------------------------------------------------------------------
-CHECK_STEPS = check-rtl check-flow check-own check-grade
+CHECK_STEPS = check-rtl check-flow check-own check-grade check-compact
 
 .PHONY: check $(CHECK_STEPS)
 

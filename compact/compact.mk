@@ -119,7 +119,7 @@ signoff-c: compact compact-design $(FLOW_STAMPS)/eco.done
 	  passed=1; echo "PASS signoff-c-full"; \
 	else failed=" signoff-c-full"; echo "FAIL signoff-c-full, see $(COMPACT_SIGNOFF_LOGS)/signoff-c-full.log"; fi; \
 	for item in $(COMPACT_ITEMS); do \
-	  if $(COMPACT_MAKE) $(COMPACT_HELD) $$item > $(COMPACT_SIGNOFF_LOGS)/$$item.log 2>&1; then \
+	  if $(COMPACT_MAKE) $(COMPACT_HELD) TOOL_THREADS=$(CHECK_THREADS) $$item > $(COMPACT_SIGNOFF_LOGS)/$$item.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$item"; \
 	  else \
 	    failed="$$failed $$item"; echo "FAIL $$item, see $(COMPACT_SIGNOFF_LOGS)/$$item.log"; \
@@ -161,3 +161,11 @@ check-compact: compact-place compact-design
 compact-picture: compact
 	$(PYTHON_EXE) scripts/layout_picture.py $(COMPACT_FLOW)/final/ll_port.def doc/figures/layout_c.png \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# The integration notes' pin table, from the derivative's final DEF of the
+# run and commit given
+.PHONY: compact-pin-table
+compact-pin-table: compact
+	$(if $(PINS_RUN),,$(error give PINS_RUN=<run> and PINS_COMMIT=<commit>))
+	python3 scripts/pin_table.py $(COMPACT_FLOW)/final/ll_port.def --run $(PINS_RUN) --commit $(PINS_COMMIT) \
+	  --into doc/integration.rst

@@ -253,7 +253,8 @@ signoff-eco: $(ECO_STAMPS)/layout.done $(ECO_BUILD)/design.json $(ECO_SPARES_USE
 	if $(MAKE) --no-print-directory $(ECO_ITEMS_HELD) signoff-eco-full > $(ECO_SIGNOFF_LOGS)/signoff-eco-full.log 2>&1; then \
 	  passed=1; echo "PASS signoff-eco-full"; else failed=" signoff-eco-full"; echo "FAIL signoff-eco-full, see $(ECO_SIGNOFF_LOGS)/signoff-eco-full.log"; fi; \
 	for item in $(filter-out signoff-full,$(SIGNOFF_ITEMS)) test-eco-bench; do \
-	  if $(MAKE) --no-print-directory $(ECO_ITEMS_HELD) $(ECO_ITEM_VARIABLES) $$item > $(ECO_SIGNOFF_LOGS)/$$item.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $(ECO_ITEMS_HELD) $(ECO_ITEM_VARIABLES) TOOL_THREADS=$(CHECK_THREADS) $$item \
+	     > $(ECO_SIGNOFF_LOGS)/$$item.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$item"; \
 	  else \
 	    failed="$$failed $$item"; echo "FAIL $$item, see $(ECO_SIGNOFF_LOGS)/$$item.log"; \

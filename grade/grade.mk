@@ -20,7 +20,7 @@ GRADE_SETTINGS = BUILD=$(abspath $(GRADE_BUILD))/own FLOW_BUILD=$(abspath $(GRAD
   FLOW_CONFIG=$(abspath $(GRADE_PROJECT))/flow/config_1p1g.mk \
   FLOW_SDC=$(abspath $(GRADE_PROJECT))/constraints/ll_port_1p1g_flow.sdc \
   LL_SDC_NAME=ll_port_1p1g TOOL_THREADS=$(GRADE_THREADS) \
-  CHECKS_FLOW=$(abspath $(GRADE_FLOW)) CHECKS_BUILD=$(abspath $(GRADE_BUILD))/checks
+  CHECKS_FLOW=$(abspath $(GRADE_FLOW)) CHECKS_BUILD=$(abspath $(GRADE_BUILD))/checks CHECKS_CORE_PERIOD_PS=909
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_PROJECT) $(GRADE_SETTINGS)
 
 # The bench's period patch and the grade's bench runs
@@ -122,14 +122,15 @@ signoff-1p1g: grade grade-design $(FLOW_STAMPS)/eco.done
 	  passed=1; echo "PASS signoff-1p1g-full"; \
 	else failed=" signoff-1p1g-full"; echo "FAIL signoff-1p1g-full, see $(GRADE_SIGNOFF_LOGS)/signoff-1p1g-full.log"; fi; \
 	for item in $(GRADE_ITEMS); do \
-	  if $(GRADE_MAKE) $(GRADE_HELD) $(GRADE_TREES) $(GRADE_RELEASED) $$item > $(GRADE_SIGNOFF_LOGS)/$$item.log 2>&1; then \
+	  if $(GRADE_MAKE) $(GRADE_HELD) $(GRADE_TREES) $(GRADE_RELEASED) TOOL_THREADS=$(CHECK_THREADS) $$item \
+	     > $(GRADE_SIGNOFF_LOGS)/$$item.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$item"; \
 	  else \
 	    failed="$$failed $$item"; echo "FAIL $$item, see $(GRADE_SIGNOFF_LOGS)/$$item.log"; \
 	  fi; \
 	done; \
 	for item in $(GRADE_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$item > $(GRADE_SIGNOFF_LOGS)/$$item.log 2>&1; then \
+	  if $(MAKE) --no-print-directory GRADE_BENCH_JOBS=$(CHECK_THREADS) $$item > $(GRADE_SIGNOFF_LOGS)/$$item.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$item"; \
 	  else \
 	    failed="$$failed $$item"; echo "FAIL $$item, see $(GRADE_SIGNOFF_LOGS)/$$item.log"; \
@@ -145,7 +146,7 @@ test-grade-macros: grade-place $(FLOW_STAMPS)/eco.done
 	mkdir -p $(GRADE_BUILD)/tests
 	awk '!moved && $$3 == "fakeregfile_128x64" && $$5 ~ /FIXED|PLACED/ { $$7 += 1000; moved = 1 } { print }' \
 	  $(FINAL_DEF) > $(GRADE_BUILD)/tests/macros_moved.def
-	if $(GRADE_MAKE) check-floorplan CHECK_MACROS_FROM=$(abspath $(GRADE_BUILD))/tests/macros_moved.def \
+	if $(GRADE_MAKE) TOOL_THREADS=$(CHECK_THREADS) check-floorplan CHECK_MACROS_FROM=$(abspath $(GRADE_BUILD))/tests/macros_moved.def \
 	   CHECK_LOG=$(abspath $(GRADE_BUILD))/tests/macros_moved.log > /dev/null 2>&1; then \
 	  echo "the floorplan check passed a moved macro"; false; fi
 	grep "^FAIL macro_released" $(GRADE_BUILD)/tests/macros_moved.log
