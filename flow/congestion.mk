@@ -54,6 +54,39 @@ congestion:
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# Placement density by region
+# -----------------------------------------------------------------------------
+
+# The congestion map's regions on a placed or final database, for example
+# DENSITY_DB=$(FLOW_BUILD)/final/ll_port.odb. DENSITY_WINDOWS adds named
+# boxes in um (NAME X0 Y0 X1 Y1 ...).
+DENSITY_SCRIPT  = $(LL_PORT_ROOT)/scripts/density_map.tcl
+DENSITY_DB     ?= $(FLOW_RESULTS)/3_place.odb
+DENSITY_LOG    ?= $(FLOW_LOGS)/density_$(basename $(notdir $(DENSITY_DB))).log
+DENSITY_WINDOWS ?=
+
+# $(call density-map,DATABASE,LOG): the session, whose exit status stays
+# for the caller in $$status
+define density-map
+	mkdir -p $(dir $(2))
+	status=0; \
+	CONGESTION_DB=$(1) DENSITY_WINDOWS="$(DENSITY_WINDOWS)" \
+	$(PNR_EXE) -threads $(TOOL_THREADS) -no_init -exit $(DENSITY_SCRIPT) > $(2) 2>&1 || status=$$?
+endef
+
+.PHONY: density test-density
+
+# A session that ends without its summary line has failed, whatever its status
+density:
+	$(call density-map,$(DENSITY_DB),$(DENSITY_LOG)); \
+	if [ $$status -eq 0 ] && grep -q "^density: core" $(DENSITY_LOG); then \
+	  sed -n '/^cells:/,$$p' $(DENSITY_LOG); \
+	else \
+	  grep "^FAIL density:" $(DENSITY_LOG) || { tail -20 $(DENSITY_LOG); echo "FAIL density: no summary in $(DENSITY_LOG)"; }; \
+	  exit 1; \
+	fi
+
+# -----------------------------------------------------------------------------
 # Bad cases
 # -----------------------------------------------------------------------------
 
@@ -75,3 +108,20 @@ test-congestion:
 	grep "^[A-Z]* congestion:" $(CONGESTION_BAD)/unrouted.log || true; \
 	test $$status -eq 2 && grep -q "^FAIL congestion: .* holds no gcell grid" $(CONGESTION_BAD)/unrouted.log
 	echo "the congestion gate failed on all three bad cases, as it must"
+
+# The density map must fail on a missing database, on one without the
+# keep-out (1_synth.odb) and on one whose cells are not placed yet
+# (2_floorplan.odb)
+DENSITY_BAD = $(CONGESTION_DIR)/density_tests
+test-density:
+	rm -rf $(DENSITY_BAD) && mkdir -p $(DENSITY_BAD)
+	$(call density-map,$(DENSITY_BAD)/missing.odb,$(DENSITY_BAD)/missing.log); \
+	grep "^[A-Z]* density:" $(DENSITY_BAD)/missing.log || true; \
+	test $$status -eq 2 && grep -q "^FAIL density: no readable database" $(DENSITY_BAD)/missing.log
+	$(call density-map,$(FLOW_RESULTS)/1_synth.odb,$(DENSITY_BAD)/synth.log); \
+	grep "^[A-Z]* density:" $(DENSITY_BAD)/synth.log || true; \
+	test $$status -eq 2 && grep -q "^FAIL density: no keep-out" $(DENSITY_BAD)/synth.log
+	$(call density-map,$(FLOW_RESULTS)/2_floorplan.odb,$(DENSITY_BAD)/floorplan.log); \
+	grep "^[A-Z]* density:" $(DENSITY_BAD)/floorplan.log || true; \
+	test $$status -eq 2 && grep -q "^FAIL density: [0-9]* cells of .* are not placed" $(DENSITY_BAD)/floorplan.log
+	echo "the density map failed on all three bad cases, as it must"

@@ -9,9 +9,14 @@ proc setting {name default} {
   return $default
 }
 
+# density_map.tcl sources this script for its regions and names its own check
+if {![info exists check]} {
+  set check congestion
+}
+
 # A check that cannot run fails like one that finds too much
 proc give_up {reason} {
-  puts "FAIL congestion: $reason"
+  puts "FAIL $::check: $reason"
   exit 2
 }
 
@@ -73,7 +78,9 @@ set tech  [ord::get_db_tech]
 if {$block eq "NULL" || $block eq ""} {
   give_up "$database holds no block"
 }
-set dbu [$block getDbUnitsPerMicron]
+set dbu  [$block getDbUnitsPerMicron]
+set die  [box_of [$block getDieArea]]
+set core [box_of [$block getCoreArea]]
 
 if {$reroute} {
   set failed [catch {
@@ -88,43 +95,6 @@ if {$reroute} {
     give_up "the new global route of $database stopped: $message"
   }
 }
-
-# -----------------------------------------------------------------------------
-# Gcell grid
-# -----------------------------------------------------------------------------
-
-set grid [$block getGCellGrid]
-if {$grid eq "NULL" || $grid eq ""} {
-  give_up "$database holds no gcell grid, so it was not routed globally (CONGESTION_REROUTE=1 routes it)"
-}
-set die  [box_of [$block getDieArea]]
-set core [box_of [$block getCoreArea]]
-set columns [concat [$grid getGridX] [lindex $die 2]]
-set rows    [concat [$grid getGridY] [lindex $die 3]]
-set nx [expr {[llength $columns] - 1}]
-set ny [expr {[llength $rows] - 1}]
-
-set layers {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} {
-    continue
-  }
-  set capacity 0
-  for {set x 0} {$x < $nx} {incr x} {
-    for {set y 0} {$y < $ny} {incr y} {
-      set capacity [expr {$capacity + [$grid getCapacity $layer $x $y]}]
-    }
-  }
-  if {$capacity > 0} {
-    lappend layers $layer
-  }
-}
-if {[llength $layers] == 0} {
-  give_up "the gcell grid of $database has no capacity on any layer"
-}
-puts [format "grid: %s, %d x %d gcells of %s um, layers %s, %s" $database $nx $ny \
-  [um [expr {[lindex $columns 1] - [lindex $columns 0]}]] [join [lmap layer $layers {$layer getName}] " "] \
-  [expr {$reroute ? "routed again in this session" : "as stored by the last global route"}]]
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -263,9 +233,9 @@ foreach box [lsort -unique $channels] {
 # Regions
 # -----------------------------------------------------------------------------
 
-# Each gcell belongs to the first region that holds its centre, in this
-# order. The die-edge strips then take what lies within their width of the
-# nearest die edge.
+# A gcell, or a piece of the density map, belongs to the first region that
+# holds its centre, in this order. The die-edge strips then take what lies
+# within their width of the nearest die edge.
 set region_names {
   pin_strip   "macro pin-edge strips"
   keepout     "keep-out and ring"
@@ -309,6 +279,46 @@ puts [format "widths: pin-edge strips %.1f um in front of each macro's pin edge,
   corridor %.1f um above and below its band, die-edge strips %.1f um, channels 1 to %.1f um deep" \
   [expr {double($pin_strip) / $dbu}] [expr {double($ring) / $dbu}] [expr {double($margin) / $dbu}] \
   [expr {double($edge) / $dbu}] [expr {double($channel) / $dbu}]]
+
+# The density map needs the regions alone
+if {[info exists regions_only]} {
+  return
+}
+
+# -----------------------------------------------------------------------------
+# Gcell grid
+# -----------------------------------------------------------------------------
+
+set grid [$block getGCellGrid]
+if {$grid eq "NULL" || $grid eq ""} {
+  give_up "$database holds no gcell grid, so it was not routed globally (CONGESTION_REROUTE=1 routes it)"
+}
+set columns [concat [$grid getGridX] [lindex $die 2]]
+set rows    [concat [$grid getGridY] [lindex $die 3]]
+set nx [expr {[llength $columns] - 1}]
+set ny [expr {[llength $rows] - 1}]
+
+set layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set capacity 0
+  for {set x 0} {$x < $nx} {incr x} {
+    for {set y 0} {$y < $ny} {incr y} {
+      set capacity [expr {$capacity + [$grid getCapacity $layer $x $y]}]
+    }
+  }
+  if {$capacity > 0} {
+    lappend layers $layer
+  }
+}
+if {[llength $layers] == 0} {
+  give_up "the gcell grid of $database has no capacity on any layer"
+}
+puts [format "grid: %s, %d x %d gcells of %s um, layers %s, %s" $database $nx $ny \
+  [um [expr {[lindex $columns 1] - [lindex $columns 0]}]] [join [lmap layer $layers {$layer getName}] " "] \
+  [expr {$reroute ? "routed again in this session" : "as stored by the last global route"}]]
 
 # -----------------------------------------------------------------------------
 # Overflow
