@@ -180,3 +180,35 @@ S5    New trees move the interfaces' mean clock       integration    The grade's
                                                                                                                      test-grade-macros; frozen
                                                                                                                      pins in r16
 ====  ==============================================  =============  ==============================================  ============================
+
+Compact derivative
+------------------
+
+The plan for the compact derivative (ll_port_c, 60% on a 23,370 um2
+outline) was reviewed in the same way before its layout began. Its
+findings are labelled C1 to C4. The derivative's trials are recorded in run
+r17, and the make targets belong to ``make signoff-c``, which ``make
+signoff`` runs.
+
+====  ==============================================  =============  ==============================================  ============================
+No.   Failing case                                    Severity       Fix                                             Covered by
+====  ==============================================  =============  ==============================================  ============================
+C1    At release 1.1's phase the 50 um bump grid      target miss    The bump grid is centred on the die, so that    test-compact-feeds (6 pads
+      loses its top row of pads on the shorter die,   (static drop)  12 whole pads lie on it. The feed script takes  at 1.1's phase, fewer than
+      and the receive macros lie far from the                        only whole pads on the die and on their strap,  the 12 planned), the feed
+      remaining feeds, so the drop rises past 3%.                    prints the count and stops below the planned    count in the floorplan log,
+                                                                     count. The drop is estimated on the floorplan   drop-estimate (2.52% /
+                                                                     with release 1.1's power before placement.      2.49%), sign-off ir in r17
+C2    No global-route overflow at all is a gate that  schedule,      Overflow is read by layer and place at every    make congestion and
+      neither release met, so every trial would stop  false miss     trial. Detailed routing starts with at most     test-congestion, the
+      before routing.                                                the grade's 201 tracks and none in front of a   overflow table of each
+                                                                     macro pin edge or along the keep-out, and the   trial in r17
+                                                                     layout is judged by router violations, opens
+                                                                     and shorts.
+C3    A fallback outline about 5% larger places near  unlisted miss  If the fallback is taken, both the die area      not needed: r17 placed at
+      57%, outside the floorplan check's 60% within                  goal and the utilization item stand in the      59.7% and closed on the
+      two points.                                                    pending list with their figures and cause.      planned outline
+C4    The requirements' 52% must stay the rule of     requirements   The specification states that 52% stays the     specification, floorplan,
+      the released port and its grade.                               rule of ll_port and its grade, and that 60% is  outline of the compact
+                                                                     the derivative's own outline.                   derivative
+====  ==============================================  =============  ==============================================  ============================

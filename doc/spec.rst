@@ -1264,6 +1264,36 @@ utilization after the scan swap, at placement      53.0%
 utilization of the final layout                    56.6%
 =================================================  ================
 
+Outline of the compact derivative
+---------------------------------
+
+The 52% starting utilization is the rule of ll_port and of its 1.1 GHz
+grade, as the requirements give it. The compact derivative (ll_port_c) is
+a separate design for a node controller with a smaller slot per port, and
+60% is its own outline rule. Its die is sized like the release's, 1.4:1
+around a core snapped to the site and row grid, from release 1.1's placed
+count (53.0% of a 24,861.2 um2 core, run r11) and release 1.2's two added
+flops. At 60% the core needs about 21,960 um2, which gives a core of 2,313
+sites by 654 rows inside the same 2.16 um margin.
+
+=================================================  ================
+Item                                               Value
+=================================================  ================
+die, width x height                                129.222 um x 180.911 um
+die area (goal 23,250 to 23,500 um2)               23,377.7 um2
+core                                               (2.160, 2.160) to (127.062, 178.740) um
+core area                                          22,055.2 um2
+utilization after the scan swap, at placement      59.7% (run r17)
+keep-out, south-west corner                        (32.292, 80.460) um
+bump pads, centred on the die                      x 14.611, 64.611, 114.611 um and
+                                                   y 15.455, 65.455, 115.455, 165.455 um
+=================================================  ================
+
+The floorplan check holds the derivative at 60% within two points. The
+bump grid keeps its 50 um pitch and is centred on the die, so that 12
+whole pads lie on it as in release 1.1. At release 1.1's phase (pads at
+25 um plus 50 um steps) only 6 whole pads would remain on the smaller die.
+
 Sizes and margins
 -----------------
 

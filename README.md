@@ -9,7 +9,8 @@ messages leave in per-address arrival order. The block is implemented flat in
 ASAP7 at 1.0 GHz, with 48,478 synthesized cells and eight two-clock 128x64
 register-file macros, and three modes (full rate, reduced rate, scan shift) on
 one layout. A second speed grade runs the core at 1.1 GHz on the same
-outline and pins.
+outline and pins, and a compact derivative runs release 1.2's function at
+1.0 GHz on an outline 11% smaller, at 60% starting utilization.
 
 <img src="doc/figures/layout.png" alt="Final layout, standard cells coloured by unit, macros and keep-out outlined" width="428">
 
@@ -21,7 +22,8 @@ on the west edge, the fabric on the east edge and APB on the north edge.
 
 **Status: release 1.1 signed off; release 1.2 (metal ECO) built, with one
 sign-off item open as a tool limitation; release 2.0, the 1.1 GHz grade,
-signed off at 909 ps.**
+signed off at 909 ps; the compact derivative (release 3.0) laid out at 60%
+and signed off in its closing run r17, its release run pending.**
 
 The repository holds no release tags, so each release is named by its
 commit and the run that judged it. Its records are in `runs/`.
@@ -33,16 +35,19 @@ commit and the run that judged it. Its records are in `runs/`.
 | 1.2 | rst_core_n's counter clear no longer sets IRQ_STATUS bits, as a metal-only ECO on 1.1 | 123a291 | r13 | SIGNOFF OPEN, 28 passed, equiv open (tool) |
 | 2.0 | the 1.1 GHz grade (`ll_port_1p1g`) with release 1.2's function on 1.1's outline and pins; 1.1 and 1.2 rebuilt unchanged | 11a5440 | r16 | SIGNOFF PASS, 28 passed; `--release`: SIGNOFF PASS, 30 passed |
 
-The repository builds three designs, each with its own build and sign-off
-folders. `make signoff` builds and signs off all three side by side, prints
-each design's verdict and own checks, and exits non-zero unless every one
-passes, so release 1.2's open item makes it fail.
+The repository builds four designs, each with its own build and sign-off
+folders. `make signoff` lays them out one after another at 8 threads each,
+which their released DEFs need, then signs off all four side by side with
+a quarter of the machine's cores each, prints each design's verdict and
+own checks, and exits non-zero unless every one passes, so release 1.2's
+open item makes it fail.
 
 | Design | Sign-off configuration | Layout | Sign-off and own checks |
 |---|---|---|---|
 | release 1.1, `ll_port` at 1.0 GHz | `signoff/ll_port.toml` | `make eco` (the final layout, hold ECO included) | `make signoff-ll_port` |
 | release 1.2, `ll_port_eco` | `signoff/ll_port_eco.toml` | `make eco-layout` | `make signoff-eco` |
 | release 2.0, `ll_port_1p1g` at 1.1 GHz | `signoff/ll_port_1p1g.toml` | `make grade` | `make signoff-1p1g` |
+| release 3.0, `ll_port_c`, the compact derivative | `signoff/ll_port_c.toml` | `make compact` | `make signoff-c` |
 
 - Release 1.1 signed off with `SIGNOFF PASS ll_port: 29 passed` (r11) and
   every own check passed on its layout. On the commit of release 2.0 it is
@@ -61,6 +66,50 @@ passes, so release 1.2's open item makes it fail.
   checks, beside 1.1's PASS and 1.2's OPEN, in 73 minutes (r16). The
   release bars on the same checkout and layout ended
   `SIGNOFF PASS ll_port_1p1g: 30 passed; not applicable: antenna, rebuilt, levels, faults`.
+
+## Release 3.0: the compact derivative
+
+<img src="doc/figures/layout_c.png" alt="Final layout of the compact derivative, standard cells coloured by unit, macros and keep-out outlined" width="428">
+
+The compact derivative (`ll_port_c`) is release 1.2's function with the
+clocks, modes, corners and port budgets of release 1.1 at 1.0 GHz, on a
+129.222 x 180.911 um outline (23,377.7 um2) sized for 60% starting
+utilization, for a node controller with a smaller slot per port. The 52%
+of the requirements stays the rule of `ll_port` and its grade; 60% is the
+derivative's own outline (specification, floorplan). It does not drop into
+release 1.1's floorplan: the top level takes its own abstract, pins and
+models. Make applies `eco/rtl.patch`, `eco/doc.patch` and `eco/bench.patch`
+to a copy under `build/compact/project` and lays it out with
+`flow/config_c.mk` and the 1.0 GHz constraints.
+
+- Floorplan. Release 1.1's rules on the smaller core: two lanes, the 20 x
+  20 um keep-out at (0.25 W, H/2 - 10 um) with the monitor corridor, each
+  macro group flush with its core edge. Every signal pin keeps its edge,
+  layer and order from release 1.1, spread over the shorter edges
+  (`flow/pins_c.tcl`, from `make compact-pins`); sign-off's frozen table
+  holds ports and pin order against 1.1's final DEF.
+- Power. Release 1.1's grid, with the 50 um bump grid centred on the die so
+  that 12 whole pads lie on it. The feed script counts the pads and stops
+  below 12 (`test-compact-feeds`: 6 at release 1.1's phase). The drop is
+  estimated on the floorplan before placement (`make drop-estimate`).
+- Closure. Global-route overflow is mapped by layer and region at every
+  trial (`make congestion`), and detailed routing starts only when the map
+  passes: at most 201 tracks, none in front of a macro pin edge or along the
+  keep-out. Three fixes, each from a failing check, closed the layout (run
+  r17): every data input gets its port buffer back before the port nets
+  are held, the grade's two clock-tree settings, and clock trunks routed
+  from M5 up.
+
+The derivative's figures from its closing run r17 (commit f41e68f), against
+release 1.1 (r11):
+
+| Figure | 1.1 | Compact derivative |
+|---|---|---|
+| Die, core utilization at placement / final | 26,275.8 um2, 53.0% / 56.6% | 23,377.7 um2, 59.7% / 64.3% |
+| Global-route overflow, first route | 3 tracks | 0 |
+| Setup at SS / hold at FF | +71.7 / +12.0 ps | +80.4 / +13.1 ps |
+| Insertion, core_clk in full / scan_clk in shift | 304.7 / 341.0 ps | 314.6 / 333.5 ps |
+| Static drop VDD / VSS (floorplan estimate) | 2.34% / 2.24% | 2.54% / 2.50% (2.52% / 2.49%) |
 
 ## Release 2.0: the 1.1 GHz grade
 
@@ -91,8 +140,9 @@ settings (`flow/config_1p1g.mk`) and constraints
   changes nothing else: `make grade-bench-same` shows that at 1.0 ns every
   run prints the same lines with and without it, and fails on a patch 1%
   off (`test-grade-bench-same`). The bench then runs the grade's own clock
-  ratios. At 1 ps resolution 909 ps becomes a 910 ps clock, within sign-off's
-  1%.
+  ratios. The core clock is timed at 1 fs, so 909 ps runs as two 454.5 ps
+  halves (in r16 the bench still rounded it to 910 ps), and `make
+  grade-bench` checks the period that each run printed.
 - Closure. The settings of release 1.1 met 909 ps at the first layout. Two
   changes, each from a failing check, keep the clock trees inside the
   grade's margins: the RX buffer macros' read clocks hang one level above
@@ -280,18 +330,29 @@ coverage is part of CI.
   macro 2 stuck on, which changes phy_tx_flit only while phy_tx_vld is low.
   Both are equivalent at every port that the specification defines.
 - The reset sweeps over each cycle of a crossing run at full rate only.
-- The 1.1 GHz grade's four-state and mode-switch checks run the core at the
-  bench's default 1.0 ns, since their runs take no period; its sign-off
-  bench and gate-level runs are at 909 ps. The bench makes 909 ps a 910 ps
-  clock at its 1 ps resolution.
-- The grade's hold slack in shift is +7.9 ps at FF (release 1.1: +12.0 ps),
-  and its global route left 201 tracks of overflow (1.1: 3), which detailed
-  routing cleared with no violation.
-- CI places the grade and runs its early sign-off, but not its bench, which
-  runs in `make signoff-1p1g`.
-- `make signoff` runs the layouts of release 1.1 and the grade side by side
-  at 8 threads each, 16 threads on this machine's 15 cores for about ten
-  minutes; the thread count is kept so that both layouts repeat exactly.
+- Release 2.0 was signed off in r16 with its four-state and mode-switch
+  checks at 1.0 ns and its bench at 910 ps. Both now run the grade's core at
+  exactly 909 ps; their first whole run at that period is the release run
+  of 3.0.
+- The grade's hold slack in shift is +7.9 ps at FF (release 1.1: +12.0 ps).
+  Its global route handed 115 tracks of overflow to detailed routing (201 in
+  the first route; 1.1: 1 and 3), all in one column of the transmit ingress,
+  where placement set the header and data entries further apart than in
+  1.1 (r17). Detailed routing cleared it with no violation, and the layout
+  stays as released.
+- Release 1.2's equiv tool row was tried again with sign-off 1.6d in this
+  release's work: the same 29 registers stay undecided.
+- The derivative's drop estimate on the floorplan spreads the logic's power
+  evenly over the taps (2.52% against sign-off's 2.54% on the final layout,
+  r17).
+- The derivative puts a buffer back at every data input whose buffer
+  placement took away (four fabric inputs in r17). Releases 1.1 and 2.0 run
+  without that step so that they keep their DEFs; the grade has one such
+  input (fab_tx_dat[50]), which meets hold.
+- CI places the grade and the derivative and runs their early sign-offs,
+  but not the grade's bench, which runs in `make signoff-1p1g`.
+- `make signoff` gives each of the four sign-offs a quarter of the cores
+  for its jobs and own checks, and counts a sign-off job as one thread.
 - The IR drop and the timing of paths at the macros rest on the macros'
   typical-only Liberty view and are estimates. The feed points stand for the
   node controller's bumps on a 50 um grid, which is an assumption about the
@@ -307,22 +368,25 @@ It runs the sign-off command's lock, design, bench and mutant checks on the
 RTL, the flow through placement with its constraint, macro and supply checks,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan and scan check with its bad case, and the SLVT
-script. For the 1.1 GHz grade it runs the copy's flow through placement and
-the early sign-off on its placed DEF. The grade's bench runs only in
-`make signoff-1p1g`. Other targets:
+script. For the 1.1 GHz grade and the compact derivative it runs each
+copy's flow through placement and the early sign-off on its placed DEF.
+The grade's bench runs only in `make signoff-1p1g`. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS |
 | `make views` | the hand-off views from the final layout: GDS, LEF, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty for full and reduced at SS, TT and FF, timing reports per mode and corner, each read back |
-| `make signoff` | every design: the layouts of release 1.1 and the grade side by side, then the three sign-offs side by side, each design's verdict and own checks; exits non-zero unless all pass |
+| `make signoff` | every design: the four layouts one after another, then the four sign-offs side by side, each design's verdict and own checks; exits non-zero unless all pass |
 | `make signoff-ll_port` | release 1.1: from the committed files to the final layout (hold ECO included), then the whole sign-off and every own check on that layout: scan flush, four-state and mode-switch runs on the RTL and the final netlist, clock trees, SLVT share, clock gates, floorplan; exits non-zero and names what failed |
 | `make signoff-eco` | release 1.2: the patched copy, its synthesis, the ECO on 1.1's final database, its sign-off and every own check on its layout, and the change's bench run on both RTLs; exits non-zero and names what failed |
 | `make signoff-1p1g` | the 1.1 GHz grade: the patched copy's layout, its sign-off, every own check of `make signoff-ll_port` on its layout (trees within 335 ps in full and reduced rate), the bench patch against the locked bench, the bench at 909 ps and the bad cases of the grade's checks |
-| `make eco-views`, `make grade-views` | the hand-off views of the ECO's and the grade's layouts, each read back |
+| `make signoff-c` | the compact derivative: the patched copy's layout, its sign-off, every own check of `make signoff-ll_port` on its layout and the feed script's bad case |
+| `make eco-views`, `make grade-views`, `make compact-views` | the hand-off views of the ECO's, the grade's and the derivative's layouts, each read back |
 | `make grade`, `make grade-place`, `make grade-timing` | the grade's layout, its placement, and its timing by mode at a stage |
+| `make compact`, `make compact-place`, `make compact-route-global`, `make compact-timing`, `make compact-congestion` | the derivative's layout, its placement, its global route, its timing by mode at a stage, and its overflow map |
+| `make drop-estimate`, `make congestion`, `make density` | in a flow build: the drop on the floorplan, the global-route overflow by layer and region with the gate, and the placement density by region |
 | `make clock-tree` | skew and insertion per domain and mode, macro clock pins, the path to each latest register, mean arrival at the port registers |
-| `make picture`, `make eco-picture`, `make grade-picture` | the layout pictures above |
+| `make picture`, `make eco-picture`, `make grade-picture`, `make compact-picture` | the layout pictures above |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
 | `make -f tests/checks.mk checks` | the mode-switch, four-state and scan flush checks on the synthesized netlist |
 
