@@ -205,7 +205,7 @@ C2    No global-route overflow at all is a gate that  schedule,      Overflow is
                                                                      macro pin edge or along the keep-out, and the   trial in r17
                                                                      layout is judged by router violations, opens
                                                                      and shorts.
-C3    A fallback outline about 5% larger places near  unlisted miss  If the fallback is taken, both the die area      not needed: r17 placed at
+C3    A fallback outline about 5% larger places near  unlisted miss  If the fallback is taken, both the die area     not needed: r17 placed at
       57%, outside the floorplan check's 60% within                  goal and the utilization item stand in the      59.7% and closed on the
       two points.                                                    pending list with their figures and cause.      planned outline
 C4    The requirements' 52% must stay the rule of     requirements   The specification states that 52% stays the     specification, floorplan,

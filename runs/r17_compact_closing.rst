@@ -39,7 +39,7 @@ clock gates, 5% OCV and the specification's uncertainty were:
 =========  ========  ============================================  ==========================================
 Clock      Slack     Path                                          Largest stage
 =========  ========  ============================================  ==========================================
-core_clk   +114.5    ``u_tx_arb.g_pool[0].delta[0]`` to ``ge3[0]``  the launching flop, 97.0 ps
+core_clk   +114.5    ``u_tx_arb`` pool 0 delta into ``ge3[0]``     the launching flop, 97.0 ps
            ps        (18 cells)
 core_clk   +129.5    RX buffer macro 0 read into                   the macro's read, 239.8 ps (typical view,
            ps        ``u_hot.waiting[15]`` (17 cells)              derated)
