@@ -36,10 +36,12 @@ def parse(report):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: worst_paths.py TIMING_DIR COUNT")
-    timing = Path(sys.argv[1])
-    count = int(sys.argv[2])
+    arguments = [argument for argument in sys.argv[1:] if argument != "--by-clock"]
+    if len(arguments) != 2:
+        sys.exit("usage: worst_paths.py TIMING_DIR COUNT [--by-clock]")
+    timing = Path(arguments[0])
+    count = int(arguments[1])
+    by_clock = "--by-clock" in sys.argv
     for mode, corner, check in (("full", "SS", "setup"), ("reduced", "SS", "setup"),
                                 ("shift", "SS", "setup"), ("full", "FF", "hold"),
                                 ("reduced", "FF", "hold"), ("shift", "FF", "hold")):
@@ -47,7 +49,15 @@ def main():
         if not report.is_file():
             sys.exit(f"worst_paths: {report} is missing")
         print(f"{check} {mode} {corner}")
-        for slack, start, end, group, delay, pin, cell in parse(report)[:count]:
+        paths = parse(report)
+        if by_clock:
+            groups = {}
+            for path in paths:
+                groups.setdefault(path[3], []).append(path)
+            paths = [path for group in sorted(groups) for path in groups[group][:count]]
+        else:
+            paths = paths[:count]
+        for slack, start, end, group, delay, pin, cell in paths:
             print(f"  {slack * 1000:7.1f} ps  {start} -> {end}  [{group}]  largest stage {pin} ({cell}) {delay * 1000:.1f} ps")
 
 
