@@ -152,10 +152,12 @@ test-compact-feeds: compact-floorplan
 # CI and picture
 # -----------------------------------------------------------------------------
 
-# The derivative through placement, and its constraints and taps by the
-# early sign-off on the placed DEF
+# The derivative through placement, held to its floorplan and scan targets
+# at 60%, and its constraints and taps by the early sign-off on the placed
+# DEF
 .PHONY: check-compact compact-picture
 check-compact: compact-place compact-design
+	$(COMPACT_MAKE) check-floorplan
 	signoff run $(COMPACT_SIGNOFF_CFG) --early $(COMPACT_FLOW)/placed/ll_port.def --out $(BUILD)/signoff/compact_early
 
 compact-picture: compact

@@ -231,30 +231,30 @@ clean checkout of 11a5440), each with an empty build folder. Records are in
 targets are those of 1.1 with core_clk at 909 ps, and its trees keep 15 ps
 under the insertion limit in full and reduced rate.
 
-| Target | Limit | 1.1 | 1.2 | 2.0, 1.1 GHz grade |
-|---|---|---|---|---|
-| Core clock | | 1000 ps | 1000 ps | 909 ps |
-| Function, bench runs | all pass | 12 of 12 (r11) | 12 of 12, the `apb` run with the two new tests | 12 of 12 at 0.909 ns, the `apb` run as in 1.2 |
-| Link utilization, full / reduced rate | at least 99% | 100% / 100% | 100% / 100% | 100% / 100% |
-| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) (r09) | 10 | 11 cycles of 909 ps |
-| Coverage, lines / branches | at least 90% | 99.8% / 99.6% (r09) | 99.8% / 99.6% | 99.8% / 99.6% |
-| Mutants, all / control | 85% / 70% | 93.3% / 100% (r09) | 93.3% / 100% | 93.3% / 100% |
-| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | 49,244 (the patched copy's own synthesis; the layout keeps 1.1's cells) | 49,400 at 909 ps |
-| Die area (outline frozen at RTL freeze) | 26,150 to 26,400 um2 | 26,275.8 um2, 136.998 x 191.797 um | same | same, with 1.1's pins (frozen 4 of 4) |
-| Setup at SS, every mode | 0 ps or better | +71.7 ps | +45.2 ps (full and reduced), +337.3 ps (shift) | +29.7 ps (full and reduced), +180.0 ps (shift) |
-| Hold, every mode and corner | 0 ps or better | +12.0 ps (FF) | +12.0 ps (FF) | +7.9 ps (shift, FF), +12.6 ps (full and reduced, FF) |
-| Static IR drop, VDD, 1.5 mW a macro | at most 3% | 2.34% | 2.34% | 2.42% |
-| Router DRC, kit DRC, LVS | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean |
-| Utilization, after scan swap / final | 52% (floorplan check: within 2 points) | 53.0% / 56.6% | 56.6% final | 53.1% / 56.8% |
-| Skew per domain | at most 80 ps | 30.4 ps worst (scan_clk, shift) | 30.4 ps | 26.7 ps worst (scan_clk, shift) |
-| Insertion delay per domain | at most 350 ps (grade: 335 ps in full and reduced) | core_clk 304.7 ps, link 276.3 ps, apb_clk 213.8 ps, scan_clk 341.0 ps in shift | core_clk 304.7 ps, link 276.2 ps, apb_clk 213.8 ps, scan_clk 341.0 ps | core_clk 325.3 ps, link 258.4 ps, apb_clk 198.9 ps, scan_clk 335.0 ps in shift |
-| Macro clock pins | same limits | at most 346.2 ps (shift) | same layout, clock tree frozen | at most 322.1 ps (full), 331.9 ps (shift) |
-| SLVT share | at most 32% | 0.65% of 61,752 cells | 0.65% | 0.93% of 63,203 cells (LVT 7.59%) |
-| Clock gates on queue and buffer banks | all | 21 of 21 banks | 21 of 21 | 21 of 21 |
-| Muxed link clock phase, RTL and final netlist | at least 500 ps | 500 ps, no flit lost (r09) | 500 ps, 2 rate changes | 500 ps, 2 rate changes (core at 1.0 ns) |
-| Control outputs known after reset, RTL and final netlist | no X | none | none | none |
-| Scan chains flushed, final netlist | 16 | 16 | 16, the 48 spare flops off the chains | 16 |
-| Power, full-rate workload | recorded | 73.4 mW | 73.4 mW | 75.6 mW |
+| Target | Limit | 1.1 | 1.2 | 2.0, 1.1 GHz grade | 3.0, compact derivative |
+|---|---|---|---|---|---|
+| Core clock | | 1000 ps | 1000 ps | 909 ps | 1000 ps |
+| Function, bench runs | all pass | 12 of 12 (r11) | 12 of 12, the `apb` run with the two new tests | 12 of 12 at 0.909 ns, the `apb` run as in 1.2 | 12 of 12, the `apb` run as in 1.2 |
+| Link utilization, full / reduced rate | at least 99% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) (r09) | 10 | 11 cycles of 909 ps | 10 |
+| Coverage, lines / branches | at least 90% | 99.8% / 99.6% (r09) | 99.8% / 99.6% | 99.8% / 99.6% | 99.8% / 99.6% |
+| Mutants, all / control | 85% / 70% | 93.3% / 100% (r09) | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% |
+| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | 49,244 (the patched copy's own synthesis; the layout keeps 1.1's cells) | 49,400 at 909 ps | 49,244 |
+| Die area (outline frozen at RTL freeze) | 26,150 to 26,400 um2 | 26,275.8 um2, 136.998 x 191.797 um | same | same, with 1.1's pins (frozen 4 of 4) | 23,377.7 um2, 129.222 x 180.911 um (its own goal, 23,250 to 23,500 um2) |
+| Setup at SS, every mode | 0 ps or better | +71.7 ps | +45.2 ps (full and reduced), +337.3 ps (shift) | +29.7 ps (full and reduced), +180.0 ps (shift) | +80.4 ps (full and reduced), +329.0 ps (shift) |
+| Hold, every mode and corner | 0 ps or better | +12.0 ps (FF) | +12.0 ps (FF) | +7.9 ps (shift, FF), +12.6 ps (full and reduced, FF) | +13.1 ps (FF) |
+| Static IR drop, VDD, 1.5 mW a macro | at most 3% | 2.34% | 2.34% | 2.42% | 2.54% |
+| Router DRC, kit DRC, LVS | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean |
+| Utilization, after scan swap / final | 52% (floorplan check: within 2 points) | 53.0% / 56.6% | 56.6% final | 53.1% / 56.8% | 59.7% / 64.3% (its own rule: 60% within 2 points) |
+| Skew per domain | at most 80 ps | 30.4 ps worst (scan_clk, shift) | 30.4 ps | 26.7 ps worst (scan_clk, shift) | 30.7 ps worst (scan_clk, shift) |
+| Insertion delay per domain | at most 350 ps (grade: 335 ps in full and reduced) | core_clk 304.7 ps, link 276.3 ps, apb_clk 213.8 ps, scan_clk 341.0 ps in shift | core_clk 304.7 ps, link 276.2 ps, apb_clk 213.8 ps, scan_clk 341.0 ps | core_clk 325.3 ps, link 258.4 ps, apb_clk 198.9 ps, scan_clk 335.0 ps in shift | core_clk 314.6 ps, link 261.1 ps, apb_clk 179.1 ps, scan_clk 333.5 ps in shift |
+| Macro clock pins | same limits | at most 346.2 ps (shift) | same layout, clock tree frozen | at most 322.1 ps (full), 331.9 ps (shift) | at most 316.8 ps (full), 338.1 ps (shift) |
+| SLVT share | at most 32% | 0.65% of 61,752 cells | 0.65% | 0.93% of 63,203 cells (LVT 7.59%) | 0.69% of 62,574 cells (LVT 6.08%) |
+| Clock gates on queue and buffer banks | all | 21 of 21 banks | 21 of 21 | 21 of 21 | 21 of 21 |
+| Muxed link clock phase, RTL and final netlist | at least 500 ps | 500 ps, no flit lost (r09) | 500 ps, 2 rate changes | 500 ps, 2 rate changes (core at 1.0 ns) | 500 ps, 2 rate changes |
+| Control outputs known after reset, RTL and final netlist | no X | none | none | none | none |
+| Scan chains flushed, final netlist | 16 | 16 | 16, the 48 spare flops off the chains | 16 | 16 |
+| Power, full-rate workload | recorded | 73.4 mW | 73.4 mW | 75.6 mW | 73.7 mW |
 
 Timing shows the clock-gating checks on both legs of the link clock mux and
 the minimum pulse width in both functional modes. The lines below are from
