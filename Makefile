@@ -26,14 +26,16 @@ include compact/compact.mk
 # Release 1.1 (ll_port), its metal ECO (release 1.2), the 1.1 GHz grade and
 # the compact derivative, each with its own build and sign-off folders. The
 # layouts run one after another, each at the thread count that repeats its
-# released DEF. The four sign-offs then run side by side, each with a
-# quarter of the machine's cores for its jobs and its own checks, so that no
-# more threads run at once than the machine has cores. Each step's log is
+# released DEF. The sign-offs then run in two lanes side by side, each lane
+# with half the machine's cores for its jobs and own checks and one design
+# after another: the sign-off command itself holds 6 to 7 GB, and four at
+# once ran out of the machine's 47 GB. Each step's log is
 # build/signoff/NAME.log. The flow's own steps must run one at a time, so no
 # make here runs jobs in parallel.
 SIGNOFF_DESIGNS  = ll_port eco 1p1g c
+SIGNOFF_LANES    = ll_port,eco c,1p1g
 SIGNOFF_CORES   := $(shell nproc)
-SIGNOFF_SHARE    = $(shell echo $$(( $(SIGNOFF_CORES) / $(words $(SIGNOFF_DESIGNS)) )))
+SIGNOFF_SHARE    = $(shell echo $$(( $(SIGNOFF_CORES) / $(words $(SIGNOFF_LANES)) )))
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_VERDICTS = $(foreach design,$(SIGNOFF_DESIGNS),$(BUILD)/signoff/$(design).verdict)
 SIGNOFF_EACH     = $(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SHARE) CHECK_THREADS=$(SIGNOFF_SHARE)
@@ -52,13 +54,15 @@ signoff:
 	  echo "signoff: layout of $(design), see $(BUILD)/signoff/layout_$(design).log"; \
 	  $(MAKE) --no-print-directory $(SIGNOFF_LAYOUT_$(design)) > $(BUILD)/signoff/layout_$(design).log 2>&1 \
 	    || echo "signoff: the layout of $(design) failed";)
-	@echo "signoff: $(words $(SIGNOFF_DESIGNS)) sign-offs side by side, $(SIGNOFF_SHARE) threads each on $(SIGNOFF_CORES) cores"
-	@$(foreach design,$(SIGNOFF_DESIGNS),\
-	  ( echo "signoff: $(design) started"; \
-	    if $(SIGNOFF_EACH) signoff-$(design) > $(BUILD)/signoff/$(design).log 2>&1; then \
-	      echo "PASS $(design)" > $(BUILD)/signoff/$(design).verdict; \
-	    else echo "FAIL $(design)" > $(BUILD)/signoff/$(design).verdict; fi; \
-	    echo "signoff: $(design) ended, $$(cat $(BUILD)/signoff/$(design).verdict)" ) & ) wait
+	@echo "signoff: sign-offs in $(words $(SIGNOFF_LANES)) lanes ($(SIGNOFF_LANES)), $(SIGNOFF_SHARE) threads each on $(SIGNOFF_CORES) cores"
+	@$(foreach lane,$(SIGNOFF_LANES),\
+	  ( for design in $(subst $(comma), ,$(lane)); do \
+	      echo "signoff: $$design started"; \
+	      if $(SIGNOFF_EACH) signoff-$$design > $(BUILD)/signoff/$$design.log 2>&1; then \
+	        echo "PASS $$design" > $(BUILD)/signoff/$$design.verdict; \
+	      else echo "FAIL $$design" > $(BUILD)/signoff/$$design.verdict; fi; \
+	      echo "signoff: $$design ended, $$(cat $(BUILD)/signoff/$$design.verdict)"; \
+	    done ) & ) wait
 	@failed=0; \
 	$(foreach design,$(SIGNOFF_DESIGNS),\
 	  echo "== $(design)"; \
@@ -67,6 +71,8 @@ signoff:
 	  grep -q "^PASS" $(BUILD)/signoff/$(design).verdict 2>/dev/null || failed=$$((failed + 1));) \
 	echo "$$(( $(words $(SIGNOFF_DESIGNS)) - failed )) of $(words $(SIGNOFF_DESIGNS)) designs passed"; \
 	test $$failed -eq 0
+
+comma := ,
 
 # The sign-off command's own log of each design
 SIGNOFF_RUN_ll_port = $(SIGNOFF_LOGS)/closing_run.log
