@@ -37,10 +37,12 @@ commit and the run that judged it. Its records are in `runs/`.
 
 The repository builds four designs, each with its own build and sign-off
 folders. `make signoff` lays them out one after another at 8 threads each,
-which their released DEFs need, then signs off all four side by side with
-a quarter of the machine's cores each, prints each design's verdict and
+which their released DEFs need, then signs them off in two lanes side by
+side (releases 1.1 and 1.2 in one, the derivative and the grade in the
+other) with half the machine's cores each, prints each design's verdict and
 own checks, and exits non-zero unless every one passes, so release 1.2's
-open item makes it fail.
+open item makes it fail. Four sign-offs at once ran the machine out of
+memory, since the sign-off command itself holds 6 to 7 GB.
 
 | Design | Sign-off configuration | Layout | Sign-off and own checks |
 |---|---|---|---|
@@ -351,8 +353,8 @@ coverage is part of CI.
   input (fab_tx_dat[50]), which meets hold.
 - CI places the grade and the derivative and runs their early sign-offs,
   but not the grade's bench, which runs in `make signoff-1p1g`.
-- `make signoff` gives each of the four sign-offs a quarter of the cores
-  for its jobs and own checks, and counts a sign-off job as one thread.
+- `make signoff` gives each of its two sign-off lanes half the cores for
+  its jobs and own checks, and counts a sign-off job as one thread.
 - The IR drop and the timing of paths at the macros rest on the macros'
   typical-only Liberty view and are estimates. The feed points stand for the
   node controller's bumps on a 50 um grid, which is an assumption about the
@@ -376,7 +378,7 @@ The grade's bench runs only in `make signoff-1p1g`. Other targets:
 |---|---|
 | `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS |
 | `make views` | the hand-off views from the final layout: GDS, LEF, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty for full and reduced at SS, TT and FF, timing reports per mode and corner, each read back |
-| `make signoff` | every design: the four layouts one after another, then the four sign-offs side by side, each design's verdict and own checks; exits non-zero unless all pass |
+| `make signoff` | every design: the four layouts one after another, then the four sign-offs in two lanes side by side, each design's verdict and own checks; exits non-zero unless all pass |
 | `make signoff-ll_port` | release 1.1: from the committed files to the final layout (hold ECO included), then the whole sign-off and every own check on that layout: scan flush, four-state and mode-switch runs on the RTL and the final netlist, clock trees, SLVT share, clock gates, floorplan; exits non-zero and names what failed |
 | `make signoff-eco` | release 1.2: the patched copy, its synthesis, the ECO on 1.1's final database, its sign-off and every own check on its layout, and the change's bench run on both RTLs; exits non-zero and names what failed |
 | `make signoff-1p1g` | the 1.1 GHz grade: the patched copy's layout, its sign-off, every own check of `make signoff-ll_port` on its layout (trees within 335 ps in full and reduced rate), the bench patch against the locked bench, the bench at 909 ps and the bad cases of the grade's checks |
