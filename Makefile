@@ -158,21 +158,41 @@ clean:
 # -----------------------------------------------------------------------------
 # The CI set: RTL checks, placement, equivalence and early sign-off
 # -----------------------------------------------------------------------------
-CHECK_STEPS = check-rtl check-flow check-own check-grade check-compact
+# Two lanes side by side, each running its steps one after another: the
+# RTL checks, the own scripts and the derivative in one, release 1.1's flow
+# and the grade in the other. The first lane's 8 jobs or threads and the
+# second's 7 fill the machine's 15 cores. Each step's output is
+# build/check/STEP.log, printed once both lanes have ended.
+CHECK_LANE_1          = check-rtl check-own check-compact
+CHECK_LANE_1_SETTINGS = CHECK_JOBS=8 COMPACT_THREADS=8
+CHECK_LANE_2          = check-flow check-grade
+CHECK_LANE_2_SETTINGS = CHECK_JOBS=7 TOOL_THREADS=7 GRADE_THREADS=7
+CHECK_STEPS           = $(CHECK_LANE_1) $(CHECK_LANE_2)
+CHECK_LOGS            = $(BUILD)/check
+CHECK_JOBS           ?= 8
 
 .PHONY: check $(CHECK_STEPS)
 
 check:
+	@mkdir -p $(CHECK_LOGS) && rm -f $(CHECK_LOGS)/*.verdict
+	@$(foreach lane,1 2,\
+	  ( for step in $(CHECK_LANE_$(lane)); do \
+	      echo "check: $$step started"; \
+	      if $(MAKE) --no-print-directory $(CHECK_LANE_$(lane)_SETTINGS) $$step > $(CHECK_LOGS)/$$step.log 2>&1; then \
+	        echo PASS > $(CHECK_LOGS)/$$step.verdict; else echo FAIL > $(CHECK_LOGS)/$$step.verdict; fi; \
+	      echo "check: $$step ended, $$(cat $(CHECK_LOGS)/$$step.verdict)"; \
+	    done ) & ) wait
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  echo "== $$step"; cat $(CHECK_LOGS)/$$step.log; \
+	  if grep -q PASS $(CHECK_LOGS)/$$step.verdict 2>/dev/null; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 check-rtl:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/rtl
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) --out $(BUILD)/signoff/rtl
 
 check-flow:
 	bash scripts/ci_flow.sh

@@ -158,7 +158,7 @@ test-compact-feeds: compact-floorplan
 .PHONY: check-compact compact-picture
 check-compact: compact-place compact-design
 	$(COMPACT_MAKE) check-floorplan
-	signoff run $(COMPACT_SIGNOFF_CFG) --early $(COMPACT_FLOW)/placed/ll_port.def --out $(BUILD)/signoff/compact_early
+	signoff run $(COMPACT_SIGNOFF_CFG) --early $(COMPACT_FLOW)/placed/ll_port.def -j $(CHECK_JOBS) --out $(BUILD)/signoff/compact_early
 
 compact-picture: compact
 	$(PYTHON_EXE) scripts/layout_picture.py $(COMPACT_FLOW)/final/ll_port.def doc/figures/layout_c.png \

@@ -160,7 +160,7 @@ test-grade-macros: grade-place $(FLOW_STAMPS)/eco.done
 # sign-off on the placed DEF. Its bench runs in make signoff-1p1g.
 .PHONY: check-grade
 check-grade: grade-place grade-design
-	signoff run $(GRADE_SIGNOFF_CFG) --early $(GRADE_FLOW)/placed/ll_port.def --out $(BUILD)/signoff/grade_early
+	signoff run $(GRADE_SIGNOFF_CFG) --early $(GRADE_FLOW)/placed/ll_port.def -j $(CHECK_JOBS) --out $(BUILD)/signoff/grade_early
 
 # The README's picture of the grade, doc/figures/layout_1p1g.png, from its
 # final DEF

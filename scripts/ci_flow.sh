@@ -6,7 +6,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Placement of the full design, 8 threads, fixed seeds
+# Placement of the full design at TOOL_THREADS threads, fixed seeds
 make -f flow/flow.mk synth place
 
 # Constraints, macros and supplies, then the floorplan and scan targets, and
@@ -19,4 +19,4 @@ make -f flow/flow.mk test-check-floorplan test-check-placed test-check-spares
 make -f flow/flow.mk equivalence EQUIV_BUDGET=420
 
 # Constraints and taps of every mode on the placed DEF
-signoff run signoff/ll_port.toml --early "$(make -s --no-print-directory -f flow/flow.mk print-PLACED_DEF)"
+signoff run signoff/ll_port.toml --early "$(make -s --no-print-directory -f flow/flow.mk print-PLACED_DEF)" -j "${CHECK_JOBS:-8}"
