@@ -366,8 +366,9 @@ The test command, which CI runs, is
 
     make check
 
-It runs the sign-off command's lock, design, bench and mutant checks on the
-RTL, the flow through placement with its constraint, macro and supply checks,
+It runs two lanes side by side, at 8 and 7 threads, and prints each step's
+log when both have ended. Together they run the sign-off command's lock,
+design, bench and mutant checks on the RTL, the flow through placement with its constraint, macro and supply checks,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan and scan check with its bad case, and the SLVT
 script. For the 1.1 GHz grade and the compact derivative it runs each
