@@ -111,7 +111,7 @@ signoff-c-full: compact compact-design $(FLOW_STAMPS)/eco.done
 # item runs even when an earlier one fails.
 COMPACT_HELD   = -o $(abspath $(COMPACT_FLOW))/stamps/eco.done
 COMPACT_ITEMS  = $(filter-out signoff-full,$(SIGNOFF_ITEMS))
-COMPACT_CHECKS = test-compact-feeds
+COMPACT_CHECKS = test-compact-feeds test-compact-drop
 
 signoff-c: compact compact-design $(FLOW_STAMPS)/eco.done
 	@mkdir -p $(COMPACT_SIGNOFF_LOGS); passed=0; failed=""; \
@@ -147,6 +147,26 @@ test-compact-feeds: compact-floorplan
 	grep "^feeds:" $(COMPACT_BUILD)/tests/feeds_released.log
 	grep -q "fewer than the 12 planned" $(COMPACT_BUILD)/tests/feeds_released.log
 	echo "the feed script stopped on the released bump phase, as it must"
+
+# The drop estimate must fail on the derivative's floorplan fed at release
+# 1.1's bump phase, whose 6 whole pads leave the receive macros far from a
+# feed
+.PHONY: test-compact-drop
+COMPACT_DROP_BAD = $(COMPACT_BUILD)/tests/drop_released
+test-compact-drop: compact-floorplan
+	mkdir -p $(COMPACT_DROP_BAD)
+	LL_DB=$(COMPACT_FLOW)/results/asap7/ll_port/base/2_floorplan.odb LL_BUMP_GRID=released LL_FEED_PADS=0 \
+	LL_CORRIDOR_HEIGHT=2.0 LL_CORRIDOR_REACH=2.0 LL_PORT_ROOT=$(COMPACT_PROJECT) LL_LEFS="$(FLOW_LEFS)" \
+	LL_OUT_DB=$(COMPACT_DROP_BAD)/floorplan.odb \
+	$(PNR_EXE) -threads 1 -no_init -exit $(LL_PORT_ROOT)/tests/cases/feeds_again.tcl > $(COMPACT_DROP_BAD)/feeds.log 2>&1
+	grep "^feeds:" $(COMPACT_DROP_BAD)/feeds.log
+	if LL_DB=$(COMPACT_DROP_BAD)/floorplan.odb LL_LEFS="$(FLOW_LEFS)" LL_LIBS="$(FLOW_SS_LIBS)" LL_PORT_ROOT=$(COMPACT_PROJECT) \
+	   LL_DROP_MACRO_MW=$(DROP_MACRO_MW) LL_DROP_LOGIC_MW=$(DROP_LOGIC_MW) LL_DROP_VOLTS=0.63 LL_DROP_LIMIT_PCT=3.0 \
+	   LL_DROP_OUT=$(COMPACT_DROP_BAD) \
+	   $(PNR_EXE) -threads $(CHECK_THREADS) -no_init -exit $(LL_PORT_ROOT)/flow/drop_estimate.tcl > $(COMPACT_DROP_BAD)/drop.log 2>&1; \
+	then echo "the drop estimate passed the released bump phase on the derivative"; false; fi
+	grep "^FAIL drop estimate" $(COMPACT_DROP_BAD)/drop.log
+	echo "the drop estimate failed on the released bump phase, as it must"
 
 # -----------------------------------------------------------------------------
 # CI and picture

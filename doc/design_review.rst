@@ -198,7 +198,9 @@ C1    At release 1.1's phase the 50 um bump grid      target miss    The bump gr
       and the receive macros lie far from the                        only whole pads on the die and on their strap,  the 12 planned), the feed
       remaining feeds, so the drop rises past 3%.                    prints the count and stops below the planned    count in the floorplan log,
                                                                      count. The drop is estimated on the floorplan   drop-estimate (2.52% /
-                                                                     with release 1.1's power before placement.      2.49%), sign-off ir in r17
+                                                                     with release 1.1's power before placement.      2.49%; test-compact-drop:
+                                                                                                                     4.47% at 1.1's phase),
+                                                                                                                     sign-off ir in r17
 C2    No global-route overflow at all is a gate that  schedule,      Overflow is read by layer and place at every    make congestion and
       neither release met, so every trial would stop  false miss     trial. Detailed routing starts with at most     test-congestion, the
       before routing.                                                the grade's 201 tracks and none in front of a   overflow table of each

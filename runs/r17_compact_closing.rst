@@ -24,7 +24,9 @@ floorplan, with 7.05 mW a macro and 17.0 mW of logic spread over the taps
 (release 1.1's power in r11), gave 2.52% on VDD and 2.49% on VSS. The same
 estimate on release 1.1's floorplan gives 2.42% and 2.25%, against
 sign-off's 2.34% and 2.24% on its final layout, so the method reads within
-0.1 point there.
+0.1 point there. Fed at release 1.1's phase, the derivative's floorplan
+would drop 4.47% and 4.41%, and the estimate fails it
+(``make test-compact-drop``).
 
 Placement
 ---------

@@ -17,3 +17,7 @@ foreach net_name {VDD VSS} {
   }
 }
 source $::env(LL_PORT_ROOT)/flow/pdn_feeds.tcl
+
+if {[info exists ::env(LL_OUT_DB)]} {
+  write_db $::env(LL_OUT_DB)
+}
