@@ -355,6 +355,10 @@ coverage is part of CI.
   but not the grade's bench, which runs in `make signoff-1p1g`.
 - `make signoff` gives each of its two sign-off lanes half the cores for
   its jobs and own checks, and counts a sign-off job as one thread.
+- The patched-copy recipes and the own-check loops of `eco/eco.mk`,
+  `grade/grade.mk` and `compact/compact.mk` repeat each other, and the
+  four-state and mode-switch benches each carry the same core-period
+  monitor. They were left as they are, since the releases ran on them.
 - The IR drop and the timing of paths at the macros rest on the macros'
   typical-only Liberty view and are estimates. The feed points stand for the
   node controller's bumps on a 50 um grid, which is an assumption about the
