@@ -514,7 +514,8 @@ The compact derivative (``ll_port_c``) has release 1.2's function, clocks,
 modes and port budgets on a smaller outline for a node controller with a
 smaller slot per port. It does not drop into release 1.1's floorplan: the
 top level takes its own abstract, pin places and timing models. The figures
-in this section come from the derivative's layout of run r17.
+in this section come from the derivative's layout of run r17, which the
+release run r18 repeated to the same DEF.
 
 ============================  ======================================================
 Item                          Value

@@ -34,6 +34,7 @@ Run                               Commit   Stage      WNS     TNS  Hold WNS   Ov
 `r15 <r15_grade_closing.rst>`_    dffbc93  slack (d)  +29.7   0    +7.9       201       0    14,016
 `r16 <r16_release_2_0.rst>`_      11a5440  sign-off   +29.7   0    +7.9       201       0    14,016
 `r17 <r17_compact_closing.rst>`_  f41e68f  sign-off   +80.4   0    +13.1      0 (e)     0    14,020
+`r18 <r18_release_3_0.rst>`_      a79f4ba  sign-off   +80.4   0    +13.1      0 (e)     0    14,020
 ================================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires
@@ -49,5 +50,7 @@ sign-off; overflow does not apply to its incremental route.
 checks on the layout that r16 rebuilt. The figures of r15 and r16 are the
 grade's; r16 also rebuilt releases 1.1 and 1.2 to the DEFs of r11 and r13.
 
-(e) The compact derivative on its 23,378 um2 outline, trial 4 of r17 and
-its sign-off, which passed every check but record.
+(e) The compact derivative on its 23,378 um2 outline: trial 4 of r17 and
+its sign-off, which passed every check but record, and the release run
+r18, which repeated that layout and also rebuilt releases 1.1, 1.2 and 2.0
+to the DEFs of r11, r13 and r16.

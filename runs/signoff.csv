@@ -17,7 +17,7 @@ ll_port,timed_endpoints,119009
 ll_port,wire_length_um,551294
 ll_port_1p1g,bench_link_util_lo_pct,100
 ll_port_1p1g,bench_link_util_pct,100
-ll_port_1p1g,bench_rx_latency_cycles,11
+ll_port_1p1g,bench_rx_latency_cycles,10
 ll_port_1p1g,cell_area_um2,11768.5
 ll_port_1p1g,core_area_um2,24861.2
 ll_port_1p1g,die_area_um2,26275.8
@@ -26,11 +26,27 @@ ll_port_1p1g,exceptions,21
 ll_port_1p1g,hold_slack_ns,0.007928
 ll_port_1p1g,max_delays_ns,11.055
 ll_port_1p1g,period_ns,0.909
-ll_port_1p1g,power_mw,75.6362
+ll_port_1p1g,power_mw,75.745
 ll_port_1p1g,setup_slack_ns,0.029688
 ll_port_1p1g,synth_cells,49400
 ll_port_1p1g,timed_endpoints,119021
 ll_port_1p1g,wire_length_um,587046
+ll_port_c,bench_link_util_lo_pct,100
+ll_port_c,bench_link_util_pct,100
+ll_port_c,bench_rx_latency_cycles,10
+ll_port_c,cell_area_um2,11772.6
+ll_port_c,core_area_um2,22055.2
+ll_port_c,die_area_um2,23377.7
+ll_port_c,excepted_endpoints,18936
+ll_port_c,exceptions,21
+ll_port_c,hold_slack_ns,0.013079
+ll_port_c,max_delays_ns,10.51
+ll_port_c,period_ns,1
+ll_port_c,power_mw,73.7243
+ll_port_c,setup_slack_ns,0.080383
+ll_port_c,synth_cells,49244
+ll_port_c,timed_endpoints,119021
+ll_port_c,wire_length_um,551292
 ll_port_eco,bench_link_util_lo_pct,100
 ll_port_eco,bench_link_util_pct,100
 ll_port_eco,bench_rx_latency_cycles,10

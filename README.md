@@ -22,8 +22,8 @@ on the west edge, the fabric on the east edge and APB on the north edge.
 
 **Status: release 1.1 signed off; release 1.2 (metal ECO) built, with one
 sign-off item open as a tool limitation; release 2.0, the 1.1 GHz grade,
-signed off at 909 ps; the compact derivative (release 3.0) laid out at 60%
-and signed off in its closing run r17, its release run pending.**
+signed off at 909 ps; release 3.0, the compact derivative at 60% on a
+23,378 um2 outline, signed off (r18).**
 
 The repository holds no release tags, so each release is named by its
 commit and the run that judged it. Its records are in `runs/`.
@@ -34,6 +34,7 @@ commit and the run that judged it. Its records are in `runs/`.
 | 1.1 | 480 spare cells, the keep-out open in the abstract with a monitor corridor | db7b66a | r11 | SIGNOFF PASS, 29 passed |
 | 1.2 | rst_core_n's counter clear no longer sets IRQ_STATUS bits, as a metal-only ECO on 1.1 | 123a291 | r13 | SIGNOFF OPEN, 28 passed, equiv open (tool) |
 | 2.0 | the 1.1 GHz grade (`ll_port_1p1g`) with release 1.2's function on 1.1's outline and pins; 1.1 and 1.2 rebuilt unchanged | 11a5440 | r16 | SIGNOFF PASS, 28 passed; `--release`: SIGNOFF PASS, 30 passed |
+| 3.0 | the compact derivative (`ll_port_c`) with release 1.2's function at 1.0 GHz on a 60% outline; 1.1, 1.2 and 2.0 rebuilt to their DEFs | a79f4ba | r18 | SIGNOFF PASS, 29 passed; `--release`: SIGNOFF PASS, 30 passed |
 
 The repository builds four designs, each with its own build and sign-off
 folders. `make signoff` lays them out one after another at 8 threads each,
@@ -62,12 +63,27 @@ memory, since the sign-off command itself holds 6 to 7 GB.
   cells in all of 1.1's synthesis, 1,918 in the patched copy's). The flow's
   own equivalence check proves the two netlists equivalent and stands in.
   Release 1.2 is therefore not signed off. On the commit of release 2.0 its
-  ECO gives the same DEF as r13 (sha256 5b36a8b2e507, r16).
+  ECO gives the same DEF as r13 (sha256 5b36a8b2e507, r16), and so it does
+  on the commit of release 3.0 (r18), where the prover, tried again, left
+  the same 29 registers undecided.
 - Release 2.0 is the 1.1 GHz grade. `make signoff` from a clean checkout
   of 11a5440 gave `SIGNOFF PASS ll_port_1p1g: 28 passed` with 14 of 14 own
   checks, beside 1.1's PASS and 1.2's OPEN, in 73 minutes (r16). The
   release bars on the same checkout and layout ended
   `SIGNOFF PASS ll_port_1p1g: 30 passed; not applicable: antenna, rebuilt, levels, faults`.
+  On the commit of release 3.0 it rebuilt to the same DEF (sha256
+  7c23cf449346, r18), and its sign-off passed 29 checks but failed record
+  on one figure: with the bench's core clock now exactly 909 ps instead of
+  910 ps, the receive latency reads 10 cycles where r16 recorded 11. A sign-off of
+  the grade with `--record` on r18's layout, from a second clean clone
+  beside the lock, then recorded 10 cycles and 75.7 mW and ended `SIGNOFF
+  PASS ll_port_1p1g: 29 passed` (r18).
+- Release 3.0 is the compact derivative. `make signoff
+  COMPACT_SIGNOFF_ARGS=--record` from a clean checkout of a79f4ba beside the
+  lock gave `SIGNOFF PASS ll_port_c: 29 passed` with 11 of 11 own checks in
+  101 minutes (r18), and the release bars on the same checkout and layout
+  ended `SIGNOFF PASS ll_port_c: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Releases 1.1, 1.2 and 2.0 rebuilt to the DEFs of
+  r11, r13 and r16 in the same run.
 
 ## Release 3.0: the compact derivative
 
@@ -102,8 +118,8 @@ to a copy under `build/compact/project` and lays it out with
   are held, the grade's two clock-tree settings, and clock trunks routed
   from M5 up.
 
-The derivative's figures from its closing run r17 (commit f41e68f), against
-release 1.1 (r11):
+The derivative's figures from its release run r18 (commit a79f4ba, the
+layout of r17's fourth trial), against release 1.1 (r11):
 
 | Figure | 1.1 | Compact derivative |
 |---|---|---|
@@ -225,20 +241,24 @@ constraints) and `make test-eco-bench`.
 Figures come from the release runs: r11 for release 1.1 (`make signoff` from
 a clean checkout of db7b66a), r13 for release 1.2 (`make signoff-eco` from
 a clean checkout of 123a291, whose layout figures equal those of r12 on
-00a3e59) and r16 for release 2.0, the 1.1 GHz grade (`make signoff` from a
-clean checkout of 11a5440), each with an empty build folder. Records are in
+00a3e59), r16 for release 2.0, the 1.1 GHz grade (`make signoff` from a
+clean checkout of 11a5440), and r18 for release 3.0, the compact
+derivative (`make signoff` from a clean checkout of a79f4ba, whose
+derivative repeats the layout of r17's last trial), each with an empty
+build folder. Records are in
 `runs/`, the run table in `runs/index.rst` and the recorded figures in
 `runs/signoff.csv`. A figure that no run recorded for 1.1 is from r09
 (release 1.0), whose RTL and bench 1.1 keeps, and says so. The grade's
 targets are those of 1.1 with core_clk at 909 ps, and its trees keep 15 ps
-under the insertion limit in full and reduced rate.
+under the insertion limit in full and reduced rate. The derivative's are
+those of 1.1 at 1.0 GHz, with its own outline goal and 60% utilization.
 
 | Target | Limit | 1.1 | 1.2 | 2.0, 1.1 GHz grade | 3.0, compact derivative |
 |---|---|---|---|---|---|
 | Core clock | | 1000 ps | 1000 ps | 909 ps | 1000 ps |
 | Function, bench runs | all pass | 12 of 12 (r11) | 12 of 12, the `apb` run with the two new tests | 12 of 12 at 0.909 ns, the `apb` run as in 1.2 | 12 of 12, the `apb` run as in 1.2 |
 | Link utilization, full / reduced rate | at least 99% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
-| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) (r09) | 10 | 11 cycles of 909 ps | 10 |
+| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) (r09) | 10 | 10 cycles of 909 ps (r18; 11 at 910 ps in r16) | 10 |
 | Coverage, lines / branches | at least 90% | 99.8% / 99.6% (r09) | 99.8% / 99.6% | 99.8% / 99.6% | 99.8% / 99.6% |
 | Mutants, all / control | 85% / 70% | 93.3% / 100% (r09) | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% |
 | Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | 49,244 (the patched copy's own synthesis; the layout keeps 1.1's cells) | 49,400 at 909 ps | 49,244 |
@@ -333,9 +353,10 @@ coverage is part of CI.
   Both are equivalent at every port that the specification defines.
 - The reset sweeps over each cycle of a crossing run at full rate only.
 - Release 2.0 was signed off in r16 with its four-state and mode-switch
-  checks at 1.0 ns and its bench at 910 ps. Both now run the grade's core at
-  exactly 909 ps; their first whole run at that period is the release run
-  of 3.0.
+  checks at 1.0 ns and its bench at 910 ps. In r18 both ran the grade's core
+  at exactly 909 ps and passed, and the bench's latency figure moved from
+  11 to 10 cycles, which sign-off's record check failed until it was
+  recorded again (see the status above).
 - The grade's hold slack in shift is +7.9 ps at FF (release 1.1: +12.0 ps).
   Its global route handed 115 tracks of overflow to detailed routing (201 in
   the first route; 1.1: 1 and 3), all in one column of the transmit ingress,
