@@ -392,7 +392,8 @@ The test command, which CI runs, is
     make check
 
 It runs two lanes side by side, at 8 and 7 threads, and prints each step's
-log when both have ended. Together they run the sign-off command's lock,
+log when both have ended; `.ci/run` with an empty HOME on a clean clone of
+ef2a3c4 passed all five steps in 897 s. Together they run the sign-off command's lock,
 design, bench and mutant checks on the RTL, the flow through placement with its constraint, macro and supply checks,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan and scan check with its bad case, and the SLVT
