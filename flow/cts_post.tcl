@@ -46,8 +46,7 @@ proc leaf_buffers {block root} {
 }
 
 set leaves [dict create]
-foreach entry [concat $::ll_macro_clocks $::ll_spare_clocks] {
-  set root [lindex $entry end]
+foreach root [concat [lmap entry $::ll_macro_clocks {lindex $entry 2}] [lmap entry $::ll_spare_clocks {lindex $entry 1}]] {
   if {![dict exists $leaves $root]} {
     dict set leaves $root [leaf_buffers $block $root]
   }
@@ -80,11 +79,11 @@ foreach entry $::ll_spare_clocks {
 }
 puts "clock tree: [llength $::ll_spare_clocks] spare flops on leaves of their trees"
 
-# Macro pins, each through a buffer of its own
+# Macro pins, each through a buffer or its clock gate
 set raise [expr {[info exists ::env(LL_MACRO_CLOCK_RAISE)] ? $::env(LL_MACRO_CLOCK_RAISE) : {}}]
 set macro_count 0
 foreach entry $::ll_macro_clocks {
-  lassign $entry inst_name pin_name root
+  lassign $entry inst_name pin_name root gate_name
   set inst  [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -112,10 +111,23 @@ foreach entry $::ll_macro_clocks {
   }
   set y [expr {double($pin_y) / $dbu}]
 
-  $iterm connect $net
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $iterm] \
-    -location [list $x $y] -buffer_name clkbuf_macro_$macro_count -net_name clknet_macro_$macro_count
-  puts "clock tree: $inst_name/$pin_name beside [$leaf getName] on [$net getName]"
+  # A pin's own clock gate goes there in place of the buffer
+  if {$gate_name ne ""} {
+    set gate [$block findInst $gate_name]
+    if {[info exists ::env(LL_MACRO_GATE_CELL)] && $::env(LL_MACRO_GATE_CELL) ne ""} {
+      $gate swapMaster [[ord::get_db] findMaster $::env(LL_MACRO_GATE_CELL)]
+    }
+    [$gate findITerm CLK] connect $net
+    $gate setLocation [expr {round($x * $dbu) - ($x < double([$box xMin]) / $dbu ? [[$gate getMaster] getWidth] : 0)}] \
+      [expr {round($y * $dbu) - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    puts "clock tree: $inst_name/$pin_name through $gate_name beside [$leaf getName] on [$net getName]"
+  } else {
+    $iterm connect $net
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $iterm] \
+      -location [list $x $y] -buffer_name clkbuf_macro_$macro_count -net_name clknet_macro_$macro_count
+    puts "clock tree: $inst_name/$pin_name beside [$leaf getName] on [$net getName]"
+  }
   incr macro_count
 }
 detailed_placement

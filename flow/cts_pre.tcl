@@ -8,8 +8,11 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off and hung on their
-# domain's register tree once it is built.
+# domain's register tree once it is built. With LL_MACRO_GATES set, each pin
+# is driven by a clock gate of its own, whose clock pin is set aside instead;
+# the gate then takes the place of the pin's leaf buffer.
 set ::ll_macro_clocks {}
+set macro_gates [expr {[info exists ::env(LL_MACRO_GATES)] && $::env(LL_MACRO_GATES) ne ""}]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -17,13 +20,29 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {$pin in {wclk rclk} && [$iterm getNet] ne "NULL"} {
+    if {$pin ni {wclk rclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    set gated  [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+    if {$gated != $macro_gates} {
+      error "clock tree: [$inst getName]/$pin is [expr {$gated ? {} : {not }}]driven by a clock gate, against LL_MACRO_GATES"
+    }
+    if {$gated} {
+      set gate [$driver getInst]
+      if {[llength [[$iterm getNet] getITerms]] != 2} {
+        error "clock tree: the gate [$gate getName] drives more than [$inst getName]/$pin"
+      }
+      set gate_clock [$gate findITerm CLK]
+      lappend ::ll_macro_clocks [list [$inst getName] $pin [[$gate_clock getNet] getName] [$gate getName]]
+      $gate_clock disconnect
+    } else {
       lappend ::ll_macro_clocks [list [$inst getName] $pin [[$iterm getNet] getName]]
       $iterm disconnect
     }
   }
 }
-puts "clock tree: [llength $::ll_macro_clocks] macro clock pins set aside"
+puts "clock tree: [llength $::ll_macro_clocks] macro clock pins set aside[expr {$macro_gates ? {, each with its gate} : {}}]"
 
 # Spare flops are set aside too and hung on a leaf of their domain's tree
 # afterwards, so that the tree builder sees the sinks of the design alone.

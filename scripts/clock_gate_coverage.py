@@ -5,7 +5,9 @@
 """Reads a flat netlist after the clock tree, traces each flop's clock net
 to its root through the tree's net names (clknet_..._ROOT) and fails when a
 flop of a listed bank is not clocked by a clock gate's output.  The gates
-of the link clock mux are not counted as clock gates.
+of the link clock mux are not counted as clock gates.  A line of the form
+INSTANCE/PIN names clock pins of other cells, such as macros, that must be
+driven by a clock gate's output.
 Usage: clock_gate_coverage.py NETLIST BANKS"""
 
 import re
@@ -35,6 +37,7 @@ def main():
 
     gated_nets = set()
     flops = []
+    cell_pins = []
     for cell, name, body in INSTANCE.findall(text):
         pins = dict((pin, net.strip()) for pin, net in PIN.findall(body))
         name = name.lstrip("\\")
@@ -42,6 +45,8 @@ def main():
             gated_nets.add(pins.get("GCLK", ""))
         elif re.match(r"(SDF|DFF)", cell):
             flops.append((name, pins.get("CLK", "")))
+        for pin, net in pins.items():
+            cell_pins.append((f"{name}/{pin}", net))
     if not flops:
         print("FAIL: no flop found in", sys.argv[1])
         return 1
@@ -53,9 +58,10 @@ def main():
             total_gated += 1
     for pattern in patterns:
         match = wildcard(pattern).match
-        members = [(name, clock) for name, clock in flops if match(name)]
+        candidates = cell_pins if "/" in pattern else flops
+        members = [(name, clock) for name, clock in candidates if match(name)]
         if not members:
-            print(f"FAIL {pattern}: matches no flop")
+            print(f"FAIL {pattern}: matches no {'pin' if '/' in pattern else 'flop'}")
             failed = True
             continue
         ungated = [name for name, clock in members
