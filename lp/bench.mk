@@ -1,0 +1,131 @@
+# =============================================================================
+# bench.mk    Bench runs of the low-power derivative
+# =============================================================================
+
+LP_BENCH_MK    := $(abspath $(lastword $(MAKEFILE_LIST)))
+LP_BENCH_ROOT  := $(abspath $(dir $(LP_BENCH_MK))..)
+
+# Copies and runs as in the grade's bench. Include this file after
+# grade/grade.mk, which brings grade/bench.mk in itself.
+ifneq ($(origin GRADE_BENCH_MK),file)
+include $(LP_BENCH_ROOT)/grade/bench.mk
+endif
+
+LP_BENCH_BUILD ?= $(LP_BENCH_ROOT)/build/lp/bench
+LP_BENCH_PATCH ?= $(LP_BENCH_ROOT)/lp/bench.patch
+LP_BENCH_ECO    = $(addprefix $(LP_BENCH_ROOT)/eco/,rtl.patch doc.patch bench.patch)
+LP_BENCH_OUT    = $(abspath $(LP_BENCH_BUILD))
+
+# A one-thread run took about three cores, its compilation included, so the
+# runs go one at a time
+LP_BENCH_JOBS    ?= 1
+LP_BENCH_THREADS ?= 1
+
+# Lines that only the patched bench prints
+LP_BENCH_WINDOW = ^FIGURE power_window_(start|end)_ns
+
+.PHONY: lp-bench-same test-lp-bench-same lp-bench-idle test-lp-bench-idle
+
+# -----------------------------------------------------------------------------
+# Same lines with and without the bench patch
+# -----------------------------------------------------------------------------
+
+# The bench patch may touch the testbench alone. Every run of design.json must
+# pass on both copies at 1.0 ns, and their lines must agree once the window
+# lines and the simulator's warnings are left out.
+LP_BENCH_SAME = $(LP_BENCH_OUT)/same
+
+lp-bench-same: GRADE_BENCH_JOBS = $(LP_BENCH_JOBS)
+lp-bench-same: GRADE_BENCH_THREADS = $(LP_BENCH_THREADS)
+lp-bench-same:
+	grep -q '^+++ b/tb/ll_port_tb.sv' $(LP_BENCH_PATCH)
+	! grep '^+++ ' $(LP_BENCH_PATCH) | grep -v '^+++ b/tb/ll_port_tb.sv'
+	$(call grade-bench-copy,$(LP_BENCH_SAME)/eco,$(LP_BENCH_ECO))
+	$(call grade-bench-copy,$(LP_BENCH_SAME)/lp,$(LP_BENCH_ECO) $(LP_BENCH_PATCH))
+	$(call grade-bench-runs,$(LP_BENCH_SAME)/eco $(LP_BENCH_SAME)/lp,1.0)
+	@status=0; \
+	printf '\ncore_clk at 1.0 ns\n%-16s %-24s %10s %10s\n' run figure eco lp; \
+	for test in $$(cut -d' ' -f1 $(LP_BENCH_SAME)/eco/plan.txt); do \
+	  for side in eco lp; do \
+	    grep -Ev '^[^ ]+: warning: |$(LP_BENCH_WINDOW) ' $(LP_BENCH_SAME)/$$side/$$test/bench_$$test/run.log \
+	      > $(LP_BENCH_SAME)/$$side/$$test.bench || status=1; \
+	  done; \
+	  eco=$$(cat $(LP_BENCH_SAME)/eco/$$test.verdict 2>/dev/null); \
+	  lp=$$(cat $(LP_BENCH_SAME)/lp/$$test.verdict 2>/dev/null); \
+	  printf '%-16s %-24s %10s %10s\n' $$test verdict "$${eco:-none}" "$${lp:-none}"; \
+	  awk -v test=$$test '$$1 != "FIGURE" { next } \
+	       FNR == NR { if (!($$2 in eco)) order[++count] = $$2; eco[$$2] = $$3; next } \
+	       { if (!($$2 in eco) && !($$2 in lp)) order[++count] = $$2; lp[$$2] = $$3 } \
+	       END { for (i = 1; i <= count; i++) printf "%-16s %-24s %10s %10s\n", test, order[i], eco[order[i]], lp[order[i]] }' \
+	    $(LP_BENCH_SAME)/eco/$$test/bench_$$test/run.log $(LP_BENCH_SAME)/lp/$$test/bench_$$test/run.log || status=1; \
+	  for side in eco lp; do \
+	    grep -qx PASS $(LP_BENCH_SAME)/$$side/$$test.verdict 2>/dev/null \
+	      || { status=1; grep -E "ERROR|BENCH" $(LP_BENCH_SAME)/$$side/$$test.log | tail -5; }; \
+	  done; \
+	  if ! diff $(LP_BENCH_SAME)/eco/$$test.bench $(LP_BENCH_SAME)/lp/$$test.bench > $(LP_BENCH_SAME)/$$test.diff; then \
+	    echo "lp: run $$test prints other lines with the bench patch:"; head -6 $(LP_BENCH_SAME)/$$test.diff; status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 || { echo "lp: the bench patch changes the lines of a run, or a run failed"; exit 1; }; \
+	echo "lp: every run passed and printed the same lines with and without the bench patch, window lines aside"
+
+# -----------------------------------------------------------------------------
+# Idle link
+# -----------------------------------------------------------------------------
+
+# The idle run goes on the derivative's RTL and judges its own window. Both
+# edges must be printed once.
+LP_BENCH_RTL           ?= $(LP_BENCH_ROOT)/lp/rtl.patch
+LP_BENCH_IDLE           = $(LP_BENCH_OUT)/idle
+LP_BENCH_IDLE_PLUSARGS ?=
+
+lp-bench-idle: GRADE_BENCH_THREADS = $(LP_BENCH_THREADS)
+lp-bench-idle:
+	$(call grade-bench-copy,$(LP_BENCH_IDLE),$(LP_BENCH_ECO) $(LP_BENCH_RTL) $(LP_BENCH_PATCH))
+	$(GRADE_BENCH_CHECKS) bench-run BENCH_TEST=idle BENCH_PLUSARGS="$(LP_BENCH_IDLE_PLUSARGS)" \
+	  CHECKS_ROOT=$(LP_BENCH_IDLE)/project CHECKS_BUILD=$(LP_BENCH_IDLE)/run > $(LP_BENCH_IDLE)/idle.log 2>&1 \
+	  || { grep -E "ERROR|BENCH" $(LP_BENCH_IDLE)/idle.log | tail -8; echo "lp: the idle run failed"; exit 1; }
+	@awk '$$1 == "FIGURE" && $$2 ~ /^power_window_(start|end)_ns$$/ { \
+	       if ($$3 !~ /^[0-9]+(\.[0-9]+)?$$/ || ($$2 in edge)) bad = 1; edge[$$2] = $$3 } \
+	     /^SCENARIO idle_link/ { print } \
+	     END { start = edge["power_window_start_ns"]; stop = edge["power_window_end_ns"]; \
+	           if (bad || start == "" || stop == "") { print "lp: the idle run printed no single window"; exit 1 } \
+	           printf "lp: idle window from %s to %s ns, %.3f ns long\n", start, stop, stop - start }' \
+	  $(LP_BENCH_IDLE)/run/bench_idle/run.log
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+
+# A bench patch that also rewords the workload runs' payload line must fail
+# the comparison, with every run passing on both copies
+LP_BENCH_TEST = $(LP_BENCH_OUT)/test
+
+test-lp-bench-same:
+	mkdir -p $(LP_BENCH_TEST)
+	sed '/^     note($$sformatf("payload flits in /{s/^ /-/;p;s/^-/+/;s/payload flits in /payload flits over /;}' \
+	  $(LP_BENCH_PATCH) > $(LP_BENCH_TEST)/reworded.patch
+	test $$(diff $(LP_BENCH_PATCH) $(LP_BENCH_TEST)/reworded.patch | grep -c '^>') -eq 2
+	if $(MAKE) --no-print-directory -f $(LP_BENCH_MK) lp-bench-same LP_BENCH_BUILD=$(LP_BENCH_TEST) \
+	     LP_BENCH_PATCH=$(LP_BENCH_TEST)/reworded.patch > $(LP_BENCH_TEST)/reworded.log 2>&1; then \
+	  echo "lp: a bench patch that rewords a line of the workload runs passed"; false; fi
+	grep -q "^lp: the bench patch changes the lines of a run" $(LP_BENCH_TEST)/reworded.log
+	runs=$$(wc -l < $(LP_BENCH_TEST)/same/eco/plan.txt); \
+	passed=$$(cat $(LP_BENCH_TEST)/same/eco/*.verdict $(LP_BENCH_TEST)/same/lp/*.verdict | grep -cx PASS); \
+	test $$passed -eq $$((2 * runs)) || { echo "lp: $$passed of $$((2 * runs)) runs passed, so a run failed as well"; false; }
+	grep -q '^> .*payload flits over 4000 link cycles' $(LP_BENCH_TEST)/same/workload.diff
+	grep -A6 -m 1 "prints other lines" $(LP_BENCH_TEST)/reworded.log
+	echo "lp: the comparison failed on a reworded payload line, as it must"
+
+# One incoming message halfway through the idle window must fail the run
+LP_BENCH_IDLE_MISS = idle window: 1 core cycles with fab_rx_vld high
+
+test-lp-bench-idle:
+	mkdir -p $(LP_BENCH_TEST)
+	if $(MAKE) --no-print-directory -f $(LP_BENCH_MK) lp-bench-idle LP_BENCH_BUILD=$(LP_BENCH_TEST) \
+	     LP_BENCH_IDLE_PLUSARGS=+idle_inject > $(LP_BENCH_TEST)/inject.log 2>&1; then \
+	  echo "lp: the idle run passed with a message in its window"; false; fi
+	grep -q "^lp: the idle run failed" $(LP_BENCH_TEST)/inject.log
+	grep -m 3 "$(LP_BENCH_IDLE_MISS)" $(LP_BENCH_TEST)/idle/run/bench_idle/run.log \
+	  || { tail -20 $(LP_BENCH_TEST)/inject.log; echo "lp: the idle run failed without: $(LP_BENCH_IDLE_MISS)"; false; }
+	echo "lp: the idle run failed on a message in its window, as it must"
