@@ -15,40 +15,54 @@ all: gds
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include flow/derivative.mk
 include eco/eco.mk
 include grade/grade.mk
 include compact/compact.mk
+include lp/lp.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off of every design
 # -----------------------------------------------------------------------------
 
-# Release 1.1 (ll_port), its metal ECO (release 1.2), the 1.1 GHz grade and
-# the compact derivative, each with its own build and sign-off folders. The
-# layouts run one after another, each at the thread count that repeats its
-# released DEF. The sign-offs then run in two lanes side by side, each lane
-# with half the machine's cores for its jobs and own checks and one design
-# after another: the sign-off command itself holds 6 to 7 GB, and four at
-# once ran out of the machine's 47 GB. Each step's log is
-# build/signoff/NAME.log. The flow's own steps must run one at a time, so no
-# make here runs jobs in parallel.
-SIGNOFF_DESIGNS  = ll_port eco 1p1g c
-SIGNOFF_LANES    = ll_port,eco c,1p1g
+# Release 1.1 (ll_port), its metal ECO (release 1.2), the 1.1 GHz grade,
+# the compact derivative and the low-power derivative, each with its own
+# build and sign-off folders. The layouts run one after another, each at the
+# thread count that repeats its released DEF. The sign-offs then run in
+# lanes side by side, the designs of a lane one after another, and the
+# machine's cores are shared out among the lanes for their jobs and own
+# checks. Each step's log is build/signoff/NAME.log. The flow's own steps
+# must run one at a time, so no make here runs jobs in parallel.
+SIGNOFF_DESIGNS  = ll_port eco 1p1g c lp
+SIGNOFF_LANES   ?= ll_port,eco,lp c,1p1g
 SIGNOFF_CORES   := $(shell nproc)
 SIGNOFF_SHARE    = $(shell echo $$(( $(SIGNOFF_CORES) / $(words $(SIGNOFF_LANES)) )))
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_VERDICTS = $(foreach design,$(SIGNOFF_DESIGNS),$(BUILD)/signoff/$(design).verdict)
 SIGNOFF_EACH     = $(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SHARE) CHECK_THREADS=$(SIGNOFF_SHARE)
 
+# The sign-off command itself holds 6 to 7 GB, yet four sign-offs at once
+# ran out of the machine's 47 GB, so each lane is given 16 GB and the lanes
+# must fit in the machine's memory
+SIGNOFF_LANE_GB      ?= 16
+SIGNOFF_MEMORY_GB    := $(shell awk '/^MemTotal:/ { print int($$2 / 1048576) }' /proc/meminfo)
+SIGNOFF_LANE_DESIGNS  = $(subst $(comma), ,$(SIGNOFF_LANES))
+
 # The layout target of each design, and the threads that it runs
 SIGNOFF_LAYOUT_ll_port = eco
 SIGNOFF_LAYOUT_eco     = eco-layout
 SIGNOFF_LAYOUT_1p1g    = grade
 SIGNOFF_LAYOUT_c       = compact
+SIGNOFF_LAYOUT_lp      = lp
 SIGNOFF_LAYOUT_THREADS = 8
 
 signoff:
 	@test $(SIGNOFF_CORES) -ge $(SIGNOFF_LAYOUT_THREADS) || { echo "signoff: $(SIGNOFF_LAYOUT_THREADS) cores needed"; exit 1; }
+	@test $(SIGNOFF_SHARE) -ge 1 || { echo "signoff: $(words $(SIGNOFF_LANES)) lanes on $(SIGNOFF_CORES) cores"; exit 1; }
+	@test $$(( $(words $(SIGNOFF_LANES)) * $(SIGNOFF_LANE_GB) )) -le $(SIGNOFF_MEMORY_GB) \
+	  || { echo "signoff: $(words $(SIGNOFF_LANES)) lanes need $$(( $(words $(SIGNOFF_LANES)) * $(SIGNOFF_LANE_GB) )) GB, the machine has $(SIGNOFF_MEMORY_GB) GB"; exit 1; }
+	@test "$(sort $(SIGNOFF_LANE_DESIGNS))" = "$(sort $(SIGNOFF_DESIGNS))" && test $(words $(SIGNOFF_LANE_DESIGNS)) -eq $(words $(SIGNOFF_DESIGNS)) \
+	  || { echo "signoff: the lanes ($(SIGNOFF_LANES)) must hold each of $(SIGNOFF_DESIGNS) once"; exit 1; }
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_VERDICTS)
 	@$(foreach design,$(SIGNOFF_DESIGNS),\
 	  echo "signoff: layout of $(design), see $(BUILD)/signoff/layout_$(design).log"; \
@@ -68,6 +82,7 @@ signoff:
 	  echo "== $(design)"; \
 	  grep -h "^SIGNOFF " $(SIGNOFF_RUN_$(design)) 2>/dev/null | tail -1 || echo "no verdict in $(SIGNOFF_RUN_$(design))"; \
 	  grep -E "^(PASS|FAIL) |passed, [0-9]+ failed$$" $(BUILD)/signoff/$(design).log || true; \
+	  cat $(BUILD)/signoff/$(design).verdict 2>/dev/null || echo "FAIL $(design): no verdict"; \
 	  grep -q "^PASS" $(BUILD)/signoff/$(design).verdict 2>/dev/null || failed=$$((failed + 1));) \
 	echo "$$(( $(words $(SIGNOFF_DESIGNS)) - failed )) of $(words $(SIGNOFF_DESIGNS)) designs passed"; \
 	test $$failed -eq 0
@@ -79,6 +94,7 @@ SIGNOFF_RUN_ll_port = $(SIGNOFF_LOGS)/closing_run.log
 SIGNOFF_RUN_eco     = $(ECO_SIGNOFF_LOGS)/closing_run.log
 SIGNOFF_RUN_1p1g    = $(GRADE_SIGNOFF_LOGS)/closing_run.log
 SIGNOFF_RUN_c       = $(COMPACT_SIGNOFF_LOGS)/closing_run.log
+SIGNOFF_RUN_lp      = $(LP_SIGNOFF_LOGS)/closing_run.log
 
 # -----------------------------------------------------------------------------
 # Sign-off of release 1.1
@@ -205,8 +221,9 @@ check-own:
 
 # clock-gate coverage of the queue and buffer banks, after the clock tree
 .PHONY: clock-gates
+CLOCK_GATE_BANKS ?= scripts/clock_gate_banks.txt
 clock-gates: eco
-	python3 scripts/clock_gate_coverage.py $(FINAL_NETLIST) scripts/clock_gate_banks.txt
+	python3 scripts/clock_gate_coverage.py $(FINAL_NETLIST) $(CLOCK_GATE_BANKS)
 
 # -----------------------------------------------------------------------------
 # Own checks and the layout picture

@@ -44,12 +44,7 @@ ECO_RVT_LIBS = $(wildcard $(foreach group,SEQ INVBUF SIMPLE AO OA,$(PLATFORM_DIR
 eco-copy: $(ECO_STAMPS)/copy.done
 $(ECO_STAMPS)/copy.done: $(ECO_PATCHES)
 	rm -rf $(ECO_PROJECT) && mkdir -p $(ECO_PROJECT) $(ECO_STAMPS)
-	git -C $(LL_PORT_ROOT) archive HEAD | tar -x -C $(ECO_PROJECT)
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_PROJECT) < $$patch || exit 1; \
-	done
-	! find $(ECO_PROJECT) -name '*.rej' | grep .
+	$(call patched-tree,eco,HEAD,$(ECO_PROJECT),$(ECO_PATCHES))
 	touch $@
 
 # The constraints source their parts by paths from the project's root, so
@@ -194,19 +189,19 @@ test-eco:
 # bench of release 1.1 let through.
 ECO_BENCH      = $(ECO_BUILD)/bench
 ECO_BENCH_MISS = IRQ_STATUS reads
-ECO_CHECKS     = $(MAKE) --no-print-directory -f $(LL_PORT_ROOT)/tests/checks.mk
+ECO_BENCH_RUN  = $(MAKE) --no-print-directory -f $(LL_PORT_ROOT)/tests/checks.mk
 
 .PHONY: test-eco-bench
 test-eco-bench: $(ECO_STAMPS)/copy.done
 	rm -rf $(ECO_BENCH) && mkdir -p $(ECO_BENCH)/released
 	git -C $(LL_PORT_ROOT) archive HEAD | tar -x -C $(ECO_BENCH)/released
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_BENCH)/released < $(LL_PORT_ROOT)/eco/bench.patch
-	$(ECO_CHECKS) bench-run-fails BENCH_TEST=apb BENCH_MISS="$(ECO_BENCH_MISS)" \
+	$(ECO_BENCH_RUN) bench-run-fails BENCH_TEST=apb BENCH_MISS="$(ECO_BENCH_MISS)" \
 	  CHECKS_ROOT=$(abspath $(ECO_BENCH))/released CHECKS_BUILD=$(abspath $(ECO_BENCH))/released_checks
-	$(ECO_CHECKS) bench-run BENCH_TEST=apb CHECKS_ROOT=$(abspath $(ECO_PROJECT)) CHECKS_BUILD=$(abspath $(ECO_BENCH))/patched_checks
+	$(ECO_BENCH_RUN) bench-run BENCH_TEST=apb CHECKS_ROOT=$(abspath $(ECO_PROJECT)) CHECKS_BUILD=$(abspath $(ECO_BENCH))/patched_checks
 	mkdir -p $(ECO_BENCH)/mutant && cp -r $(ECO_PROJECT)/. $(ECO_BENCH)/mutant
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_BENCH)/mutant < $(LL_PORT_ROOT)/tests/cases/eco_slot_gate_mutant.patch
-	$(ECO_CHECKS) bench-run-fails BENCH_TEST=apb BENCH_MISS="quiet link restart: CNT_TX_DISCARD went from" \
+	$(ECO_BENCH_RUN) bench-run-fails BENCH_TEST=apb BENCH_MISS="quiet link restart: CNT_TX_DISCARD went from" \
 	  CHECKS_ROOT=$(abspath $(ECO_BENCH))/mutant CHECKS_BUILD=$(abspath $(ECO_BENCH))/mutant_checks
 	echo "the change's bench run failed on release 1.1's RTL and passed on the patched RTL, and the quiet restart failed on the mutant, as they must"
 
@@ -216,19 +211,22 @@ test-eco-bench: $(ECO_STAMPS)/copy.done
 
 # The whole sign-off of the ECO's layout from signoff/ll_port_eco.toml, then
 # every own check of make signoff on that layout, the RTL checks on the
-# patched copy, and the change's bench run on both RTLs. Each item runs even
-# when an earlier one fails.
+# patched copy, and the change's bench run on both RTLs
 ECO_SIGNOFF_CFG  = signoff/ll_port_eco.toml
 ECO_SIGNOFF_ARGS ?=
-ECO_SIGNOFF_LOGS = $(BUILD)/signoff/eco_own
 ECO_SPARES_USED  = $(ECO_FINAL)/spares_used.txt
 ECO_ITEMS_HELD   = -o $(FLOW_STAMPS)/eco.done -o $(ECO_STAMPS)/layout.done
 ECO_ITEM_VARIABLES = ECO_BUILD=$(abspath $(ECO_BUILD)) FINAL_DIR=$(abspath $(ECO_FINAL)) CHECKS_ROOT=$(abspath $(ECO_PROJECT)) \
   CHECKS_FLOW=$(abspath $(FLOW_BUILD)) CHECKS_BUILD=$(abspath $(ECO_BUILD))/checks \
   CHECK_SPARES_USED=$(abspath $(ECO_SPARES_USED)) CHECK_LOG=$(abspath $(ECO_FINAL))/check_floorplan.log \
   BUILD=$(abspath $(ECO_BUILD))/own
+ECO_SIGNOFF_HELD = $(ECO_ITEMS_HELD)
+ECO_ITEMS        = $(filter-out signoff-full,$(SIGNOFF_ITEMS))
+ECO_ITEM_MAKE    = $(MAKE) --no-print-directory $(ECO_ITEMS_HELD) $(ECO_ITEM_VARIABLES) TOOL_THREADS=$(CHECK_THREADS)
+ECO_CHECKS       = test-eco-bench
+ECO_CHECK_MAKE   = $(ECO_ITEM_MAKE)
 
-.PHONY: eco-design signoff-eco signoff-eco-full
+.PHONY: eco-design
 
 # The copy's design.json with its paths from the project root
 eco-design: $(ECO_BUILD)/design.json
@@ -242,23 +240,5 @@ $(ECO_SPARES_USED): $(ECO_STAMPS)/layout.done
 	     END { for (spare in name) print spare, name[spare] }' $(ECO_FINAL)/eco.rpt | sort > $@
 	test -s $@
 
-signoff-eco-full: $(ECO_STAMPS)/layout.done $(ECO_BUILD)/design.json
-	mkdir -p $(ECO_SIGNOFF_LOGS)
-	signoff run $(ECO_SIGNOFF_CFG) --out $(BUILD)/signoff/eco -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) 2>&1 | tee $(ECO_SIGNOFF_LOGS)/closing_run.log || true
-	python3 scripts/worst_paths.py $(BUILD)/signoff/eco/timing 5 > $(ECO_SIGNOFF_LOGS)/worst_paths.txt
-	grep -q "^SIGNOFF PASS" $(ECO_SIGNOFF_LOGS)/closing_run.log
-
-signoff-eco: $(ECO_STAMPS)/layout.done $(ECO_BUILD)/design.json $(ECO_SPARES_USED)
-	@mkdir -p $(ECO_SIGNOFF_LOGS); passed=0; failed=""; \
-	if $(MAKE) --no-print-directory $(ECO_ITEMS_HELD) signoff-eco-full > $(ECO_SIGNOFF_LOGS)/signoff-eco-full.log 2>&1; then \
-	  passed=1; echo "PASS signoff-eco-full"; else failed=" signoff-eco-full"; echo "FAIL signoff-eco-full, see $(ECO_SIGNOFF_LOGS)/signoff-eco-full.log"; fi; \
-	for item in $(filter-out signoff-full,$(SIGNOFF_ITEMS)) test-eco-bench; do \
-	  if $(MAKE) --no-print-directory $(ECO_ITEMS_HELD) $(ECO_ITEM_VARIABLES) TOOL_THREADS=$(CHECK_THREADS) $$item \
-	     > $(ECO_SIGNOFF_LOGS)/$$item.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$item"; \
-	  else \
-	    failed="$$failed $$item"; echo "FAIL $$item, see $(ECO_SIGNOFF_LOGS)/$$item.log"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$(echo $$failed | wc -w) failed"; \
-	test -z "$$failed" || { echo "signoff-eco failed:$$failed"; exit 1; }
+$(eval $(call derivative-signoff,eco,ECO,eco,$(ECO_STAMPS)/layout.done $(ECO_BUILD)/design.json))
+signoff-eco: $(ECO_SPARES_USED)

@@ -1,0 +1,54 @@
+# =============================================================================
+# lp.mk    The low-power derivative on release 1.1's outline
+# =============================================================================
+
+# Release 1.2's function with the derivative's RTL, bench and document
+# patches on a copy of the project, laid out with the derivative's settings
+# and release 1.1's constraints in a build folder of its own
+LP_BUILD   ?= $(BUILD)/lp
+LP_TREE    ?= HEAD
+LP_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch \
+  lp/rtl.patch lp/doc.patch lp/bench.patch)
+
+# Layout runs repeat exactly only at a fixed thread count
+LP_THREADS ?= 8
+
+LP_SETTINGS = BUILD=$(abspath $(LP_BUILD))/own FLOW_BUILD=$(abspath $(LP_FLOW)) \
+  FLOW_CONFIG=$(abspath $(LP_PROJECT))/flow/config_lp.mk TOOL_THREADS=$(LP_THREADS) \
+  CLOCK_GATE_BANKS=scripts/clock_gate_banks_lp.txt \
+  CHECKS_FLOW=$(abspath $(LP_FLOW)) CHECKS_BUILD=$(abspath $(LP_BUILD))/checks
+
+LP_FLOORPLAN_CHECKS = drop-estimate
+LP_PLACED_CHECKS    = check-floorplan
+LP_DESIGN_ARGS      = --flow-config flow/config_lp.mk
+LP_PICTURE          = layout_lp.png
+
+# Bench runs after grade/grade.mk, whose bench recipes they share, and the
+# power targets, either of which may not be there yet
+LP_BENCH_BUILD = $(LP_BUILD)/bench
+-include $(LL_PORT_ROOT)/lp/bench.mk
+-include $(LL_PORT_ROOT)/flow/power.mk
+
+# -----------------------------------------------------------------------------
+# Sign-off of the derivative
+# -----------------------------------------------------------------------------
+
+# The whole sign-off, then every own check of make signoff on the
+# derivative's layout in the copy, held to release 1.1's macro places, then
+# its bench runs, their bad cases and its power checks
+LP_SIGNOFF_CFG   = signoff/ll_port_lp.toml
+LP_SIGNOFF_ARGS ?=
+LP_HELD          = -o $(abspath $(LP_FLOW))/stamps/eco.done
+LP_RELEASED      = CHECK_MACROS_FROM=$(abspath $(FINAL_DEF))
+LP_ITEMS         = $(filter-out signoff-full,$(SIGNOFF_ITEMS))
+LP_POWER_CHECKS  =
+LP_CHECKS        = lp-bench-same test-lp-bench-same lp-bench-idle test-lp-bench-idle test-lp-macros $(LP_POWER_CHECKS)
+LP_ITEM_MAKE     = $(LP_MAKE) $(LP_HELD) $(LP_RELEASED) TOOL_THREADS=$(CHECK_THREADS)
+LP_CHECK_MAKE    = $(MAKE) --no-print-directory
+
+# -----------------------------------------------------------------------------
+# Copy, layout, sign-off and CI
+# -----------------------------------------------------------------------------
+
+$(eval $(call derivative,lp,LP,lp))
+$(eval $(call derivative-macros-test,lp,LP))
