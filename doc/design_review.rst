@@ -214,3 +214,39 @@ C4    The requirements' 52% must stay the rule of     requirements   The specifi
       the released port and its grade.                               rule of ll_port and its grade, and that 60% is  outline of the compact
                                                                      the derivative's own outline.                   derivative
 ====  ==============================================  =============  ==============================================  ============================
+
+Low-power derivative
+--------------------
+
+The plan for the low-power derivative (ll_port_lp, release 1.2's function
+with gated macro clocks and age matrix in release 1.1's slot) was reviewed in
+the same way before its RTL was written. Its findings are labelled L1 to L5.
+The derivative's trials are recorded in run r19, and the make targets belong
+to ``make signoff-lp``, which ``make signoff`` runs.
+
+====  ==============================================  =============  ==============================================  ============================
+No.   Failing case                                    Severity       Fix                                             Covered by
+====  ==============================================  =============  ==============================================  ============================
+L1    No kit clock gate meets both the shift          sign-off       Release 1.1's 16 leaf drivers (BUFx12f, LVT,    sign-off's gating checks in
+      insertion and the enable budget as the plan                    30.4 ps into 25 fF at SS) were read first.      every mode and corner, the
+      argued them: ICGx5 adds 11 to 28 ps to the                     The gate is ICGx8DC in SLVT (27.3 ps, enable    clock-tree check at the 16
+      macro pins, and ICGx8DC has 108 to 115 ps of                   setup about 61 ps), placed as the pin's leaf.   macro pins (make clock-tree
+      enable setup at SS one stage ahead of the                      Release 1.1's slack into the macro enables      on the derivative's layout),
+      macro pin.                                                     (at least 135 ps) left room for every enable    r19
+                                                                     in the same cycle.
+L2    Opening a gate one cycle early, the plan's      target miss    Every gate opens exactly in the cycle of its    the power script's
+      fallback, gates no idle cycle at reduced rate.                 access, and no access moves, so the receive     reduced-rate window
+                                                                     latency stays at 10 core cycles.                (make power-compare), the
+                                                                                                                     bench's latency figure
+L3    The size limit allows 1.5 times ``cells``,      limits too     No change. The derivative's synthesized count   sign-off's record check
+      144,000 cells.                                  kind           is recorded in runs/signoff.csv, which holds    against runs/signoff.csv
+                                                                     it within 2%.
+L4    Power averaged over whole runs credits the      targets too    Every power figure is taken over a window of    sign-off's power over the
+      gated design with the idle phases.              kind           steady traffic that the bench prints. Release   workload window, make
+                                                                     1.1 is measured by the same script over the     power-compare and its bad
+                                                                     same windows.                                   cases
+L5    The die area goal admits a die 0.5 um wider     limits too     Sign-off's frozen table holds outline, ports,   sign-off's frozen check,
+      than release 1.1's slot.                        kind           pins and pin order against release 1.1's        test-lp-macros
+                                                                     final DEF, and the floorplan check holds each
+                                                                     macro to its place there.
+====  ==============================================  =============  ==============================================  ============================

@@ -12,3 +12,5 @@ controller, a flat ASAP7 block at 1.0 GHz. Its documents are the following:
 * `Integration notes <integration.rst>`_, what the top level must provide.
 * `Design review <design_review.rst>`_, the findings of the plan's reviews and
   of the protocol models, and the runs that cover them.
+* `Releases <releases.rst>`_, each release's design, figures, pictures,
+  sign-off and make targets.
