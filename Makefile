@@ -174,16 +174,20 @@ clean:
 # -----------------------------------------------------------------------------
 # The CI set: RTL checks, placement, equivalence and early sign-off
 # -----------------------------------------------------------------------------
-# Two lanes side by side, each running its steps one after another: the
-# RTL checks, the own scripts and the derivative in one, release 1.1's flow
-# and the grade in the other. The first lane's 8 jobs or threads and the
-# second's 7 fill the machine's 15 cores. Each step's output is
-# build/check/STEP.log, printed once both lanes have ended.
-CHECK_LANE_1          = check-rtl check-own check-compact
-CHECK_LANE_1_SETTINGS = CHECK_JOBS=8 COMPACT_THREADS=8
+# Three lanes side by side, each running its steps one after another: the
+# RTL checks and the compact derivative in one, release 1.1's flow and the
+# grade in the second, the own scripts and the low-power derivative in the
+# third. Each lane's 5 jobs or threads share out the machine's 15 cores.
+# Each step's output is build/check/STEP.log, printed once every lane has
+# ended.
+CHECK_LANES           = 1 2 3
+CHECK_LANE_1          = check-rtl check-compact
+CHECK_LANE_1_SETTINGS = CHECK_JOBS=5 COMPACT_THREADS=5
 CHECK_LANE_2          = check-flow check-grade
-CHECK_LANE_2_SETTINGS = CHECK_JOBS=7 TOOL_THREADS=7 GRADE_THREADS=7
-CHECK_STEPS           = $(CHECK_LANE_1) $(CHECK_LANE_2)
+CHECK_LANE_2_SETTINGS = CHECK_JOBS=5 TOOL_THREADS=5 GRADE_THREADS=5
+CHECK_LANE_3          = check-own check-lp
+CHECK_LANE_3_SETTINGS = CHECK_JOBS=5 LP_THREADS=5
+CHECK_STEPS           = $(foreach lane,$(CHECK_LANES),$(CHECK_LANE_$(lane)))
 CHECK_LOGS            = $(BUILD)/check
 CHECK_JOBS           ?= 8
 
@@ -191,7 +195,7 @@ CHECK_JOBS           ?= 8
 
 check:
 	@mkdir -p $(CHECK_LOGS) && rm -f $(CHECK_LOGS)/*.verdict
-	@$(foreach lane,1 2,\
+	@$(foreach lane,$(CHECK_LANES),\
 	  ( for step in $(CHECK_LANE_$(lane)); do \
 	      echo "check: $$step started"; \
 	      if $(MAKE) --no-print-directory $(CHECK_LANE_$(lane)_SETTINGS) $$step > $(CHECK_LOGS)/$$step.log 2>&1; then \

@@ -41,8 +41,10 @@ LP_SIGNOFF_ARGS ?=
 LP_HELD          = -o $(abspath $(LP_FLOW))/stamps/eco.done
 LP_RELEASED      = CHECK_MACROS_FROM=$(abspath $(FINAL_DEF))
 LP_ITEMS         = $(filter-out signoff-full,$(SIGNOFF_ITEMS))
-LP_POWER_CHECKS  =
-LP_CHECKS        = lp-bench-same test-lp-bench-same lp-bench-idle test-lp-bench-idle test-lp-macros $(LP_POWER_CHECKS)
+LP_POWER_CHECKS  = power-compare lp-power-method test-power-windows
+LP_VIEW_CHECKS   = lp-abstract-same test-lp-abstract-same
+LP_CHECKS        = lp-bench-same test-lp-bench-same lp-bench-idle test-lp-bench-idle test-lp-macros \
+  $(LP_VIEW_CHECKS) $(LP_POWER_CHECKS)
 LP_ITEM_MAKE     = $(LP_MAKE) $(LP_HELD) $(LP_RELEASED) TOOL_THREADS=$(CHECK_THREADS)
 LP_CHECK_MAKE    = $(MAKE) --no-print-directory
 
@@ -52,3 +54,38 @@ LP_CHECK_MAKE    = $(MAKE) --no-print-directory
 
 $(eval $(call derivative,lp,LP,lp))
 $(eval $(call derivative-macros-test,lp,LP))
+
+# -----------------------------------------------------------------------------
+# Abstract against release 1.1's
+# -----------------------------------------------------------------------------
+
+# The derivative's LEF abstract must have release 1.1's size, pins and
+# obstructions, so that the top level keeps its view of the slot
+.PHONY: lp-abstract-same test-lp-abstract-same
+LP_ABSTRACT     = $(LP_FLOW)/views/ll_port.lef
+LP_ABSTRACT_BAD = $(LP_BUILD)/tests/abstract_moved_pin.lef
+
+lp-abstract-same: lp-views views
+	python3 scripts/lef_compare.py $(FLOW_VIEWS)/ll_port.lef $(LP_ABSTRACT)
+
+# The comparison must fail on a copy of the abstract whose first pin
+# rectangle stands 1 nm further east
+test-lp-abstract-same: lp-views
+	mkdir -p $(dir $(LP_ABSTRACT_BAD))
+	awk '!moved && inpin && $$1 == "RECT" { $$2 += 0.001; $$4 += 0.001; moved = 1 } \
+	  $$1 == "PIN" { inpin = 1 } $$1 == "OBS" { inpin = 0 } { print }' $(LP_ABSTRACT) > $(LP_ABSTRACT_BAD)
+	if python3 scripts/lef_compare.py $(LP_ABSTRACT) $(LP_ABSTRACT_BAD) > $(LP_ABSTRACT_BAD:.lef=.log); then \
+	  echo "the abstract comparison passed a moved pin"; false; fi
+	grep "^FAIL pin .* shapes differ" $(LP_ABSTRACT_BAD:.lef=.log)
+	echo "the abstract comparison failed on the moved pin, as it must"
+
+# -----------------------------------------------------------------------------
+# Power against release 1.1
+# -----------------------------------------------------------------------------
+
+# The power script over sign-off's own span, the workload window, must come
+# within 1% of sign-off's power_mw on the derivative
+.PHONY: lp-power-method
+lp-power-method:
+	$(MAKE) --no-print-directory power-method POWER_METHOD=lp POWER_METHOD_SPAN=window \
+	  POWER_SIGNOFF_REPORT=$(LP_SIGNOFF_OUT)/report.json
