@@ -649,3 +649,81 @@ left for the levels above, VDD / VSS  0.46% (2.9 mV) / 0.50% (3.1 mV)
 ====================================  =====================================
 
 The drop rests on the macros' typical-only power, as in section 5.4.
+
+The low-power derivative
+========================
+
+Drop-in
+-------
+
+The low-power derivative (``ll_port_lp``) has release 1.2's function at
+1.0 GHz, with a clock gate on each macro clock pin and one over the ordering
+table's age matrix. It is laid out anew in release 1.1's slot and changes
+nothing at the ports. The items below are identical to release 1.1's, each
+held by the check named beside it in run r19.
+
+=======================================  ===================================================
+Item                                     Held by
+=======================================  ===================================================
+outline and core area                    sign-off's frozen table against release 1.1
+every signal pin: layer, place, size     sign-off's frozen table (pins, pin order)
+and order on its edge
+macros: place and orientation            the floorplan check, against release 1.1's DEF
+keep-out, monitor corridor, straps over  the same floorplan settings and grid, and the
+them, supply pins and feed sites         abstract compared with release 1.1's
+                                         (``make lp-abstract-same``)
+=======================================  ===================================================
+
+Every clock, port budget and reset length is release 1.1's, and so is the
+receive latency (10 core cycles). The derivative's own are its timing
+models, its clock means, its power and its drop, given below.
+
+Clock insertion
+---------------
+
+The derivative's trees give the means to which the top level aligns each
+interface. They come from ``make clock-tree`` on the derivative's final
+layout of run r19, with the same conventions as section 4.2.
+
+=======  ========  ==============  ==================  =============  ================  ===========
+Mode     Clock     Port registers  Mean at port        Mean at all    Latest sink,      Skew, SS
+                                   registers, SS / FF  registers, SS  SS
+=======  ========  ==============  ==================  =============  ================  ===========
+full     core_clk  760             273.3 / 160.7 ps    294.9 ps       314.7 ps          34.3 ps
+full     link_hi   515             244.0 / 145.1 ps    268.1 ps       280.5 ps          18.2 ps
+full     apb_clk   74              175.4 / 103.6 ps    190.9 ps       193.4 ps          4.8 ps
+reduced  core_clk  760             273.3 / 160.7 ps    294.9 ps       314.7 ps          34.3 ps
+reduced  link_lo   515             244.0 / 145.1 ps    268.1 ps       280.5 ps          18.2 ps
+reduced  apb_clk   74              175.4 / 103.6 ps    190.9 ps       193.4 ps          4.8 ps
+shift    scan_clk  1,349           296.8 / 176.2 ps    322.2 ps       341.6 ps          36.0 ps
+=======  ========  ==============  ==================  =============  ================  ===========
+
+The latest link sink is an RX buffer write clock (280.5 ps, registers
+279.7 ps). The macro clock pins reach at most 301.2 ps on core_clk and
+338.5 ps in shift, each through its own gate. Against the figures of
+section 4.2 the core interface moves 11.7 ps later at SS and 7.0 ps later
+at FF, the link interface 19.3 ps and 14.2 ps later, and the APB interface
+12.2 ps and 9.7 ps earlier.
+
+Views, power and drop
+---------------------
+
+``make lp-views`` writes the derivative's hand-off views as in section 7,
+in ``build/lp/flow/views``, each corner's timing model in a session of its
+own, and reads each back (13 of 13 in run r19). Its LEF abstract equals
+release 1.1's in size, pins and obstructions. Power is given over the
+bench's windows of 4,000 link cycles at SS, the macros counted with 1.5 mW
+each, beside release 1.1's final netlist measured by the same script.
+
+====================================  ==================  ==================
+Figure (run r19, estimates)           Derivative          Release 1.1
+====================================  ==================  ==================
+power, full-rate window               71.15 mW            76.23 mW
+power, reduced-rate window            55.04 mW            65.25 mW
+power, idle link at full rate         20.14 mW            63.92 mW
+static drop, VDD                      2.34% (14.7 mV)     2.34% (14.7 mV)
+====================================  ==================  ==================
+
+The drop rests on the macros' typical-only power, as in section 5.4, and
+the feed sites are release 1.1's. A top level that budgets the port's
+supply for release 1.1 can keep that budget.

@@ -35,6 +35,7 @@ Run                               Commit   Stage      WNS     TNS  Hold WNS   Ov
 `r16 <r16_release_2_0.rst>`_      11a5440  sign-off   +29.7   0    +7.9       201       0    14,016
 `r17 <r17_compact_closing.rst>`_  f41e68f  sign-off   +80.4   0    +13.1      0 (e)     0    14,020
 `r18 <r18_release_3_0.rst>`_      a79f4ba  sign-off   +80.4   0    +13.1      0 (e)     0    14,020
+`r19 <r19_lp_closing.rst>`_       54ca517  sign-off   +76.1   0    +11.3      1 (f)     0    14,063
 ================================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires
@@ -54,3 +55,7 @@ grade's; r16 also rebuilt releases 1.1 and 1.2 to the DEFs of r11 and r13.
 its sign-off, which passed every check but record, and the release run
 r18, which repeated that layout and also rebuilt releases 1.1, 1.2 and 2.0
 to the DEFs of r11, r13 and r16.
+
+(f) The low-power derivative on release 1.1's outline: trial 2 of r19 and
+its sign-off, which passed every check but record, before the derivative
+had a recorded row.
