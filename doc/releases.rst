@@ -5,7 +5,7 @@ ll_port Releases
 .. sectnum::
 
 The releases of ll_port are the block at 1.0 GHz, a metal ECO on it, a faster
-speed grade and two derivatives, the last of them still in progress. Each
+speed grade and two derivatives. Each
 design has its own build and sign-off folders. The repository holds no
 release tags, so each release is named by its commit and the run that
 judged it. The releases are listed below.
@@ -24,15 +24,16 @@ Release  Content                                               Commit   Run   Ve
 3.0      the compact derivative (``ll_port_c``) with release   a79f4ba  r18   SIGNOFF PASS, 29 passed, and with
          1.2's function at 1.0 GHz on a 60% outline, 1.1,                     ``--release`` SIGNOFF PASS, 30 passed
          1.2 and 2.0 rebuilt to their DEFs
-4.0      the low-power derivative (``ll_port_lp``) with                       in progress
-         gated macro clocks on 1.1's outline
+4.0      the low-power derivative (``ll_port_lp``) with        db0806a  r20   SIGNOFF PASS, 29 passed, and with
+         gated macro clocks on 1.1's outline, 1.1 to 3.0                      ``--release`` SIGNOFF PASS, 30 passed
+         rebuilt to their DEFs
 =======  ====================================================  =======  ====  ==============================================
 
-``make signoff`` lays out releases 1.1, 1.2, 2.0 and 3.0 one after another at
-8 threads each, which their released DEFs need. It then signs them off in two
-lanes side by side (releases 1.1 and 1.2 in one, the derivative and the grade
-in the other) with half the machine's cores each, and prints each design's
-verdict and own checks. It exits non-zero unless every one passes, so release
+``make signoff`` lays out releases 1.1 to 4.0 one after another at 8 threads
+each, which their released DEFs need. It then signs them off in two lanes
+side by side (releases 1.1, 1.2 and 4.0 in one, the compact derivative and
+the grade in the other) with half the machine's cores each, and prints each
+design's verdict and own checks. It exits non-zero unless every one passes, so release
 1.2's open item makes it fail. Four sign-offs at once ran the machine out of
 memory, since the sign-off command itself holds 6 to 7 GB. Every stage keeps
 its database under ``build/`` and runs again only when the content of its
@@ -495,7 +496,103 @@ Target                                      Function
 Release 4.0, the low-power derivative
 =====================================
 
-The low-power derivative (``ll_port_lp``) is the block with gated macro
-clocks, on release 1.1's outline. It is built by ``make lp`` and signed off by
-``make signoff-lp``. Its figures, layout picture and verdict will be given
-here from its release run.
+Design
+------
+
+The low-power derivative (``ll_port_lp``) is release 1.2's function at
+1.0 GHz with release 1.1's clocks, modes, corners and port budgets. Each of
+the 16 macro clock pins has a clock gate of its own in the RAM wrapper,
+enabled by exactly that port's access in the same cycle, and the ordering
+table's 378 age bits sit behind one gate that opens when an entry is
+allocated or released. No access moves, so the receive latency stays at 10
+core cycles. The derivative is laid out anew in release 1.1's slot, with
+its outline, pins and pin order, macro places, keep-out, monitor corridor,
+grid and spares (Integration notes, section 10). Make applies
+``eco/rtl.patch``, ``eco/doc.patch`` and ``eco/bench.patch``, then
+``lp/rtl.patch``, ``lp/doc.patch`` and ``lp/bench.patch`` to a copy under
+``build/lp/project`` and lays it out with ``flow/config_lp.mk`` and release
+1.1's constraints. The final layout is shown below.
+
+.. figure:: figures/layout_lp.png
+   :width: 436
+   :alt: Final layout of the low-power derivative, standard cells coloured by unit, macros and keep-out outlined
+
+   Final layout of the low-power derivative (run r19, second trial,
+   ``make lp-picture``). Standard cells are coloured by unit, and the macros
+   and the keep-out are outlined. The 16 macro gates stand beside the macros'
+   clock pins on their west edges.
+
+Clock gates
+   The gate is ICGx8DC in SLVT, which drives the 25 fF pin in 27.3 ps at SS
+   where release 1.1's BUFx12f leaf took 30.4 ps, within the 60 ps clock
+   slew. The clock-tree step takes each gate's clock pin aside before the
+   tree is built and hangs it where release 1.1 hung the pin's leaf buffer,
+   beside the pin. The receive buffers' read gates hang one level above
+   their leaf, which kept every macro pin at or under 338.5 ps in shift.
+
+Bench
+   The bench patch prints the edges of the workload runs' measured window
+   (``power_window_start_ns``, ``power_window_end_ns``) and adds an idle run
+   that the power script uses and sign-off's bench leaves out.
+   ``make lp-bench-same`` shows every run printing the same lines with and
+   without the patch apart from those figures.
+
+Power
+   Every figure is at SS over a window of 4,000 link cycles, the macros
+   counted with 1.5 mW each. ``make power-compare`` simulates both final
+   netlists on the three windows and reports every term beside release
+   1.1's. Over the full-rate window its total is within 1% of sign-off's
+   power_mw (``make lp-power-method``).
+
+Figures
+-------
+
+The derivative's figures come from run r19 (commit 54ca517, second trial),
+whose layout the release run r20 repeated.
+They are given below against release 1.1.
+
+====================================================  ==============================  ==============================================
+Figure                                                1.1                             Low-power derivative
+====================================================  ==============================  ==============================================
+Power, full-rate window                               76.23 mW                        71.15 mW (93.3%, at most 100%)
+Power, reduced-rate window                            65.25 mW                        55.04 mW (84.3%, at most 93%)
+Power, idle link at full rate                         63.92 mW                        20.14 mW (31.5%, at most 50%)
+Macro power, idle window                              56.07 mW                        13.03 mW
+Setup at SS / hold at FF                              +71.7 / +12.0 ps                +76.1 / +11.3 ps
+Gate enables, setup at SS / hold at FF                n/a                             +133.7 / +70.9 ps
+Insertion, core_clk in full / scan_clk in shift       304.7 / 341.0 ps                314.7 / 341.6 ps
+Latest macro pin in shift                             346.2 ps                        338.5 ps
+LVT / SLVT                                            5.66% / 0.65%                   6.53% / 1.03%
+Static drop, VDD                                      2.34%                           2.34%
+====================================================  ==============================  ==============================================
+
+Sign-off
+--------
+
+``make signoff LP_SIGNOFF_ARGS=--record`` from a clean checkout of db0806a
+beside the lock gave ``SIGNOFF PASS ll_port_lp: 29 passed`` with 20 of 20
+own checks, the power checks among them, in a run of 170 minutes over all
+five designs (r20). It rebuilt releases 1.1, 1.2, 2.0 and 3.0 to the DEFs of
+r11, r13, r16 and r18 and the derivative to that of r19's second trial, and
+ended "4 of 5 designs passed", release 1.2's tool row the only open item.
+The release bars on the same checkout and layout ended
+``SIGNOFF PASS ll_port_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
+
+Commands
+--------
+
+The derivative's make targets are listed below.
+
+==========================================  ================================================
+Target                                      Function
+==========================================  ================================================
+``make lp``                                 the derivative's final layout
+``make lp-place``, ``make lp-timing``       its placement, and timing by mode at a stage
+``make signoff-lp``                         sign-off, every own check and the power checks
+``make lp-views``                           hand-off views, each read back
+``make lp-abstract-same``                   its LEF abstract against release 1.1's
+``make power-compare``                      power by window against release 1.1
+``make lp-bench-same``, ``lp-bench-idle``   the bench patch's proof and the idle run
+``make lp-picture``                         the layout picture above
+``make check-lp``                           placement and the early sign-off, as in CI
+==========================================  ================================================

@@ -89,3 +89,13 @@ test-lp-abstract-same: lp-views
 lp-power-method:
 	$(MAKE) --no-print-directory power-method POWER_METHOD=lp POWER_METHOD_SPAN=window \
 	  POWER_SIGNOFF_REPORT=$(LP_SIGNOFF_OUT)/report.json
+
+# -----------------------------------------------------------------------------
+# Threshold mix against release 1.1
+# -----------------------------------------------------------------------------
+
+# The LVT and SLVT cells that the derivative's layout holds beyond release
+# 1.1's, by kind
+.PHONY: lp-vt-cells
+lp-vt-cells: lp $(FLOW_STAMPS)/eco.done
+	python3 scripts/vt_cells.py $(FINAL_NETLIST) $(LP_FLOW)/final/ll_port.v

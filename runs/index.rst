@@ -36,6 +36,7 @@ Run                               Commit   Stage      WNS     TNS  Hold WNS   Ov
 `r17 <r17_compact_closing.rst>`_  f41e68f  sign-off   +80.4   0    +13.1      0 (e)     0    14,020
 `r18 <r18_release_3_0.rst>`_      a79f4ba  sign-off   +80.4   0    +13.1      0 (e)     0    14,020
 `r19 <r19_lp_closing.rst>`_       54ca517  sign-off   +76.1   0    +11.3      1 (f)     0    14,063
+`r20 <r20_release_4_0.rst>`_      db0806a  sign-off   +76.1   0    +11.3      1 (f)     0    14,063
 ================================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires
@@ -58,4 +59,5 @@ to the DEFs of r11, r13 and r16.
 
 (f) The low-power derivative on release 1.1's outline: trial 2 of r19 and
 its sign-off, which passed every check but record, before the derivative
-had a recorded row.
+had a recorded row, and the release run r20, which repeated that layout,
+recorded it and rebuilt releases 1.1, 1.2, 2.0 and 3.0 to their DEFs.

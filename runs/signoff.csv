@@ -63,3 +63,21 @@ ll_port_eco,setup_slack_ns,0.045174
 ll_port_eco,synth_cells,49244
 ll_port_eco,timed_endpoints,119015
 ll_port_eco,wire_length_um,552058
+ll_port_lp,bench_link_util_lo_pct,100
+ll_port_lp,bench_link_util_pct,100
+ll_port_lp,bench_power_window_end_ns,5606.82
+ll_port_lp,bench_power_window_start_ns,1606.82
+ll_port_lp,bench_rx_latency_cycles,10
+ll_port_lp,cell_area_um2,11816.5
+ll_port_lp,core_area_um2,24861.2
+ll_port_lp,die_area_um2,26275.8
+ll_port_lp,excepted_endpoints,18992
+ll_port_lp,exceptions,21
+ll_port_lp,hold_slack_ns,0.011321
+ll_port_lp,max_delays_ns,10.51
+ll_port_lp,period_ns,1
+ll_port_lp,power_mw,71.1391
+ll_port_lp,setup_slack_ns,0.076133
+ll_port_lp,synth_cells,49279
+ll_port_lp,timed_endpoints,119072
+ll_port_lp,wire_length_um,548992
