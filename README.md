@@ -11,7 +11,8 @@ register-file macros, and three modes (full rate, reduced rate, scan shift) on
 one layout. A second speed grade runs the core at 1.1 GHz on the same outline
 and pins, and a compact derivative runs release 1.2's function at 1.0 GHz on
 an outline 11% smaller, at 60% starting utilization. A low-power derivative
-with gated macro clocks is in progress.
+gates each macro clock pin and the ordering table's age matrix in release
+1.1's slot, and draws 31.5% of release 1.1's power on an idle link.
 
 <img src="doc/figures/layout.png" alt="Final layout of release 1.1, standard cells coloured by unit, macros and keep-out outlined" width="320">
 
@@ -27,15 +28,17 @@ as a tool limitation (section 4).
 
 | Release | Design | Layout | Sign-off | Verdict |
 |---|---|---|---|---|
-| 1.1 | `ll_port`, the block at 1.0 GHz with spare cells | `make eco` | `make signoff-ll_port` | SIGNOFF PASS, 29 passed (r11) |
-| 1.2 | `ll_port_eco`, a metal-only ECO on 1.1 | `make eco-layout` | `make signoff-eco` | SIGNOFF OPEN, 28 passed, equiv open as a tool row (r13) |
-| 2.0 | `ll_port_1p1g`, the 1.1 GHz grade on 1.1's outline and pins | `make grade` | `make signoff-1p1g` | SIGNOFF PASS, 28 passed (r16), 29 passed (r18) |
-| 3.0 | `ll_port_c`, the compact derivative at 60% utilization | `make compact` | `make signoff-c` | SIGNOFF PASS, 29 passed (r18) |
-| 4.0 | `ll_port_lp`, the low-power derivative with gated macro clocks on 1.1's outline | `make lp` | `make signoff-lp` | in progress |
+| 1.1 | `ll_port`, the block at 1.0 GHz with spare cells | `make eco` | `make signoff-ll_port` | SIGNOFF PASS, 29 passed (r11, r20) |
+| 1.2 | `ll_port_eco`, a metal-only ECO on 1.1 | `make eco-layout` | `make signoff-eco` | SIGNOFF OPEN, equiv open as a tool row (28 passed in r13, 29 in r20) |
+| 2.0 | `ll_port_1p1g`, the 1.1 GHz grade on 1.1's outline and pins | `make grade` | `make signoff-1p1g` | SIGNOFF PASS, 28 passed (r16), 30 passed (r20) |
+| 3.0 | `ll_port_c`, the compact derivative at 60% utilization | `make compact` | `make signoff-c` | SIGNOFF PASS, 29 passed (r18), 30 passed (r20) |
+| 4.0 | `ll_port_lp`, the low-power derivative with gated macro clocks on 1.1's outline | `make lp` | `make signoff-lp` | SIGNOFF PASS, 29 passed, and 20 of 20 own checks (r20) |
 
-`make signoff` rebuilds releases 1.1 to 3.0 from a clean checkout, signs them
+`make signoff` rebuilds releases 1.1 to 4.0 from a clean checkout, signs them
 off with their own checks and exits non-zero unless every one passes, so
-release 1.2's open item makes it fail.
+release 1.2's open item makes it fail. Its last run (r20, on db0806a) rebuilt
+all five DEFs as released and ended "4 of 5 designs passed", with release
+1.2's tool row the only open item.
 
 ## 2. Tests
 
@@ -44,15 +47,19 @@ test command:
 
     make check
 
-It runs two lanes side by side, at 8 and 7 threads, and prints each step's log
-when both have ended. On a clean clone of ef2a3c4 with an empty HOME, `.ci/run`
-passed all five steps in 897 s. The lanes run the sign-off command's lock,
+It runs three lanes side by side, at 5 threads each, and prints each step's
+log when all have ended. On a clean clone of 1861963 with an empty HOME,
+`.ci/run` passed all six steps in about 21 minutes (started 02:13:05, log
+ended 02:33:52), with the low-power derivative placed and its early
+sign-off run on the placed DEF. The lanes run the sign-off command's lock,
 design, bench and mutant checks on the RTL, the flow through placement with its
 constraint, macro and supply checks, equivalence of the placed netlist with the
 RTL, the early sign-off on the placed DEF, the floorplan and scan check with
-its bad case, and the SLVT script. For the 1.1 GHz grade and the compact
-derivative they run each copy's flow through placement and the early sign-off
-on its placed DEF. The grade's bench runs only in `make signoff-1p1g`.
+its bad case, and the SLVT script. For the 1.1 GHz grade and the compact and
+low-power derivatives they run each copy's flow through placement and the
+early sign-off on its placed DEF. The grade's bench and the low-power
+derivative's bench and power runs run only in `make signoff-1p1g` and
+`make signoff-lp`.
 
 ## 3. Targets and results
 
@@ -61,40 +68,42 @@ build folder: r11 for release 1.1 (`make signoff` on db7b66a), r13 for
 release 1.2 (`make signoff-eco` on 123a291, whose layout figures equal those
 of r12 on 00a3e59), r16 for release 2.0 (`make signoff` on 11a5440) and r18
 for release 3.0 (`make signoff` on a79f4ba, whose derivative repeats the
-layout of r17's last trial). A figure that no run recorded for 1.1 is from r09
+layout of r17's last trial), and r20 for release 4.0 (`make signoff` on db0806a, whose derivative repeats
+the layout of r19's second trial, with the power script's windows of r19). A figure that no run recorded for 1.1 is from r09
 (release 1.0), whose RTL and bench 1.1 keeps, and says so. The grade's targets
 are those of 1.1 with core_clk at 909 ps, and its trees keep 15 ps under the
 insertion limit in full and reduced rate. The derivative's are those of 1.1 at
 1.0 GHz, with its own outline goal and 60% utilization. Release 4.0 is held to
-the limits below on 1.1's outline, and its column fills in from its release
-run. Timing at the macros and the IR drop rest on the macros' typical-only
+1.1's targets on 1.1's outline, and its power to shares of 1.1's over the
+bench's windows. Timing at the macros and the IR drop rest on the macros' typical-only
 Liberty view and are estimates. The table gives each target against the
 measured results.
 
 | Target | Limit | 1.1 | 1.2 | 2.0, 1.1 GHz grade | 3.0, compact derivative | 4.0, low-power derivative |
 |---|---|---|---|---|---|---|
 | Core clock | | 1000 ps | 1000 ps | 909 ps | 1000 ps | 1000 ps |
-| Function, bench runs | all pass | 12 of 12 (r11) | 12 of 12, the `apb` run with the two new tests | 12 of 12 at 0.909 ns, the `apb` run as in 1.2 | 12 of 12, the `apb` run as in 1.2 | not yet measured |
-| Link utilization, full / reduced rate | at least 99% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | not yet measured |
-| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) (r09) | 10 | 10 cycles of 909 ps (r18; 11 at 910 ps in r16) | 10 | not yet measured |
-| Coverage, lines / branches | at least 90% | 99.8% / 99.6% (r09) | 99.8% / 99.6% | 99.8% / 99.6% | 99.8% / 99.6% | not yet measured |
-| Mutants, all / control | 85% / 70% | 93.3% / 100% (r09) | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% | not yet measured |
-| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | 49,244 (the patched copy's own synthesis; the layout keeps 1.1's cells) | 49,400 at 909 ps | 49,244 | not yet measured |
-| Die area (outline frozen at RTL freeze) | 26,150 to 26,400 um2 | 26,275.8 um2, 136.998 x 191.797 um | same | same, with 1.1's pins (frozen 4 of 4) | 23,377.7 um2, 129.222 x 180.911 um (its own goal, 23,250 to 23,500 um2) | 1.1's outline, not yet measured |
-| Setup at SS, every mode | 0 ps or better | +71.7 ps | +45.2 ps (full and reduced), +337.3 ps (shift) | +29.7 ps (full and reduced), +180.0 ps (shift) | +80.4 ps (full and reduced), +329.0 ps (shift) | not yet measured |
-| Hold, every mode and corner | 0 ps or better | +12.0 ps (FF) | +12.0 ps (FF) | +7.9 ps (shift, FF), +12.6 ps (full and reduced, FF) | +13.1 ps (FF) | not yet measured |
-| Static IR drop, VDD, 1.5 mW a macro | at most 3% | 2.34% | 2.34% | 2.42% | 2.54% | not yet measured |
-| Router DRC, kit DRC, LVS | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | not yet measured |
-| Utilization, after scan swap / final | 52% (floorplan check: within 2 points) | 53.0% / 56.6% | 56.6% final | 53.1% / 56.8% | 59.7% / 64.3% (its own rule: 60% within 2 points) | not yet measured |
-| Skew per domain | at most 80 ps | 30.4 ps worst (scan_clk, shift) | 30.4 ps | 26.7 ps worst (scan_clk, shift) | 30.7 ps worst (scan_clk, shift) | not yet measured |
-| Insertion delay per domain | at most 350 ps (grade: 335 ps in full and reduced) | core_clk 304.7 ps, link 276.3 ps, apb_clk 213.8 ps, scan_clk 341.0 ps in shift | core_clk 304.7 ps, link 276.2 ps, apb_clk 213.8 ps, scan_clk 341.0 ps | core_clk 325.3 ps, link 258.4 ps, apb_clk 198.9 ps, scan_clk 335.0 ps in shift | core_clk 314.6 ps, link 261.1 ps, apb_clk 179.1 ps, scan_clk 333.5 ps in shift | not yet measured |
-| Macro clock pins | same limits | at most 346.2 ps (shift) | same layout, clock tree frozen | at most 322.1 ps (full), 331.9 ps (shift) | at most 316.8 ps (full), 338.1 ps (shift) | not yet measured |
-| SLVT share | at most 32% | 0.65% of 61,752 cells | 0.65% | 0.93% of 63,203 cells (LVT 7.59%) | 0.69% of 62,574 cells (LVT 6.08%) | not yet measured |
-| Clock gates on queue and buffer banks | all | 21 of 21 banks | 21 of 21 | 21 of 21 | 21 of 21 | not yet measured |
-| Muxed link clock phase, RTL and final netlist | at least 500 ps | 500 ps, no flit lost (r09) | 500 ps, 2 rate changes | 500 ps, 2 rate changes (core at 1.0 ns) | 500 ps, 2 rate changes | not yet measured |
-| Control outputs known after reset, RTL and final netlist | no X | none | none | none | none | not yet measured |
-| Scan chains flushed, final netlist | 16 | 16 | 16, the 48 spare flops off the chains | 16 | 16 | not yet measured |
-| Power, full-rate workload | recorded | 73.4 mW | 73.4 mW | 75.6 mW | 73.7 mW | not yet measured |
+| Function, bench runs | all pass | 12 of 12 (r11) | 12 of 12, the `apb` run with the two new tests | 12 of 12 at 0.909 ns, the `apb` run as in 1.2 | 12 of 12, the `apb` run as in 1.2 | 12 of 12 and the idle run (r19) |
+| Link utilization, full / reduced rate | at least 99% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) (r09) | 10 | 10 cycles of 909 ps (r18; 11 at 910 ps in r16) | 10 | 10 |
+| Coverage, lines / branches | at least 90% | 99.8% / 99.6% (r09) | 99.8% / 99.6% | 99.8% / 99.6% | 99.8% / 99.6% | 99.8% / 99.6% |
+| Mutants, all / control | 85% / 70% | 93.3% / 100% (r09) | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% | 96.7% / 100% |
+| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | 49,244 (the patched copy's own synthesis; the layout keeps 1.1's cells) | 49,400 at 909 ps | 49,244 | 49,279 |
+| Die area (outline frozen at RTL freeze) | 26,150 to 26,400 um2 | 26,275.8 um2, 136.998 x 191.797 um | same | same, with 1.1's pins (frozen 4 of 4) | 23,377.7 um2, 129.222 x 180.911 um (its own goal, 23,250 to 23,500 um2) | 26,275.8 um2, 1.1's outline and pins (frozen 4 of 4) |
+| Setup at SS, every mode | 0 ps or better | +71.7 ps | +45.2 ps (full and reduced), +337.3 ps (shift) | +29.7 ps (full and reduced), +180.0 ps (shift) | +80.4 ps (full and reduced), +329.0 ps (shift) | +76.1 ps (full and reduced), +279.7 ps (shift) |
+| Hold, every mode and corner | 0 ps or better | +12.0 ps (FF) | +12.0 ps (FF) | +7.9 ps (shift, FF), +12.6 ps (full and reduced, FF) | +13.1 ps (FF) | +11.3 ps (FF) |
+| Static IR drop, VDD, 1.5 mW a macro | at most 3% | 2.34% | 2.34% | 2.42% | 2.54% | 2.34% |
+| Router DRC, kit DRC, LVS | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean |
+| Utilization, after scan swap / final | 52% (floorplan check: within 2 points) | 53.0% / 56.6% | 56.6% final | 53.1% / 56.8% | 59.7% / 64.3% (its own rule: 60% within 2 points) | 53.2% / 57.0% |
+| Skew per domain | at most 80 ps | 30.4 ps worst (scan_clk, shift) | 30.4 ps | 26.7 ps worst (scan_clk, shift) | 30.7 ps worst (scan_clk, shift) | 36.0 ps worst (scan_clk, shift) |
+| Insertion delay per domain | at most 350 ps (grade: 335 ps in full and reduced) | core_clk 304.7 ps, link 276.3 ps, apb_clk 213.8 ps, scan_clk 341.0 ps in shift | core_clk 304.7 ps, link 276.2 ps, apb_clk 213.8 ps, scan_clk 341.0 ps | core_clk 325.3 ps, link 258.4 ps, apb_clk 198.9 ps, scan_clk 335.0 ps in shift | core_clk 314.6 ps, link 261.1 ps, apb_clk 179.1 ps, scan_clk 333.5 ps in shift | core_clk 314.7 ps, link 280.5 ps, apb_clk 193.4 ps, scan_clk 341.6 ps in shift |
+| Macro clock pins | same limits | at most 346.2 ps (shift) | same layout, clock tree frozen | at most 322.1 ps (full), 331.9 ps (shift) | at most 316.8 ps (full), 338.1 ps (shift) | at most 301.2 ps (full), 338.5 ps (shift), each through its own gate |
+| SLVT share | at most 32% | 0.65% of 61,752 cells | 0.65% | 0.93% of 63,203 cells (LVT 7.59%) | 0.69% of 62,574 cells (LVT 6.08%) | 1.03% of 62,925 cells (LVT 6.53%) |
+| Clock gates on queue and buffer banks | all | 21 of 21 banks | 21 of 21 | 21 of 21 | 21 of 21 | 21 of 21 banks, the age matrix and 16 of 16 macro pins |
+| Muxed link clock phase, RTL and final netlist | at least 500 ps | 500 ps, no flit lost (r09) | 500 ps, 2 rate changes | 500 ps, 2 rate changes (core at 1.0 ns) | 500 ps, 2 rate changes | 500 ps, 2 rate changes |
+| Control outputs known after reset, RTL and final netlist | no X | none | none | none | none | none |
+| Scan chains flushed, final netlist | 16 | 16 | 16, the 48 spare flops off the chains | 16 | 16 | 16 |
+| Power, full-rate workload | recorded | 73.4 mW | 73.4 mW | 75.6 mW | 73.7 mW | 71.1 mW over the full-rate window (sign-off) |
+| Power over the bench's windows, full rate / reduced rate / idle (script, SS) | 4.0: at most 100% / 93% / 50% of 1.1 | 76.2 / 65.3 / 63.9 mW (r19) | | | | 71.1 / 55.0 / 20.1 mW, 93.3% / 84.3% / 31.5% of 1.1 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), with a record of each
 in [runs/](runs/), and the recorded figures are in
@@ -102,16 +111,16 @@ in [runs/](runs/), and the recorded figures are in
 
 ## 4. Open items
 
-Release 1.2 is not signed off and release 4.0 is in progress. The open items
-and known weaknesses are listed below.
+Release 1.2 is not signed off. The open items and known weaknesses are
+listed below.
 
 - Release 1.2's sign-off ended SIGNOFF OPEN with equiv open as a tool row in
   `signoff/pending` (r13). Sign-off's prover leaves 29 registers behind the
   receive CRC-16 check undecided, and the flow's own equivalence proof stands
   in. Tried again with sign-off 1.6d in r18, it left the same 29 registers.
-- The ordering table's age bits (378 flops) sit on the free clock with per-bit
-  enables, because each bit changes when either of its two entries is written.
-  Every other queue and buffer bank is behind a clock gate.
+- In releases 1.1 to 3.0 the ordering table's age bits (378 flops) sit on the
+  free clock with per-bit enables, and the 16 macro clock pins run in every
+  cycle. Release 4.0 puts both behind clock gates.
 - A stale RETRY message is not screened in the RTL. The ack pointer takes its
   expected number and the credit totals their difference as they come. The
   protocol model shows that an in-order PHY never delivers one, and an
@@ -159,12 +168,23 @@ and known weaknesses are listed below.
   meets hold.
 - CI places the grade and the derivative and runs their early sign-offs, but
   not the grade's bench.
-- `make signoff` gives each of its two sign-off lanes half the cores and counts
-  a sign-off job as one thread.
-- The patched-copy recipes and own-check loops of `eco/eco.mk`,
-  `grade/grade.mk` and `compact/compact.mk` repeat each other, and the
-  four-state and mode-switch benches carry the same core-period monitor. They
-  stay as they are because the releases ran on them.
+- `make signoff` shares the cores out among its sign-off lanes, counts a
+  sign-off job as one thread, and allows a lane 16 GB, a figure set from one
+  run in which four sign-offs at once ran out of the machine's 47 GB.
+- The four-state and mode-switch benches carry the same core-period monitor.
+- The power script starts its netlist runs from random register states, so
+  its traffic differs slightly from sign-off's (3,466 against 3,434 messages
+  in the workload run). About 490 pins stay without activity: the clock
+  ports and generated-clock sources, whose activity the timer works out
+  itself, spare-cell outputs and tie cells.
+- Of the idle run's checks, only the fabric-receive and numbered-flit checks
+  have been seen to fail on a bad input, and `lp-bench-same` compares the
+  lines at one seed.
+- Release 4.0's idle power keeps sign-off's fixed 1.5 mW a macro, 12 of its
+  20.1 mW.
+- The reset-cases table that release 1.2's document patch adds to the
+  specification is malformed as reStructuredText (three rows run past their
+  column), in the copies of releases 1.2 to 4.0.
 - The IR drop and the timing of paths at the macros rest on the macros'
   typical-only Liberty view and are estimates. The feed points stand for the
   node controller's bumps on a 50 um grid, an assumption about the top level.
@@ -192,10 +212,11 @@ Each release's design, figures, pictures and commands are in
 | `tb/` | the testbench, the reference model and the macro model |
 | `model/` | the protocol models |
 | `constraints/` | the SDC of each mode and of the flow |
-| `flow/` | the flow settings and its floorplan, grid, scan, clock and repair hooks |
+| `flow/` | the flow settings and its floorplan, grid, scan, clock and repair hooks, the shared make include of the derived designs, and the power script's targets |
 | `eco/` | release 1.2, its patches and the ECO stage |
 | `grade/` | the 1.1 GHz grade, its make include, its bench patch and bench runs |
 | `compact/` | the compact derivative's make include |
+| `lp/` | the low-power derivative's RTL, document and bench patches, its make include and bench runs |
 | `tools/` | everything that names a tool |
 | `scripts/`, `tests/` | own checks and their cases |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
