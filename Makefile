@@ -177,7 +177,8 @@ clean:
 # Three lanes side by side, each running its steps one after another: the
 # RTL checks and the compact derivative in one, release 1.1's flow, the own
 # scripts, which read its synthesized netlist, and the grade in the second,
-# and the low-power derivative in the third. Each lane's 5 jobs or threads share out the machine's 15 cores.
+# and the low-power derivative in the third. Each lane's 5 jobs or threads
+# share out the machine's 15 cores.
 # Each step's output is build/check/STEP.log, printed once every lane has
 # ended.
 CHECK_LANES           = 1 2 3
@@ -222,6 +223,42 @@ check-own:
 	! python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v 32
 	! python3 scripts/clock_gate_coverage.py tests/cases/clock_gate_ungated.v tests/cases/clock_gate_ungated.banks
 	$(MAKE) --no-print-directory test-exceptions-table
+	$(MAKE) --no-print-directory docs test-docs
+
+# -----------------------------------------------------------------------------
+# Documents
+# -----------------------------------------------------------------------------
+
+# Every reStructuredText document of the project, and those of each
+# release's patched copy, rendered to HTML with the output discarded; any
+# message at warning level or above fails. A copy is the checkout's tracked
+# documents, RTL and bench with the release's patches applied in order.
+.PHONY: docs test-docs
+DOCS_BUILD     = $(BUILD)/docs
+DOCS_OWN       = $(sort $(wildcard doc/*.rst runs/*.rst)) tools/README.rst
+DOCS_RELEASES  = 1.2 2.0 3.0 4.0
+DOCS_PATCHES_1.2 = $(ECO_PATCHES)
+DOCS_PATCHES_2.0 = $(GRADE_PATCHES)
+DOCS_PATCHES_3.0 = $(COMPACT_PATCHES)
+DOCS_PATCHES_4.0 = $(LP_PATCHES)
+
+docs:
+	python3 scripts/render_docs.py $(DOCS_OWN)
+	@$(foreach release,$(DOCS_RELEASES),\
+	  rm -rf $(DOCS_BUILD)/$(release) && mkdir -p $(DOCS_BUILD)/$(release) && \
+	  git -C $(LL_PORT_ROOT) ls-files -z doc rtl tb | (cd $(LL_PORT_ROOT) && xargs -0 cp --parents -t $(abspath $(DOCS_BUILD)/$(release))) && \
+	  for patch in $(DOCS_PATCHES_$(release)); do \
+	    echo "docs $(release): applying $${patch#$(LL_PORT_ROOT)/}"; \
+	    patch -p1 --batch --forward --no-backup-if-mismatch --quiet -d $(DOCS_BUILD)/$(release) < $$patch || exit 1; \
+	  done && \
+	  echo "docs $(release):" && \
+	  python3 scripts/render_docs.py $(DOCS_BUILD)/$(release)/doc/*.rst || exit 1;)
+
+# A simple table whose first column is shorter than one of its entries
+test-docs:
+	@if out=$$(python3 scripts/render_docs.py tests/cases/doc_short_column.rst 2>&1); then \
+	  echo "$$out"; echo "FAIL: a table with a short column rendered without a warning"; exit 1; fi; \
+	echo "$$out"; grep -q "Malformed table" <<< "$$out"; echo "PASS: the short column was refused"
 
 # clock-gate coverage of the queue and buffer banks, after the clock tree
 .PHONY: clock-gates
