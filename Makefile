@@ -177,8 +177,8 @@ clean:
 # Three lanes side by side, each running its steps one after another: the
 # RTL checks and the compact derivative in one, release 1.1's flow, the own
 # scripts, which read its synthesized netlist, and the grade in the second,
-# and the low-power derivative in the third. Each lane's 5 jobs or threads
-# share out the machine's 15 cores.
+# and the low-power derivative with its idle run in the third. Each lane's 5
+# jobs or threads share out the machine's 15 cores.
 # Each step's output is build/check/STEP.log, printed once every lane has
 # ended.
 CHECK_LANES           = 1 2 3
@@ -186,7 +186,7 @@ CHECK_LANE_1          = check-rtl check-compact
 CHECK_LANE_1_SETTINGS = CHECK_JOBS=5 COMPACT_THREADS=5
 CHECK_LANE_2          = check-flow check-own check-grade
 CHECK_LANE_2_SETTINGS = CHECK_JOBS=5 TOOL_THREADS=5 GRADE_THREADS=5
-CHECK_LANE_3          = check-lp
+CHECK_LANE_3          = check-lp check-lp-bench
 CHECK_LANE_3_SETTINGS = CHECK_JOBS=5 LP_THREADS=5
 CHECK_STEPS           = $(foreach lane,$(CHECK_LANES),$(CHECK_LANE_$(lane)))
 CHECK_LOGS            = $(BUILD)/check
@@ -217,6 +217,10 @@ check-rtl:
 
 check-flow:
 	bash scripts/ci_flow.sh
+
+# the low-power derivative's idle run and its bad cases, about a minute
+check-lp-bench:
+	$(MAKE) --no-print-directory lp-bench-idle test-lp-bench-idle
 
 check-own:
 	python3 scripts/vt_share.py $(NETLIST) 32

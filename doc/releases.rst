@@ -535,7 +535,12 @@ Bench
    (``power_window_start_ns``, ``power_window_end_ns``) and adds an idle run
    that the power script uses and sign-off's bench leaves out.
    ``make lp-bench-same`` shows every run printing the same lines with and
-   without the patch apart from those figures.
+   without the patch apart from those figures. After the release, the
+   plusarg ``idle_inject`` gained a bad case for each of the idle run's
+   checks (an incoming message, a fabric transmit offer, an APB read, a NULL
+   flit with a broken CRC, a link restart by the partner and a window one
+   link cycle short), and ``make test-lp-bench-idle`` shows the run failing
+   on each with that check's message (run r21).
 
 Power
    Every figure is at SS over a window of 4,000 link cycles, the macros
@@ -593,6 +598,7 @@ Target                                      Function
 ``make lp-abstract-same``                   its LEF abstract against release 1.1's
 ``make power-compare``                      power by window against release 1.1
 ``make lp-bench-same``, ``lp-bench-idle``   the bench patch's proof and the idle run
+``make test-lp-bench-idle``                 the idle run on each of its bad cases
 ``make lp-picture``                         the layout picture above
 ``make check-lp``                           placement and the early sign-off, as in CI
 ==========================================  ================================================

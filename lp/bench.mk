@@ -117,15 +117,43 @@ test-lp-bench-same:
 	grep -A6 -m 1 "prints other lines" $(LP_BENCH_TEST)/reworded.log
 	echo "lp: the comparison failed on a reworded payload line, as it must"
 
-# One incoming message halfway through the idle window must fail the run
-LP_BENCH_IDLE_MISS = idle window: 1 core cycles with fab_rx_vld high
+# Each bad case breaks the idle window halfway through, by the plusarg
+# idle_inject, and must fail the run with the message of its own check:
+# one incoming message (the plusarg alone), one message offered at the fabric
+# transmit port, an APB read, a NULL flit with a broken CRC, a link restart by
+# the partner, and a window one link cycle short. A kind that the bench does
+# not know must fail the run as well.
+LP_BENCH_IDLE_CASES        = rx tx apb crc restart short unknown
+LP_BENCH_IDLE_ARG_rx       = +idle_inject
+LP_BENCH_IDLE_MISS_rx      = idle window: 1 core cycles with fab_rx_vld high, expected none
+LP_BENCH_IDLE_ARG_tx       = +idle_inject=tx
+LP_BENCH_IDLE_MISS_tx      = idle window: 1 core cycles with fab_tx_vld high, expected none
+LP_BENCH_IDLE_ARG_apb      = +idle_inject=apb
+LP_BENCH_IDLE_MISS_apb     = idle window: [0-9]+ core cycles with apb_psel high, expected none
+LP_BENCH_IDLE_ARG_crc      = +idle_inject=crc
+LP_BENCH_IDLE_MISS_crc     = idle window: 1 CRC errors at the block, expected none
+LP_BENCH_IDLE_ARG_restart  = +idle_inject=restart
+LP_BENCH_IDLE_MISS_restart = idle window: 1 link-ups of the partner, expected none
+LP_BENCH_IDLE_ARG_short    = +idle_inject=short
+LP_BENCH_IDLE_MISS_short   = idle window: lasted 3999.000 ns, expected at least 4000.000 ns
+LP_BENCH_IDLE_ARG_unknown  = +idle_inject=unknown
+LP_BENCH_IDLE_MISS_unknown = idle_inject=unknown is not a bad case of the idle run
 
 test-lp-bench-idle:
 	mkdir -p $(LP_BENCH_TEST)
-	if $(MAKE) --no-print-directory -f $(LP_BENCH_MK) lp-bench-idle LP_BENCH_BUILD=$(LP_BENCH_TEST) \
-	     LP_BENCH_IDLE_PLUSARGS=+idle_inject > $(LP_BENCH_TEST)/inject.log 2>&1; then \
-	  echo "lp: the idle run passed with a message in its window"; false; fi
-	grep -q "^lp: the idle run failed" $(LP_BENCH_TEST)/inject.log
-	grep -m 3 "$(LP_BENCH_IDLE_MISS)" $(LP_BENCH_TEST)/idle/run/bench_idle/run.log \
-	  || { tail -20 $(LP_BENCH_TEST)/inject.log; echo "lp: the idle run failed without: $(LP_BENCH_IDLE_MISS)"; false; }
-	echo "lp: the idle run failed on a message in its window, as it must"
+	@failed=""; \
+	$(foreach case,$(LP_BENCH_IDLE_CASES),\
+	  log=$(LP_BENCH_TEST)/idle_$(case)/idle/run/bench_idle/run.log; \
+	  if $(MAKE) --no-print-directory -f $(LP_BENCH_MK) lp-bench-idle LP_BENCH_BUILD=$(LP_BENCH_TEST)/idle_$(case) \
+	       LP_BENCH_IDLE_PLUSARGS=$(LP_BENCH_IDLE_ARG_$(case)) > $(LP_BENCH_TEST)/idle_$(case).log 2>&1; then \
+	    echo "lp: the idle run passed with $(LP_BENCH_IDLE_ARG_$(case))"; failed="$$failed $(case)"; \
+	  elif ! grep -q "^lp: the idle run failed" $(LP_BENCH_TEST)/idle_$(case).log; then \
+	    tail -5 $(LP_BENCH_TEST)/idle_$(case).log; echo "lp: $(case): the idle run did not run"; failed="$$failed $(case)"; \
+	  elif ! grep -Eq "$(LP_BENCH_IDLE_MISS_$(case))" $$log; then \
+	    grep -E "ERROR|BENCH" $$log | tail -5; \
+	    echo "lp: $(case): the idle run failed without: $(LP_BENCH_IDLE_MISS_$(case))"; failed="$$failed $(case)"; \
+	  else \
+	    printf 'lp: %-8s %-22s failed with: %s\n' $(case) "$(LP_BENCH_IDLE_ARG_$(case))" "$$(grep -Eo "$(LP_BENCH_IDLE_MISS_$(case))" $$log | head -1)"; \
+	  fi;) \
+	test -z "$$failed" || { echo "lp: bad cases of the idle run not seen to fail:$$failed"; exit 1; }; \
+	echo "lp: the idle run failed on each of its $(words $(LP_BENCH_IDLE_CASES)) bad cases, each with its own message, as it must"
