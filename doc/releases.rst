@@ -538,8 +538,8 @@ Bench
    without the patch apart from those figures. After the release, the
    plusarg ``idle_inject`` gained a bad case for each of the idle run's
    checks (an incoming message, a fabric transmit offer, an APB read, a NULL
-   flit with a broken CRC, a link restart by the partner and a window one
-   link cycle short), and ``make test-lp-bench-idle`` shows the run failing
+   flit with a broken CRC into the block and one into the partner, a link
+   restart by the partner and a window one link cycle short), and ``make test-lp-bench-idle`` shows the run failing
    on each with that check's message (run r21).
 
 Power

@@ -120,10 +120,10 @@ test-lp-bench-same:
 # Each bad case breaks the idle window halfway through, by the plusarg
 # idle_inject, and must fail the run with the message of its own check:
 # one incoming message (the plusarg alone), one message offered at the fabric
-# transmit port, an APB read, a NULL flit with a broken CRC, a link restart by
-# the partner, and a window one link cycle short. A kind that the bench does
-# not know must fail the run as well.
-LP_BENCH_IDLE_CASES        = rx tx apb crc restart short unknown
+# transmit port, an APB read, a NULL flit with a broken CRC into the block and
+# one into the partner, a link restart by the partner, and a window one link
+# cycle short. A kind that the bench does not know must fail the run as well.
+LP_BENCH_IDLE_CASES        = rx tx apb crc crc_partner restart short unknown
 LP_BENCH_IDLE_ARG_rx       = +idle_inject
 LP_BENCH_IDLE_MISS_rx      = idle window: 1 core cycles with fab_rx_vld high, expected none
 LP_BENCH_IDLE_ARG_tx       = +idle_inject=tx
@@ -132,6 +132,8 @@ LP_BENCH_IDLE_ARG_apb      = +idle_inject=apb
 LP_BENCH_IDLE_MISS_apb     = idle window: [0-9]+ core cycles with apb_psel high, expected none
 LP_BENCH_IDLE_ARG_crc      = +idle_inject=crc
 LP_BENCH_IDLE_MISS_crc     = idle window: 1 CRC errors at the block, expected none
+LP_BENCH_IDLE_ARG_crc_partner  = +idle_inject=crc_partner
+LP_BENCH_IDLE_MISS_crc_partner = idle window: 1 CRC errors at the partner, expected none
 LP_BENCH_IDLE_ARG_restart  = +idle_inject=restart
 LP_BENCH_IDLE_MISS_restart = idle window: 1 link-ups of the partner, expected none
 LP_BENCH_IDLE_ARG_short    = +idle_inject=short
@@ -153,7 +155,7 @@ test-lp-bench-idle:
 	    grep -E "ERROR|BENCH" $$log | tail -5; \
 	    echo "lp: $(case): the idle run failed without: $(LP_BENCH_IDLE_MISS_$(case))"; failed="$$failed $(case)"; \
 	  else \
-	    printf 'lp: %-8s %-22s failed with: %s\n' $(case) "$(LP_BENCH_IDLE_ARG_$(case))" "$$(grep -Eo "$(LP_BENCH_IDLE_MISS_$(case))" $$log | head -1)"; \
+	    printf 'lp: %-11s %-26s failed with: %s\n' $(case) "$(LP_BENCH_IDLE_ARG_$(case))" "$$(grep -Eo "$(LP_BENCH_IDLE_MISS_$(case))" $$log | head -1)"; \
 	  fi;) \
 	test -z "$$failed" || { echo "lp: bad cases of the idle run not seen to fail:$$failed"; exit 1; }; \
 	echo "lp: the idle run failed on each of its $(words $(LP_BENCH_IDLE_CASES)) bad cases, each with its own message, as it must"
