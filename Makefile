@@ -258,11 +258,18 @@ docs:
 	  echo "docs $(release):" && \
 	  python3 scripts/render_docs.py $(DOCS_BUILD)/$(release)/doc/*.rst || exit 1;)
 
-# A simple table whose first column is shorter than one of its entries
+# A simple table whose first column is shorter than one of its entries, and
+# the copy of release 1.2 without its erratum, whose reset-cases table has a
+# row one character left of its columns
 test-docs:
 	@if out=$$(python3 scripts/render_docs.py tests/cases/doc_short_column.rst 2>&1); then \
 	  echo "$$out"; echo "FAIL: a table with a short column rendered without a warning"; exit 1; fi; \
 	echo "$$out"; grep -q "Malformed table" <<< "$$out"; echo "PASS: the short column was refused"
+	@if out=$$($(MAKE) --no-print-directory docs DOCS_RELEASES=1.2 DOCS_BUILD=$(BUILD)/docs_test \
+	     ECO_PATCHES="$(filter-out %/doc_errata.patch,$(ECO_PATCHES))" 2>&1); then \
+	  echo "$$out"; echo "FAIL: release 1.2's copy without its erratum rendered without a warning"; exit 1; fi; \
+	grep -A1 "^FAIL " <<< "$$out"; grep -q "spec.rst:[0-9]*: (ERROR/3) Malformed table" <<< "$$out"; \
+	echo "PASS: release 1.2's copy without its erratum was refused"
 
 # clock-gate coverage of the queue and buffer banks, after the clock tree
 .PHONY: clock-gates

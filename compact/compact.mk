@@ -7,7 +7,7 @@
 # constraints are the 1.0 GHz grade's.
 COMPACT_BUILD   ?= $(BUILD)/compact
 COMPACT_TREE    ?= HEAD
-COMPACT_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch)
+COMPACT_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch eco/doc_errata.patch)
 
 # Layout runs repeat exactly only at a fixed thread count
 COMPACT_THREADS ?= 8

@@ -257,7 +257,7 @@
 +                                               taken after the reset, and the counters read 0. The
 +                                               link-up and a CRC error that follow set their own bits
 +                                               and no other
-+discards at a quiet link        apb            Light and heavy loads in turn, so that flits carry one
++discards at a quiet link       apb            Light and heavy loads in turn, so that flits carry one
 +restart                                        message or two, then the link drained and the TX FIFO
 +                                               shown empty. A link restart then leaves CNT_TX_DISCARD
 +                                               and CNT_RX_DISCARD as they were, which holds the

@@ -7,7 +7,7 @@
 # The folder follows BUILD where FLOW_BUILD lies under it, and lies inside
 # FLOW_BUILD otherwise.
 ECO_BUILD   ?= $(if $(filter $(abspath $(BUILD))/%,$(abspath $(FLOW_BUILD))),$(BUILD)/eco,$(FLOW_BUILD)/functional_eco)
-ECO_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/eco/,rtl.patch doc.patch bench.patch)
+ECO_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/eco/,rtl.patch doc.patch bench.patch doc_errata.patch)
 ECO_PROJECT  = $(ECO_BUILD)/project
 ECO_SYNTH    = $(ECO_BUILD)/synth
 ECO_MAP      = $(ECO_BUILD)/map

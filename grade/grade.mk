@@ -7,7 +7,7 @@
 # constraints in a build folder of its own.
 GRADE_BUILD   ?= $(BUILD)/grade
 GRADE_TREE    ?= HEAD
-GRADE_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch grade/bench.patch)
+GRADE_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch eco/doc_errata.patch grade/bench.patch)
 
 # Layout runs repeat exactly only at a fixed thread count
 GRADE_THREADS ?= 8

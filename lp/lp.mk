@@ -7,7 +7,7 @@
 # and release 1.1's constraints in a build folder of its own
 LP_BUILD   ?= $(BUILD)/lp
 LP_TREE    ?= HEAD
-LP_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch \
+LP_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch eco/doc_errata.patch \
   lp/rtl.patch lp/doc.patch lp/bench.patch)
 
 # Layout runs repeat exactly only at a fixed thread count
