@@ -75,6 +75,28 @@ $(ECO_STAMPS)/map.done: $(ECO_STAMPS)/synth.done $(LL_PORT_ROOT)/scripts/eco_map
 	touch $@
 
 # -----------------------------------------------------------------------------
+# The ECO's logical netlist
+# -----------------------------------------------------------------------------
+
+# Release 1.1's synthesized netlist with the plan applied: its gates and
+# registers added, its sinks moved to their new nets. This, not the
+# resynthesis of the patched RTL, is the synthesized netlist of the ECO's
+# sign-off, which proves it equal to the patched RTL and to the ECO's layout.
+# The resynthesis builds the receive CRC-16 check's XOR trees anew, and
+# sign-off's prover left 29 registers behind them undecided against the
+# layout, which keeps release 1.1's trees.
+ECO_LOGICAL       = $(ECO_BUILD)/logical
+ECO_RELEASE_SYNTH ?= $(NETLIST)
+
+.PHONY: eco-logical
+eco-logical: $(ECO_STAMPS)/logical.done
+$(ECO_STAMPS)/logical.done: $(ECO_STAMPS)/map.done $(LL_PORT_ROOT)/scripts/eco_netlist.py
+	rm -rf $(ECO_LOGICAL) && mkdir -p $(ECO_LOGICAL)
+	python3 $(LL_PORT_ROOT)/scripts/eco_netlist.py --synth $(ECO_RELEASE_SYNTH) --final $(ECO_RELEASE)/ll_port.v \
+	  --plan $(ECO_MAP)/plan.txt --out $(ECO_LOGICAL)/ll_port.v | tee $(ECO_LOGICAL)/eco_netlist.log
+	touch $@
+
+# -----------------------------------------------------------------------------
 # Layout: spares wired, changed nets routed, views written
 # -----------------------------------------------------------------------------
 
@@ -182,6 +204,23 @@ test-eco:
 	if $(call synthesis-read-sdc,$(SYNTH_SDC_UNREAD)); then echo "eco: a synthesis with unread constraints passed"; false; fi
 	echo "the ECO stage failed on all three bad inputs, as it must"
 
+# The logical netlist must refuse a plan that reads a net which the layout
+# added behind a cell other than a buffer (a spare group's tie cell), and one
+# that moves a pin of a cell that synthesis did not write (a spare)
+.PHONY: test-eco-netlist
+test-eco-netlist: $(ECO_RELEASE_BUILD)
+	mkdir -p $(ECO_TESTS)
+	@for case in tie sink; do \
+	  if python3 $(LL_PORT_ROOT)/scripts/eco_netlist.py --synth $(ECO_RELEASE_SYNTH) --final $(ECO_RELEASE)/ll_port.v \
+	       --plan $(LL_PORT_ROOT)/tests/cases/eco_netlist_$$case.plan --out $(ECO_TESTS)/netlist_$$case.v \
+	       > $(ECO_TESTS)/netlist_$$case.log 2>&1; then \
+	    echo "eco: the logical netlist took the bad plan $$case"; exit 1; fi; \
+	  grep "^eco_netlist: FAIL" $(ECO_TESTS)/netlist_$$case.log; \
+	done
+	grep -q "which synthesis did not write and which is no buffer" $(ECO_TESTS)/netlist_tie.log
+	grep -q "^eco_netlist: FAIL sink .* is not in the synthesized netlist" $(ECO_TESTS)/netlist_sink.log
+	echo "the logical netlist refused both bad plans, as it must"
+
 # The bench's new run for the change (in the apb run) must fail on release
 # 1.1's RTL with the bench patch alone, and pass on the patched copy. The
 # quiet link restart of the same run must fail on the patched copy with slot
@@ -223,7 +262,7 @@ ECO_ITEM_VARIABLES = ECO_BUILD=$(abspath $(ECO_BUILD)) FINAL_DIR=$(abspath $(ECO
 ECO_SIGNOFF_HELD = $(ECO_ITEMS_HELD)
 ECO_ITEMS        = $(filter-out signoff-full,$(SIGNOFF_ITEMS))
 ECO_ITEM_MAKE    = $(MAKE) --no-print-directory $(ECO_ITEMS_HELD) $(ECO_ITEM_VARIABLES) TOOL_THREADS=$(CHECK_THREADS)
-ECO_CHECKS       = test-eco-bench
+ECO_CHECKS       = test-eco-bench test-eco-netlist
 ECO_CHECK_MAKE   = $(ECO_ITEM_MAKE)
 
 .PHONY: eco-design
@@ -240,5 +279,5 @@ $(ECO_SPARES_USED): $(ECO_STAMPS)/layout.done
 	     END { for (spare in name) print spare, name[spare] }' $(ECO_FINAL)/eco.rpt | sort > $@
 	test -s $@
 
-$(eval $(call derivative-signoff,eco,ECO,eco,$(ECO_STAMPS)/layout.done $(ECO_BUILD)/design.json))
+$(eval $(call derivative-signoff,eco,ECO,eco,$(ECO_STAMPS)/layout.done $(ECO_STAMPS)/logical.done $(ECO_BUILD)/design.json))
 signoff-eco: $(ECO_SPARES_USED)

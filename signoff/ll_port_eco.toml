@@ -6,8 +6,13 @@ include = ["signoff/ll_port.limits.toml", "signoff/ll_port.common.toml", "signof
 design  = "build/eco/design.json"
 patience = 3
 
+# The synthesized netlist of a metal-only ECO is release 1.1's with the change
+# applied as the plan gives it (make eco-logical): the layout keeps 1.1's
+# logic, so the proofs against the patched RTL and against the layout both
+# start from 1.1's synthesis. The resynthesis of the patched RTL only finds
+# the change.
 [files]
-synth = "build/eco/synth/ll_port.v"
+synth = "build/eco/logical/ll_port.v"
 def   = "build/eco/final/ll_port.def"
 gds   = "build/eco/final/ll_port.gds"
 
