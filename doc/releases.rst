@@ -17,7 +17,9 @@ Release  Content                                               Commit   Run   Ve
 1.1      480 spare cells, the keep-out open in the abstract    db7b66a  r11   SIGNOFF PASS, 29 passed
          with a monitor corridor
 1.2      rst_core_n's counter clear no longer sets             123a291  r13   SIGNOFF OPEN, 28 passed, equiv open (tool)
-         IRQ_STATUS bits, as a metal-only ECO on 1.1
+         IRQ_STATUS bits, as a metal-only ECO on 1.1;          433b5bc  r22   SIGNOFF PASS, 29 passed, on the ECO's
+         the same layout signed off later                                     logical netlist, and with ``--release``
+                                                                              SIGNOFF PASS, 30 passed
 2.0      the 1.1 GHz grade (``ll_port_1p1g``) with release     11a5440  r16   SIGNOFF PASS, 28 passed, and with
          1.2's function on 1.1's outline and pins, 1.1 and                    ``--release`` SIGNOFF PASS, 30 passed
          1.2 rebuilt unchanged
@@ -33,8 +35,9 @@ Release  Content                                               Commit   Run   Ve
 each, which their released DEFs need. It then signs them off in two lanes
 side by side (releases 1.1, 1.2 and 4.0 in one, the compact derivative and
 the grade in the other) with half the machine's cores each, and prints each
-design's verdict and own checks. It exits non-zero unless every one passes, so release
-1.2's open item makes it fail. Four sign-offs at once ran the machine out of
+design's verdict and own checks. It exits non-zero unless every one passes.
+Its last run (r20) ended with release 1.2's equiv open; release 1.2 passed on
+its own later (r22). Four sign-offs at once ran the machine out of
 memory, since the sign-off command itself holds 6 to 7 GB. Every stage keeps
 its database under ``build/`` and runs again only when the content of its
 inputs changes.
@@ -180,6 +183,12 @@ the released files are never edited. The ECO stage then takes these steps:
    only the touched nets (``flow/metal_eco.tcl``).
 4. It times every mode at SS and FF before and after, and proves the ECO's
    netlist equal to the patched synthesis.
+5. It applies the same plan to 1.1's synthesized netlist, which gives the
+   ECO's logical netlist (``make eco-logical``, ``scripts/eco_netlist.py``):
+   the plan's gates and registers are added and its sinks moved, and the nets
+   that 1.1's layout added behind buffers are traced back to synthesis's own.
+   Sign-off reads it as the synthesized netlist (added after the release,
+   433b5bc).
 
 The change is drawn below.
 
@@ -210,7 +219,8 @@ Hold at FF, against 1.1's +12.0 ps                                              
 Frozen against 1.1 (netlist, clock tree, placement, base layers, ports, pins, outline)  unchanged but the listed cells  9 of 9
 Bench, patched RTL / gate level, ECO netlist                                            all pass                        19 of 19 / 24 of 24
 The change's bench run on 1.1's RTL                                                     fails                           fails, IRQ_STATUS reads 0000000f after rst_core_n
-Equivalence with the patched synthesis                                                  proved                          flow's checker EQUIVALENT, sign-off's equiv open (tool)
+Equivalence with the patched synthesis                                                  proved                          flow's checker EQUIVALENT; sign-off's equiv open (tool) in r13
+Sign-off's equiv and rtl on the logical netlist (r22)                                   pass                            6 of 6 and 7 of 7 items
 Router DRC, kit DRC, LVS, drop                                                          clean, 3%                       0, clean, clean, 2.34%
 ======================================================================================  ==============================  ========================================================================
 
@@ -228,13 +238,25 @@ Sign-off's prover leaves 29 registers behind the receive CRC-16 check
 undecided, because the ECO's netlist keeps 1.1's XOR trees and the resynthesis
 of the patched RTL builds them differently (2,252 XOR and XNOR cells in all of
 1.1's synthesis, 1,918 in the patched copy's). The flow's own equivalence
-check proves the two netlists equivalent and stands in. Release 1.2 is
-therefore not signed off.
+check proves the two netlists equivalent and stood in. Release 1.2 was
+therefore not signed off at its release.
 
 On the commit of release 2.0 its ECO gives the same DEF as r13 (sha256
 5b36a8b2e507, r16), and so it does on the commit of release 3.0 (r18). There
 the prover was tried again with sign-off 1.6d and left the same 29 registers
-undecided.
+undecided, and so it did in r20.
+
+The layout implements 1.1's logic with the change, not the resynthesis,
+which only finds the change. So 433b5bc gives sign-off the ECO's logical
+netlist (step 5 above) as the synthesized netlist, and ``signoff/pending``
+loses its row. On a clean clone of 433b5bc, r22 laid release 1.2 out again
+to the DEF of r13 and ended ``SIGNOFF PASS ll_port_eco: 29 passed``, with
+equiv 6 of 6 against the layout, rtl 7 of 7 against the patched RTL, gatesim
+24 of 24 on the logical and final netlists, and 12 of 12 own checks. The
+recorded synthesized cells moved from 49,244 to 48,490; every other figure
+is that of r13. With ``--release`` on the same checkout and layout it ended
+``SIGNOFF PASS ll_port_eco: 30 passed; not applicable: antenna, rebuilt,
+levels, faults``.
 
 Commands
 --------

@@ -37,6 +37,8 @@ Run                               Commit   Stage      WNS     TNS  Hold WNS   Ov
 `r18 <r18_release_3_0.rst>`_      a79f4ba  sign-off   +80.4   0    +13.1      0 (e)     0    14,020
 `r19 <r19_lp_closing.rst>`_       54ca517  sign-off   +76.1   0    +11.3      1 (f)     0    14,063
 `r20 <r20_release_4_0.rst>`_      db0806a  sign-off   +76.1   0    +11.3      1 (f)     0    14,063
+`r21 <r21_docs_idle.rst>`_        433b5bc  bench (g)  n/a     n/a  n/a        n/a       n/a  n/a
+`r22 <r22_eco_logical.rst>`_      433b5bc  sign-off   +45.2   0    +12.0      n/a (c)   0    13,957
 ================================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires
@@ -61,3 +63,7 @@ to the DEFs of r11, r13 and r16.
 its sign-off, which passed every check but record, before the derivative
 had a recorded row, and the release run r20, which repeated that layout,
 recorded it and rebuilt releases 1.1, 1.2, 2.0 and 3.0 to their DEFs.
+
+(g) No layout: the document renders of every release copy and the
+low-power derivative's idle run with its bad cases, with sign-off's bench
+check on the derivative's copy.

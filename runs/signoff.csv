@@ -60,7 +60,7 @@ ll_port_eco,max_delays_ns,10.51
 ll_port_eco,period_ns,1
 ll_port_eco,power_mw,73.4383
 ll_port_eco,setup_slack_ns,0.045174
-ll_port_eco,synth_cells,49244
+ll_port_eco,synth_cells,48490
 ll_port_eco,timed_endpoints,119015
 ll_port_eco,wire_length_um,552058
 ll_port_lp,bench_link_util_lo_pct,100

@@ -23,22 +23,24 @@ eight macros and the keep-out outlined.
 ## 1. Designs
 
 The repository builds five designs, each with its own build and sign-off
-folders. Release 1.2 is not signed off, because one sign-off item stays open
-as a tool limitation (section 4).
+folders, and each is signed off. Release 1.2, open on one item since its
+release, passed in r22 on 433b5bc: its layout is unchanged, and its sign-off
+now reads the ECO's logical netlist (release 1.1's synthesis with the
+change) as the synthesized netlist.
 
 | Release | Design | Layout | Sign-off | Verdict |
 |---|---|---|---|---|
 | 1.1 | `ll_port`, the block at 1.0 GHz with spare cells | `make eco` | `make signoff-ll_port` | SIGNOFF PASS, 29 passed (r11, r20) |
-| 1.2 | `ll_port_eco`, a metal-only ECO on 1.1 | `make eco-layout` | `make signoff-eco` | SIGNOFF OPEN, equiv open as a tool row (28 passed in r13, 29 in r20) |
+| 1.2 | `ll_port_eco`, a metal-only ECO on 1.1 | `make eco-layout` | `make signoff-eco` | SIGNOFF PASS, 29 passed, and 12 of 12 own checks (r22); with `--release` SIGNOFF PASS, 30 passed (r22). SIGNOFF OPEN on equiv in r13 and r20 |
 | 2.0 | `ll_port_1p1g`, the 1.1 GHz grade on 1.1's outline and pins | `make grade` | `make signoff-1p1g` | SIGNOFF PASS, 28 passed (r16), 30 passed (r20) |
 | 3.0 | `ll_port_c`, the compact derivative at 60% utilization | `make compact` | `make signoff-c` | SIGNOFF PASS, 29 passed (r18), 30 passed (r20) |
 | 4.0 | `ll_port_lp`, the low-power derivative with gated macro clocks on 1.1's outline | `make lp` | `make signoff-lp` | SIGNOFF PASS, 29 passed, and 20 of 20 own checks (r20) |
 
 `make signoff` rebuilds releases 1.1 to 4.0 from a clean checkout, signs them
-off with their own checks and exits non-zero unless every one passes, so
-release 1.2's open item makes it fail. Its last run (r20, on db0806a) rebuilt
-all five DEFs as released and ended "4 of 5 designs passed", with release
-1.2's tool row the only open item.
+off with their own checks and exits non-zero unless every one passes. Its
+last run (r20, on db0806a) rebuilt all five DEFs as released and ended "4 of
+5 designs passed", with release 1.2's equiv, then a tool row, the only open
+item. It has not run since release 1.2 passed on its own (r22).
 
 ## 2. Tests
 
@@ -55,10 +57,12 @@ sign-off run on the placed DEF. The lanes run the sign-off command's lock,
 design, bench and mutant checks on the RTL, the flow through placement with its
 constraint, macro and supply checks, equivalence of the placed netlist with the
 RTL, the early sign-off on the placed DEF, the floorplan and scan check with
-its bad case, and the SLVT script. For the 1.1 GHz grade and the compact and
-low-power derivatives they run each copy's flow through placement and the
-early sign-off on its placed DEF. The grade's bench and the low-power
-derivative's bench and power runs run only in `make signoff-1p1g` and
+its bad case, the SLVT script, and the document renders of the project and
+of each release's copy with their bad cases. For the 1.1 GHz grade and the
+compact and low-power derivatives they run each copy's flow through placement
+and the early sign-off on its placed DEF, and the low-power derivative's idle
+run with its eight bad cases. The grade's bench and the low-power
+derivative's other bench and power runs run only in `make signoff-1p1g` and
 `make signoff-lp`.
 
 ## 3. Targets and results
@@ -66,7 +70,8 @@ derivative's bench and power runs run only in `make signoff-1p1g` and
 Figures come from the release runs, each from a clean checkout with an empty
 build folder: r11 for release 1.1 (`make signoff` on db7b66a), r13 for
 release 1.2 (`make signoff-eco` on 123a291, whose layout figures equal those
-of r12 on 00a3e59), r16 for release 2.0 (`make signoff` on 11a5440) and r18
+of r12 on 00a3e59, and r22 on 433b5bc for its synthesized cells and
+verdict), r16 for release 2.0 (`make signoff` on 11a5440) and r18
 for release 3.0 (`make signoff` on a79f4ba, whose derivative repeats the
 layout of r17's last trial), and r20 for release 4.0 (`make signoff` on db0806a, whose derivative repeats
 the layout of r19's second trial, with the power script's windows of r19). A figure that no run recorded for 1.1 is from r09
@@ -87,7 +92,7 @@ measured results.
 | Receive latency, uncontended | at most 14 core cycles | 10 (HOM), 8 (others) (r09) | 10 | 10 cycles of 909 ps (r18; 11 at 910 ps in r16) | 10 | 10 |
 | Coverage, lines / branches | at least 90% | 99.8% / 99.6% (r09) | 99.8% / 99.6% | 99.8% / 99.6% | 99.8% / 99.6% | 99.8% / 99.6% |
 | Mutants, all / control | 85% / 70% | 93.3% / 100% (r09) | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% | 96.7% / 100% |
-| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | 49,244 (the patched copy's own synthesis; the layout keeps 1.1's cells) | 49,400 at 909 ps | 49,244 | 49,279 |
+| Cells (synthesis) | about 48,000 planned | 48,478 at HOT_DEPTH 28 | 48,490, 1.1's and the ECO's 12 (r22; the resynthesis that finds the change has 49,244) | 49,400 at 909 ps | 49,244 | 49,279 |
 | Die area (outline frozen at RTL freeze) | 26,150 to 26,400 um2 | 26,275.8 um2, 136.998 x 191.797 um | same | same, with 1.1's pins (frozen 4 of 4) | 23,377.7 um2, 129.222 x 180.911 um (its own goal, 23,250 to 23,500 um2) | 26,275.8 um2, 1.1's outline and pins (frozen 4 of 4) |
 | Setup at SS, every mode | 0 ps or better | +71.7 ps | +45.2 ps (full and reduced), +337.3 ps (shift) | +29.7 ps (full and reduced), +180.0 ps (shift) | +80.4 ps (full and reduced), +329.0 ps (shift) | +76.1 ps (full and reduced), +279.7 ps (shift) |
 | Hold, every mode and corner | 0 ps or better | +12.0 ps (FF) | +12.0 ps (FF) | +7.9 ps (shift, FF), +12.6 ps (full and reduced, FF) | +13.1 ps (FF) | +11.3 ps (FF) |
@@ -102,7 +107,7 @@ measured results.
 | Muxed link clock phase, RTL and final netlist | at least 500 ps | 500 ps, no flit lost (r09) | 500 ps, 2 rate changes | 500 ps, 2 rate changes (core at 1.0 ns) | 500 ps, 2 rate changes | 500 ps, 2 rate changes |
 | Control outputs known after reset, RTL and final netlist | no X | none | none | none | none | none |
 | Scan chains flushed, final netlist | 16 | 16 | 16, the 48 spare flops off the chains | 16 | 16 | 16 |
-| Power, full-rate workload | recorded | 73.4 mW | 73.4 mW | 75.6 mW | 73.7 mW | 71.1 mW over the full-rate window (sign-off) |
+| Power at SS, sign-off's power_mw, and the span of the `workload` run it covers | recorded | 73.4 mW, the whole run | 73.4 mW, the whole run | 75.6 mW, the whole run | 73.7 mW, the whole run | 71.1 mW, the full-rate window alone (4,000 link cycles, 1,606.8 to 5,606.8 ns) |
 | Power over the bench's windows, full rate / reduced rate / idle (script, SS) | 4.0: at most 100% / 93% / 50% of 1.1 | 76.2 / 65.3 / 63.9 mW (r19) | | | | 71.1 / 55.0 / 20.1 mW, 93.3% / 84.3% / 31.5% of 1.1 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), with a record of each
@@ -111,13 +116,19 @@ in [runs/](runs/), and the recorded figures are in
 
 ## 4. Open items
 
-Release 1.2 is not signed off. The open items and known weaknesses are
-listed below.
+No sign-off item is open, and `signoff/pending` is empty. The known
+weaknesses are listed below.
 
-- Release 1.2's sign-off ended SIGNOFF OPEN with equiv open as a tool row in
-  `signoff/pending` (r13). Sign-off's prover leaves 29 registers behind the
-  receive CRC-16 check undecided, and the flow's own equivalence proof stands
-  in. Tried again with sign-off 1.6d in r18, it left the same 29 registers.
+- Release 1.2 was released with equiv open (r13): with the resynthesis of the
+  patched RTL as reference, sign-off's prover left 29 registers behind the
+  receive CRC-16 check undecided (again in r18 and r20), since the layout
+  keeps 1.1's XOR trees. Its sign-off now reads the ECO's logical netlist,
+  which `scripts/eco_netlist.py` builds from 1.1's synthesis and the ECO's
+  plan, and passed (r22). The release commit 123a291 itself still gives
+  SIGNOFF OPEN.
+- In every design's sign-off (r20, r22), the rtl check leaves 45 of about
+  58,800 compare points (`u_rx_link.discard`, `u_rx_link.dup_left` and 42
+  more) to 20,000 random cycles rather than a proof, as its note says.
 - In releases 1.1 to 3.0 the ordering table's age bits (378 flops) sit on the
   free clock with per-bit enables, and the 16 macro clock pins run in every
   cycle. Release 4.0 puts both behind clock gates.
@@ -177,14 +188,22 @@ listed below.
   in the workload run). About 490 pins stay without activity: the clock
   ports and generated-clock sources, whose activity the timer works out
   itself, spare-cell outputs and tie cells.
-- Of the idle run's checks, only the fabric-receive and numbered-flit checks
-  have been seen to fail on a bad input, and `lp-bench-same` compares the
-  lines at one seed.
+- Each of the idle run's checks has been seen to fail on a bad input (eight
+  cases of the plusarg `idle_inject`, r21 on 433b5bc), but the numbered-flit,
+  RETRY_REQ, link-down and block link-up checks only beside the check of the
+  case that caused them. `lp-bench-same` compares the lines at one seed.
 - Release 4.0's idle power keeps sign-off's fixed 1.5 mW a macro, 12 of its
   20.1 mW.
-- The reset-cases table that release 1.2's document patch adds to the
-  specification is malformed as reStructuredText (three rows run past their
-  column), in the copies of releases 1.2 to 4.0.
+- `make docs` (in `make check`) renders every document of the project and of
+  the copies of releases 1.2 to 4.0 with docutils 0.19 and fails on any
+  warning. In r21 it showed one malformed row in the specification's
+  reset-cases table, in the copies as released: the row on discards at a
+  quiet link restart, which release 1.2's bench patch adds, stood one
+  character left of its columns ("Malformed table. Text in column margin in
+  table line 58"). The bench patch is locked and stays as released:
+  `eco/doc_errata.patch`, applied after it in every copy, moves the row into
+  its columns, and every copy then renders without a warning (r21). The
+  release commits keep the old row.
 - The IR drop and the timing of paths at the macros rest on the macros'
   typical-only Liberty view and are estimates. The feed points stand for the
   node controller's bumps on a 50 um grid, an assumption about the top level.
@@ -213,7 +232,7 @@ Each release's design, figures, pictures and commands are in
 | `model/` | the protocol models |
 | `constraints/` | the SDC of each mode and of the flow |
 | `flow/` | the flow settings and its floorplan, grid, scan, clock and repair hooks, the shared make include of the derived designs, and the power script's targets |
-| `eco/` | release 1.2, its patches and the ECO stage |
+| `eco/` | release 1.2, its patches, the erratum to its specification and the ECO stage |
 | `grade/` | the 1.1 GHz grade, its make include, its bench patch and bench runs |
 | `compact/` | the compact derivative's make include |
 | `lp/` | the low-power derivative's RTL, document and bench patches, its make include and bench runs |
