@@ -50,9 +50,9 @@ test command:
     make check
 
 It runs three lanes side by side, at 5 threads each, and prints each step's
-log when all have ended. On a clean clone of 1861963 with an empty HOME,
-`.ci/run` passed all six steps in about 21 minutes (started 02:13:05, log
-ended 02:33:52), with the low-power derivative placed and its early
+log when all have ended. On a clean clone of 8c6105d with an empty HOME,
+`.ci/run` passed all seven steps in about 20 minutes (05:01:15 to 05:20:46
+UTC on 2026-12-25), with the low-power derivative placed and its early
 sign-off run on the placed DEF. The lanes run the sign-off command's lock,
 design, bench and mutant checks on the RTL, the flow through placement with its
 constraint, macro and supply checks, equivalence of the placed netlist with the
