@@ -36,8 +36,9 @@ each, which their released DEFs need. It then signs them off in two lanes
 side by side (releases 1.1, 1.2 and 4.0 in one, the compact derivative and
 the grade in the other) with half the machine's cores each, and prints each
 design's verdict and own checks. It exits non-zero unless every one passes.
-Its last run (r20) ended with release 1.2's equiv open; release 1.2 passed on
-its own later (r22). Four sign-offs at once ran the machine out of
+Its run r20 ended with release 1.2's equiv open; release 1.2 then passed on
+its own (r22), and r23, on a clean clone of 9a557a6, ended "5 of 5 designs
+passed" with every DEF as released. Four sign-offs at once ran the machine out of
 memory, since the sign-off command itself holds 6 to 7 GB. Every stage keeps
 its database under ``build/`` and runs again only when the content of its
 inputs changes.

@@ -39,6 +39,7 @@ Run                               Commit   Stage      WNS     TNS  Hold WNS   Ov
 `r20 <r20_release_4_0.rst>`_      db0806a  sign-off   +76.1   0    +11.3      1 (f)     0    14,063
 `r21 <r21_docs_idle.rst>`_        433b5bc  bench (g)  n/a     n/a  n/a        n/a       n/a  n/a
 `r22 <r22_eco_logical.rst>`_      433b5bc  sign-off   +45.2   0    +12.0      n/a (c)   0    13,957
+`r23 <r23_signoff_all.rst>`_      9a557a6  sign-off   +71.7   0    +12.0      3         0    13,957
 ================================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires
@@ -67,3 +68,6 @@ recorded it and rebuilt releases 1.1, 1.2, 2.0 and 3.0 to their DEFs.
 (g) No layout: the document renders of every release copy and the
 low-power derivative's idle run with its bad cases, with sign-off's bench
 check on the derivative's copy.
+
+The row of r23 gives release 1.1's figures; that run rebuilt and signed off
+all five designs, each to its released DEF and recorded figures.

@@ -30,17 +30,18 @@ change) as the synthesized netlist.
 
 | Release | Design | Layout | Sign-off | Verdict |
 |---|---|---|---|---|
-| 1.1 | `ll_port`, the block at 1.0 GHz with spare cells | `make eco` | `make signoff-ll_port` | SIGNOFF PASS, 29 passed (r11, r20) |
-| 1.2 | `ll_port_eco`, a metal-only ECO on 1.1 | `make eco-layout` | `make signoff-eco` | SIGNOFF PASS, 29 passed, and 12 of 12 own checks (r22); with `--release` SIGNOFF PASS, 30 passed (r22). SIGNOFF OPEN on equiv in r13 and r20 |
-| 2.0 | `ll_port_1p1g`, the 1.1 GHz grade on 1.1's outline and pins | `make grade` | `make signoff-1p1g` | SIGNOFF PASS, 28 passed (r16), 30 passed (r20) |
-| 3.0 | `ll_port_c`, the compact derivative at 60% utilization | `make compact` | `make signoff-c` | SIGNOFF PASS, 29 passed (r18), 30 passed (r20) |
-| 4.0 | `ll_port_lp`, the low-power derivative with gated macro clocks on 1.1's outline | `make lp` | `make signoff-lp` | SIGNOFF PASS, 29 passed, and 20 of 20 own checks (r20) |
+| 1.1 | `ll_port`, the block at 1.0 GHz with spare cells | `make eco` | `make signoff-ll_port` | SIGNOFF PASS, 29 passed (r11, r20, r23) |
+| 1.2 | `ll_port_eco`, a metal-only ECO on 1.1 | `make eco-layout` | `make signoff-eco` | SIGNOFF PASS, 29 passed, and 12 of 12 own checks (r22), 30 passed (r23); with `--release` SIGNOFF PASS, 30 passed (r22). SIGNOFF OPEN on equiv in r13 and r20 |
+| 2.0 | `ll_port_1p1g`, the 1.1 GHz grade on 1.1's outline and pins | `make grade` | `make signoff-1p1g` | SIGNOFF PASS, 28 passed (r16), 30 passed (r20, r23) |
+| 3.0 | `ll_port_c`, the compact derivative at 60% utilization | `make compact` | `make signoff-c` | SIGNOFF PASS, 29 passed (r18), 30 passed (r20, r23) |
+| 4.0 | `ll_port_lp`, the low-power derivative with gated macro clocks on 1.1's outline | `make lp` | `make signoff-lp` | SIGNOFF PASS, 29 passed, and 20 of 20 own checks (r20), 30 passed and 20 of 20 (r23) |
 
 `make signoff` rebuilds releases 1.1 to 4.0 from a clean checkout, signs them
 off with their own checks and exits non-zero unless every one passes. Its
-last run (r20, on db0806a) rebuilt all five DEFs as released and ended "4 of
-5 designs passed", with release 1.2's equiv, then a tool row, the only open
-item. It has not run since release 1.2 passed on its own (r22).
+last run (r23, on a clean clone of 9a557a6, 144 minutes) rebuilt all five
+DEFs as released and ended "5 of 5 designs passed", each record check
+agreeing with `runs/signoff.csv`. The run before it (r20) had ended "4 of 5",
+with release 1.2's equiv open.
 
 ## 2. Tests
 
