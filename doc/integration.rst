@@ -155,6 +155,22 @@ The following rules apply at the top level:
   state, and every other access completes without wait states (interface
   specification, section 5).
 
+Interrupts after a core reset in release 1.2
+--------------------------------------------
+
+In release 1.1 the clear of the counters by rst_core_n set CRC_ERR, RETRY_REQ,
+LINK_UP and PARTNER_RESET in IRQ_STATUS for each counter that was not 0, so a
+core reset looked to software like link errors that never happened. From
+release 1.2 the clear sets no bit. Each event after the reset still sets its
+bit, including the LINK_UP of the initialization that follows the reset, as
+the interface specification gives in section 7.4.
+
+A driver that cleared IRQ_STATUS or ignored its bits after a core reset, to
+hide the false events of release 1.1, must stop doing so on release 1.2,
+because it would then drop real events, the LINK_UP of the new initialization
+among them. The counters, the register map, rst_apb_n and link restarts are
+unchanged, and ID reads the same value in both releases.
+
 Port timing
 ===========
 

@@ -573,10 +573,11 @@ given below.
 Input         Effect when asserted alone
 ============  ================================================================================
 rst_core_n    The whole core is cleared, with both fabric credit counters and the counters of
-              the register map. The link domain is held in link_rst too, so the link goes down
-              and initializes again once the reset ends, and the partner restarts on the INIT
-              it receives. The fabric's port logic shares this reset, so both sides' credit
-              counters restart together.
+              the register map. From release 1.2 the clear of the register-map counters sets
+              no interrupt bit (interface specification, section 7.4). The link domain is held
+              in link_rst too, so the link goes down and initializes again once the reset
+              ends, and the partner restarts on the INIT it receives. The fabric's port logic
+              shares this reset, so both sides' credit counters restart together.
 rst_phy_n     A link restart (section 3.2). The fabric ingress queues and both fabric credit
               counters are kept. Register-map counters are kept.
 rst_apb_n     The registers return to their reset values, which are the operating defaults,
@@ -1569,7 +1570,9 @@ vn_fallback     VNA at 0 both ways, back-to-back same-vn DRS and NCB headers
 hot_saturation  two same-line HOM headers in one flit into an empty table, then more HOM
                 messages on one line than the table holds, with HOM held at the fabric
 backpressure    each class held at the fabric in turn, and the partner's buffer held
-apb             every register, unmapped addresses, W1C, apb_irq and the counters
+apb             every register, unmapped addresses, W1C, apb_irq and the counters, a link
+                restart with nothing in flight, then IRQ_STATUS across rst_core_n alone in
+                mid-traffic with every counter nonzero
 ==============  ==========================================================================
 
 ``FIGURE link_util_pct`` is the lower of the two directions' payload flits per
@@ -1700,6 +1703,19 @@ crossing                                       CNT_RX_DISCARD and CNT_LINK_UP re
                                                request is served twice
 counters after rst_core_n       reset_core     a link restart with the fabric receive port held after
                                                the core resets must raise CNT_RX_DISCARD
+IRQ_STATUS after rst_core_n     apb            IRQ_STATUS cleared after every link event, then one pulse
+                                               in mid-traffic while the partner holds its INIT back. No
+                                               bit is set and apb_irq stays low for 32 apb_clk cycles
+                                               after the release, which hold at least 6 counter copies
+                                               taken after the reset, and the counters read 0. The
+                                               link-up and a CRC error that follow set their own bits
+                                               and no other
+discards at a quiet link        apb            Light and heavy loads in turn, so that flits carry one
+restart                                        message or two, then the link drained and the TX FIFO
+                                               shown empty. A link restart then leaves CNT_TX_DISCARD
+                                               and CNT_RX_DISCARD as they were, which holds the
+                                               packer's count of messages between grant and release
+                                               to each slot's message count
 crossing sweeps at reduced      miss           The sweeps run at full rate only, where core_clk and the
 rate                                           link clock share one frequency at a fixed phase of
                                                0.37 ns. Each crossing is met in each of its cycles, but
