@@ -56,28 +56,19 @@ module ll_clkgen (
   );
 
   // glitch-free mux, phy_hi leg
-  // Reset selects phy_hi so that the link domain sees clock edges during
-  // rst_core_n. A short pulse in that reset is harmless: the whole link
-  // domain is held in reset for at least 16 cycles after it.
-  always_ff @(negedge phy_hi_root or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      hi_sync1 <= 1'b1;
-      hi_enable <= 1'b1;
-    end else begin
-      hi_sync1 <= !phy_rate_sel && !lo_enable;
-      hi_enable <= hi_sync1;
-    end
+  // rst_core_n selects phy_hi, so that the link domain sees clock edges during
+  // the reset. It enters both legs as a select through their synchronizers,
+  // so the reset stops the phy_lo leg and starts the phy_hi leg by the same
+  // break-before-make handshake as a rate change.
+  always_ff @(negedge phy_hi_root) begin
+    hi_sync1 <= (!phy_rate_sel || !rst_core_n) && !lo_enable;
+    hi_enable <= hi_sync1;
   end
 
   // glitch-free mux, phy_lo leg
-  always_ff @(negedge phy_lo_root or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      lo_sync1 <= 1'b0;
-      lo_enable <= 1'b0;
-    end else begin
-      lo_sync1 <= phy_rate_sel && !hi_enable;
-      lo_enable <= lo_sync1;
-    end
+  always_ff @(negedge phy_lo_root) begin
+    lo_sync1 <= phy_rate_sel && rst_core_n && !hi_enable;
+    lo_enable <= lo_sync1;
   end
 
   // leg gates; shift forces the phy_hi leg on and the phy_lo leg off

@@ -119,6 +119,7 @@ module ll_port
   logic                  cfg_inj_req;
   logic                  inj_ack;
   logic                  ev_crc_err;
+  logic                  retry_pend;
   logic                  ev_retry_req;
   logic                  ev_link_up;
   logic                  ev_partner_reset;
@@ -373,6 +374,7 @@ module ll_port
     .crd_free_pool(crd_free_pool),
     .phy_tx_flit  (phy_tx_flit),
     .phy_tx_vld   (phy_tx_vld_q),
+    .retry_pend   (retry_pend),
     .ev_retry_req (ev_retry_req)
   );
 
@@ -401,6 +403,7 @@ module ll_port
     .rx_ctl_exp       (rx_ctl_exp),
     .rx_tot_vld       (rx_tot_vld),
     .rx_tot           (rx_tot),
+    .tx_req_pend      (retry_pend),
     .tx_req_sent      (ev_retry_req),
     .rxw_vld          (rxw_vld),
     .rxw_hdr          (rxw_hdr),

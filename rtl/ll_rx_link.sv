@@ -34,6 +34,7 @@ module ll_rx_link (
   output logic [7:0]   rx_ctl_exp,
   output logic         rx_tot_vld,
   output logic [103:0] rx_tot,
+  input  logic         tx_req_pend,
   input  logic         tx_req_sent,
 
   // RX buffer write
@@ -153,6 +154,9 @@ module ll_rx_link (
   logic       ack_ok;
   logic       partner_reset;
   logic       partner_reset_seen;
+  logic       active_q;
+  logic       retrain;
+  logic       req_wait;
   logic [9:0] timer;
   logic       timer_fire;
 
@@ -176,8 +180,17 @@ module ll_rx_link (
   // TX FIFO of 128 has been accepted.
   assign ack_ok = proc && is_ack && (!ack_dist[7] || (ack_dist == 8'd128));
   assign partner_reset = lnk_up && good && is_init && !init_seen_bit && !partner_reset_seen;
+  // A retraining asks for one RETRY_REQ, in the first cycle that the link is
+  // down, and the transmitter holds it until the link is active again.
+  assign retrain = lnk_up && !lnk_active && active_q;
   assign timer_fire = lnk_up && discard && lnk_active && (timer == cfg_retry_timer);
-  assign retry = lnk_up && !lnk_active || fault || up_discard || timer_fire;
+  assign retry = retrain || fault || up_discard || timer_fire;
+
+  // The timer stands at 0 from a decision until its RETRY_REQ has been sent,
+  // three cycles later, so a short RETRY_TIMER cannot decide the next repeat
+  // before the last one has gone. Its own expiry is left out, so that
+  // RETRY_TIMER reaches the request register alone.
+  assign req_wait = retrain || fault || up_discard || rx_req_retry || tx_req_pend || tx_req_sent;
 
   always_ff @(posedge clk_link) begin
     if (link_rst) begin
@@ -189,7 +202,10 @@ module ll_rx_link (
       rx_expected <= '0;
       timer <= '0;
       partner_reset_seen <= 1'b0;
+      active_q <= 1'b0;
     end else begin
+      active_q <= lnk_active;
+
       if (!lnk_active && !lnk_up) begin
         lnk_init_seen <= 1'b0;
       end else if (good && is_init) begin
@@ -223,7 +239,7 @@ module ll_rx_link (
         rx_expected <= rx_expected + 8'd1;
       end
 
-      if (!discard || tx_req_sent || timer_fire || !lnk_active) begin
+      if (!discard || req_wait || !lnk_active) begin
         timer <= '0;
       end else begin
         timer <= timer + 10'd1;

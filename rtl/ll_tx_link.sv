@@ -43,7 +43,8 @@ module ll_tx_link (
   output logic [255:0] phy_tx_flit,
   output logic         phy_tx_vld,
 
-  // RETRY_REQ sent, also restarts the receiver's retry timer
+  // RETRY_REQ waiting and sent, both hold the receiver's retry timer
+  output logic         retry_pend,
   output logic         ev_retry_req
 );
 
@@ -84,6 +85,7 @@ module ll_tx_link (
     end
   end
 
+  assign retry_pend = req_pend;
   assign lnk_rd_en = lnk_active && (sel == SEL_NUM);
   assign lnk_rd_addr = rd_ptr[6:0];
   assign lnk_rd_ptr = rd_ptr;
@@ -231,6 +233,7 @@ module ll_tx_link (
   // ---------------------------------------------------------------------------
   logic       inj_sync;
   logic       inj_pend;
+  logic [1:0] inj_kind;
   logic       inj_hit;
 
   ll_sync u_inj_sync (
@@ -241,7 +244,7 @@ module ll_tx_link (
   );
 
   always_comb begin
-    case (cfg_inj_kind)
+    case (inj_kind)
       2'd0: inj_hit = 1'b1;
       2'd1: inj_hit = (s1_sel == SEL_NUM);
       2'd2: inj_hit = (s1_sel == SEL_NULL);
@@ -252,14 +255,18 @@ module ll_tx_link (
 
   // Four-phase request from the APB side: a request is taken once, when it
   // rises while the acknowledge is low, so an APB reset injects nothing.
+  // KIND is held in APB and taken with the request into one register, the
+  // only reader of cfg_inj_kind, so the two decisions on the flit agree.
   always_ff @(posedge clk_link) begin
     if (link_rst) begin
       inj_ack <= 1'b0;
       inj_pend <= 1'b0;
+      inj_kind <= '0;
     end else begin
       if (inj_sync && !inj_ack) begin
         inj_ack <= 1'b1;
         inj_pend <= 1'b1;
+        inj_kind <= cfg_inj_kind;
       end else begin
         if (!inj_sync) begin
           inj_ack <= 1'b0;
