@@ -16,7 +16,6 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include flow/derivative.mk
-include eco/eco.mk
 include grade/grade.mk
 include compact/compact.mk
 include lp/lp.mk
@@ -25,16 +24,15 @@ include lp/lp.mk
 # Sign-off of every design
 # -----------------------------------------------------------------------------
 
-# Release 1.1 (ll_port), its metal ECO (release 1.2), the 1.1 GHz grade,
-# the compact derivative and the low-power derivative, each with its own
-# build and sign-off folders. The layouts run one after another, each at the
+# The block (ll_port), the 1.1 GHz grade, the compact derivative and the
+# low-power derivative, each with its own build and sign-off folders. The layouts run one after another, each at the
 # thread count that repeats its released DEF. The sign-offs then run in
 # lanes side by side, the designs of a lane one after another, and the
 # machine's cores are shared out among the lanes for their jobs and own
 # checks. Each step's log is build/signoff/NAME.log. The flow's own steps
 # must run one at a time, so no make here runs jobs in parallel.
-SIGNOFF_DESIGNS  = ll_port eco 1p1g c lp
-SIGNOFF_LANES   ?= ll_port,eco,lp c,1p1g
+SIGNOFF_DESIGNS  = ll_port 1p1g c lp
+SIGNOFF_LANES   ?= ll_port,lp c,1p1g
 SIGNOFF_CORES   := $(shell nproc)
 SIGNOFF_SHARE    = $(shell echo $$(( $(SIGNOFF_CORES) / $(words $(SIGNOFF_LANES)) )))
 SIGNOFF_JOBS    ?= 8
@@ -50,7 +48,6 @@ SIGNOFF_LANE_DESIGNS  = $(subst $(comma), ,$(SIGNOFF_LANES))
 
 # The layout target of each design, and the threads that it runs
 SIGNOFF_LAYOUT_ll_port = eco
-SIGNOFF_LAYOUT_eco     = eco-layout
 SIGNOFF_LAYOUT_1p1g    = grade
 SIGNOFF_LAYOUT_c       = compact
 SIGNOFF_LAYOUT_lp      = lp
@@ -91,7 +88,6 @@ comma := ,
 
 # The sign-off command's own log of each design
 SIGNOFF_RUN_ll_port = $(SIGNOFF_LOGS)/closing_run.log
-SIGNOFF_RUN_eco     = $(ECO_SIGNOFF_LOGS)/closing_run.log
 SIGNOFF_RUN_1p1g    = $(GRADE_SIGNOFF_LOGS)/closing_run.log
 SIGNOFF_RUN_c       = $(COMPACT_SIGNOFF_LOGS)/closing_run.log
 SIGNOFF_RUN_lp      = $(LP_SIGNOFF_LOGS)/closing_run.log
@@ -233,22 +229,20 @@ check-own:
 # Documents
 # -----------------------------------------------------------------------------
 
-# Every reStructuredText document of the project, and those of each
-# release's patched copy, rendered to HTML with the output discarded; any
-# message at warning level or above fails. A copy is the checkout's tracked
-# documents, RTL and bench with the release's patches applied in order.
+# Every reStructuredText document of the project, and those of the
+# low-power derivative's patched copy, rendered to HTML with the output
+# discarded; any message at warning level or above fails. The copy is the
+# checkout's tracked documents, RTL and bench with the derivative's patches
+# applied in order. The grade and the compact derivative change no document.
 .PHONY: docs test-docs
 DOCS_BUILD     = $(BUILD)/docs
 DOCS_OWN       = $(sort $(wildcard doc/*.rst runs/*.rst)) tools/README.rst
-DOCS_RELEASES  = 1.2 2.0 3.0 4.0
-DOCS_PATCHES_1.2 = $(ECO_PATCHES)
-DOCS_PATCHES_2.0 = $(GRADE_PATCHES)
-DOCS_PATCHES_3.0 = $(COMPACT_PATCHES)
-DOCS_PATCHES_4.0 = $(LP_PATCHES)
+DOCS_COPIES    = lp
+DOCS_PATCHES_lp = $(LP_PATCHES)
 
 docs:
 	python3 scripts/render_docs.py $(DOCS_OWN)
-	@$(foreach release,$(DOCS_RELEASES),\
+	@$(foreach release,$(DOCS_COPIES),\
 	  rm -rf $(DOCS_BUILD)/$(release) && mkdir -p $(DOCS_BUILD)/$(release) && \
 	  git -C $(LL_PORT_ROOT) ls-files -z doc rtl tb | (cd $(LL_PORT_ROOT) && xargs -0 cp --parents -t $(abspath $(DOCS_BUILD)/$(release))) && \
 	  for patch in $(DOCS_PATCHES_$(release)); do \
@@ -258,18 +252,11 @@ docs:
 	  echo "docs $(release):" && \
 	  python3 scripts/render_docs.py $(DOCS_BUILD)/$(release)/doc/*.rst || exit 1;)
 
-# A simple table whose first column is shorter than one of its entries, and
-# the copy of release 1.2 without its erratum, whose reset-cases table has a
-# row one character left of its columns
+# A simple table whose first column is shorter than one of its entries
 test-docs:
 	@if out=$$(python3 scripts/render_docs.py tests/cases/doc_short_column.rst 2>&1); then \
 	  echo "$$out"; echo "FAIL: a table with a short column rendered without a warning"; exit 1; fi; \
 	echo "$$out"; grep -q "Malformed table" <<< "$$out"; echo "PASS: the short column was refused"
-	@if out=$$($(MAKE) --no-print-directory docs DOCS_RELEASES=1.2 DOCS_BUILD=$(BUILD)/docs_test \
-	     ECO_PATCHES="$(filter-out %/doc_errata.patch,$(ECO_PATCHES))" 2>&1); then \
-	  echo "$$out"; echo "FAIL: release 1.2's copy without its erratum rendered without a warning"; exit 1; fi; \
-	grep -A1 "^FAIL " <<< "$$out"; grep -q "spec.rst:[0-9]*: (ERROR/3) Malformed table" <<< "$$out"; \
-	echo "PASS: release 1.2's copy without its erratum was refused"
 
 # clock-gate coverage of the queue and buffer banks, after the clock tree
 .PHONY: clock-gates

@@ -2,12 +2,12 @@
 # compact.mk    The compact derivative on a smaller outline
 # =============================================================================
 
-# Release 1.2's function on a copy of the project with the release's patches,
-# laid out with the derivative's settings in a build folder of its own. The
-# constraints are the 1.0 GHz grade's.
+# The block's function on a copy of the committed project, laid out with the
+# derivative's settings in a build folder of its own. The constraints are the
+# 1.0 GHz grade's.
 COMPACT_BUILD   ?= $(BUILD)/compact
 COMPACT_TREE    ?= HEAD
-COMPACT_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch eco/doc_errata.patch)
+COMPACT_PATCHES ?=
 
 # Layout runs repeat exactly only at a fixed thread count
 COMPACT_THREADS ?= 8

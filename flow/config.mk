@@ -67,6 +67,10 @@ export LL_FEED_PADS        = 12
 # -----------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL          = $(LL_PORT_ROOT)/flow/pins.tcl
+
+# Every signal pin where release 1.1 has it, so that the top level keeps its
+# floorplan for this release and the grade and derivatives that drop into it
+export LL_PINS_FILE        = $(LL_PORT_ROOT)/flow/pins_release_1_1.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LL_PORT_ROOT)/flow/scan_stitch.tcl
 export LL_SCAN_CHAINS      = 16
 

@@ -47,10 +47,9 @@ POWER_TARGETS ?= workload:100 workload_lo:93 idle:50
 # Bench
 # -----------------------------------------------------------------------------
 
-# The committed project with the release's patches and the derivative's
-# bench patch. Only its bench is used: the design under test is a netlist.
+# The committed project with the derivative's bench patch. Only its bench is used: the design under test is a netlist.
 POWER_TREE    ?= HEAD
-POWER_PATCHES ?= $(addprefix $(POWER_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch lp/bench.patch)
+POWER_PATCHES ?= $(POWER_ROOT)/lp/bench.patch
 POWER_BENCH    = $(POWER_BUILD)/bench
 POWER_CELLS    = $(POWER_BUILD)/checks/cells/cells.f
 POWER_TB_TOP   = ll_port_tb

@@ -6,7 +6,6 @@ GRADE_BENCH_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
 GRADE_BENCH_ROOT    := $(abspath $(dir $(GRADE_BENCH_MK))..)
 GRADE_BENCH_BUILD   ?= build/grade/bench
 GRADE_BENCH_PATCH   ?= $(GRADE_BENCH_ROOT)/grade/bench.patch
-GRADE_BENCH_ECO      = $(addprefix $(GRADE_BENCH_ROOT)/eco/,rtl.patch bench.patch)
 GRADE_BENCH_PERIOD  ?= 0.909
 GRADE_BENCH_OUT      = $(abspath $(GRADE_BENCH_BUILD))
 
@@ -69,29 +68,29 @@ GRADE_BENCH_SAME = $(GRADE_BENCH_OUT)/same
 grade-bench-same:
 	grep -q '^+++ b/tb/ll_port_tb.sv' $(GRADE_BENCH_PATCH)
 	! grep '^+++ ' $(GRADE_BENCH_PATCH) | grep -v '^+++ b/tb/ll_port_tb.sv'
-	$(call grade-bench-copy,$(GRADE_BENCH_SAME)/eco,$(GRADE_BENCH_ECO))
-	$(call grade-bench-copy,$(GRADE_BENCH_SAME)/grade,$(GRADE_BENCH_ECO) $(GRADE_BENCH_PATCH))
-	$(call grade-bench-runs,$(GRADE_BENCH_SAME)/eco $(GRADE_BENCH_SAME)/grade,1.0)
+	$(call grade-bench-copy,$(GRADE_BENCH_SAME)/base,)
+	$(call grade-bench-copy,$(GRADE_BENCH_SAME)/grade,$(GRADE_BENCH_PATCH))
+	$(call grade-bench-runs,$(GRADE_BENCH_SAME)/base $(GRADE_BENCH_SAME)/grade,1.0)
 	@status=0; \
-	printf '\ncore_clk at 1.0 ns\n%-16s %-20s %10s %10s\n' run figure eco grade; \
-	for test in $$(cut -d' ' -f1 $(GRADE_BENCH_SAME)/eco/plan.txt); do \
-	  for side in eco grade; do \
+	printf '\ncore_clk at 1.0 ns\n%-16s %-20s %10s %10s\n' run figure base grade; \
+	for test in $$(cut -d' ' -f1 $(GRADE_BENCH_SAME)/base/plan.txt); do \
+	  for side in base grade; do \
 	    grep -Ev '^[^ ]+: warning: ' $(GRADE_BENCH_SAME)/$$side/$$test/bench_$$test/run.log \
 	      > $(GRADE_BENCH_SAME)/$$side/$$test.bench || status=1; \
 	  done; \
-	  eco=$$(cat $(GRADE_BENCH_SAME)/eco/$$test.verdict 2>/dev/null); \
+	  base=$$(cat $(GRADE_BENCH_SAME)/base/$$test.verdict 2>/dev/null); \
 	  grade=$$(cat $(GRADE_BENCH_SAME)/grade/$$test.verdict 2>/dev/null); \
-	  printf '%-16s %-20s %10s %10s\n' $$test verdict "$${eco:-none}" "$${grade:-none}"; \
+	  printf '%-16s %-20s %10s %10s\n' $$test verdict "$${base:-none}" "$${grade:-none}"; \
 	  awk -v test=$$test '$$1 != "FIGURE" { next } \
-	       FNR == NR { if (!($$2 in eco)) order[++count] = $$2; eco[$$2] = $$3; next } \
-	       { if (!($$2 in eco) && !($$2 in grade)) order[++count] = $$2; grade[$$2] = $$3 } \
-	       END { for (i = 1; i <= count; i++) printf "%-16s %-20s %10s %10s\n", test, order[i], eco[order[i]], grade[order[i]] }' \
-	    $(GRADE_BENCH_SAME)/eco/$$test.bench $(GRADE_BENCH_SAME)/grade/$$test.bench; \
-	  for side in eco grade; do \
+	       FNR == NR { if (!($$2 in base)) order[++count] = $$2; base[$$2] = $$3; next } \
+	       { if (!($$2 in base) && !($$2 in grade)) order[++count] = $$2; grade[$$2] = $$3 } \
+	       END { for (i = 1; i <= count; i++) printf "%-16s %-20s %10s %10s\n", test, order[i], base[order[i]], grade[order[i]] }' \
+	    $(GRADE_BENCH_SAME)/base/$$test.bench $(GRADE_BENCH_SAME)/grade/$$test.bench; \
+	  for side in base grade; do \
 	    grep -qx PASS $(GRADE_BENCH_SAME)/$$side/$$test.verdict 2>/dev/null \
 	      || { status=1; grep -E "ERROR|BENCH" $(GRADE_BENCH_SAME)/$$side/$$test.log | tail -5; }; \
 	  done; \
-	  if ! diff $(GRADE_BENCH_SAME)/eco/$$test.bench $(GRADE_BENCH_SAME)/grade/$$test.bench > $(GRADE_BENCH_SAME)/$$test.diff; then \
+	  if ! diff $(GRADE_BENCH_SAME)/base/$$test.bench $(GRADE_BENCH_SAME)/grade/$$test.bench > $(GRADE_BENCH_SAME)/$$test.diff; then \
 	    echo "grade: run $$test prints other lines with the period patch:"; head -6 $(GRADE_BENCH_SAME)/$$test.diff; status=1; \
 	  fi; \
 	done; \
@@ -108,7 +107,7 @@ GRADE_BENCH_FAST      = $(GRADE_BENCH_OUT)/grade
 GRADE_BENCH_PERIOD_PS = $(shell awk 'BEGIN { printf "%.1f", $(GRADE_BENCH_PERIOD) * 1000 }')
 
 grade-bench:
-	$(call grade-bench-copy,$(GRADE_BENCH_FAST),$(GRADE_BENCH_ECO) $(GRADE_BENCH_PATCH))
+	$(call grade-bench-copy,$(GRADE_BENCH_FAST),$(GRADE_BENCH_PATCH))
 	$(call grade-bench-runs,$(GRADE_BENCH_FAST),$(GRADE_BENCH_PERIOD))
 	@status=0; \
 	printf '\ncore_clk at %s ns\n%-16s %-8s %-20s %10s  %s\n' $(GRADE_BENCH_PERIOD) run verdict figure value goal; \

@@ -2,12 +2,12 @@
 # grade.mk    The 1.1 GHz speed grade on release 1.1's outline
 # =============================================================================
 
-# The grade is release 1.2's function: the patches go onto a copy of the
+# The grade is the block's function: its bench patch goes onto a copy of the
 # committed project, whose flow then runs with the grade's settings and
 # constraints in a build folder of its own.
 GRADE_BUILD   ?= $(BUILD)/grade
 GRADE_TREE    ?= HEAD
-GRADE_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch eco/doc_errata.patch grade/bench.patch)
+GRADE_PATCHES ?= $(LL_PORT_ROOT)/grade/bench.patch
 
 # Layout runs repeat exactly only at a fixed thread count
 GRADE_THREADS ?= 8

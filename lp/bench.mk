@@ -13,7 +13,6 @@ endif
 
 LP_BENCH_BUILD ?= $(LP_BENCH_ROOT)/build/lp/bench
 LP_BENCH_PATCH ?= $(LP_BENCH_ROOT)/lp/bench.patch
-LP_BENCH_ECO    = $(addprefix $(LP_BENCH_ROOT)/eco/,rtl.patch doc.patch bench.patch)
 LP_BENCH_OUT    = $(abspath $(LP_BENCH_BUILD))
 
 # A one-thread run took about three cores, its compilation included, so the
@@ -40,29 +39,29 @@ lp-bench-same: GRADE_BENCH_THREADS = $(LP_BENCH_THREADS)
 lp-bench-same:
 	grep -q '^+++ b/tb/ll_port_tb.sv' $(LP_BENCH_PATCH)
 	! grep '^+++ ' $(LP_BENCH_PATCH) | grep -v '^+++ b/tb/ll_port_tb.sv'
-	$(call grade-bench-copy,$(LP_BENCH_SAME)/eco,$(LP_BENCH_ECO))
-	$(call grade-bench-copy,$(LP_BENCH_SAME)/lp,$(LP_BENCH_ECO) $(LP_BENCH_PATCH))
-	$(call grade-bench-runs,$(LP_BENCH_SAME)/eco $(LP_BENCH_SAME)/lp,1.0)
+	$(call grade-bench-copy,$(LP_BENCH_SAME)/base,)
+	$(call grade-bench-copy,$(LP_BENCH_SAME)/lp,$(LP_BENCH_PATCH))
+	$(call grade-bench-runs,$(LP_BENCH_SAME)/base $(LP_BENCH_SAME)/lp,1.0)
 	@status=0; \
-	printf '\ncore_clk at 1.0 ns\n%-16s %-24s %10s %10s\n' run figure eco lp; \
-	for test in $$(cut -d' ' -f1 $(LP_BENCH_SAME)/eco/plan.txt); do \
-	  for side in eco lp; do \
+	printf '\ncore_clk at 1.0 ns\n%-16s %-24s %10s %10s\n' run figure base lp; \
+	for test in $$(cut -d' ' -f1 $(LP_BENCH_SAME)/base/plan.txt); do \
+	  for side in base lp; do \
 	    grep -Ev '^[^ ]+: warning: |$(LP_BENCH_WINDOW) ' $(LP_BENCH_SAME)/$$side/$$test/bench_$$test/run.log \
 	      > $(LP_BENCH_SAME)/$$side/$$test.bench || status=1; \
 	  done; \
-	  eco=$$(cat $(LP_BENCH_SAME)/eco/$$test.verdict 2>/dev/null); \
+	  base=$$(cat $(LP_BENCH_SAME)/base/$$test.verdict 2>/dev/null); \
 	  lp=$$(cat $(LP_BENCH_SAME)/lp/$$test.verdict 2>/dev/null); \
-	  printf '%-16s %-24s %10s %10s\n' $$test verdict "$${eco:-none}" "$${lp:-none}"; \
+	  printf '%-16s %-24s %10s %10s\n' $$test verdict "$${base:-none}" "$${lp:-none}"; \
 	  awk -v test=$$test '$$1 != "FIGURE" { next } \
-	       FNR == NR { if (!($$2 in eco)) order[++count] = $$2; eco[$$2] = $$3; next } \
-	       { if (!($$2 in eco) && !($$2 in lp)) order[++count] = $$2; lp[$$2] = $$3 } \
-	       END { for (i = 1; i <= count; i++) printf "%-16s %-24s %10s %10s\n", test, order[i], eco[order[i]], lp[order[i]] }' \
-	    $(LP_BENCH_SAME)/eco/$$test/bench_$$test/run.log $(LP_BENCH_SAME)/lp/$$test/bench_$$test/run.log || status=1; \
-	  for side in eco lp; do \
+	       FNR == NR { if (!($$2 in base)) order[++count] = $$2; base[$$2] = $$3; next } \
+	       { if (!($$2 in base) && !($$2 in lp)) order[++count] = $$2; lp[$$2] = $$3 } \
+	       END { for (i = 1; i <= count; i++) printf "%-16s %-24s %10s %10s\n", test, order[i], base[order[i]], lp[order[i]] }' \
+	    $(LP_BENCH_SAME)/base/$$test/bench_$$test/run.log $(LP_BENCH_SAME)/lp/$$test/bench_$$test/run.log || status=1; \
+	  for side in base lp; do \
 	    grep -qx PASS $(LP_BENCH_SAME)/$$side/$$test.verdict 2>/dev/null \
 	      || { status=1; grep -E "ERROR|BENCH" $(LP_BENCH_SAME)/$$side/$$test.log | tail -5; }; \
 	  done; \
-	  if ! diff $(LP_BENCH_SAME)/eco/$$test.bench $(LP_BENCH_SAME)/lp/$$test.bench > $(LP_BENCH_SAME)/$$test.diff; then \
+	  if ! diff $(LP_BENCH_SAME)/base/$$test.bench $(LP_BENCH_SAME)/lp/$$test.bench > $(LP_BENCH_SAME)/$$test.diff; then \
 	    echo "lp: run $$test prints other lines with the bench patch:"; head -6 $(LP_BENCH_SAME)/$$test.diff; status=1; \
 	  fi; \
 	done; \
@@ -81,7 +80,7 @@ LP_BENCH_IDLE_PLUSARGS ?=
 
 lp-bench-idle: GRADE_BENCH_THREADS = $(LP_BENCH_THREADS)
 lp-bench-idle:
-	$(call grade-bench-copy,$(LP_BENCH_IDLE),$(LP_BENCH_ECO) $(LP_BENCH_RTL) $(LP_BENCH_PATCH))
+	$(call grade-bench-copy,$(LP_BENCH_IDLE),$(LP_BENCH_RTL) $(LP_BENCH_PATCH))
 	$(GRADE_BENCH_CHECKS) bench-run BENCH_TEST=idle BENCH_PLUSARGS="$(LP_BENCH_IDLE_PLUSARGS)" \
 	  CHECKS_ROOT=$(LP_BENCH_IDLE)/project CHECKS_BUILD=$(LP_BENCH_IDLE)/run > $(LP_BENCH_IDLE)/idle.log 2>&1 \
 	  || { grep -E "ERROR|BENCH" $(LP_BENCH_IDLE)/idle.log | tail -8; echo "lp: the idle run failed"; exit 1; }
@@ -110,8 +109,8 @@ test-lp-bench-same:
 	     LP_BENCH_PATCH=$(LP_BENCH_TEST)/reworded.patch > $(LP_BENCH_TEST)/reworded.log 2>&1; then \
 	  echo "lp: a bench patch that rewords a line of the workload runs passed"; false; fi
 	grep -q "^lp: the bench patch changes the lines of a run" $(LP_BENCH_TEST)/reworded.log
-	runs=$$(wc -l < $(LP_BENCH_TEST)/same/eco/plan.txt); \
-	passed=$$(cat $(LP_BENCH_TEST)/same/eco/*.verdict $(LP_BENCH_TEST)/same/lp/*.verdict | grep -cx PASS); \
+	runs=$$(wc -l < $(LP_BENCH_TEST)/same/base/plan.txt); \
+	passed=$$(cat $(LP_BENCH_TEST)/same/base/*.verdict $(LP_BENCH_TEST)/same/lp/*.verdict | grep -cx PASS); \
 	test $$passed -eq $$((2 * runs)) || { echo "lp: $$passed of $$((2 * runs)) runs passed, so a run failed as well"; false; }
 	grep -q '^> .*payload flits over 4000 link cycles' $(LP_BENCH_TEST)/same/workload.diff
 	grep -A6 -m 1 "prints other lines" $(LP_BENCH_TEST)/reworded.log

@@ -2,13 +2,12 @@
 # lp.mk    The low-power derivative on release 1.1's outline
 # =============================================================================
 
-# Release 1.2's function with the derivative's RTL, bench and document
-# patches on a copy of the project, laid out with the derivative's settings
+# The block's function with the derivative's RTL, bench and document patches
+# on a copy of the project, laid out with the derivative's settings
 # and release 1.1's constraints in a build folder of its own
 LP_BUILD   ?= $(BUILD)/lp
 LP_TREE    ?= HEAD
-LP_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/,eco/rtl.patch eco/doc.patch eco/bench.patch eco/doc_errata.patch \
-  lp/rtl.patch lp/doc.patch lp/bench.patch)
+LP_PATCHES ?= $(addprefix $(LL_PORT_ROOT)/lp/,rtl.patch doc.patch bench.patch)
 
 # Layout runs repeat exactly only at a fixed thread count
 LP_THREADS ?= 8
