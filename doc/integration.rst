@@ -50,12 +50,14 @@ built are given in section 4.2.
 Clock mux and rate change
 -------------------------
 
-The link clock is phy_hi or phy_lo, chosen by a glitch-free mux inside the block
-with phy_rate_sel as its select (0 selects phy_hi). Each leg's enable passes a
-two-flop synchronizer on the falling edge of its own clock. The mux first stops
-the old leg and then starts the new one, so the link clock pauses for a few
-cycles of each clock during a switch. It never produces a phase shorter than the
-shorter phase of its two inputs, and the mode-switch simulation checks that no
+The link clock is phy_hi or phy_lo, chosen by a glitch-free mux inside the
+block. The mux selects phy_hi while phy_rate_sel is 0 or rst_core_n is low,
+and phy_lo while phy_rate_sel is 1 and rst_core_n is high. Both selects pass a
+two-flop synchronizer on the falling edge of each leg's own clock. The mux
+first stops the old leg and then starts the new one, so the link clock pauses
+for a few cycles of each clock during a switch. It never produces a phase
+shorter than the shorter phase of its two inputs, whether phy_rate_sel or
+rst_core_n starts the switch, and the mode-switch simulation checks that no
 phase is shorter than 500 ps. The PHY must keep these rules:
 
 * phy_rate_sel changes only while phy_link_up is low, and stays stable while
@@ -64,11 +66,13 @@ phase is shorter than 500 ps. The PHY must keep these rules:
   completed, because each leg's enable moves only on edges of its own clock.
 * phy_link_up stays low until the switch has completed, so the link clock runs
   at the new rate before the link resumes.
+* phy_hi and phy_lo both run during rst_core_n whatever phy_rate_sel is. At
+  reduced rate the reset moves the link clock to phy_hi and its release moves
+  it back to phy_lo, both while the link domain is held in reset.
 
-rst_core_n resets the mux to the phy_hi leg, so phy_hi must run during
-rst_core_n whatever phy_rate_sel is. When rst_core_n ends with phy_rate_sel at
-1, the mux switches to phy_lo by the rules above while the link domain is
-still held in reset.
+The mux has no reset of its own. At power-up it reaches the phy_hi leg a few
+edges after both clocks run with rst_core_n low (specification, section 2.2),
+and the link clock is not defined before that.
 
 The link keeps its state across a rate change. When phy_link_up rises again, the
 two link partners exchange retry messages and replay, so no flit is lost or
@@ -104,7 +108,8 @@ rst_core_n alone                 its length and 19 link cycles      42 ns at the
                                                                                     length
 ===============================  =================================  ==============  ==============
 
-During rst_core_n the link runs on phy_hi (section 2.2). At reduced rate the
+At reduced rate the link runs on phy_hi by the end of a reset of the minimum
+length, since the mux reaches that leg early in the reset (section 2.2). The
 first one or two link cycles after the reset are therefore cycles of phy_hi,
 and the mux then pauses for up to three cycles of phy_lo before the rest. The
 PHY round trip must be shorter than 42 ns at full rate and 49 ns at reduced
@@ -148,28 +153,28 @@ The following rules apply at the top level:
   so it can be used alone at any time.
 * Link configuration (CRD_VNA, CRD_DED, RETRY_TIMER) must be written while
   rst_phy_n is held, and FAB_CRD while rst_core_n is held, so rst_apb_n must
-  end first when software sets them. CRD_VNA and CRD_DED are sampled when the
-  link comes up, FAB_CRD in every core cycle of the core reset, and
-  RETRY_TIMER in every link cycle in which the receiver is in DISCARD.
+  end first when software sets them. A write then cannot meet the sampling
+  events of the interface specification, section 8.3.
+* At power-up rst_core_n is held for its minimum length after phy_hi and
+  phy_lo both run, so that the link domain is cleared on a defined link clock
+  (section 2.2).
 * An APB access whose access phase meets the end of rst_apb_n has one wait
   state, and every other access completes without wait states (interface
   specification, section 5).
 
-Interrupts after a core reset in release 1.2
---------------------------------------------
+Interrupts after a core reset
+-----------------------------
 
-In release 1.1 the clear of the counters by rst_core_n set CRC_ERR, RETRY_REQ,
-LINK_UP and PARTNER_RESET in IRQ_STATUS for each counter that was not 0, so a
-core reset looked to software like link errors that never happened. From
-release 1.2 the clear sets no bit. Each event after the reset still sets its
-bit, including the LINK_UP of the initialization that follows the reset, as
-the interface specification gives in section 7.4.
+rst_core_n clears the counters of the register map and sets no bit in
+IRQ_STATUS. Each event after the reset sets its bit, including the LINK_UP of
+the initialization that follows the reset (interface specification, section
+7.4). rst_apb_n is the only reset that clears IRQ_STATUS, so bits set before
+the core reset stay set until software clears them.
 
-A driver that cleared IRQ_STATUS or ignored its bits after a core reset, to
-hide the false events of release 1.1, must stop doing so on release 1.2,
-because it would then drop real events, the LINK_UP of the new initialization
-among them. The counters, the register map, rst_apb_n and link restarts are
-unchanged, and ID reads the same value in both releases.
+A driver can take every bit that is set after a core reset as an event that
+happened, and needs no step after the reset to clear or mask IRQ_STATUS.
+Clearing it there would drop real events, the LINK_UP of the new
+initialization among them.
 
 Port timing
 ===========

@@ -473,13 +473,13 @@ sets its bit as any other change does, but one that returns to its reference
 between two copies sets no bit (16 partner resets, or 65,536 events of a 16-bit
 counter).
 
-From release 1.2, rst_core_n alone therefore sets no bit. Every event counted
-after the reset sets its bit, including events before the first copy after the
-reset and the LINK_UP of the initialization that follows it. The resets and a
-link restart act on the bits as given below.
+rst_core_n alone therefore sets no bit. Every event counted after the reset
+sets its bit, including events before the first copy after the reset and the
+LINK_UP of the initialization that follows it. The resets and a link restart
+act on the bits as given below.
 
 ==========================================  ==============================================================
-Case                                        IRQ_STATUS from release 1.2
+Case                                        Effect on IRQ_STATUS
 ==========================================  ==============================================================
 rst_core_n alone                            The clear sets no bit. The first copy after the reset sets the
                                             bit of each counter that has counted since the reset ended.
@@ -499,11 +499,6 @@ rst_apb_n alone                             The first copy after the reset only 
 a link restart (rst_phy_n or a partner      The counters are kept and count on. Each event sets its bit as
 reset)                                      in normal operation, LINK_UP when the link comes up again.
 ==========================================  ==============================================================
-
-Release 1.1 and earlier take the copy before as the reference of the first
-copy after rst_core_n as well. There the clear sets the bit of each counter
-that was not 0 before the reset, and a counter that has counted back to its
-value before the reset by the first copy sets no bit.
 
 IRQ_ENABLE (0x00C)
 ------------------
@@ -562,17 +557,20 @@ Bits     Field        Access  Reset  Description
 RETRY_TIMER (0x01C)
 -------------------
 
-RETRY_TIMER sets the retry timeout, as given below. While the receiver stays in
-DISCARD with the link active, repeated RETRY_REQ flits leave CYCLES + 4 link
-cycles apart. The count restarts with every RETRY_REQ sent and stands at 0
-while the link is inactive. CYCLES must be above 0. A value below the running
-count, written in DISCARD, delays the next repeat until the 10-bit count wraps.
+RETRY_TIMER sets the retry timeout, as given below. The count runs while the
+receiver is in DISCARD with the link active and no RETRY_REQ waits to be sent.
+It restarts from 0 when each RETRY_REQ is sent (after an error, a timer expiry
+or a retraining) and stands at 0 while the link is inactive. CYCLES is
+compared with the count only to decide a repeat, and repeated RETRY_REQ flits
+leave CYCLES + 4 link cycles apart for every value of CYCLES above 0. A value
+below the running count, written in DISCARD, delays the next repeat until the
+10-bit count wraps.
 
 =======  ========  ======  =====  ==================================================================
 Bits     Field     Access  Reset  Description
 =======  ========  ======  =====  ==================================================================
-[9:0]    CYCLES    RW      256    link cycles in DISCARD after a RETRY_REQ, without an accepted
-                                  RETRY_ACK, before the RETRY_REQ is repeated
+[9:0]    CYCLES    RW      256    count in DISCARD, without an accepted RETRY_ACK, at which the
+                                  RETRY_REQ is repeated
 =======  ========  ======  =====  ==================================================================
 
 ERR_INJ (0x020)
@@ -598,13 +596,16 @@ can be raised once the acknowledge has fallen again, about 6 apb_clk cycles
 after the write. A write of REQUEST at 1 while the request or its acknowledge
 is still high raises no new request, and a request taken while an earlier
 injection still waits for its flit merges with it. Several requests can
-therefore give one injection, and a request is never served twice. KIND is
-read in every link cycle while an injection waits for its flit, and the
-injection waits while the link is inactive. A link restart drops a waiting
-injection, and a request still raised when the restart ends is taken again.
-rst_apb_n clears a request that the link has not yet taken and never causes an
-injection by itself. The register gives no indication that an injection was
-made, and CNT_CRC_ERR of the receiving side counts it.
+therefore give one injection, and a request is never served twice.
+
+The link takes KIND into a register of its own when it takes a request, and a
+request that merges with a waiting injection gives it its KIND. Writes of KIND
+and rst_apb_n after that leave the waiting injection unchanged. The injection
+waits while the link is inactive. A link restart drops a waiting injection,
+and a request still raised when the restart ends is taken again. rst_apb_n
+clears a request that the link has not yet taken and never causes an injection
+by itself. The register gives no indication that an injection was made, and
+CNT_CRC_ERR of the receiving side counts it.
 
 Counters and interrupt
 ======================
@@ -620,6 +621,7 @@ Counter         Domain  Counts
 CNT_CRC_ERR     link    received flits handled as a CRC error (bad CRC, reserved kind or
                         unknown LLCTRL type)
 CNT_RETRY       link    RETRY_REQ flits sent, after errors, timer expiry and retraining
+                        (one per retraining)
 CNT_LINK_UP     link    initializations completed
 CNT_TX_DISCARD  core    messages discarded on the transmit side at a link restart
 CNT_RX_DISCARD  core    messages discarded on the receive side at a link restart
@@ -654,15 +656,17 @@ change. The sampling events are given below.
 Register                        Sampled at
 ==============================  ===========================================================
 CRD_VNA, CRD_DED                link-up, when initialization completes
-RETRY_TIMER                     every link cycle in DISCARD
+RETRY_TIMER                     every link cycle in DISCARD with the link active
 FAB_CRD                         every core_clk edge in core reset, the last one counting
-ERR_INJ KIND                    every link cycle while an injection waits
+ERR_INJ KIND                    the link cycle in which the link takes a request
 ==============================  ===========================================================
 
 A write takes effect at the next sampling event, and rst_apb_n returns every
 register to its reset value, which is also the operating default. A write that
 meets its sampling event can be taken as the old value, the new value or a mix
-of their bits. To change a value, software writes it while the domain that samples it is held in reset
+of their bits. A write of KIND that meets the taking of a request gives
+exactly one injection, of the kind that the link took. To change a value,
+software writes it while the domain that samples it is held in reset
 (rst_phy_n for CRD_VNA, CRD_DED and RETRY_TIMER, rst_core_n for FAB_CRD), so
 that the write cannot meet the sampling event. The registers take any value.
 CRD_VNA + 12 x CRD_DED must not exceed 128, CRD_DED must be at least 2 for the

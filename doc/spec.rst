@@ -87,19 +87,39 @@ scan_clk while ``scan_mode`` is 1. This gives ``clk_core`` and ``clk_apb``
 directly.
 
 The two muxed PHY clocks then meet in a glitch-free mux whose output is
-``clk_link``. Its select is ``phy_rate_sel`` (0 selects phy_hi). Each leg has a
-two-flop synchronizer clocked on the falling edge of that leg's own clock and a
-clock gate (``u_hi_gate`` and ``u_lo_gate``, both ``ll_icg``), and an OR cell
-(``ll_clkor2``) joins the two gated legs into ``clk_link``. A leg's enable
-rises only after the other leg's synchronized enable has fallen, so the output
-is low for at least one phase between the last pulse of the old clock and the
-first pulse of the new one. Because each enable changes while its own clock is
-low, every high phase of ``clk_link`` is a whole high phase of one input, and
-no phase of ``clk_link`` is shorter than the shorter phase of its inputs. The
-enable of each gate is checked against that leg's clock by the gate cell's own
-setup and hold arcs, which are the clock-gating checks on the mux select in
-both functional modes. In scan_mode the phy_hi leg is forced on through its
-gate's test enable and the phy_lo leg is held off.
+``clk_link``. The mux has two select inputs, ``phy_rate_sel`` and
+``rst_core_n``. The phy_hi leg is requested while phy_rate_sel is 0 or
+rst_core_n is low, and the phy_lo leg while phy_rate_sel is 1 and rst_core_n
+is high. Each leg has a two-flop synchronizer clocked on the falling edge of
+that leg's own clock, which takes both select inputs, and a clock gate
+(``u_hi_gate`` and ``u_lo_gate``, both ``ll_icg``). An OR cell (``ll_clkor2``)
+joins the two gated legs into ``clk_link``. A leg's enable rises only after
+the other leg's synchronized enable has fallen, so the output is low for at
+least one phase between the last pulse of the old clock and the first pulse of
+the new one. Because each enable changes while its own clock is low, every
+high phase of ``clk_link`` is a whole high phase of one input, and no phase of
+``clk_link`` is shorter than the shorter phase of its inputs. The enable of
+each gate is checked against that leg's clock by the gate cell's own setup and
+hold arcs, which are the clock-gating checks on the mux select in both
+functional modes. In scan_mode the phy_hi leg is forced on through its gate's
+test enable and the phy_lo leg is held off.
+
+At reduced rate, asserting rst_core_n stops the phy_lo leg and then starts the
+phy_hi leg by the same break-before-make handshake as a rate change, and its
+release returns the link clock to phy_lo in the same way. The rule on phases
+above therefore holds whenever rst_core_n is asserted or released. After an
+assertion the phy_lo enable falls at the second or third falling edge of
+phy_lo, and the phy_hi enable rises at the second or third falling edge of
+phy_hi after that. The switch takes at most 3 x 1.43 ns + 3 x 1.0 ns = 7.3 ns,
+so a reset of the minimum length (section 3.5) runs the link domain on phy_hi
+for at least its last 15 ns.
+
+The synchronizers and the enables of the mux have no reset and hold any value
+at power-up, so ``clk_link`` is not defined until the mux has reached the
+phy_hi leg. Once phy_hi and phy_lo both run with rst_core_n low, the phy_lo
+enable falls within two falling edges of phy_lo, and the phy_hi enable rises
+within two falling edges of phy_hi after that, or three where a phy_hi edge
+nearly meets the fall of the phy_lo enable.
 
 The sign-off constraints define the clocks below, and the timing reports use
 the same names. Every clock except link_hi and link_lo is defined on its port.
@@ -501,7 +521,9 @@ into the domains it resets by a two-flop synchronizer that asserts at once and
 releases on the second clock edge. Every functional flop uses a synchronous
 active-high reset, so that every functional flop has a scan equivalent. The
 reset synchronizers and the clock-mux control flops are the only flops without
-scan. All internal resets are deasserted while scan_mode is 1.
+scan. The clock-mux control flops have no reset, and rst_core_n reaches them
+as a select (section 2.2). All internal resets are deasserted while scan_mode
+is 1.
 
 The internal resets are listed in the following table.
 
@@ -573,11 +595,12 @@ given below.
 Input         Effect when asserted alone
 ============  ================================================================================
 rst_core_n    The whole core is cleared, with both fabric credit counters and the counters of
-              the register map. From release 1.2 the clear of the register-map counters sets
-              no interrupt bit (interface specification, section 7.4). The link domain is held
-              in link_rst too, so the link goes down and initializes again once the reset
-              ends, and the partner restarts on the INIT it receives. The fabric's port logic
-              shares this reset, so both sides' credit counters restart together.
+              the register map. The clear of the register-map counters sets no interrupt bit
+              (interface specification, section 7.4). The link domain is held in link_rst
+              too, so the link goes down and initializes again once the reset ends, and the
+              partner restarts on the INIT it receives. The clock mux moves the link clock to
+              phy_hi early in the reset (section 2.2). The fabric's port logic shares this
+              reset, so both sides' credit counters restart together.
 rst_phy_n     A link restart (section 3.2). The fabric ingress queues and both fabric credit
               counters are kept. Register-map counters are kept.
 rst_apb_n     The registers return to their reset values, which are the operating defaults,
@@ -616,7 +639,10 @@ Minimum lengths
 rst_core_n and rst_phy_n must each be held for at least 16 cycles of the
 slowest running clock among core_clk and phy_lo, which is 16 x 1.43 ns = 23 ns.
 rst_apb_n must be held for at least 4 apb_clk cycles (40 ns). All PHY and core
-clocks must run during a reset.
+clocks must run during a reset. phy_hi and phy_lo are both needed during
+rst_core_n at either rate, because the clock mux moves to the phy_hi leg by a
+handshake on the edges of both (section 2.2). At power-up the minimum length
+of rst_core_n counts from the time both of them run.
 
 Ports
 =====
@@ -952,11 +978,15 @@ Priority  Flit
 Retry timer
 -----------
 
-While the receiver is in DISCARD, RETRY_REQ is sent again after RETRY_TIMER link
-cycles (256 by default) without an accepted RETRY_ACK. The timer restarts with
-each RETRY_REQ sent, and it is held at 0 while phy_link_up is low. A pending
-RETRY_REQ is not cancelled by an accepted RETRY_ACK. The replay it causes is
-removed as duplicates.
+The retry timer counts link cycles while the receiver is in DISCARD with the
+link active and no RETRY_REQ waits to be sent. It restarts from 0 when each
+RETRY_REQ is sent, after an error, a timer expiry or a retraining, and it is
+held at 0 while the link is inactive. When the count reaches
+RETRY_TIMER (256 by default) without an accepted RETRY_ACK, the RETRY_REQ is
+repeated. RETRY_TIMER is compared with the count for this decision alone.
+Repeated RETRY_REQ flits leave RETRY_TIMER + 4 link cycles apart (interface
+specification, section 7.9). A pending RETRY_REQ is not cancelled by an
+accepted RETRY_ACK. The replay it causes is removed as duplicates.
 
 Initialization and retraining
 =============================
@@ -1007,13 +1037,17 @@ Retraining
 ----------
 
 While the synchronized phy_link_up is low, the link sends nothing (phy_tx_vld
-low) and ignores phy_rx. phy_rate_sel may change, and the clock mux switches,
-only while phy_link_up is low, which the PHY guarantees. When phy_link_up rises
-again after the link was up, each side sends RETRY_REQ(expected, totals) and
-enters DISCARD. The exchange of sections 7.3 and 7.4 restores the ack pointers
-and credits, and replay resumes, so no flit is lost or duplicated across a rate
-change. If phy_link_up falls before initialization completes, initialization
-starts over when it rises. STATUS.LINK reads 0 while phy_link_up is low.
+low) and ignores phy_rx. phy_rate_sel may change only while phy_link_up is
+low, which the PHY guarantees, so a rate change of the clock mux falls in a
+retraining. When the link was up, the receiver enters DISCARD and requests one
+RETRY_REQ in the first link cycle in which the synchronized phy_link_up is
+low. The request waits until the link is active again, and RETRY_REQ(expected,
+totals) is then the first flit sent. A retraining therefore gives one
+RETRY_REQ from each side. The exchange of sections 7.3 and 7.4 restores the
+ack pointers and credits, and replay resumes, so no flit is lost or duplicated
+across a rate change. If phy_link_up falls before initialization completes,
+initialization starts over when it rises. STATUS.LINK reads 0 while
+phy_link_up is low.
 
 Fault model
 -----------

@@ -79,8 +79,14 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_crd_xfer.hold", "u_apb.link_snap", "u_apb.core_snap", "u_apb.cfg_inj_kind"]
-reason = "held words of the credit crossing, the counter copies and the injection kind, taken only after their synchronized request or acknowledge"
+from   = ["u_crd_xfer.hold", "u_apb.link_snap", "u_apb.core_snap"]
+reason = "held words of the credit crossing and the counter copies, taken only after their synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.cfg_inj_kind"]
+to     = ["u_tx_link.inj_kind"]
+reason = "ERR_INJ KIND, taken into one link register when the synchronized injection request is taken, and read by the link from that register alone"
 
 [[crossing]]
 scheme = "static"
@@ -90,8 +96,13 @@ reason = "configuration written while the domain that reads it is in reset or th
 [[crossing]]
 scheme = "reset"
 modes  = ["full", "reduced"]
-from   = ["rst_phy_n", "rst_apb_n", "rst_core_n", "u_clkgen.hi_enable", "u_clkgen.lo_enable"]
-reason = "raw resets into their synchronizers and the clock-mux control flops, asynchronous assertion and synchronized release"
+from   = ["rst_phy_n", "rst_apb_n", "rst_core_n"]
+reason = "raw resets into their synchronizers, asynchronous assertion and synchronized release, and rst_core_n into the leg synchronizers of the link clock mux as a select"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkgen.hi_enable", "u_clkgen.lo_enable"]
+reason = "each leg's enable of the link clock mux into the other leg's two-flop synchronizer, clocked on the falling edge of that leg's clock"
 
 # ------------------------------------------------------------------------------
 # Structure
