@@ -1574,7 +1574,7 @@ two fabric models. It checks that every message arrives exactly once, in queue
 order, and that HOM arrives in per-address order. Every run ends idle and checks
 that each credit pool is back at its advertised size and the TX FIFO is empty.
 Fabric models assert that credits never exceed entries and that no transfer
-completes in reset. The bench has 12 runs, each simulating 3 us to 14 us, which
+completes in reset. The bench has 14 runs, each simulating 3 us to 14 us, which
 took 0.3 s to 1.7 s in the last bench run. They are listed below.
 
 ==============  ==========================================================================
@@ -1591,6 +1591,15 @@ init            phy_link_up falling during initialization, one INIT corrupted ea
                 a 20-cycle line, and the partner's link layer reset alone twice in
                 mid-traffic
 rate_change     full to reduced and back under retraining, in mid-traffic
+retry_timer     RETRY_TIMER 1, 2, 3, 4 and 40, each written with the receiver in NORMAL,
+                then one flit into the block with a bad CRC and every RETRY_REQ of the
+                block corrupted on its way to the partner, so that the receiver stays in
+                DISCARD. RETRY_REQ leaves CYCLES + 4 link cycles after the one before over
+                8 repeats (3 for 40), the first repeat after the error included
+retrain         four retrainings of an idle link with no error, phy_link_up low for 40 ns
+                with both edges clear of the clock edges, and a PHY delay of 2 link cycles
+                each way. Each gives exactly one RETRY_REQ from the block up to 300 link
+                cycles after the link is up again, and CNT_RETRY counts one
 reset_core      power-up at the minimum reset lengths from a random state, rst_core_n alone
                 in each of the cycles after a data-class header flit and with the TX FIFO
                 full, over 40 crossing offsets and twice at reduced rate, then a link
@@ -1776,9 +1785,16 @@ has a bad case that must make it fail, as listed below.
 Check                Content                                                         Bad case that must fail
 ===================  ==============================================================  ================================
 mode switch          the rate_change run with the clock-mux output probed, on RTL    a plain select mux in place of
-                     and on the netlist (``tests/checks.mk``, modeswitch and         the glitch-free one
-                     modeswitch-netlist). It prints ``FIGURE min_link_phase_ps``
-                     (500) after 2 rate switches, and no flit is lost
+                     and on the netlist (``tests/checks.mk``, modeswitch and         the glitch-free one, and for the
+                     modeswitch-netlist). It prints ``FIGURE min_link_phase_ps``     reset sweep the clock mux that
+                     (500) after 2 rate switches, and no flit is lost. A second      took rst_core_n as an
+                     simulation holds phy_rate_sel at 1 and asserts rst_core_n       asynchronous set and clear
+                     alone for 23 ns at 27 points of one phy_lo period against 28
+                     phase offsets of phy_hi, 756 cases. Every case must bring
+                     the first phy_hi pulse to the link clock within 7.8 ns of the
+                     assertion and return it to phy_lo, with no phase under
+                     500 ps. It prints ``FIGURE reset_sweep_min_link_phase_ps``
+                     (500) and ``FIGURE reset_sweep_short_cases`` (0)
 four-state run       no unknown control output after reset (xprop)                   one unit left out of reset
 scan flush           a pattern through all 16 chains of the placed netlist           one flop of chain 5 bypassed
                      (scanflush)

@@ -423,6 +423,8 @@ module ll_port_tb;
   longint  last_numbered_cycle;
   int      partner_restarts_seen;
   int      link_since_reset;
+  bit      req_log;              // link cycle of each RETRY_REQ from the block
+  longint  req_cycles [$];
 
   initial begin
     tx_next = 0;
@@ -433,6 +435,7 @@ module ll_port_tb;
     tx_unacked_max = 0;
     link_since_reset = 0;
     partner_restarts_seen = 0;
+    req_log = 0;
     last_numbered_cycle = 0;
     link_cycles = 0;
     count_window = 0;
@@ -507,6 +510,9 @@ module ll_port_tb;
       end else if (llc_type(flit) == LLC_RETRY_REQ) begin
         block_retry_reqs++;
         irq_event(1);
+        if (req_log) begin
+          req_cycles.push_back(link_cycles);
+        end
       end else if (llc_type(flit) != LLC_RETRY_ACK) begin
         fail($sformatf("block sent LLCTRL type %0d", llc_type(flit)));
       end
@@ -2000,6 +2006,162 @@ module ll_port_tb;
     finish_run();
   endtask
 
+  // ===========================================================================
+  // RETRY_REQ repeats and retraining
+  // ===========================================================================
+
+  localparam int RETRY_TIMER_VALUES [5] = '{1, 2, 3, 4, 40};
+
+  // both receivers out of DISCARD
+  task automatic wait_normal(string what, int limit = 2000);
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      if (block_up && partner.up && !shadow.discard && !partner.discard) begin
+        return;
+      end
+      @(link_tick);
+    end
+    fail($sformatf("%s: receivers not in NORMAL after %0d link cycles (block %0d, partner %0d)", what, limit,
+                   shadow.discard ? 3 : 2, partner.discard ? 3 : 2));
+  endtask
+
+  // RETRY_TIMER is written in NORMAL, where it meets no sampling event. Every RETRY_REQ of the
+  // block is then corrupted on its way, so that no RETRY_ACK ends DISCARD and the timer repeats.
+  task automatic retry_repeats(int cycles);
+    logic [31:0] status;
+    string       gaps;
+    int          intervals;
+    int          spacing;
+    int          limit;
+    int          wrong;
+    intervals = cycles < 10 ? 8 : 3;
+    spacing = cycles + 4;
+    wait_normal($sformatf("retry_timer: before RETRY_TIMER %0d", cycles));
+    settle();
+    apb_read(REG_STATUS, status);
+    if (status[1:0] != 2'd2) begin
+      fail($sformatf("retry_timer: STATUS %h before RETRY_TIMER %0d is written, expected LINK 2 (receiver in NORMAL)",
+                     status, cycles));
+    end
+    apb_write(REG_RETRY_TIMER, cycles);
+    cfg_retry_timer = cycles;
+    #100.0;
+
+    // one bad flit into the block
+    req_cycles.delete();
+    req_log = 1;
+    to_partner.target_mask = HIT_REQ;
+    to_partner.target_mode = BREAK_BIT;
+    to_partner.target_count = 1000000;
+    to_block.target_mask = HIT_NULL | HIT_NUMBERED;
+    to_block.target_mode = BREAK_BIT;
+    to_block.target_count = 1;
+    limit = 100 + 2 * (intervals + 1) * spacing;
+    for (int cycle = 0; cycle < limit && req_cycles.size() <= intervals; cycle++) begin
+      @(link_tick);
+    end
+    req_log = 0;
+
+    // recovery
+    to_partner.target_count = 0;
+    if (to_block.target_count != 0) begin
+      fail($sformatf("retry_timer: no flit into the block to corrupt with RETRY_TIMER %0d", cycles));
+      to_block.target_count = 0;
+    end
+
+    // gaps from the first RETRY_REQ after the error on
+    gaps = "";
+    wrong = 0;
+    for (int index = 1; index < req_cycles.size(); index++) begin
+      int gap;
+      gap = int'(req_cycles[index] - req_cycles[index - 1]);
+      gaps = {gaps, $sformatf(" %0d", gap)};
+      wrong += gap != spacing ? 1 : 0;
+    end
+    if (req_cycles.size() <= intervals) begin
+      fail($sformatf("retry_timer: RETRY_TIMER %0d: %0d RETRY_REQ from the block in %0d link cycles, expected %0d (gaps%s)",
+                     cycles, req_cycles.size(), limit, intervals + 1, gaps));
+    end
+    if (wrong > 0) begin
+      fail($sformatf("retry_timer: RETRY_TIMER %0d: RETRY_REQ flits left%s link cycles apart, expected %0d (CYCLES + 4) each",
+                     cycles, gaps, spacing));
+    end
+    $display("SCENARIO retry_timer_%0d: receiver kept in DISCARD, %0d RETRY_REQ from the block,%s link cycles apart, %0d expected",
+             cycles, req_cycles.size(), gaps, spacing);
+    wait_normal($sformatf("retry_timer: recovery after RETRY_TIMER %0d", cycles));
+  endtask
+
+  task automatic run_retry_timer();
+    workload_mix();
+    start_run();
+    foreach (RETRY_TIMER_VALUES[index]) begin
+      retry_repeats(RETRY_TIMER_VALUES[index]);
+    end
+    wait_normal("retry_timer: before RETRY_TIMER 256");
+    settle();
+    apb_write(REG_RETRY_TIMER, 256);
+    cfg_retry_timer = 256;
+    gen_out = 1;
+    gen_in = 1;
+    wait_link_cycles(600);
+    finish_run();
+  endtask
+
+  // The window of each retraining closes 300 link cycles after the link is up again, past a
+  // repeat by RETRY_TIMER at its default of 256.
+  localparam int      RETRAIN_ROUNDS  = 4;
+  localparam realtime RETRAIN_DOWN_NS = 40.0;
+
+  task automatic run_retrain();
+    logic [31:0] value;
+    int          count_before;
+    int          count_after;
+    to_partner.delay = 2;
+    to_block.delay = 2;
+    workload_mix();
+    start_run();
+    for (int round = 0; round < RETRAIN_ROUNDS; round++) begin
+      longint rise_cycle;
+      string   cycles;
+      wait_link_cycles(100);
+      settle();
+      apb_read(REG_CNT_RETRY, value);
+      count_before = int'(value[15:0]);
+
+      // both edges of phy_link_up clear of every clock edge
+      req_cycles.delete();
+      req_log = 1;
+      exact_start(RETRAIN_DOWN_NS);
+      phy_link_up = 0;
+      #RETRAIN_DOWN_NS;
+      phy_link_up = 1;
+      rise_cycle = link_cycles;
+      wait_retrained();
+      wait_link_cycles(300);
+      req_log = 0;
+      settle();
+      apb_read(REG_CNT_RETRY, value);
+      count_after = int'(value[15:0]);
+      cycles = "";
+      foreach (req_cycles[index]) begin
+        cycles = {cycles, $sformatf(" %0d", req_cycles[index] - rise_cycle)};
+      end
+      if (req_cycles.size() != 1) begin
+        fail($sformatf("retrain %0d: the block sent %0d RETRY_REQ after phy_link_up rose (link cycles%s after the rise), expected 1",
+                       round, req_cycles.size(), cycles));
+      end
+      if (count_after - count_before != 1) begin
+        fail($sformatf("retrain %0d: CNT_RETRY went from %0d to %0d, expected one more", round, count_before,
+                       count_after));
+      end
+      $display("SCENARIO retrain_%0d: phy_link_up low for %0.1f ns on an idle link, %0d RETRY_REQ from the block (link cycles%s after the rise), CNT_RETRY %0d to %0d",
+               round, RETRAIN_DOWN_NS, req_cycles.size(), cycles, count_before, count_after);
+    end
+    gen_out = 1;
+    gen_in = 1;
+    wait_link_cycles(600);
+    finish_run();
+  endtask
+
   // one reset per link cycle of a data-class header flit group
   task automatic run_reset_link(bit core);
     logic [31:0] value;
@@ -2945,6 +3107,8 @@ module ll_port_tb;
       "replay":         run_replay();
       "init":           run_init();
       "rate_change":    run_rate_change();
+      "retry_timer":    run_retry_timer();
+      "retrain":        run_retrain();
       "reset_core":     run_reset_link(1);
       "reset_phy":      run_reset_link(0);
       "reset_apb_all":  run_reset_apb_all();

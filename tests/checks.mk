@@ -82,9 +82,21 @@ endef
 # -----------------------------------------------------------------------------
 
 # The bench's rate change, full to reduced and back, with the link clock
-# probed at the glitch-free mux output
-MODESWITCH_BUILD = $(CHECKS_BUILD)/modeswitch
-MODESWITCH_TB    = $(CHECKS_DIR)/modeswitch/modeswitch_tb.sv
+# probed at the glitch-free mux output. A second simulation sweeps rst_core_n
+# alone over one phy_lo period against the phase of phy_hi at reduced rate,
+# with the same probe (reset_sweep_tb.sv).
+MODESWITCH_BUILD    = $(CHECKS_BUILD)/modeswitch
+MODESWITCH_TB       = $(CHECKS_DIR)/modeswitch/modeswitch_tb.sv
+MODESWITCH_RESET_TB = $(CHECKS_DIR)/modeswitch/reset_sweep_tb.sv
+
+# $(call modeswitch-reset-sweep,CELL_LIST,FILE_LIST,LOG): the sweep passes
+# only with its verdict line, and runs at the asked core_clk period
+define modeswitch-reset-sweep
+	$(call check-simulate,$(1) $(2),modeswitch_reset_tb,$(3),$(CHECKS_CORE_PLUSARGS))
+	grep -E "^reset sweep|^link clock|FIGURE" $(3)
+	grep -q "^RESET SWEEP PASS$$" $(3) || (echo "no verdict in $(3)"; false)
+	$(call check-core-period,$(3))
+endef
 
 modeswitch: $(CHECKS_BUILD)/rtl_cells.f
 	$(call file-list,$(MODESWITCH_BUILD)/rtl/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH) \
@@ -93,6 +105,9 @@ modeswitch: $(CHECKS_BUILD)/rtl_cells.f
 	  +test=rate_change $(CHECKS_CORE_PLUSARGS))
 	grep FIGURE $(MODESWITCH_BUILD)/rtl/run.log
 	$(call check-core-period,$(MODESWITCH_BUILD)/rtl/run.log)
+	$(call file-list,$(MODESWITCH_BUILD)/rtl_reset/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) \
+	  $(CHECKS_DIR)/modeswitch/link_clock_rtl.sv $(MODESWITCH_RESET_TB))
+	$(call modeswitch-reset-sweep,$<,$(MODESWITCH_BUILD)/rtl_reset/files.f,$(MODESWITCH_BUILD)/rtl_reset/run.log)
 
 # Any netlist of the flow, the synthesized one by default:
 #   make modeswitch-netlist MODESWITCH_NETLIST=build/flow/results/asap7/ll_port/base/6_final.v
@@ -110,13 +125,24 @@ modeswitch-netlist: $(CHECKS_CELLS)/cells.f
 	  +test=rate_change $(CHECKS_CORE_PLUSARGS))
 	grep FIGURE $(MODESWITCH_NET_DIR)/run.log
 	$(call check-core-period,$(MODESWITCH_NET_DIR)/run.log)
+	$(call file-list,$(MODESWITCH_NET_DIR)/reset/files.f,$(abspath $(MODESWITCH_NETLIST)) $(CHECKS_MACROS) \
+	  $(MODESWITCH_NET_DIR)/link_clock_tap.sv $(MODESWITCH_RESET_TB))
+	$(call modeswitch-reset-sweep,$<,$(MODESWITCH_NET_DIR)/reset/files.f,$(MODESWITCH_NET_DIR)/reset/run.log)
 
-# A plain select mux in place of the glitch-free one must fail
+# A plain select mux in place of the glitch-free one must fail, and so must
+# the reset sweep with the mux that took rst_core_n as an asynchronous set and
+# clear
 test-modeswitch: $(CHECKS_BUILD)/rtl_cells.f
 	$(call file-list,$(MODESWITCH_BUILD)/plain_mux/files.f,$(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH) \
 	  $(CHECKS_DIR)/modeswitch/link_clock_rtl.sv $(MODESWITCH_TB) $(CHECKS_DIR)/cases/modeswitch_plain_mux.sv)
 	$(call check-simulate-fails,$< $(MODESWITCH_BUILD)/plain_mux/files.f,modeswitch_plain_mux,\
 	  $(MODESWITCH_BUILD)/plain_mux/run.log,+test=rate_change $(CHECKS_CORE_PLUSARGS),link clock phases shorter than)
+	grep -q "ll_clkgen.sv$$" $(MODESWITCH_BUILD)/plain_mux/files.f || (echo "no ll_clkgen.sv among the RTL to replace"; false)
+	$(call file-list,$(MODESWITCH_BUILD)/async_reset/files.f,$(filter-out %/ll_clkgen.sv,$(CHECKS_RTL)) \
+	  $(CHECKS_DIR)/modeswitch/clkgen_async_reset.sv $(CHECKS_MACROS) $(CHECKS_DIR)/modeswitch/link_clock_rtl.sv \
+	  $(MODESWITCH_RESET_TB))
+	$(call check-simulate-fails,$< $(MODESWITCH_BUILD)/async_reset/files.f,modeswitch_reset_tb,\
+	  $(MODESWITCH_BUILD)/async_reset/run.log,$(CHECKS_CORE_PLUSARGS),cases with link clock phases shorter than)
 
 # -----------------------------------------------------------------------------
 # Four states after reset
