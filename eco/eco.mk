@@ -2,6 +2,11 @@
 # eco.mk    Functional ECO on the released layout, on spare cells
 # =============================================================================
 
+# The Makefile no longer includes this file. Release 1.2 was this metal ECO
+# on release 1.1's database, and the block's RTL now carries its change, so
+# the stage, its patches and signoff/ll_port_eco.toml run at commit c1d5b38,
+# where make eco-layout and make signoff-eco build and sign it off.
+
 # The released design is never edited: the patches go onto a copy of the
 # committed project, and the change is made on the released final database.
 # The folder follows BUILD where FLOW_BUILD lies under it, and lies inside

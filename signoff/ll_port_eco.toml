@@ -2,6 +2,9 @@
 # ll_port_eco.toml    Sign-off configuration of the release 1.2 metal ECO
 # ==============================================================================
 
+# Not run at this commit: the metal ECO and its sign-off run at commit
+# c1d5b38, since the block's RTL now carries release 1.2's change.
+
 include = ["signoff/ll_port.limits.toml", "signoff/ll_port.common.toml", "signoff/ll_port.modes.toml"]
 design  = "build/eco/design.json"
 patience = 3
