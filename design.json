@@ -87,8 +87,6 @@
       "+test=replay",
       "+test=init",
       "+test=rate_change",
-      "+test=retry_timer",
-      "+test=retrain",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+2",
       "+test=reset_phy +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_apb_all +verilator+rand+reset+2 +verilator+seed+4",

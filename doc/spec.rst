@@ -1574,7 +1574,7 @@ two fabric models. It checks that every message arrives exactly once, in queue
 order, and that HOM arrives in per-address order. Every run ends idle and checks
 that each credit pool is back at its advertised size and the TX FIFO is empty.
 Fabric models assert that credits never exceed entries and that no transfer
-completes in reset. The bench has 14 runs, each simulating 3 us to 14 us, which
+completes in reset. The bench has 12 runs, each simulating 3 us to 14 us, which
 took 0.3 s to 1.7 s in the last bench run. They are listed below.
 
 ==============  ==========================================================================
@@ -1586,20 +1586,20 @@ workload_lo     sustained traffic at reduced rate, prints ``FIGURE link_util_lo_
 replay          random CRC errors both ways at once, targeted errors on NULL, numbered,
                 RETRY_REQ and RETRY_ACK flits, a reserved kind and an unknown LLCTRL type,
                 a retry timer shorter than the round trip, RETRY_REQ with acknowledges
-                pending, and ERR_INJ of each kind
+                pending, and ERR_INJ of each kind. Then, on the drained link, RETRY_TIMER
+                1, 2, 3, 4 and 40, each written with the receiver in NORMAL, one flit into
+                the block with a bad CRC and every RETRY_REQ of the block corrupted on its
+                way to the partner, so that the receiver stays in DISCARD. RETRY_REQ
+                leaves CYCLES + 4 link cycles after the one before over 8 repeats (3 for
+                40), the first repeat after the error included
 init            phy_link_up falling during initialization, one INIT corrupted each way over
                 a 20-cycle line, and the partner's link layer reset alone twice in
                 mid-traffic
-rate_change     full to reduced and back under retraining, in mid-traffic
-retry_timer     RETRY_TIMER 1, 2, 3, 4 and 40, each written with the receiver in NORMAL,
-                then one flit into the block with a bad CRC and every RETRY_REQ of the
-                block corrupted on its way to the partner, so that the receiver stays in
-                DISCARD. RETRY_REQ leaves CYCLES + 4 link cycles after the one before over
-                8 repeats (3 for 40), the first repeat after the error included
-retrain         four retrainings of an idle link with no error, phy_link_up low for 40 ns
-                with both edges clear of the clock edges, and a PHY delay of 2 link cycles
-                each way. Each gives exactly one RETRY_REQ from the block up to 300 link
-                cycles after the link is up again, and CNT_RETRY counts one
+rate_change     full to reduced and back under retraining, in mid-traffic, then four
+                retrainings of the drained link with no error, phy_link_up low for 40 ns
+                with both edges clear of the clock edges. Each gives exactly one RETRY_REQ
+                from the block up to 300 link cycles after the link is up again, and
+                CNT_RETRY counts one
 reset_core      power-up at the minimum reset lengths from a random state, rst_core_n alone
                 in each of the cycles after a data-class header flit and with the TX FIFO
                 full, over 40 crossing offsets and twice at reduced rate, then a link

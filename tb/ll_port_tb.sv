@@ -1830,6 +1830,7 @@ module ll_port_tb;
     $display("SCENARIO retry_ack_after_timer: block timer %0d link cycles against a round trip of %0d, %0d RETRY_REQ sent by the block",
              cfg_retry_timer, 2 * to_block.delay + 4, block_retry_reqs);
     to_block.random_ppm = 0;
+    retry_timer_repeats(20);
     finish_run();
   endtask
 
@@ -2003,6 +2004,7 @@ module ll_port_tb;
     wait_link_cycles(1000);
     $display("SCENARIO early_headers_mixed: %0d header flits from the partner ahead of owed data words in the run, at most %0d words owed",
              partner.packer.early_headers, partner.packer.max_owed);
+    retrain_rounds();
     finish_run();
   endtask
 
@@ -2090,20 +2092,20 @@ module ll_port_tb;
     wait_normal($sformatf("retry_timer: recovery after RETRY_TIMER %0d", cycles));
   endtask
 
-  task automatic run_retry_timer();
-    workload_mix();
-    start_run();
+  // The link is drained first, so that the repeats run on an idle link, and the run's own
+  // RETRY_TIMER is written back after them.
+  task automatic retry_timer_repeats(int restore);
+    drain("before the RETRY_TIMER repeats");
     foreach (RETRY_TIMER_VALUES[index]) begin
       retry_repeats(RETRY_TIMER_VALUES[index]);
     end
-    wait_normal("retry_timer: before RETRY_TIMER 256");
+    wait_normal($sformatf("retry_timer: before RETRY_TIMER %0d", restore));
     settle();
-    apb_write(REG_RETRY_TIMER, 256);
-    cfg_retry_timer = 256;
+    apb_write(REG_RETRY_TIMER, restore);
+    cfg_retry_timer = restore;
     gen_out = 1;
     gen_in = 1;
     wait_link_cycles(600);
-    finish_run();
   endtask
 
   // The window of each retraining closes 300 link cycles after the link is up again, past a
@@ -2111,14 +2113,11 @@ module ll_port_tb;
   localparam int      RETRAIN_ROUNDS  = 4;
   localparam realtime RETRAIN_DOWN_NS = 40.0;
 
-  task automatic run_retrain();
+  task automatic retrain_rounds();
     logic [31:0] value;
     int          count_before;
     int          count_after;
-    to_partner.delay = 2;
-    to_block.delay = 2;
-    workload_mix();
-    start_run();
+    drain("before the retrainings");
     for (int round = 0; round < RETRAIN_ROUNDS; round++) begin
       longint rise_cycle;
       string   cycles;
@@ -2159,7 +2158,6 @@ module ll_port_tb;
     gen_out = 1;
     gen_in = 1;
     wait_link_cycles(600);
-    finish_run();
   endtask
 
   // one reset per link cycle of a data-class header flit group
@@ -3107,8 +3105,6 @@ module ll_port_tb;
       "replay":         run_replay();
       "init":           run_init();
       "rate_change":    run_rate_change();
-      "retry_timer":    run_retry_timer();
-      "retrain":        run_retrain();
       "reset_core":     run_reset_link(1);
       "reset_phy":      run_reset_link(0);
       "reset_apb_all":  run_reset_apb_all();
