@@ -36,12 +36,3 @@ define prove-eco
 	cd $$(realpath $(1)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || tail -3 run.log
 	python3 $(TOOLS_DIR)eco_equivalence.py $(1)/run.log
 endef
-
-# $(call synthesis-read-sdc,DIR): a shell test that passes only where the
-# synthesis log DIR/synth.log shows every constraint line run. Synthesis
-# takes a line that it cannot run, or a sourced file that it cannot read,
-# as a warning and goes on without it.
-synthesis-read-sdc = ! grep -m 5 "SDC-002" $(1)/synth.log
-
-# A log with such warnings, the bad case of that test
-SYNTH_SDC_UNREAD = $(TOOLS_DIR)excerpts/synth_sdc_unread

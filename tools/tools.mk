@@ -31,6 +31,15 @@ define synthesize
 	grep -E "FLOW-040|threshold shares" $(1)/synth.log | sed 's/^Note: //'
 endef
 
+# $(call synthesis-read-sdc,DIR): a shell test that passes only where the
+# synthesis log DIR/synth.log shows every constraint line run. Synthesis
+# takes a line that it cannot run, or a sourced file that it cannot read,
+# as a warning and goes on without it.
+synthesis-read-sdc = ! grep -m 5 "SDC-002" $(1)/synth.log
+
+# A log with such warnings, the bad case of that test
+SYNTH_SDC_UNREAD = $(TOOLS_DIR)excerpts/synth_sdc_unread
+
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
