@@ -222,7 +222,7 @@ check-own:
 	python3 scripts/vt_share.py $(NETLIST) 32
 	! python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v 32
 	! python3 scripts/clock_gate_coverage.py tests/cases/clock_gate_ungated.v tests/cases/clock_gate_ungated.banks
-	$(MAKE) --no-print-directory test-exceptions-table
+	$(MAKE) --no-print-directory test-exceptions-table test-synthesis-read-sdc
 	$(MAKE) --no-print-directory docs test-docs
 
 # -----------------------------------------------------------------------------

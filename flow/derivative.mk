@@ -62,6 +62,21 @@ signoff-$(1): $(4)
 endef
 
 # -----------------------------------------------------------------------------
+# Synthesis log check
+# -----------------------------------------------------------------------------
+
+# The copies' synthesis stops on a constraint line that synthesis could not
+# run. The test comes from the tools' make include, so its absence stops make
+# rather than leaving the stage unchecked.
+$(if $(value synthesis-read-sdc),,$(error derivative.mk: synthesis-read-sdc is not defined))
+
+# A log with unread constraint lines must fail the test
+.PHONY: test-synthesis-read-sdc
+test-synthesis-read-sdc:
+	if $(call synthesis-read-sdc,$(SYNTH_SDC_UNREAD)); then echo "a synthesis with unread constraints passed"; false; fi
+	echo "PASS: the synthesis log with unread constraint lines was refused"
+
+# -----------------------------------------------------------------------------
 # Derivatives laid out by the copy's own flow
 # -----------------------------------------------------------------------------
 
