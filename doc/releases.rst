@@ -53,7 +53,7 @@ Release 1.0 is the block at 1.0 GHz. Release 1.1 adds 480 spare cells and
 opens the keep-out in the abstract with a monitor corridor.
 Its final layout is shown below.
 
-.. figure:: figures/layout.png
+.. figure:: figures/layout_1_1.png
    :width: 428
    :alt: Final layout of release 1.1, standard cells coloured by unit, macros and keep-out outlined
 
@@ -295,7 +295,7 @@ It runs the copy's flow there with the grade's settings
 (``flow/config_1p1g.mk``) and constraints (``constraints/ll_port_1p1g_*.sdc``),
 so the released files stay as they are. The final layout is shown below.
 
-.. figure:: figures/layout_1p1g.png
+.. figure:: figures/layout_2_0.png
    :width: 428
    :alt: Final layout of the 1.1 GHz grade, standard cells coloured by unit, macros and keep-out outlined
 
@@ -425,7 +425,7 @@ and models (Integration notes, section 9). Make applies ``eco/rtl.patch``,
 ``build/compact/project`` and lays it out with ``flow/config_c.mk`` and the
 1.0 GHz constraints. The final layout is shown below.
 
-.. figure:: figures/layout_c.png
+.. figure:: figures/layout_3_0.png
    :width: 436
    :alt: Final layout of the compact derivative, standard cells coloured by unit, macros and keep-out outlined
 
@@ -536,7 +536,7 @@ grid and spares (Integration notes, section 10). Make applies
 ``build/lp/project`` and lays it out with ``flow/config_lp.mk`` and release
 1.1's constraints. The final layout is shown below.
 
-.. figure:: figures/layout_lp.png
+.. figure:: figures/layout_4_0.png
    :width: 436
    :alt: Final layout of the low-power derivative, standard cells coloured by unit, macros and keep-out outlined
 
