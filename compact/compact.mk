@@ -44,10 +44,11 @@ COMPACT_CHECK_MAKE    = $(MAKE) --no-print-directory
 
 $(eval $(call derivative,compact,COMPACT,c))
 
-# Release 1.1's signal pins in their order, on the derivative's edges
+# The block's signal pins (release 1.1's places) in their order, on the
+# derivative's edges
 .PHONY: compact-pins
 compact-pins: $(FLOW_STAMPS)/eco.done
-	python3 $(LL_PORT_ROOT)/scripts/pins_from_def.py $(FINAL_DEF) pins_c.tcl "release 1.1" \
+	python3 $(LL_PORT_ROOT)/scripts/pins_from_def.py $(FINAL_DEF) pins_c.tcl "release 1.3" \
 	  --die $(wordlist 3,4,$(shell $(MAKE) --no-print-directory -s -f $(LL_PORT_ROOT)/flow/config_c.mk \
 	    -f $(LL_PORT_ROOT)/flow/flow.mk LL_PORT_ROOT=$(LL_PORT_ROOT) print-DIE_AREA)) --target compact-pins \
 	  > $(LL_PORT_ROOT)/flow/pins_c.tcl

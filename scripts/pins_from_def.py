@@ -13,6 +13,7 @@ set on its layer's track, every pin keeping its order on the edge.
 
 import argparse
 import hashlib
+import math
 import re
 import sys
 
@@ -83,7 +84,11 @@ if args.die:
             sys.exit(f"pins_from_def: the {edge} pins on {layer} are off one track grid")
         gap = min((b - a for a, b in zip(places, places[1:])), default=PITCH)
         gap = round(gap / PITCH) * PITCH
+        # The last pin keeps its distance from the far corner only as far as
+        # the track grid allows, since that distance is not a whole number
+        # of tracks on a shorter edge
         low, high = places[0], new_length - (length - places[-1])
+        high = offset + math.floor((high - offset) / PITCH + 1e-6) * PITCH
         wanted = [offset + round((place * new_length / length - offset) / PITCH) * PITCH for place in places]
         for index in range(len(wanted)):
             floor = low if index == 0 else wanted[index - 1] + gap
@@ -93,6 +98,9 @@ if args.die:
             wanted[index] = min(wanted[index], ceiling)
         if wanted[0] < low - 1e-6:
             sys.exit(f"pins_from_def: the {edge} pins on {layer} do not fit on the new edge")
+        for place in wanted:
+            if abs((place - offset) / PITCH - round((place - offset) / PITCH)) > 1e-3:
+                sys.exit(f"pins_from_def: a {edge} pin on {layer} at {place:.3f} um is off the track grid")
         for pin, scaled in zip(members, wanted):
             x, y = pin[2]
             if edge == "east":
