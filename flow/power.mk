@@ -1,5 +1,5 @@
 # =============================================================================
-# power.mk    Power of release 1.1 and the derivative over bench windows
+# power.mk    Power of the block and the derivative over bench windows
 # =============================================================================
 
 POWER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -21,10 +21,10 @@ POWER_TIMER    = $(POWER_ROOT)/scripts/power_windows.tcl
 # Designs
 # -----------------------------------------------------------------------------
 
-# Release 1.1 from its final layout and sign-off's SS parasitics, the
+# The block from its final layout and sign-off's SS parasitics, the
 # derivative from the files that its build names. ROOT holds the mode
 # constraints of a design.
-POWER_base_NAME    ?= release_1_1
+POWER_base_NAME    ?= block
 POWER_base_NETLIST ?= $(BUILD)/flow/final/ll_port.v
 POWER_base_SPEF    ?= $(BUILD)/signoff/full/parasitics/SS.spef
 POWER_base_ROOT    ?= $(POWER_ROOT)
@@ -40,7 +40,7 @@ POWER_MODE_workload    = full
 POWER_MODE_workload_lo = reduced
 POWER_MODE_idle        = full
 
-# The derivative against release 1.1, total power in percent
+# The derivative against the block, total power in percent
 POWER_TARGETS ?= workload:100 workload_lo:93 idle:50
 
 # -----------------------------------------------------------------------------
@@ -129,11 +129,11 @@ POWER_RUN    ?= workload
 power-window: $(POWER_BUILD)/$(POWER_$(POWER_DESIGN)_NAME)/$(POWER_RUN)/power.json
 	cat $(dir $<)power.txt
 
-# Release 1.1 over the three windows
+# The block over the three windows
 power-windows: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(POWER_base_NAME)/$(run)/power.json)
 	cat $(foreach file,$^,$(dir $(file))power.txt)
 
-# The derivative beside release 1.1 over the three windows
+# The derivative beside the block over the three windows
 power-compare: $(foreach design,base lp,$(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(POWER_$(design)_NAME)/$(run)/power.json))
 	python3 $(POWER_SCRIPT) compare --base $(POWER_BUILD)/$(POWER_base_NAME) --candidate $(POWER_BUILD)/$(POWER_lp_NAME) \
 	  $(POWER_TARGETS)
@@ -143,7 +143,7 @@ power-compare: $(foreach design,base lp,$(foreach run,$(POWER_RUNS),$(POWER_BUIL
 # -----------------------------------------------------------------------------
 
 # The script's total over sign-off's span must come within 1% of sign-off's
-# power_mw. Release 1.1's sign-off measured the whole workload run, and the
+# power_mw. The block's sign-off measured the whole workload run, and the
 # derivative's measures the workload window:
 #   make -f flow/power.mk power-method POWER_METHOD=lp POWER_METHOD_SPAN=window POWER_SIGNOFF_REPORT=FILE
 POWER_METHOD         ?= base
@@ -162,7 +162,7 @@ power-method: $(POWER_INPUTS) $(POWER_$(POWER_METHOD)_NETLIST) $(POWER_$(POWER_M
 # Bad cases
 # -----------------------------------------------------------------------------
 
-# Each case feeds one step a copy of release 1.1's workload window with one
+# Each case feeds one step a copy of the block's workload window with one
 # fault, and passes only when the step fails with its own message
 POWER_GOOD = $(POWER_BUILD)/$(POWER_base_NAME)/workload
 POWER_BAD  = $(POWER_BUILD)/tests
@@ -306,7 +306,7 @@ test-power-method-gap: $(POWER_GOOD)/power.json
 	$(call power-fails,method-gap,off sign-off,\
 	  python3 $(POWER_SCRIPT) method $(POWER_GOOD)/power.json $(POWER_BAD)/method-gap/report.json)
 
-# Release 1.1 against itself misses the idle and reduced-rate targets
+# The block against itself misses the idle and reduced-rate targets
 test-power-compare-targets: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(POWER_base_NAME)/$(run)/power.json)
 	$(call power-bad-folder,compare-targets)
 	$(call power-fails,compare-targets,targets missed: workload_lo idle,\

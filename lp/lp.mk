@@ -79,7 +79,7 @@ test-lp-abstract-same: lp-views
 	echo "the abstract comparison failed on the moved pin, as it must"
 
 # -----------------------------------------------------------------------------
-# Power against release 1.1
+# Power against the block
 # -----------------------------------------------------------------------------
 
 # The power script over sign-off's own span, the workload window, must come
@@ -90,11 +90,11 @@ lp-power-method:
 	  POWER_SIGNOFF_REPORT=$(LP_SIGNOFF_OUT)/report.json
 
 # -----------------------------------------------------------------------------
-# Threshold mix against release 1.1
+# Threshold mix against the block
 # -----------------------------------------------------------------------------
 
-# The LVT and SLVT cells that the derivative's layout holds beyond release
-# 1.1's, by kind
+# The LVT and SLVT cells that the derivative's layout holds beyond the
+# block's, by kind
 .PHONY: lp-vt-cells
 lp-vt-cells: lp $(FLOW_STAMPS)/eco.done
 	python3 scripts/vt_cells.py $(FINAL_NETLIST) $(LP_FLOW)/final/ll_port.v
