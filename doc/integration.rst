@@ -16,8 +16,14 @@ scan_clk, which enters beside core_clk on the east edge. What is seen
 at each port is specified in the interface specification. These notes give what
 the top level must provide.
 
-Figures measured on the layout come from the closing run r08, whose layout
-the release run r09 rebuilt, and each topic keeps them in one table.
+Figures measured on the layout come from the release run r25 at commit
+07157af, which laid out and signed off the block (release 1.3), the 1.1 GHz
+grade (release 2.1) and the low-power derivative (release 4.1), and from r26
+at fe2143b for the compact derivative (release 3.1). Each topic keeps them in
+one table. The clock trees and the hand-off views were measured by the make
+targets named with them on copies of the same layouts, whose DEFs equal those
+of r25 and r26 by sha256. The compact derivative's views were read back on
+its layout of r25, which has the same outline, openings and pin order.
 
 Clocks
 ======
@@ -214,7 +220,7 @@ Clock insertion
 
 The table below gives, for each mode and clock, the arrival at the block's
 registers counted from the clock pin of the block, from ``make clock-tree``
-on the final layout of run r08 (``CLOCK_TREE_CORNER=FF`` for the FF column).
+on the final layout of run r25 (``CLOCK_TREE_CORNER=FF`` for the FF column).
 The mean at the port registers is the edge that the port budgets count from,
 so the top level aligns the interface's reference edge to it. It is taken
 midway between the early and the late arrival of each register behind a
@@ -227,22 +233,19 @@ arrivals under the 5% late derate. The link figures run from phy_hi
 Mode     Clock     Port registers  Mean at port        Mean at all    Latest register,  Skew, SS
                                    registers, SS / FF  registers, SS  SS
 =======  ========  ==============  ==================  =============  ================  ===========
-full     core_clk  760             261.6 / 153.7 ps    286.1 ps       296.5 ps          21.7 ps
-full     link_hi   515             224.7 / 130.9 ps    248.9 ps       262.7 ps          29.1 ps
-full     apb_clk   74              187.6 / 113.3 ps    202.9 ps       204.3 ps          5.4 ps
-reduced  core_clk  760             261.6 / 153.7 ps    286.1 ps       296.5 ps          21.7 ps
-reduced  link_lo   515             224.7 / 130.9 ps    248.9 ps       262.7 ps          29.1 ps
-reduced  apb_clk   74              187.6 / 113.3 ps    202.9 ps       204.3 ps          5.4 ps
-shift    scan_clk  466 (b)         283.5 / 168.2 ps    310.3 ps (b)   320.0 ps (b)      26.2 ps (b)
+full     core_clk  760             270.6 / 156.9 ps    293.8 ps       310.1 ps          25.9 ps
+full     link_hi   515             237.6 / 137.9 ps    260.7 ps       271.0 ps          20.7 ps
+full     apb_clk   74              170.8 / 100.8 ps    188.7 ps       194.8 ps          11.4 ps
+reduced  core_clk  760             270.6 / 156.9 ps    293.8 ps       310.1 ps          25.9 ps
+reduced  link_lo   515             237.6 / 137.9 ps    260.7 ps       271.0 ps          20.7 ps
+reduced  apb_clk   74              170.8 / 100.8 ps    188.7 ps       194.8 ps          11.4 ps
+shift    scan_clk  1,349           291.3 / 170.7 ps    317.4 ps       333.3 ps          32.8 ps
 =======  ========  ==============  ==================  =============  ================  ===========
 
 The macro clock pins hang on their domain's register tree. Their latest
-arrival is 331.0 ps at SS (an RX buffer read clock in shift), within each
-domain's skew.
-
-(b) Over the 1,984 registers outside clock gates only. In shift the test
-enable holds every gate open, and the check's timer gives the gated registers
-no arrival.
+arrival is 342.6 ps at SS (an RX buffer read clock in shift), and the skew
+over a domain's registers and any one of its macro clock pins is at most
+42.2 ps.
 
 Input hold
 ----------
@@ -262,20 +265,22 @@ Outline and pins
 The block is a rectangle 1.4 times as tall as it is wide. Its pins are placed
 by interface on the edges given below. PHY and fabric pins are on M4 and APB,
 test and reset pins on M5, each 0.024 um wide and 0.084 um deep, and signals
-use M1 to M7. The outline and the pin positions are those of run r08.
+use M1 to M7. The outline and the pin positions are those of run r25, whose
+signal pins stand where release 1.1 has them. Pin places are given at the
+pin centres.
 
 =======================  ========================================================
 Item                     Value
 =======================  ========================================================
 outline, width x height  136.998 um x 191.797 um
 core area                (2.160, 2.160) to (134.838, 189.540) um
-west edge, M4, 518 pins  PHY receive at y = 97.4 to 186.8 um, PHY transmit at
+west edge, M4, 518 pins  PHY receive at y = 97.5 to 186.8 um, PHY transmit at
                          y = 0.8 to 69.6 um, phy_hi, phy_link_up, phy_lo and
                          phy_rate_sel at y = 87.9 to 88.2 um
 east edge, M4, 754 pins  fabric receive at y = 112.9 to 191.0 um, fabric transmit
-                         at y = 0.8 to 88.1 um, core_clk at y = 92.0 um, scan_clk
+                         at y = 0.8 to 88.0 um, core_clk at y = 92.0 um, scan_clk
                          at y = 99.9 um
-north edge, M5, 83 pins  APB at x = 0.8 to 136.2 um
+north edge, M5, 83 pins  APB at x = 0.8 to 136.1 um
 south edge, M5, 37 pins  scan data and control, resets at x = 5.0 to 126.5 um
 supply pins              VDD and VSS on M9 (section 5.4)
 keep-out                 (34.236, 85.860) to (54.236, 105.860) um
@@ -359,11 +364,14 @@ power comes from the same view and the specification's 1.5 mW. The figures
 below rest on it and are estimates.
 
 =====================================  ===============================================
-Figure (run r08, estimates)            Value
+Figure (run r25, estimates)            Value
 =====================================  ===============================================
-worst hold slack at FF, every mode     +11.9 ps into a TX macro (packer payload); +10.3 ps
-                                       worst of all paths, a fabric data input in shift
-total power, full rate workload at SS  72.8 mW
+worst hold slack at FF, every mode     +9.3 ps worst of all paths, a fabric credit
+                                       input (fab_rx_crd[3]) in shift
+worst hold slack at FF into a macro    +15.3 ps, an RX buffer write in full and
+                                       reduced rate, the worst such path that
+                                       sign-off's reports list
+total power, full rate workload at SS  73.6 mW
 static drop                            section 5.4
 =====================================  ===============================================
 
@@ -394,14 +402,14 @@ The static drop limit of the specification is 3% per rail (18.9 mV at 0.63 V,
 SS), and it covers the whole drop from the supply to the cells. The drops of
 the levels add, so the limit is shared between the block and the levels above
 its feed pins (bumps, package and any top-level grid). The block's share, as
-used in run r08, and what is left for the levels above are given below. The
+used in run r25, and what is left for the levels above are given below. The
 figures rest on the macros' typical-only power and are estimates.
 
 ====  ===================  ===================================  =========================
-Rail  Block drop, run r08  Worst point                          Left for the levels above
+Rail  Block drop, run r25  Worst point                          Left for the levels above
 ====  ===================  ===================================  =========================
-VDD   2.34% (14.7 mV)      RX buffer macro 2, (46.8, 172.8) um  0.66% (4.2 mV)
-VSS   2.24% (14.1 mV)      RX buffer macro 2, (46.8, 172.5) um  0.76% (4.8 mV)
+VDD   2.34% (14.8 mV)      RX buffer macro 2, (46.8, 172.8) um  0.66% (4.1 mV)
+VSS   2.25% (14.2 mV)      RX buffer macro 2, (46.8, 172.5) um  0.75% (4.7 mV)
 ====  ===================  ===================================  =========================
 
 Scan
@@ -454,18 +462,18 @@ Drop-in
 -------
 
 The 1.1 GHz grade (``ll_port_1p1g``) is the same block with core_clk at
-909 ps and release 1.2's function. It is laid out anew on release 1.1's
+909 ps and release 1.3's function. It is laid out anew on release 1.1's
 floorplan and drops into the same place at the top level. The items below
-are those of release 1.1, and each is held by the check named beside it in
-run r16.
+are those of the block of the same run, whose outline and signal pins are
+release 1.1's, and each is held by the check named beside it.
 
 =======================================  ===================================================
 Item                                     Held by
 =======================================  ===================================================
-outline and core area                    sign-off's frozen table against release 1.1
+outline and core area                    sign-off's frozen table against the block
 every signal pin: layer, place, size     sign-off's frozen table (pins, pin order)
 and order on its edge
-macros: place and orientation            the floorplan check, against release 1.1's DEF
+macros: place and orientation            the floorplan check, against the block's DEF
 keep-out, monitor corridor, straps over  the same floorplan settings and grid, and the
 them                                     abstract's read-back
 supply pins and feed sites               the same grid settings (section 5.4)
@@ -483,27 +491,29 @@ Clock insertion
 New trees move the means to which the top level aligns each interface, so
 the grade's own figures below replace those of section 4.2 where the grade
 is used. They come from ``make clock-tree`` on the grade's final layout in
-the copy of run r16, with the same conventions as section 4.2.
+the copy of run r25, with the same conventions as section 4.2.
 
 =======  ========  ==============  ==================  =============  ================  ===========
 Mode     Clock     Port registers  Mean at port        Mean at all    Latest sink,      Skew, SS
                                    registers, SS / FF  registers, SS  SS
 =======  ========  ==============  ==================  =============  ================  ===========
-full     core_clk  760             287.8 / 166.7 ps    313.3 ps       325.3 ps          22.1 ps
-full     link_hi   515             227.2 / 132.9 ps    246.9 ps       258.4 ps          20.1 ps
-full     apb_clk   74              181.8 / 108.4 ps    195.9 ps       198.9 ps          5.6 ps
-reduced  core_clk  760             287.8 / 166.7 ps    313.3 ps       325.3 ps          22.1 ps
-reduced  link_lo   515             227.2 / 132.9 ps    246.9 ps       258.4 ps          20.1 ps
-reduced  apb_clk   74              181.8 / 108.4 ps    195.9 ps       198.9 ps          5.6 ps
-shift    scan_clk  1,349           294.6 / 170.8 ps    322.2 ps       335.0 ps          26.7 ps
+full     core_clk  760             270.3 / 157.9 ps    292.6 ps       314.5 ps          35.6 ps
+full     link_hi   515             210.3 / 124.4 ps    231.4 ps       238.2 ps          12.9 ps
+full     apb_clk   74              200.3 / 117.3 ps    215.6 ps       216.8 ps          3.6 ps
+reduced  core_clk  760             270.3 / 157.9 ps    292.6 ps       314.5 ps          35.6 ps
+reduced  link_lo   515             210.3 / 124.4 ps    231.4 ps       238.2 ps          12.9 ps
+reduced  apb_clk   74              200.3 / 117.3 ps    215.6 ps       216.8 ps          3.6 ps
+shift    scan_clk  1,349           280.7 / 163.7 ps    305.3 ps       327.0 ps          43.1 ps
 =======  ========  ==============  ==================  =============  ================  ===========
 
-Against the figures of section 4.2 the core interface moves 26.2 ps later at SS and 13.0
-ps later at FF, the link interface 2.5 ps later and 2.0 ps later, and the
-APB interface 5.8 ps and 4.9 ps earlier. A top level that takes the grade
-aligns each interface's reference edge to these means. In full and reduced
-rate every sink, macro clock pins included, stays at least 15 ps under the
-350 ps limit. In shift the latest sink is 15.0 ps under it.
+Against the figures of section 4.2 the core interface moves 0.3 ps earlier
+at SS and 1.0 ps later at FF, the link interface 27.3 ps and 13.5 ps
+earlier, and the APB interface 29.5 ps and 16.5 ps later. A top level that
+takes the grade aligns each interface's reference edge to these means. In
+full and reduced rate every sink, macro clock pins included, must stay at
+least 15 ps under the 350 ps limit, and the latest (a core_clk register at
+314.5 ps) is 35.5 ps under it. In shift the latest sink is 23.0 ps under
+it.
 
 Timing models, power and drop
 -----------------------------
@@ -512,14 +522,15 @@ Timing models, power and drop
 ``build/grade/flow/views``: GDS, LEF with the same openings, netlist, SPEF,
 SDC for full, reduced and shift, Liberty for full and reduced at SS, TT and
 FF, each corner in a session of its own, and the timing reports, each read
-back. The timing models carry core_clk at 909 ps.
+back (13 of 13 on the layout of run r25). The timing models carry core_clk
+at 909 ps.
 
 ====================================  =====================================
-Figure (run r16, estimates)           Value
+Figure (run r25, estimates)           Value
 ====================================  =====================================
-total power, full-rate workload, SS   75.6 mW (release 1.1: 73.4 mW)
-static drop, VDD / VSS                2.42% (15.2 mV) / 2.32% (14.6 mV)
-left for the levels above, VDD / VSS  0.58% (3.7 mV) / 0.68% (4.3 mV)
+total power, full-rate workload, SS   75.7 mW (release 1.3: 73.6 mW)
+static drop, VDD / VSS                2.44% (15.3 mV) / 2.34% (14.7 mV)
+left for the levels above, VDD / VSS  0.56% (3.6 mV) / 0.66% (4.2 mV)
 ====================================  =====================================
 
 The drop rests on the macros' typical-only power, as in section 5.4, and the
@@ -531,12 +542,12 @@ The compact derivative
 Outline and keep-out
 --------------------
 
-The compact derivative (``ll_port_c``) has release 1.2's function, clocks,
+The compact derivative (``ll_port_c``) has release 1.3's function, clocks,
 modes and port budgets on a smaller outline for a node controller with a
 smaller slot per port. It does not drop into release 1.1's floorplan: the
 top level takes its own abstract, pin places and timing models. The figures
-in this section come from the derivative's layout of run r17, which the
-release run r18 repeated to the same DEF.
+in this section come from the derivative's layout of run r26 at commit
+fe2143b, whose signal pins all stand on their layer's track grid.
 
 ============================  ======================================================
 Item                          Value
@@ -563,8 +574,8 @@ the layer's track grid (``flow/pins_c.tcl``, made by ``make compact-pins``
 from release 1.1's final DEF). The table below lists each bus and port
 with its span along the edge.
 
-.. Generated by scripts/pin_table.py from the final DEF of run r17 at commit f41e68f
-   (sha256 d6b7a22b7def, die 129.222 x 180.911 um). Places run from the
+.. Generated by scripts/pin_table.py from the final DEF of run r26 at commit fe2143b
+   (sha256 e36b61bb5f2a, die 129.222 x 180.911 um). Places run from the
    south-west corner, northward on the west and east edges and eastward on the
    north and south edges.
 
@@ -578,7 +589,7 @@ phy_link_up         west   M4     1     83.052
 phy_lo              west   M4     1     83.148
 phy_rate_sel        west   M4     1     83.244
 phy_rx_vld          west   M4     1     91.932
-phy_rx_flit[255:0]  west   M4     256   96.540 to 175.942
+phy_rx_flit[255:0]  west   M4     256   96.540 to 175.932
 apb_pwdata[31:0]    north  M5     32    0.780 to 128.364
 apb_paddr[11:0]     north  M5     12    2.220 to 6.540
 apb_clk             north  M5     1     2.988
@@ -599,8 +610,8 @@ scan_clk            east   M4     1     94.284
 fab_rx_vld          east   M4     1     106.476
 fab_rx_crd[5:0]     east   M4     6     111.276 to 113.196
 fab_rx_rdy          east   M4     1     111.468
-fab_rx_dat[255:0]   east   M4     256   111.564 to 180.070
-fab_rx_hdr[111:0]   east   M4     112   114.060 to 161.926
+fab_rx_dat[255:0]   east   M4     256   111.564 to 180.060
+fab_rx_hdr[111:0]   east   M4     112   114.060 to 161.916
 rst_apb_n           south  M5     1     5.004
 scan_mode           south  M5     1     5.100
 scan_in[15:0]       south  M5     16    5.196 to 118.764
@@ -628,45 +639,44 @@ Clock insertion
 
 The derivative's own trees give the means to which the top level aligns
 each interface. They come from ``make clock-tree`` on the derivative's
-final layout of run r17, with the same conventions as section 4.2.
+final layout of run r26, with the same conventions as section 4.2.
 
 =======  ========  ==============  ==================  =============  ================  ===========
 Mode     Clock     Port registers  Mean at port        Mean at all    Latest sink,      Skew, SS
                                    registers, SS / FF  registers, SS  SS
 =======  ========  ==============  ==================  =============  ================  ===========
-full     core_clk  760             275.4 / 161.0 ps    299.3 ps       316.8 ps          24.5 ps
-full     link_hi   515             227.4 / 133.3 ps    252.0 ps       265.7 ps          14.3 ps
-full     apb_clk   74              163.6 / 93.0 ps     177.3 ps       179.1 ps          3.5 ps
-reduced  core_clk  760             275.4 / 161.0 ps    299.3 ps       316.8 ps          24.5 ps
-reduced  link_lo   515             227.4 / 133.3 ps    252.0 ps       265.7 ps          14.3 ps
-reduced  apb_clk   74              163.6 / 93.0 ps     177.3 ps       179.1 ps          3.5 ps
-shift    scan_clk  1,349           290.8 / 168.5 ps    313.8 ps       338.1 ps          30.7 ps
+full     core_clk  760             261.6 / 154.5 ps    286.2 ps       313.6 ps          40.6 ps
+full     link_hi   515             212.0 / 124.7 ps    236.1 ps       248.4 ps          15.6 ps
+full     apb_clk   74              159.4 / 90.6 ps     174.4 ps       180.6 ps          9.4 ps
+reduced  core_clk  760             261.6 / 154.5 ps    286.2 ps       313.6 ps          40.6 ps
+reduced  link_lo   515             212.0 / 124.7 ps    236.1 ps       248.4 ps          15.6 ps
+reduced  apb_clk   74              159.4 / 90.6 ps     174.4 ps       180.6 ps          9.4 ps
+shift    scan_clk  1,349           274.8 / 160.7 ps    299.2 ps       325.3 ps          40.6 ps
 =======  ========  ==============  ==================  =============  ================  ===========
 
-The latest sink of a domain is a macro clock pin where that is later than
-every register: a TX FIFO write clock for core_clk (316.8 ps, registers
-314.6 ps), an RX buffer write clock for the link trees (265.7 ps, registers
-261.1 ps) and an RX buffer write clock in shift (338.1 ps, registers 333.5
-ps). Against the figures of section 4.2 the core interface moves 13.8 ps
-later at SS, the link interface 2.7 ps later and the APB interface 24.0 ps
-earlier.
+The latest sink of the link trees is an RX buffer write clock (248.4 ps,
+registers 245.6 ps), and every other domain's is a register. Against the
+figures of section 4.2 the core interface moves 9.0 ps earlier at SS and
+2.4 ps earlier at FF, the link interface 25.6 ps and 13.2 ps earlier, and
+the APB interface 11.4 ps and 10.2 ps earlier.
 
 Views, power and drop
 ---------------------
 
 ``make compact-views`` writes the derivative's hand-off views as in section
 7, in ``build/compact/flow/views``, each corner's timing model in a session
-of its own, and reads each back (13 of 13 in run r17). The abstract is
-open over the keep-out on M1 to M4 and over the corridor on M5 and M6 but
-for the straps, as in release 1.1.
+of its own, and reads each back (13 of 13 on the layout of run r25, which
+has the same outline, abstract openings and pin order as r26's). The
+abstract is open over the keep-out on M1 to M4 and over the corridor on M5
+and M6 but for the straps, as in release 1.1.
 
 ====================================  =====================================
-Figure (run r17, estimates)           Value
+Figure (run r26, estimates)           Value
 ====================================  =====================================
-total power, full-rate workload, SS   73.7 mW (release 1.1: 73.4 mW)
-static drop, VDD / VSS                2.54% (16.0 mV) / 2.50% (15.7 mV)
+total power, full-rate workload, SS   73.2 mW (release 1.3: 73.6 mW)
+static drop, VDD / VSS                2.53% (15.9 mV) / 2.49% (15.7 mV)
 drop estimated on the floorplan       2.52% / 2.49%
-left for the levels above, VDD / VSS  0.46% (2.9 mV) / 0.50% (3.1 mV)
+left for the levels above, VDD / VSS  0.47% (3.0 mV) / 0.51% (3.2 mV)
 ====================================  =====================================
 
 The drop rests on the macros' typical-only power, as in section 5.4.
@@ -677,21 +687,22 @@ The low-power derivative
 Drop-in
 -------
 
-The low-power derivative (``ll_port_lp``) has release 1.2's function at
+The low-power derivative (``ll_port_lp``) has release 1.3's function at
 1.0 GHz, with a clock gate on each macro clock pin and one over the ordering
 table's age matrix. It is laid out anew in release 1.1's slot and changes
-nothing at the ports. The items below are identical to release 1.1's, each
-held by the check named beside it in run r19.
+nothing at the ports. The items below are identical to those of the block
+of the same run, whose outline and signal pins are release 1.1's, each held
+by the check named beside it.
 
 =======================================  ===================================================
 Item                                     Held by
 =======================================  ===================================================
-outline and core area                    sign-off's frozen table against release 1.1
+outline and core area                    sign-off's frozen table against the block
 every signal pin: layer, place, size     sign-off's frozen table (pins, pin order)
 and order on its edge
-macros: place and orientation            the floorplan check, against release 1.1's DEF
+macros: place and orientation            the floorplan check, against the block's DEF
 keep-out, monitor corridor, straps over  the same floorplan settings and grid, and the
-them, supply pins and feed sites         abstract compared with release 1.1's
+them, supply pins and feed sites         abstract compared with the block's
                                          (``make lp-abstract-same``)
 =======================================  ===================================================
 
@@ -704,47 +715,47 @@ Clock insertion
 
 The derivative's trees give the means to which the top level aligns each
 interface. They come from ``make clock-tree`` on the derivative's final
-layout of run r19, with the same conventions as section 4.2.
+layout of run r25, with the same conventions as section 4.2.
 
 =======  ========  ==============  ==================  =============  ================  ===========
 Mode     Clock     Port registers  Mean at port        Mean at all    Latest sink,      Skew, SS
                                    registers, SS / FF  registers, SS  SS
 =======  ========  ==============  ==================  =============  ================  ===========
-full     core_clk  760             273.3 / 160.7 ps    294.9 ps       314.7 ps          34.3 ps
-full     link_hi   515             244.0 / 145.1 ps    268.1 ps       280.5 ps          18.2 ps
-full     apb_clk   74              175.4 / 103.6 ps    190.9 ps       193.4 ps          4.8 ps
-reduced  core_clk  760             273.3 / 160.7 ps    294.9 ps       314.7 ps          34.3 ps
-reduced  link_lo   515             244.0 / 145.1 ps    268.1 ps       280.5 ps          18.2 ps
-reduced  apb_clk   74              175.4 / 103.6 ps    190.9 ps       193.4 ps          4.8 ps
-shift    scan_clk  1,349           296.8 / 176.2 ps    322.2 ps       341.6 ps          36.0 ps
+full     core_clk  760             271.1 / 158.8 ps    293.7 ps       307.6 ps          23.7 ps
+full     link_hi   515             224.8 / 131.4 ps    246.0 ps       259.8 ps          21.7 ps
+full     apb_clk   74              155.4 / 94.0 ps     169.8 ps       173.6 ps          6.4 ps
+reduced  core_clk  760             271.1 / 158.8 ps    293.7 ps       307.6 ps          23.7 ps
+reduced  link_lo   515             224.8 / 131.4 ps    246.0 ps       259.8 ps          21.7 ps
+reduced  apb_clk   74              155.4 / 94.0 ps     169.8 ps       173.6 ps          6.4 ps
+shift    scan_clk  1,349           289.3 / 171.2 ps    319.1 ps       335.2 ps          36.7 ps
 =======  ========  ==============  ==================  =============  ================  ===========
 
-The latest link sink is an RX buffer write clock (280.5 ps, registers
-279.7 ps). The macro clock pins reach at most 301.2 ps on core_clk and
-338.5 ps in shift, each through its own gate. Against the figures of
-section 4.2 the core interface moves 11.7 ps later at SS and 7.0 ps later
-at FF, the link interface 19.3 ps and 14.2 ps later, and the APB interface
-12.2 ps and 9.7 ps earlier.
+The macro clock pins reach at most 306.0 ps on core_clk and 333.6 ps in
+shift, each through its own gate, and the latest sink of every domain is a
+register. Against the figures of section 4.2 the core interface moves
+0.5 ps later at SS and 1.9 ps later at FF, the link interface 12.8 ps and
+6.5 ps earlier, and the APB interface 15.4 ps and 6.8 ps earlier.
 
 Views, power and drop
 ---------------------
 
 ``make lp-views`` writes the derivative's hand-off views as in section 7,
 in ``build/lp/flow/views``, each corner's timing model in a session of its
-own, and reads each back (13 of 13 in run r19). Its LEF abstract equals
-release 1.1's in size, pins and obstructions. Power is given over the
-bench's windows of 4,000 link cycles at SS, the macros counted with 1.5 mW
-each, beside release 1.1's final netlist measured by the same script.
+own, and reads each back (13 of 13 on the layout of run r25). Its LEF
+abstract equals the block's in size, pins and obstructions. Power is given
+over the bench's windows of 4,000 link cycles at SS, the macros counted
+with 1.5 mW each, beside the block's final netlist measured by the same
+script.
 
 ====================================  ==================  ==================
-Figure (run r19, estimates)           Derivative          Release 1.1
+Figure (run r25, estimates)           Derivative          Release 1.3
 ====================================  ==================  ==================
-power, full-rate window               71.15 mW            76.23 mW
-power, reduced-rate window            55.04 mW            65.25 mW
-power, idle link at full rate         20.14 mW            63.92 mW
-static drop, VDD                      2.34% (14.7 mV)     2.34% (14.7 mV)
+power, full-rate window               70.75 mW            76.39 mW
+power, reduced-rate window            54.67 mW            65.40 mW
+power, idle link at full rate         19.80 mW            64.01 mW
+static drop, VDD                      2.34% (14.7 mV)     2.34% (14.8 mV)
 ====================================  ==================  ==================
 
 The drop rests on the macros' typical-only power, as in section 5.4, and
-the feed sites are release 1.1's. A top level that budgets the port's
-supply for release 1.1 can keep that budget.
+the feed sites are the block's. A top level that budgets the port's supply
+for the block can keep that budget.

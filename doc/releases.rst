@@ -5,10 +5,10 @@ ll_port Releases
 .. sectnum::
 
 The releases of ll_port are the block at 1.0 GHz, a metal ECO on it, a faster
-speed grade and two derivatives. Each
-design has its own build and sign-off folders. The repository holds no
-release tags, so each release is named by its commit and the run that
-judged it. The releases are listed below.
+speed grade and two derivatives, and the same four designs laid out anew from
+a repaired RTL. Each design has its own build and sign-off folders. The
+repository holds no release tags, so each release is named by its commit and
+the run that judged it. The releases are listed below.
 
 =======  ====================================================  =======  ====  ==============================================
 Release  Content                                               Commit   Run   Verdict
@@ -29,19 +29,129 @@ Release  Content                                               Commit   Run   Ve
 4.0      the low-power derivative (``ll_port_lp``) with        db0806a  r20   SIGNOFF PASS, 29 passed, and with
          gated macro clocks on 1.1's outline, 1.1 to 3.0                      ``--release`` SIGNOFF PASS, 30 passed
          rebuilt to their DEFs
+1.3      the block with release 1.2's change in its RTL and    07157af  r25   SIGNOFF PASS, 28 passed, record recorded
+         four RTL defects mended, laid out anew on release
+         1.1's outline and pins
+2.1      the grade on the repaired RTL                         07157af  r25   SIGNOFF PASS, 29 passed, record recorded
+3.1      the compact derivative on the repaired RTL, its       fe2143b  r26   SIGNOFF PASS, 29 passed, record recorded
+         pins on the track grid
+4.1      the low-power derivative on the repaired RTL          07157af  r25   SIGNOFF PASS, 29 passed, record recorded
 =======  ====================================================  =======  ====  ==============================================
 
-``make signoff`` lays out releases 1.1 to 4.0 one after another at 8 threads
-each, which their released DEFs need. It then signs them off in two lanes
-side by side (releases 1.1, 1.2 and 4.0 in one, the compact derivative and
-the grade in the other) with half the machine's cores each, and prints each
-design's verdict and own checks. It exits non-zero unless every one passes.
-Its run r20 ended with release 1.2's equiv open; release 1.2 then passed on
-its own (r22), and r23, on a clean clone of 9a557a6, ended "5 of 5 designs
-passed" with every DEF as released. Four sign-offs at once ran the machine out of
+``make signoff`` lays out the current designs (releases 1.3 to 4.1) one after
+another at 8 threads each, which their DEFs need. It then signs them off in
+two lanes side by side (the block and the low-power derivative in one, the
+compact derivative and the grade in the other) with half the machine's cores
+each, and prints each design's verdict and own checks. It exits non-zero
+unless every one passes. Four sign-offs at once ran the machine out of
 memory, since the sign-off command itself holds 6 to 7 GB. Every stage keeps
 its database under ``build/`` and runs again only when the content of its
 inputs changes.
+
+The sections on releases 1.0 to 4.0 describe them as released, with their
+commands at their commits. At commit c1d5b38, ``make signoff`` rebuilt
+releases 1.1 to 4.0 to their released DEFs and ended "5 of 5 designs passed"
+(r23).
+
+Releases 1.3, 2.1, 3.1 and 4.1, the repaired RTL
+================================================
+
+Change
+------
+
+Releases 1.3, 2.1, 3.1 and 4.1 are the block, the 1.1 GHz grade and the two
+derivatives laid out anew from one repaired RTL. The RTL carries release
+1.2's change (the clear of the counters by rst_core_n sets no interrupt bit)
+in its tracked files, and four defects of every earlier release are mended.
+They are listed below.
+
+=======================================  ====================================================  ===========================
+Defect                                   Mend                                                  Test that failed before
+=======================================  ====================================================  ===========================
+RETRY_TIMER 1 and 2 repeated RETRY_REQ   The retry timer does not count while a RETRY_REQ      ``replay``, its last
+after 2 or 3 link cycles, not            waits to be sent, and restarts when it is sent        scenario
+CYCLES + 4
+Two RETRY_REQ flits and CNT_RETRY + 2    The receiver asks for one RETRY_REQ, in the first     ``rate_change``, its last
+after every retraining                   cycle that the link is inactive                       scenario
+rst_core_n at reduced rate gave          rst_core_n enters both legs of the clock mux as a     the mode switch's reset
+clk_link phases down to 36 ps            select through their synchronizers, whose flops have  sweep, RTL and netlist
+                                         no reset
+ERR_INJ KIND reached two link flops      KIND is taken into one link register with the         sign-off's crossings with
+without a register of its own            request                                               the entry for KIND
+=======================================  ====================================================  ===========================
+
+The tests and their results on both sides of the mend are in run r24.
+
+The block keeps release 1.1's outline, pins, macro places, keep-out,
+corridor, grid and 480 spare cells, and its layout places every signal pin
+where release 1.1 has it (``flow/pins_release_1_1.tcl``), so it drops into
+the same floorplan. The grade and the low-power derivative compare their
+pins and outline with the block's DEF, as before. The compact derivative's
+pins follow the block's in order on its shorter edges. Its pin script used
+to hold the last pin of each edge off the track grid, and 297 of its 1,272
+M4 pins were 10 nm off it in release 3.0 too. In r25 the router joined one
+of them (fab_rx_dat[142]) with a stepped M4 shape that sign-off's routing
+check failed, so the script now keeps every pin on the grid (r26).
+
+Release 1.2's metal ECO is no longer needed, since the change is in the
+RTL. Its stage (``eco/eco.mk``), patches, scripts and sign-off configuration
+(``signoff/ll_port_eco.toml``) stay in the tree outside the build and CI,
+and run at commit c1d5b38, where ``make signoff`` rebuilt and signed off
+releases 1.1 to 4.0 (r23).
+
+.. figure:: figures/layout.png
+   :width: 428
+   :alt: Final layout of release 1.3, standard cells coloured by unit, macros and keep-out outlined
+
+   Final layout of release 1.3 (run r25, ``make picture``). Standard cells are
+   coloured by unit and the 480 spare cells are black. The eight macros and
+   the keep-out are outlined.
+
+Figures
+-------
+
+The figures below are sign-off's, from r25 (releases 1.3, 2.1 and 4.1) and
+r26 (release 3.1), beside those of each design's earlier release (r11, r16,
+r18 and r20).
+
+===================  ================  ================  ================  ================
+Figure               1.3 (1.1)         2.1 (2.0)         3.1 (3.0)         4.1 (4.0)
+===================  ================  ================  ================  ================
+Setup at SS          +59.7 (+71.7) ps  +38.0 (+29.7) ps  +70.8 (+80.4) ps  +66.3 (+76.1) ps
+Hold at FF           +9.3 (+12.0) ps   +11.5 (+7.9) ps   +9.6 (+13.1) ps   +10.1 (+11.3) ps
+Synthesized cells    48,820 (48,478)   48,873 (49,400)   48,820 (49,244)   48,966 (49,279)
+Power                73.6 (73.4) mW    75.7 (75.6) mW    73.2 (73.7) mW    70.7 (71.1) mW
+Drop, VDD            2.34% (2.34%)     2.44% (2.42%)     2.53% (2.54%)     2.34% (2.34%)
+Utilization, final   56.8% (56.6%)     56.2% (56.8%)     63.8% (64.3%)     56.4% (57.0%)
+===================  ================  ================  ================  ================
+
+The worst hold endpoints are in shift at FF in every design. The low-power
+derivative draws 92.6%, 83.6% and 30.9% of the block's power over the bench's
+full-rate, reduced-rate and idle windows (limits 100%, 93% and 50%), with
+the block of the same run measured by the same script. The figures of every
+target are in the README's table.
+
+Sign-off
+--------
+
+``make signoff`` with ``--record`` for every design, on a clean clone of
+07157af, ended "3 of 4 designs passed" (r25). The block, the grade and the
+low-power derivative passed with 28, 29 and 29 checks and 10, 14 and 20 own
+checks. The compact derivative failed the routing check on one pin, and
+``make signoff-c`` with ``--record`` on a clean clone of fe2143b, which sets
+its pins on the grid, gave ``SIGNOFF PASS ll_port_c: 29 passed`` with 11 of
+11 own checks (r26). fe2143b changes nothing in the other three designs.
+The release bars were not run on these releases.
+
+Commands
+--------
+
+The make targets are those of releases 1.1, 2.0, 3.0 and 4.0 below, less
+those of the metal ECO. ``make signoff`` lays out the four designs one after
+another at 8 threads each and signs them off in two lanes (the block and the
+low-power derivative in one, the compact derivative and the grade in the
+other).
+
 
 Releases 1.0 and 1.1
 ====================

@@ -20,11 +20,11 @@ per class (VN0, VN1). Home-class messages leave the block in per-address
 arrival order.
 
 The block is implemented flat as one level, ``ll_port``, in ASAP7 at 1.0 GHz,
-with 48,084 cells after synthesis and eight two-clock 128x64 register-file
+with about 48,800 cells after synthesis and eight two-clock 128x64 register-file
 macros (``fakeregfile_128x64``). Throughput is one flit per link cycle in each
 direction, 256 Gb/s at full rate. The full, reduced and shift modes share one
 layout. A second speed grade, ``ll_port_1p1g``, runs core_clk at 1.1 GHz
-(909 ps) with the function of release 1.2 on the same outline and pins.
+(909 ps) with the same function on the same outline and pins.
 Every other clock and every port budget is the same in both grades.
 
 The message classes are listed below with their codes.
