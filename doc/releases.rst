@@ -139,8 +139,8 @@ Sign-off
 low-power derivative passed with 28, 29 and 29 checks and 10, 14 and 20 own
 checks. The compact derivative failed the routing check on one pin, and
 ``make signoff-c`` with ``--record`` on a clean clone of fe2143b, which sets
-its pins on the grid, gave ``SIGNOFF PASS ll_port_c: 29 passed`` with 11 of
-11 own checks (r26). fe2143b changes nothing in the other three designs.
+its pins on the grid, gave ``SIGNOFF PASS ll_port_c: 29 passed`` with 12 of
+12 own checks, the closing run included (r26). fe2143b changes nothing in the other three designs.
 The release bars were not run on these releases.
 
 Commands

@@ -27,7 +27,7 @@ Release  Design            Closing run                                          
                            rebuilt, levels, faults, record
 2.1      ``ll_port_1p1g``  SIGNOFF PASS ll_port_1p1g: 29 passed; not applicable: antenna,        14 of 14
                            rebuilt, levels, faults, record
-3.1      ``ll_port_c``     SIGNOFF FAIL ll_port_c: 28 passed; failed: routing                    11 of 11
+3.1      ``ll_port_c``     SIGNOFF FAIL ll_port_c: 28 passed; failed: routing                    11 of 12
 4.1      ``ll_port_lp``    SIGNOFF PASS ll_port_lp: 29 passed; not applicable: antenna,          20 of 20
                            rebuilt, levels, faults, record
 =======  ================  ====================================================================  ==========

@@ -22,7 +22,7 @@ M4 pins off the track grid         297 of 1,272                  0 of 1,272
 Closing run                        SIGNOFF FAIL, 28 passed,      SIGNOFF PASS, 29 passed
                                    routing failed
 Routing check markers              7 (fab_rx_dat[142], M4)       0
-Own checks                         11 of 11                      11 of 11
+Own checks, closing run included    11 of 12                      12 of 12
 Setup at SS, full / shift          n.r.                          +70.8 / +253.0 ps
 Hold at FF, shift / full           n.r.                          +9.6 / +10.3 ps
 Power                              n.r.                          73.2 mW

@@ -24,7 +24,7 @@ eight macros and the keep-out outlined.
 
 The repository builds four designs from one RTL, each with its own build and
 sign-off folders, and each is signed off. They are laid out anew from the
-repaired RTL of section 4 (runs r25 and r26).
+repaired RTL described below (runs r25 and r26).
 
 | Release | Design | Layout | Sign-off | Verdict |
 |---|---|---|---|---|
