@@ -194,9 +194,14 @@ weaknesses are listed below.
   case that caused them. `lp-bench-same` compares the lines at one seed.
 - Release 4.1's idle power keeps sign-off's fixed 1.5 mW a macro, 12 of its
   19.8 mW.
-- The release bars (`signoff run --release`) were not run on releases 1.3 to
-  4.1. The release runs used `--record`, so their record check renewed
-  `runs/signoff.csv` rather than comparing with it.
+- The release runs used `--record`, so their record check renewed
+  `runs/signoff.csv` rather than comparing with it. The release bars
+  (`signoff run --release`, beside the lock, on the clones of r25 and r26)
+  then gave SIGNOFF PASS, 30 passed, for releases 2.1, 3.1 and 4.1, the
+  record check comparing with the recorded figures. On release 1.3 that run
+  was stopped at the end of the session after 26 of its checks had passed
+  and none had failed (exceptions, clocks, sdc, constrained, goals and
+  record were still running), so its release bars are not signed off.
 - The IR drop and the timing of paths at the macros rest on the macros'
   typical-only Liberty view and are estimates. The feed points stand for the
   node controller's bumps on a 50 um grid, an assumption about the top level.
