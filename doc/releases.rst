@@ -143,7 +143,7 @@ its pins on the grid, gave ``SIGNOFF PASS ll_port_c: 29 passed`` with 12 of
 12 own checks, the closing run included (r26). fe2143b changes nothing in the other three designs.
 The release bars (``--release``) on the same clones then gave ``SIGNOFF
 PASS, 30 passed`` for releases 2.1, 3.1 and 4.1. Release 1.3's run was
-stopped with 26 checks passed and none failed, before its last checks.
+stopped with 23 checks passed and none failed, before its last checks.
 
 Commands
 --------

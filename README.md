@@ -199,7 +199,7 @@ weaknesses are listed below.
   (`signoff run --release`, beside the lock, on the clones of r25 and r26)
   then gave SIGNOFF PASS, 30 passed, for releases 2.1, 3.1 and 4.1, the
   record check comparing with the recorded figures. On release 1.3 that run
-  was stopped at the end of the session after 26 of its checks had passed
+  was stopped at the end of the session after 23 of its checks had passed
   and none had failed (exceptions, clocks, sdc, constrained, goals and
   record were still running), so its release bars are not signed off.
 - The IR drop and the timing of paths at the macros rest on the macros'
