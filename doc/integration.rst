@@ -71,10 +71,13 @@ phase is shorter than 500 ps. The PHY must keep these rules:
 * phy_hi and phy_lo both run while phy_rate_sel changes and until the switch has
   completed, because each leg's enable moves only on edges of its own clock.
 * phy_link_up stays low until the switch has completed, so the link clock runs
-  at the new rate before the link resumes.
+  at the new rate before the link resumes. phy_link_up rises no earlier than
+  10 ns after phy_rate_sel changes.
 * phy_hi and phy_lo both run during rst_core_n whatever phy_rate_sel is. At
   reduced rate the reset moves the link clock to phy_hi and its release moves
   it back to phy_lo, both while the link domain is held in reset.
+
+At other times the PHY clock of the rate that is not selected may stop.
 
 The mux has no reset of its own. At power-up it reaches the phy_hi leg a few
 edges after both clocks run with rst_core_n low (specification, section 2.2),

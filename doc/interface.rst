@@ -112,9 +112,11 @@ Link credits
 The partner must follow the credit rules of the specification, section 6. In
 particular, it charges each header flit's whole cost to the pool in its info
 field when it sends it, and it may send header flits ahead of their data as long
-as at most 8 data words are owed. After link-up the block advertises CRD_VNA
-credits for VNA and CRD_DED credits for each dedicated pool. The block's
-transmitter spends the partner's credits in the same way.
+as at most 8 data words are owed. The partner may charge any pool that covers
+a header flit's cost. The order of specification section 6.2 is the block's
+own. After link-up the block advertises CRD_VNA credits for VNA and CRD_DED
+credits for each dedicated pool. The block's transmitter spends the partner's
+credits in the same way.
 
 Link status inputs
 ------------------
@@ -128,9 +130,12 @@ notes.
 The synchronized phy_link_up follows phy_link_up at the second link clock edge
 after the change, or at the third. After a fall, a flit registered at the PHY
 receive port before that edge is still received, and phy_tx_vld is low from
-the next edge. After a rise, phy_tx_vld is high from the third edge after it.
-A rise of phy_link_up after the link was up starts the retry exchange, and a
-rise before initialization completed starts initialization over.
+the next edge. After a rise, phy_tx_vld is high from the third edge after the
+synchronized phy_link_up rises, which is the fifth or sixth edge after the
+rise. A rise of phy_link_up after the link was up starts the retry exchange,
+and a rise before initialization completed starts initialization over. Each low
+phase of phy_link_up lasts at least 3 link cycles. A high phase may be of any
+length.
 
 Fabric interface
 ================
@@ -434,12 +439,15 @@ STATUS shows the latest copies of the link state and the table-full flag, which
 lag the state by up to 8 apb_clk cycles (section 8.1), and the PHY inputs
 through two-flop synchronizers on apb_clk. LINK reads 0 while phy_link_up is
 low, in retraining too, during a link restart, and after rst_apb_n until the
-first copy has arrived. Its fields are given below.
+first copy has arrived. No copy is taken during rst_core_n, so LINK and
+HOT_FULL keep their last copies until the first copy after the reset.
+PHY_LINK_UP and PHY_RATE_SEL read 0 during rst_apb_n and until the second
+apb_clk edge after the internal reset ends. Its fields are given below.
 
 =======  ============  ======  ==================================================================
 Bits     Field         Access  Description
 =======  ============  ======  ==================================================================
-[1:0]    LINK          RO      0 down or in reset, 1 initializing, 2 up, 3 retry (receiver in
+[1:0]    LINK          RO      0 down or restarting, 1 initializing, 2 up, 3 retry (receiver in
                                DISCARD)
 [2]      PHY_LINK_UP   RO      the phy_link_up input
 [3]      PHY_RATE_SEL  RO      the phy_rate_sel input
@@ -557,7 +565,9 @@ Bits     Field        Access  Reset  Description
 RETRY_TIMER (0x01C)
 -------------------
 
-RETRY_TIMER sets the retry timeout, as given below. The count runs while the
+RETRY_TIMER sets the retry timeout, as given below. The link is active while
+the synchronized phy_link_up is high and no reset or restart holds it,
+initialization included. The count runs while the
 receiver is in DISCARD with the link active and no RETRY_REQ waits to be sent.
 It restarts from 0 when each RETRY_REQ is sent (after an error, a timer expiry
 or a retraining) and stands at 0 while the link is inactive. CYCLES is

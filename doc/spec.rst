@@ -573,12 +573,12 @@ cycles at full rate, about 47 at reduced rate), and rst_phy_n holds it for at
 least the length of the reset. rst_core_n alone holds it for the length of the
 reset and 19 link cycles more, which at its minimum length is the shortest
 hold: 42 ns at full rate and about 49 ns at reduced rate (integration notes,
-section 2.3). Flits that the
-partner sent before the restart are dropped only if they arrive while the link
-is held, so the PHY round trip, from the block's transmit pins through the
-partner back to its receive pins, must be shorter than the hold. A stale INIT
-with the seen flag at 1 could otherwise bring the restarted side up while the
-partner keeps its old credits.
+section 2.3). With phy_link_up high, the first INIT leaves at the fifth link
+clock edge after the hold ends. Flits that the partner sent before the restart
+are dropped only if they arrive while the link is held, so the PHY round trip,
+from the block's transmit pins through the partner back to its receive pins,
+must be shorter than the hold. A stale INIT with the seen flag at 1 could
+otherwise bring the restarted side up while the partner keeps its old credits.
 
 A restart keeps the fabric ingress queues and both fabric credit counters. The
 words owed to headers that were already packed are popped from the ingress data
@@ -975,6 +975,10 @@ Priority  Flit
 5         NULL
 ========  ==============================================
 
+A flit counts as sent once the transmitter chooses it in an active link cycle,
+even when phy_link_up falls or a reset comes before it reaches the pins. The
+read pointer, the returned totals and CNT_RETRY count it.
+
 Retry timer
 -----------
 
@@ -1219,7 +1223,12 @@ total, HOM                                                                10
 total, other classes                                                      8
 ========================================================================  ======
 
-The testbench measures 10 cycles for HOM and 8 for the other classes.
+Latency is counted in core cycles, rounded up, from the link clock edge after
+which the flit is at the PHY receive port, one edge before the input register
+takes it, to the core_clk edge after which fab_rx_vld shows the header. A DRS
+or NCB header waits for its data, and its count starts at the last flit that
+carries the data. By this count the testbench measures 10 cycles for HOM and
+8 for each other class, DRS and NCB included (run r25).
 
 Port budgets
 ------------

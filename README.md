@@ -100,7 +100,7 @@ gives each target against the measured results.
 |---|---|---|---|---|---|
 | Core clock | | 1000 ps | 909 ps | 1000 ps | 1000 ps |
 | Function, bench runs | all pass | 12 of 12 | 12 of 12 at 0.909 ns | 12 of 12 | 12 of 12 and the idle run |
-| Link utilization, full / reduced rate | at least 99% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| Link utilization, full / reduced rate: the share of link cycles that carry a numbered flit, in each direction, under a load that keeps both directions busy | at least 99% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
 | Receive latency, uncontended | at most 14 core cycles | 10 | 10 cycles of 909 ps (11 in the grade's own bench run) | 10 | 10 |
 | Coverage, lines / branches | at least 90% | 99.8% / 99.6% | 99.8% / 99.6% | 99.8% / 99.6% | 99.8% / 99.6% |
 | Mutants, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% | 96.7% / 100% |
