@@ -43,6 +43,7 @@ Run                                 Commit   Stage      WNS     TNS  Hold WNS   
 `r24 <r24_rtl_repair.rst>`_         950d344  bench (h)  n/a     n/a  n/a        n/a       n/a  n/a
 `r25 <r25_signoff_repaired.rst>`_   07157af  sign-off   +59.7   0    +9.3       8         0    14,013
 `r26 <r26_signoff_compact.rst>`_    fe2143b  sign-off   +70.8   0    +9.6       0 (i)     0    13,956
+`r27 <r27_kind_crossing.rst>`_      77a6688  CDC (j)    n/a     n/a  n/a        n/a       n/a  n/a
 ==================================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires
@@ -81,3 +82,7 @@ sign-off's crossing check on a layout of each.
 (i) The compact derivative with its pins on the track grid. The row of r25
 gives the block's figures; that run laid out the repaired RTL as releases
 1.3, 2.1, 3.1 and 4.1 and signed off all but the compact derivative.
+
+(j) Sign-off's crossings check alone, on the unmended and the repaired
+layouts of the block, with the crossing lists before and after ERR_INJ KIND
+got an entry of its own, and with that entry taken out.

@@ -52,7 +52,8 @@ clean clone of fe2143b, ended with SIGNOFF PASS and 12 of 12 own checks. The blo
 derivative do not change from 07157af to fe2143b.
 
 Releases 1.1 to 4.0 as released build and sign off at commit c1d5b38, where
-`make signoff` ended "5 of 5 designs passed" (r23). Release 1.2's metal ECO
+`make signoff` ended "5 of 5 designs passed" (r23). Their crossing list
+waives ERR_INJ KIND on a reason that their RTL does not meet (r27). Release 1.2's metal ECO
 is no longer needed, since its change is in the RTL. Its stage, patches,
 scripts and sign-off configuration (`eco/`, `flow/metal_eco.tcl`,
 `scripts/eco_map.py`, `scripts/eco_netlist.py`, `tools/eco_tools.mk`,
@@ -133,9 +134,11 @@ weaknesses are listed below.
 
 - ERR_INJ KIND's repair has no bench test. A zero-delay simulation cannot
   show two flops resolving one changing value differently, so only sign-off's
-  crossing check holds it, by structure: with the entry that names the one
-  link register taking KIND, the unmended layout failed and the repaired ones
-  pass (r24, r25).
+  crossing check holds it, by structure. KIND's own entry names the one link
+  register that takes it: without that entry the repaired block fails the
+  check, and with it the block passes and the unmended one fails (r24, r27).
+  That KIND is stable when the link takes it rests on the interface
+  specification's rule for writes of KIND.
 - The clock mux's synchronizers and enables have no reset, so the link clock
   is undefined at power-up until both PHY clocks run with rst_core_n low
   (Integration notes, section 2.2). The four-state check and the bench start
