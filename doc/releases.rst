@@ -29,13 +29,18 @@ Release  Content                                               Commit   Run   Ve
 4.0      the low-power derivative (``ll_port_lp``) with        db0806a  r20   SIGNOFF PASS, 29 passed, and with
          gated macro clocks on 1.1's outline, 1.1 to 3.0                      ``--release`` SIGNOFF PASS, 30 passed
          rebuilt to their DEFs
-1.3      the block with release 1.2's change in its RTL and    07157af  r25   SIGNOFF PASS, 28 passed, record recorded
-         four RTL defects mended, laid out anew on release
-         1.1's outline and pins
-2.1      the grade on the repaired RTL                         07157af  r25   SIGNOFF PASS, 29 passed, record recorded
-3.1      the compact derivative on the repaired RTL, its       fe2143b  r26   SIGNOFF PASS, 29 passed, record recorded
-         pins on the track grid
-4.1      the low-power derivative on the repaired RTL          07157af  r25   SIGNOFF PASS, 29 passed, record recorded
+1.3      the block with release 1.2's change in its RTL and    07157af  r25   SIGNOFF PASS, 28 passed, record recorded,
+         four RTL defects mended, laid out anew on release              r28   and with ``--release`` SIGNOFF PASS, 29
+         1.1's outline and pins                                               passed
+2.1      the grade on the repaired RTL                         07157af  r25   SIGNOFF PASS, 29 passed, record recorded,
+                                                                        r28   and with ``--release`` SIGNOFF PASS, 30
+                                                                              passed
+3.1      the compact derivative on the repaired RTL, its       fe2143b  r26   SIGNOFF PASS, 29 passed, record recorded,
+         pins on the track grid                                         r28   and with ``--release`` SIGNOFF PASS, 30
+                                                                              passed
+4.1      the low-power derivative on the repaired RTL          07157af  r25   SIGNOFF PASS, 29 passed, record recorded,
+                                                                        r28   and with ``--release`` SIGNOFF PASS, 30
+                                                                              passed
 =======  ====================================================  =======  ====  ==============================================
 
 ``make signoff`` lays out the current designs (releases 1.3 to 4.1) one after
@@ -142,8 +147,9 @@ checks. The compact derivative failed the routing check on one pin, and
 its pins on the grid, gave ``SIGNOFF PASS ll_port_c: 29 passed`` with 12 of
 12 own checks, the closing run included (r26). fe2143b changes nothing in the other three designs.
 The release bars (``--release``) on the same clones then gave ``SIGNOFF
-PASS, 30 passed`` for releases 2.1, 3.1 and 4.1. Release 1.3's run was
-stopped with 23 checks passed and none failed, before its last checks.
+PASS, 30 passed`` for releases 2.1, 3.1 and 4.1, and ``SIGNOFF PASS
+ll_port: 29 passed`` for release 1.3, whose configuration freezes nothing
+(r28).
 
 Commands
 --------

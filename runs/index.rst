@@ -44,6 +44,7 @@ Run                                 Commit   Stage      WNS     TNS  Hold WNS   
 `r25 <r25_signoff_repaired.rst>`_   07157af  sign-off   +59.7   0    +9.3       8         0    14,013
 `r26 <r26_signoff_compact.rst>`_    fe2143b  sign-off   +70.8   0    +9.6       0 (i)     0    13,956
 `r27 <r27_kind_crossing.rst>`_      77a6688  CDC (j)    n/a     n/a  n/a        n/a       n/a  n/a
+`r28 <r28_release_bars.rst>`_       07157af  release    +59.7   0    +9.3       8         0    14,013
 ==================================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires
@@ -86,3 +87,7 @@ gives the block's figures; that run laid out the repaired RTL as releases
 (j) Sign-off's crossings check alone, on the unmended and the repaired
 layouts of the block, with the crossing lists before and after ERR_INJ KIND
 got an entry of its own, and with that entry taken out.
+
+The row of r28 gives release 1.3's figures from r25's layout, which the
+release bars of releases 1.3, 2.1 and 4.1 judged on the clone of 07157af,
+and those of 3.1 on the clone of fe2143b.

@@ -28,10 +28,10 @@ repaired RTL described below (runs r25 and r26).
 
 | Release | Design | Layout | Sign-off | Verdict |
 |---|---|---|---|---|
-| 1.3 | `ll_port`, the block at 1.0 GHz with spare cells, on release 1.1's outline and pins | `make eco` | `make signoff-ll_port` | SIGNOFF PASS, 28 passed and record recorded, 10 of 10 own checks (r25) |
-| 2.1 | `ll_port_1p1g`, the 1.1 GHz grade on the block's outline and pins | `make grade` | `make signoff-1p1g` | SIGNOFF PASS, 29 passed and record recorded, 14 of 14 own checks (r25) |
-| 3.1 | `ll_port_c`, the compact derivative at 60% utilization | `make compact` | `make signoff-c` | SIGNOFF PASS, 29 passed and record recorded, 12 of 12 own checks (r26) |
-| 4.1 | `ll_port_lp`, the low-power derivative with gated macro clocks in the block's slot | `make lp` | `make signoff-lp` | SIGNOFF PASS, 29 passed and record recorded, 20 of 20 own checks (r25) |
+| 1.3 | `ll_port`, the block at 1.0 GHz with spare cells, on release 1.1's outline and pins | `make eco` | `make signoff-ll_port` | SIGNOFF PASS, 28 passed and record recorded, 10 of 10 own checks (r25); release bars SIGNOFF PASS, 29 passed (r28) |
+| 2.1 | `ll_port_1p1g`, the 1.1 GHz grade on the block's outline and pins | `make grade` | `make signoff-1p1g` | SIGNOFF PASS, 29 passed and record recorded, 14 of 14 own checks (r25); release bars SIGNOFF PASS, 30 passed (r28) |
+| 3.1 | `ll_port_c`, the compact derivative at 60% utilization | `make compact` | `make signoff-c` | SIGNOFF PASS, 29 passed and record recorded, 12 of 12 own checks (r26); release bars SIGNOFF PASS, 30 passed (r28) |
+| 4.1 | `ll_port_lp`, the low-power derivative with gated macro clocks in the block's slot | `make lp` | `make signoff-lp` | SIGNOFF PASS, 29 passed and record recorded, 20 of 20 own checks (r25); release bars SIGNOFF PASS, 30 passed (r28) |
 
 Release 1.3 carries release 1.2's change (the clear of the counters by
 rst_core_n sets no interrupt bit) in its RTL and mends four defects that every
@@ -199,12 +199,9 @@ weaknesses are listed below.
   19.8 mW.
 - The release runs used `--record`, so their record check renewed
   `runs/signoff.csv` rather than comparing with it. The release bars
-  (`signoff run --release`, beside the lock, on the clones of r25 and r26)
-  then gave SIGNOFF PASS, 30 passed, for releases 2.1, 3.1 and 4.1, the
-  record check comparing with the recorded figures. On release 1.3 that run
-  was stopped at the end of the session after 23 of its checks had passed
-  and none had failed (exceptions, clocks, sdc, constrained, goals and
-  record were still running), so its release bars are not signed off.
+  (`signoff run --release`, beside the lock, on the clones and layouts of
+  r25 and r26) then compared every figure with the recorded ones and gave
+  SIGNOFF PASS for all four releases (r28).
 - The IR drop and the timing of paths at the macros rest on the macros'
   typical-only Liberty view and are estimates. The feed points stand for the
   node controller's bumps on a 50 um grid, an assumption about the top level.
