@@ -68,10 +68,9 @@ test command:
     make check
 
 It runs three lanes side by side, at 5 threads each, and prints each step's
-log when all have ended. On a clean clone of 1c6caa6 with an empty HOME,
-`.ci/run` passed all seven steps in about 18 minutes (00:09:58 to 00:28:21
-UTC on 2026-12-26); the commits after it change documents and run records
-only. The lanes run the sign-off command's lock,
+log when all have ended. On a clean clone of 9739b97 with an empty HOME,
+`.ci/run` passed all seven steps in about 21 minutes (03:24:29 to 03:45:56
+UTC on 2026-12-26); the commits after it change the README only. The lanes run the sign-off command's lock,
 design, bench and mutant checks on the RTL, the flow through placement with
 its constraint, macro and supply checks, equivalence of the placed netlist
 with the RTL, the early sign-off on the placed DEF, the floorplan and scan
