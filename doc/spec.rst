@@ -1583,8 +1583,8 @@ two fabric models. It checks that every message arrives exactly once, in queue
 order, and that HOM arrives in per-address order. Every run ends idle and checks
 that each credit pool is back at its advertised size and the TX FIFO is empty.
 Fabric models assert that credits never exceed entries and that no transfer
-completes in reset. The bench has 12 runs, each simulating 3 us to 14 us, which
-took 0.3 s to 1.7 s in the last bench run. They are listed below.
+completes in reset. The bench has 12 runs, each simulating 3 us to 33 us. They
+are listed below.
 
 ==============  ==========================================================================
 Run             Content
@@ -1600,7 +1600,10 @@ replay          random CRC errors both ways at once, targeted errors on NULL, nu
                 the block with a bad CRC and every RETRY_REQ of the block corrupted on its
                 way to the partner, so that the receiver stays in DISCARD. RETRY_REQ
                 leaves CYCLES + 4 link cycles after the one before over 8 repeats (3 for
-                40), the first repeat after the error included
+                40), the first repeat after the error included. With RETRY_TIMER 4 held
+                the same way, 480 writes of 5 and 4 in turn follow at random waits of 0 ns
+                to 12 ns, over which at least 200 RETRY_REQ leave, none less than 8 link
+                cycles after the one before
 init            phy_link_up falling during initialization, one INIT corrupted each way over
                 a 20-cycle line, and the partner's link layer reset alone twice in
                 mid-traffic

@@ -157,6 +157,7 @@ module ll_rx_link (
   logic       active_q;
   logic       retrain;
   logic       req_wait;
+  logic       req_busy;
   logic [9:0] timer;
   logic       timer_fire;
 
@@ -183,14 +184,17 @@ module ll_rx_link (
   // A retraining asks for one RETRY_REQ, in the first cycle that the link is
   // down, and the transmitter holds it until the link is active again.
   assign retrain = lnk_up && !lnk_active && active_q;
-  assign timer_fire = lnk_up && discard && lnk_active && (timer == cfg_retry_timer);
+  // From a decision until its RETRY_REQ has been sent, three cycles later,
+  // the timer decides no repeat and stands at 0, whatever decided the
+  // request, so neither a short RETRY_TIMER nor a write of it can decide the
+  // next repeat before the last one has gone. The expiry itself is left out of
+  // req_wait, so that RETRY_TIMER reaches the request register alone: the
+  // count steps once more at the expiry edge, is not compared in the next
+  // cycle, and is cleared at its end.
+  assign req_busy = rx_req_retry || tx_req_pend || tx_req_sent;
+  assign timer_fire = lnk_up && discard && lnk_active && !req_busy && (timer == cfg_retry_timer);
   assign retry = retrain || fault || up_discard || timer_fire;
-
-  // The timer stands at 0 from a decision until its RETRY_REQ has been sent,
-  // three cycles later, so a short RETRY_TIMER cannot decide the next repeat
-  // before the last one has gone. Its own expiry is left out, so that
-  // RETRY_TIMER reaches the request register alone.
-  assign req_wait = retrain || fault || up_discard || rx_req_retry || tx_req_pend || tx_req_sent;
+  assign req_wait = retrain || fault || up_discard || req_busy;
 
   always_ff @(posedge clk_link) begin
     if (link_rst) begin

@@ -2028,21 +2028,14 @@ module ll_port_tb;
 
   // RETRY_TIMER is written in NORMAL, where it meets no sampling event. Every RETRY_REQ of the
   // block is then corrupted on its way, so that no RETRY_ACK ends DISCARD and the timer repeats.
-  task automatic retry_repeats(int cycles);
+  task automatic hold_discard(string what, int cycles);
     logic [31:0] status;
-    string       gaps;
-    int          intervals;
-    int          spacing;
-    int          limit;
-    int          wrong;
-    intervals = cycles < 10 ? 8 : 3;
-    spacing = cycles + 4;
-    wait_normal($sformatf("retry_timer: before RETRY_TIMER %0d", cycles));
+    wait_normal($sformatf("%s: before RETRY_TIMER %0d", what, cycles));
     settle();
     apb_read(REG_STATUS, status);
     if (status[1:0] != 2'd2) begin
-      fail($sformatf("retry_timer: STATUS %h before RETRY_TIMER %0d is written, expected LINK 2 (receiver in NORMAL)",
-                     status, cycles));
+      fail($sformatf("%s: STATUS %h before RETRY_TIMER %0d is written, expected LINK 2 (receiver in NORMAL)",
+                     what, status, cycles));
     end
     apb_write(REG_RETRY_TIMER, cycles);
     cfg_retry_timer = cycles;
@@ -2057,18 +2050,31 @@ module ll_port_tb;
     to_block.target_mask = HIT_NULL | HIT_NUMBERED;
     to_block.target_mode = BREAK_BIT;
     to_block.target_count = 1;
+  endtask
+
+  task automatic release_discard(string what, int cycles);
+    req_log = 0;
+    to_partner.target_count = 0;
+    if (to_block.target_count != 0) begin
+      fail($sformatf("%s: no flit into the block to corrupt with RETRY_TIMER %0d", what, cycles));
+      to_block.target_count = 0;
+    end
+  endtask
+
+  task automatic retry_repeats(int cycles);
+    string gaps;
+    int    intervals;
+    int    spacing;
+    int    limit;
+    int    wrong;
+    intervals = cycles < 10 ? 8 : 3;
+    spacing = cycles + 4;
+    hold_discard("retry_timer", cycles);
     limit = 100 + 2 * (intervals + 1) * spacing;
     for (int cycle = 0; cycle < limit && req_cycles.size() <= intervals; cycle++) begin
       @(link_tick);
     end
-    req_log = 0;
-
-    // recovery
-    to_partner.target_count = 0;
-    if (to_block.target_count != 0) begin
-      fail($sformatf("retry_timer: no flit into the block to corrupt with RETRY_TIMER %0d", cycles));
-      to_block.target_count = 0;
-    end
+    release_discard("retry_timer", cycles);
 
     // gaps from the first RETRY_REQ after the error on
     gaps = "";
@@ -2092,6 +2098,92 @@ module ll_port_tb;
     wait_normal($sformatf("retry_timer: recovery after RETRY_TIMER %0d", cycles));
   endtask
 
+  // RETRY_TIMER writes in DISCARD
+  localparam int RETRY_WRITES         = 480;
+  localparam int RETRY_WRITE_GAP_PS   = 12000;
+  localparam int RETRY_WRITES_MIN_REQ = 200;
+
+  // Writes of 5 and 4 meet the sampling event of RETRY_TIMER. They differ in bit 0 alone, so
+  // every link cycle takes 4 or 5 and RETRY_REQ flits must leave at least 8 link cycles apart.
+  // A 4 that lands on a count of 5 stops the repeats until the count wraps, which is allowed.
+  // The random wait moves each write by at most one apb_clk cycle, but the repeats alternate
+  // between 8 and 9 link cycles, so the writes reach every phase of the count (checked below).
+  task automatic retry_timer_writes();
+    string    close;
+    string    where;
+    string    others;
+    int       pairs;
+    int       least;
+    int       spacing [2];
+    bit [8:0] phases [2];
+    longint   window;
+    hold_discard("retry_timer_writes", 4);
+    for (int cycle = 0; cycle < 200 && req_cycles.size() < 3; cycle++) begin
+      @(link_tick);
+    end
+    if (req_cycles.size() < 3) begin
+      fail($sformatf("retry_timer_writes: %0d RETRY_REQ from the block before the writes, expected 3",
+                     req_cycles.size()));
+    end
+
+    // writes at random times, phase of each after the last RETRY_REQ
+    phases[0] = '0;
+    phases[1] = '0;
+    window = link_cycles;
+    for (int index = 0; index < RETRY_WRITES; index++) begin
+      longint since;
+      apb_write(REG_RETRY_TIMER, index % 2 == 0 ? 5 : 4);
+      since = link_cycles - req_cycles[$];
+      if (since < 9) begin
+        phases[index % 2][since] = 1'b1;
+      end
+      #($urandom_range(RETRY_WRITE_GAP_PS) / 1000.0);
+    end
+    window = link_cycles - window;
+    cfg_retry_timer = 4;
+    wait_link_cycles(40);
+    release_discard("retry_timer_writes", 4);
+
+    // gaps from the first RETRY_REQ on
+    close = "";
+    where = "";
+    others = "";
+    pairs = 0;
+    least = 1024;
+    spacing[0] = 0;
+    spacing[1] = 0;
+    for (int index = 1; index < req_cycles.size(); index++) begin
+      int gap;
+      gap = int'(req_cycles[index] - req_cycles[index - 1]);
+      least = gap < least ? gap : least;
+      if (gap < 8) begin
+        pairs++;
+        close = {close, $sformatf(" %0d", gap)};
+        where = {where, $sformatf(" %0d", req_cycles[index])};
+      end else if (gap < 10) begin
+        spacing[gap - 8]++;
+      end else begin
+        others = {others, $sformatf(" %0d", gap)};
+      end
+    end
+    if (pairs > 0) begin
+      fail($sformatf("retry_timer_writes: RETRY_REQ flits%s link cycles apart (%0d pairs, second flit at link cycles%s), at least 8 expected",
+                     close, pairs, where));
+    end
+    if (req_cycles.size() < RETRY_WRITES_MIN_REQ) begin
+      fail($sformatf("retry_timer_writes: %0d RETRY_REQ from the block over %0d writes, at least %0d expected",
+                     req_cycles.size(), RETRY_WRITES, RETRY_WRITES_MIN_REQ));
+    end
+    if (phases[0][7:0] != 8'hFF) begin
+      fail($sformatf("retry_timer_writes: writes of 5 reached %0d of the 8 link cycles after a RETRY_REQ (cycles 7 to 0: %b)",
+                     $countones(phases[0][7:0]), phases[0][7:0]));
+    end
+    $display("SCENARIO retry_timer_writes: %0d writes of RETRY_TIMER, 5 and 4 in turn, in DISCARD over %0d link cycles, writes of 5 at %0d of the 8 link cycles of a repeat and of 4 at %0d of 9; %0d RETRY_REQ from the block, at least %0d link cycles apart (%0d gaps of 8, %0d of 9, others%s)",
+             RETRY_WRITES, window, $countones(phases[0][7:0]), $countones(phases[1]), req_cycles.size(), least,
+             spacing[0], spacing[1], others.len() > 0 ? others : " none");
+    wait_normal("retry_timer_writes: recovery");
+  endtask
+
   // The link is drained first, so that the repeats run on an idle link, and the run's own
   // RETRY_TIMER is written back after them.
   task automatic retry_timer_repeats(int restore);
@@ -2099,6 +2191,7 @@ module ll_port_tb;
     foreach (RETRY_TIMER_VALUES[index]) begin
       retry_repeats(RETRY_TIMER_VALUES[index]);
     end
+    retry_timer_writes();
     wait_normal($sformatf("retry_timer: before RETRY_TIMER %0d", restore));
     settle();
     apb_write(REG_RETRY_TIMER, restore);
