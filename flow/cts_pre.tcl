@@ -59,39 +59,53 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $::ll_spare_clocks] spare flop clock pins set aside"
 
 # -----------------------------------------------------------------------------
-# Core clock root
+# Clock roots
 # -----------------------------------------------------------------------------
 
-# Global placement leaves the core scan mux beside the other clock muxes at
-# the PHY edge, so core_clk crossed the die from the east edge and came back.
-# The mux goes to the centroid of the registers and clock gates that it
-# drives, each gate weighed by its own registers, where the tree starts.
-set dbu  [$block getDbUnitsPerMicron]
-set mux  [$block findInst u_clkgen.u_core_mux.u_ao22]
-set root [[$mux findITerm Y] getNet]
-set sum_x 0
-set sum_y 0
-set count 0
-foreach load [$root getITerms] {
-  if {![$load isInputSignal]} {
-    continue
+# A root cell goes to the centroid of the registers and clock gates that it
+# drives, each gate weighed by its own registers, where the tree starts
+set dbu [$block getDbUnitsPerMicron]
+proc move_to_centroid {name} {
+  set block [ord::get_db_block]
+  set cell  [$block findInst $name]
+  set root  [[$cell findITerm Y] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load [$root getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set weight 1
+    set gated [[$load getInst] findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+      set weight [expr {[llength [[$gated getNet] getITerms]] - 1}]
+    }
+    lassign [$load getAvgXY] found x y
+    set sum_x [expr {$sum_x + $weight * $x}]
+    set sum_y [expr {$sum_y + $weight * $y}]
+    incr count $weight
   }
-  set weight 1
-  set gated [[$load getInst] findITerm GCLK]
-  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-    set weight [expr {[llength [[$gated getNet] getITerms]] - 1}]
-  }
-  lassign [$load getAvgXY] found x y
-  set sum_x [expr {$sum_x + $weight * $x}]
-  set sum_y [expr {$sum_y + $weight * $y}]
-  incr count $weight
+  set x [expr {round($sum_x / $count)}]
+  set y [expr {round($sum_y / $count)}]
+  $cell setLocation $x $y
+  detailed_placement
+  return [list $x $y $count]
 }
-set x [expr {round($sum_x / $count)}]
-set y [expr {round($sum_y / $count)}]
-$mux setLocation $x $y
+
+# Global placement leaves the core scan mux beside the other clock muxes at
+# the PHY edge, so core_clk crossed the die from the east edge and came back
+lassign [move_to_centroid u_clkgen.u_core_mux.u_ao22] x y count
 puts [format "clock tree: core clock mux at (%.1f %.1f), centroid of %d registers" \
   [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
-detailed_placement
+
+# The link clock's OR goes there too. Left beside the PHY pins, at the south
+# end of the link registers, its tree ran north to their centre and back,
+# one level deeper and 34 ps later (r30). Its two gates stay by the PHY
+# clocks' muxes.
+lassign [move_to_centroid u_clkgen.u_link_or.u_or2] x y count
+puts [format "clock tree: link clock root at (%.1f %.1f), centroid of %d registers" \
+  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
 
 # -----------------------------------------------------------------------------
 # Port buffers
