@@ -20,7 +20,7 @@ def net_name(text):
 def cell_kind(master):
     if master.startswith("SDF"):
         return "scan"
-    if master.startswith("INV"):
+    if master.startswith(("INV", "CKINV")):
         return "inv"
     if master.startswith(("BUF", "HB")):
         return "buf"
