@@ -32,3 +32,9 @@ export LL_MACRO_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 # shift, against the 350 ps limit; the read enables keep over 100 ps of
 # slack at the gates.
 export LL_MACRO_CLOCK_RAISE = u_rxb.*/rclk
+
+# The link clock's OR stays where placement puts it. Here its tree is
+# shallow from there (258.3 to 266.3 ps), and from the centroid of its
+# registers it came 4 ps later, which made the shift balance delay the core
+# tree and put a TX FIFO write clock at 365.5 ps in shift (r31).
+export LL_LINK_ROOT_IN_PLACE = 1

@@ -102,10 +102,14 @@ puts [format "clock tree: core clock mux at (%.1f %.1f), centroid of %d register
 # The link clock's OR goes there too. Left beside the PHY pins, at the south
 # end of the link registers, its tree ran north to their centre and back,
 # one level deeper and 34 ps later (r30). Its two gates stay by the PHY
-# clocks' muxes.
-lassign [move_to_centroid u_clkgen.u_link_or.u_or2] x y count
-puts [format "clock tree: link clock root at (%.1f %.1f), centroid of %d registers" \
-  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
+# clocks' muxes. LL_LINK_ROOT_IN_PLACE leaves the OR where placement put it.
+if {[info exists ::env(LL_LINK_ROOT_IN_PLACE)] && $::env(LL_LINK_ROOT_IN_PLACE) ne ""} {
+  puts "clock tree: link clock root left in place"
+} else {
+  lassign [move_to_centroid u_clkgen.u_link_or.u_or2] x y count
+  puts [format "clock tree: link clock root at (%.1f %.1f), centroid of %d registers" \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
+}
 
 # -----------------------------------------------------------------------------
 # Port buffers
