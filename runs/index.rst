@@ -45,6 +45,9 @@ Run                                 Commit   Stage      WNS     TNS  Hold WNS   
 `r26 <r26_signoff_compact.rst>`_    fe2143b  sign-off   +70.8   0    +9.6       0 (i)     0    13,956
 `r27 <r27_kind_crossing.rst>`_      77a6688  CDC (j)    n/a     n/a  n/a        n/a       n/a  n/a
 `r28 <r28_release_bars.rst>`_       07157af  release    +59.7   0    +9.3       8         0    14,013
+`r29 <r29_retry_writes.rst>`_       7b55628  bench (k)  n/a     n/a  n/a        n/a       n/a  n/a
+`r30 <r30_layout_mended.rst>`_      7b55628  sign-off   +58.1   0    +10.2      4 (l)     0    14,049
+`r31 <r31_signoff_1_4.rst>`_        0c381fe  sign-off   +48.2   0    +10.7      7 (m)     0    13,994
 ==================================  =======  =========  ======  ===  =========  ========  ===  ======
 
 (a) Read by the flow's timing report before it read the extracted wires
@@ -91,3 +94,14 @@ got an entry of its own, and with that entry taken out.
 The row of r28 gives release 1.3's figures from r25's layout, which the
 release bars of releases 1.3, 2.1 and 4.1 judged on the clone of 07157af,
 and those of 3.1 on the clone of fe2143b.
+
+(k) The retry timer's test with RETRY_TIMER written in DISCARD, on the RTL
+before (246140e) and after the mend.
+
+(l) The first layout of the mended RTL. Every closing run passed, but the
+block's clock-tree check and the grade's scan flush check failed. Release
+4.2 is its layout of the low-power derivative.
+
+(m) Releases 1.4, 2.2 and 3.2, with the link clock root at the centroid of
+its registers. The row gives the block's figures. The low-power derivative
+failed its clock-tree check here, and 5cade7a gives it r30's layout again.
