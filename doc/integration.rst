@@ -16,14 +16,13 @@ scan_clk, which enters beside core_clk on the east edge. What is seen
 at each port is specified in the interface specification. These notes give what
 the top level must provide.
 
-Figures measured on the layout come from the release run r25 at commit
-07157af, which laid out and signed off the block (release 1.3), the 1.1 GHz
-grade (release 2.1) and the low-power derivative (release 4.1), and from r26
-at fe2143b for the compact derivative (release 3.1). Each topic keeps them in
-one table. The clock trees and the hand-off views were measured by the make
-targets named with them on copies of the same layouts, whose DEFs equal those
-of r25 and r26 by sha256. The compact derivative's views were read back on
-its layout of r25, which has the same outline, openings and pin order.
+Figures measured on the layout come from the release run r31 at commit
+0c381fe, which laid out and signed off the block (release 1.4), the 1.1 GHz
+grade (release 2.2) and the compact derivative (release 3.2), and from r30
+at 7b55628 for the low-power derivative (release 4.2), whose layout is the
+same at 5cade7a. Each topic keeps them in one table. The clock trees and the
+hand-off views were measured by the make targets named with them on copies
+of the same layouts, whose DEFs equal those of r30 and r31 by sha256.
 
 Clocks
 ======
@@ -223,7 +222,7 @@ Clock insertion
 
 The table below gives, for each mode and clock, the arrival at the block's
 registers counted from the clock pin of the block, from ``make clock-tree``
-on the final layout of run r25 (``CLOCK_TREE_CORNER=FF`` for the FF column).
+on the final layout of run r31 (``CLOCK_TREE_CORNER=FF`` for the FF column).
 The mean at the port registers is the edge that the port budgets count from,
 so the top level aligns the interface's reference edge to it. It is taken
 midway between the early and the late arrival of each register behind a
@@ -236,19 +235,19 @@ arrivals under the 5% late derate. The link figures run from phy_hi
 Mode     Clock     Port registers  Mean at port        Mean at all    Latest register,  Skew, SS
                                    registers, SS / FF  registers, SS  SS
 =======  ========  ==============  ==================  =============  ================  ===========
-full     core_clk  760             270.6 / 156.9 ps    293.8 ps       310.1 ps          25.9 ps
-full     link_hi   515             237.6 / 137.9 ps    260.7 ps       271.0 ps          20.7 ps
-full     apb_clk   74              170.8 / 100.8 ps    188.7 ps       194.8 ps          11.4 ps
-reduced  core_clk  760             270.6 / 156.9 ps    293.8 ps       310.1 ps          25.9 ps
-reduced  link_lo   515             237.6 / 137.9 ps    260.7 ps       271.0 ps          20.7 ps
-reduced  apb_clk   74              170.8 / 100.8 ps    188.7 ps       194.8 ps          11.4 ps
-shift    scan_clk  1,349           291.3 / 170.7 ps    317.4 ps       333.3 ps          32.8 ps
+full     core_clk  760             265.6 / 156.2 ps    287.2 ps       298.4 ps          22.6 ps
+full     link_hi   515             236.0 / 136.1 ps    256.0 ps       267.9 ps          25.9 ps
+full     apb_clk   74              172.7 / 102.8 ps    188.4 ps       194.2 ps          9.0 ps
+reduced  core_clk  760             265.6 / 156.2 ps    287.2 ps       298.4 ps          22.6 ps
+reduced  link_lo   515             236.0 / 136.1 ps    256.0 ps       267.9 ps          25.9 ps
+reduced  apb_clk   74              172.7 / 102.8 ps    188.4 ps       194.2 ps          9.0 ps
+shift    scan_clk  1,349           289.7 / 170.5 ps    313.7 ps       328.0 ps          26.1 ps
 =======  ========  ==============  ==================  =============  ================  ===========
 
 The macro clock pins hang on their domain's register tree. Their latest
-arrival is 342.6 ps at SS (an RX buffer read clock in shift), and the skew
+arrival is 336.9 ps at SS (an RX buffer read clock in shift), and the skew
 over a domain's registers and any one of its macro clock pins is at most
-42.2 ps.
+35.0 ps.
 
 Input hold
 ----------
@@ -268,7 +267,7 @@ Outline and pins
 The block is a rectangle 1.4 times as tall as it is wide. Its pins are placed
 by interface on the edges given below. PHY and fabric pins are on M4 and APB,
 test and reset pins on M5, each 0.024 um wide and 0.084 um deep, and signals
-use M1 to M7. The outline and the pin positions are those of run r25, whose
+use M1 to M7. The outline and the pin positions are those of run r31, whose
 signal pins stand where release 1.1 has them. Pin places are given at the
 pin centres.
 
@@ -367,14 +366,14 @@ power comes from the same view and the specification's 1.5 mW. The figures
 below rest on it and are estimates.
 
 =====================================  ===============================================
-Figure (run r25, estimates)            Value
+Figure (run r31, estimates)            Value
 =====================================  ===============================================
-worst hold slack at FF, every mode     +9.3 ps worst of all paths, a fabric credit
-                                       input (fab_rx_crd[3]) in shift
-worst hold slack at FF into a macro    +15.3 ps, an RX buffer write in full and
-                                       reduced rate, the worst such path that
-                                       sign-off's reports list
-total power, full rate workload at SS  73.6 mW
+worst hold slack at FF, every mode     +10.7 ps worst of all paths, an APB write data
+                                       input (apb_pwdata[9]) in shift
+worst hold slack at FF into a macro    +11.6 ps, a TX FIFO write from the packer's
+                                       payload in every mode, the worst such path
+                                       that sign-off's reports list
+total power, full rate workload at SS  73.3 mW
 static drop                            section 5.4
 =====================================  ===============================================
 
@@ -405,14 +404,14 @@ The static drop limit of the specification is 3% per rail (18.9 mV at 0.63 V,
 SS), and it covers the whole drop from the supply to the cells. The drops of
 the levels add, so the limit is shared between the block and the levels above
 its feed pins (bumps, package and any top-level grid). The block's share, as
-used in run r25, and what is left for the levels above are given below. The
+used in run r31, and what is left for the levels above are given below. The
 figures rest on the macros' typical-only power and are estimates.
 
 ====  ===================  ===================================  =========================
-Rail  Block drop, run r25  Worst point                          Left for the levels above
+Rail  Block drop, run r31  Worst point                          Left for the levels above
 ====  ===================  ===================================  =========================
-VDD   2.34% (14.8 mV)      RX buffer macro 2, (46.8, 172.8) um  0.66% (4.1 mV)
-VSS   2.25% (14.2 mV)      RX buffer macro 2, (46.8, 172.5) um  0.75% (4.7 mV)
+VDD   2.34% (14.7 mV)      RX buffer macro 2, (46.8, 172.8) um  0.66% (4.2 mV)
+VSS   2.24% (14.1 mV)      RX buffer macro 2, (46.8, 172.5) um  0.76% (4.8 mV)
 ====  ===================  ===================================  =========================
 
 Scan
@@ -465,7 +464,7 @@ Drop-in
 -------
 
 The 1.1 GHz grade (``ll_port_1p1g``) is the same block with core_clk at
-909 ps and release 1.3's function. It is laid out anew on release 1.1's
+909 ps and release 1.4's function. It is laid out anew on release 1.1's
 floorplan and drops into the same place at the top level. The items below
 are those of the block of the same run, whose outline and signal pins are
 release 1.1's, and each is held by the check named beside it.
@@ -494,29 +493,29 @@ Clock insertion
 New trees move the means to which the top level aligns each interface, so
 the grade's own figures below replace those of section 4.2 where the grade
 is used. They come from ``make clock-tree`` on the grade's final layout in
-the copy of run r25, with the same conventions as section 4.2.
+the copy of run r31, with the same conventions as section 4.2.
 
 =======  ========  ==============  ==================  =============  ================  ===========
 Mode     Clock     Port registers  Mean at port        Mean at all    Latest sink,      Skew, SS
                                    registers, SS / FF  registers, SS  SS
 =======  ========  ==============  ==================  =============  ================  ===========
-full     core_clk  760             270.3 / 157.9 ps    292.6 ps       314.5 ps          35.6 ps
-full     link_hi   515             210.3 / 124.4 ps    231.4 ps       238.2 ps          12.9 ps
-full     apb_clk   74              200.3 / 117.3 ps    215.6 ps       216.8 ps          3.6 ps
-reduced  core_clk  760             270.3 / 157.9 ps    292.6 ps       314.5 ps          35.6 ps
-reduced  link_lo   515             210.3 / 124.4 ps    231.4 ps       238.2 ps          12.9 ps
-reduced  apb_clk   74              200.3 / 117.3 ps    215.6 ps       216.8 ps          3.6 ps
-shift    scan_clk  1,349           280.7 / 163.7 ps    305.3 ps       327.0 ps          43.1 ps
+full     core_clk  760             262.1 / 152.7 ps    286.7 ps       312.9 ps          43.1 ps
+full     link_hi   515             223.3 / 130.4 ps    243.9 ps       251.9 ps          14.3 ps
+full     apb_clk   74              155.7 / 93.2 ps     171.2 ps       175.7 ps          7.7 ps
+reduced  core_clk  760             262.1 / 152.7 ps    286.7 ps       312.9 ps          43.1 ps
+reduced  link_lo   515             223.3 / 130.4 ps    243.9 ps       251.9 ps          14.3 ps
+reduced  apb_clk   74              155.7 / 93.2 ps     171.2 ps       175.7 ps          7.7 ps
+shift    scan_clk  1,349           293.9 / 169.9 ps    321.5 ps       347.9 ps          47.8 ps
 =======  ========  ==============  ==================  =============  ================  ===========
 
-Against the figures of section 4.2 the core interface moves 0.3 ps earlier
-at SS and 1.0 ps later at FF, the link interface 27.3 ps and 13.5 ps
-earlier, and the APB interface 29.5 ps and 16.5 ps later. A top level that
-takes the grade aligns each interface's reference edge to these means. In
-full and reduced rate every sink, macro clock pins included, must stay at
-least 15 ps under the 350 ps limit, and the latest (a core_clk register at
-314.5 ps) is 35.5 ps under it. In shift the latest sink is 23.0 ps under
-it.
+Against the figures of section 4.2 the core interface moves 3.5 ps earlier
+at SS and 3.5 ps earlier at FF, the link interface 12.7 ps and 5.7 ps
+earlier, and the APB interface 17.0 ps and 9.6 ps earlier. A top level
+that takes the grade aligns each interface's reference edge to these means.
+In full and reduced rate every sink, macro clock pins included, must stay
+at least 15 ps under the 350 ps limit, and the latest (a core_clk register
+at 312.9 ps) is 37.1 ps under it. In shift the latest sink (a scan_clk
+register at 347.9 ps) is 2.1 ps under it.
 
 Timing models, power and drop
 -----------------------------
@@ -525,15 +524,15 @@ Timing models, power and drop
 ``build/grade/flow/views``: GDS, LEF with the same openings, netlist, SPEF,
 SDC for full, reduced and shift, Liberty for full and reduced at SS, TT and
 FF, each corner in a session of its own, and the timing reports, each read
-back (13 of 13 on the layout of run r25). The timing models carry core_clk
+back (13 of 13 on the layout of run r31). The timing models carry core_clk
 at 909 ps.
 
 ====================================  =====================================
-Figure (run r25, estimates)           Value
+Figure (run r31, estimates)           Value
 ====================================  =====================================
-total power, full-rate workload, SS   75.7 mW (release 1.3: 73.6 mW)
-static drop, VDD / VSS                2.44% (15.3 mV) / 2.34% (14.7 mV)
-left for the levels above, VDD / VSS  0.56% (3.6 mV) / 0.66% (4.2 mV)
+total power, full-rate workload, SS   75.0 mW (release 1.4: 73.3 mW)
+static drop, VDD / VSS                2.43% (15.3 mV) / 2.34% (14.7 mV)
+left for the levels above, VDD / VSS  0.57% (3.6 mV) / 0.66% (4.2 mV)
 ====================================  =====================================
 
 The drop rests on the macros' typical-only power, as in section 5.4, and the
@@ -545,12 +544,12 @@ The compact derivative
 Outline and keep-out
 --------------------
 
-The compact derivative (``ll_port_c``) has release 1.3's function, clocks,
+The compact derivative (``ll_port_c``) has release 1.4's function, clocks,
 modes and port budgets on a smaller outline for a node controller with a
 smaller slot per port. It does not drop into release 1.1's floorplan: the
 top level takes its own abstract, pin places and timing models. The figures
-in this section come from the derivative's layout of run r26 at commit
-fe2143b, whose signal pins all stand on their layer's track grid.
+in this section come from the derivative's layout of run r31 at commit
+0c381fe, whose signal pins all stand on their layer's track grid.
 
 ============================  ======================================================
 Item                          Value
@@ -577,8 +576,8 @@ the layer's track grid (``flow/pins_c.tcl``, made by ``make compact-pins``
 from release 1.1's final DEF). The table below lists each bus and port
 with its span along the edge.
 
-.. Generated by scripts/pin_table.py from the final DEF of run r26 at commit fe2143b
-   (sha256 e36b61bb5f2a, die 129.222 x 180.911 um). Places run from the
+.. Generated by scripts/pin_table.py from the final DEF of run r31 at commit 0c381fe
+   (sha256 e20cb2e4796a, die 129.222 x 180.911 um). Places run from the
    south-west corner, northward on the west and east edges and eastward on the
    north and south edges.
 
@@ -642,44 +641,43 @@ Clock insertion
 
 The derivative's own trees give the means to which the top level aligns
 each interface. They come from ``make clock-tree`` on the derivative's
-final layout of run r26, with the same conventions as section 4.2.
+final layout of run r31, with the same conventions as section 4.2.
 
 =======  ========  ==============  ==================  =============  ================  ===========
 Mode     Clock     Port registers  Mean at port        Mean at all    Latest sink,      Skew, SS
                                    registers, SS / FF  registers, SS  SS
 =======  ========  ==============  ==================  =============  ================  ===========
-full     core_clk  760             261.6 / 154.5 ps    286.2 ps       313.6 ps          40.6 ps
-full     link_hi   515             212.0 / 124.7 ps    236.1 ps       248.4 ps          15.6 ps
-full     apb_clk   74              159.4 / 90.6 ps     174.4 ps       180.6 ps          9.4 ps
-reduced  core_clk  760             261.6 / 154.5 ps    286.2 ps       313.6 ps          40.6 ps
-reduced  link_lo   515             212.0 / 124.7 ps    236.1 ps       248.4 ps          15.6 ps
-reduced  apb_clk   74              159.4 / 90.6 ps     174.4 ps       180.6 ps          9.4 ps
-shift    scan_clk  1,349           274.8 / 160.7 ps    299.2 ps       325.3 ps          40.6 ps
+full     core_clk  760             265.2 / 155.1 ps    288.9 ps       304.3 ps          30.8 ps
+full     link_hi   515             219.8 / 127.5 ps    240.0 ps       248.0 ps          14.1 ps
+full     apb_clk   74              168.6 / 94.8 ps     182.2 ps       185.7 ps          6.5 ps
+reduced  core_clk  760             265.2 / 155.1 ps    288.9 ps       304.3 ps          30.8 ps
+reduced  link_lo   515             219.8 / 127.5 ps    240.0 ps       248.0 ps          14.1 ps
+reduced  apb_clk   74              168.6 / 94.8 ps     182.2 ps       185.7 ps          6.5 ps
+shift    scan_clk  1,349           291.8 / 168.5 ps    321.7 ps       339.1 ps          45.0 ps
 =======  ========  ==============  ==================  =============  ================  ===========
 
-The latest sink of the link trees is an RX buffer write clock (248.4 ps,
-registers 245.6 ps), and every other domain's is a register. Against the
-figures of section 4.2 the core interface moves 9.0 ps earlier at SS and
-2.4 ps earlier at FF, the link interface 25.6 ps and 13.2 ps earlier, and
-the APB interface 11.4 ps and 10.2 ps earlier.
+The latest sink of every domain is a register. The macro clock pins reach
+at most 298.7 ps on core_clk, 243.6 ps on the link trees and 333.5 ps in
+shift. Against the figures of section 4.2 the core interface moves 0.4 ps
+earlier at SS and 1.1 ps earlier at FF, the link interface 16.2 ps and
+8.6 ps earlier, and the APB interface 4.1 ps and 8.0 ps earlier.
 
 Views, power and drop
 ---------------------
 
 ``make compact-views`` writes the derivative's hand-off views as in section
 7, in ``build/compact/flow/views``, each corner's timing model in a session
-of its own, and reads each back (13 of 13 on the layout of run r25, which
-has the same outline, abstract openings and pin order as r26's). The
+of its own, and reads each back (13 of 13 on the layout of run r31). The
 abstract is open over the keep-out on M1 to M4 and over the corridor on M5
 and M6 but for the straps, as in release 1.1.
 
 ====================================  =====================================
-Figure (run r26, estimates)           Value
+Figure (run r31, estimates)           Value
 ====================================  =====================================
-total power, full-rate workload, SS   73.2 mW (release 1.3: 73.6 mW)
-static drop, VDD / VSS                2.53% (15.9 mV) / 2.49% (15.7 mV)
+total power, full-rate workload, SS   72.8 mW (release 1.4: 73.3 mW)
+static drop, VDD / VSS                2.53% (15.9 mV) / 2.48% (15.6 mV)
 drop estimated on the floorplan       2.52% / 2.49%
-left for the levels above, VDD / VSS  0.47% (3.0 mV) / 0.51% (3.2 mV)
+left for the levels above, VDD / VSS  0.47% (3.0 mV) / 0.52% (3.3 mV)
 ====================================  =====================================
 
 The drop rests on the macros' typical-only power, as in section 5.4.
@@ -690,7 +688,7 @@ The low-power derivative
 Drop-in
 -------
 
-The low-power derivative (``ll_port_lp``) has release 1.3's function at
+The low-power derivative (``ll_port_lp``) has release 1.4's function at
 1.0 GHz, with a clock gate on each macro clock pin and one over the ordering
 table's age matrix. It is laid out anew in release 1.1's slot and changes
 nothing at the ports. The items below are identical to those of the block
@@ -718,45 +716,49 @@ Clock insertion
 
 The derivative's trees give the means to which the top level aligns each
 interface. They come from ``make clock-tree`` on the derivative's final
-layout of run r25, with the same conventions as section 4.2.
+layout of run r30, which release 4.2 keeps, with the same conventions as
+section 4.2.
 
 =======  ========  ==============  ==================  =============  ================  ===========
 Mode     Clock     Port registers  Mean at port        Mean at all    Latest sink,      Skew, SS
                                    registers, SS / FF  registers, SS  SS
 =======  ========  ==============  ==================  =============  ================  ===========
-full     core_clk  760             271.1 / 158.8 ps    293.7 ps       307.6 ps          23.7 ps
-full     link_hi   515             224.8 / 131.4 ps    246.0 ps       259.8 ps          21.7 ps
-full     apb_clk   74              155.4 / 94.0 ps     169.8 ps       173.6 ps          6.4 ps
-reduced  core_clk  760             271.1 / 158.8 ps    293.7 ps       307.6 ps          23.7 ps
-reduced  link_lo   515             224.8 / 131.4 ps    246.0 ps       259.8 ps          21.7 ps
-reduced  apb_clk   74              155.4 / 94.0 ps     169.8 ps       173.6 ps          6.4 ps
-shift    scan_clk  1,349           289.3 / 171.2 ps    319.1 ps       335.2 ps          36.7 ps
+full     core_clk  760             273.1 / 159.5 ps    296.7 ps       320.3 ps          31.2 ps
+full     link_hi   515             251.5 / 148.8 ps    275.4 ps       289.9 ps          23.8 ps
+full     apb_clk   74              166.9 / 99.4 ps     182.6 ps       188.6 ps          10.3 ps
+reduced  core_clk  760             273.1 / 159.5 ps    296.7 ps       320.3 ps          31.2 ps
+reduced  link_lo   515             251.5 / 148.8 ps    275.4 ps       289.9 ps          23.8 ps
+reduced  apb_clk   74              166.9 / 99.4 ps     182.6 ps       188.6 ps          10.3 ps
+shift    scan_clk  1,349           299.7 / 177.0 ps    324.1 ps       349.5 ps          38.0 ps
 =======  ========  ==============  ==================  =============  ================  ===========
 
-The macro clock pins reach at most 306.0 ps on core_clk and 333.6 ps in
-shift, each through its own gate, and the latest sink of every domain is a
-register. Against the figures of section 4.2 the core interface moves
-0.5 ps later at SS and 1.9 ps later at FF, the link interface 12.8 ps and
-6.5 ps earlier, and the APB interface 15.4 ps and 6.8 ps earlier.
+Each macro clock pin is reached through its own gate. A TX FIFO write
+clock is the latest sink of core_clk (320.3 ps against 316.9 ps at the
+registers), and a register is that of the link trees and of scan_clk, whose
+latest macro pin is at 346.0 ps. The latest register in shift is 0.5 ps
+under the 350 ps limit of section 2.1. Against the figures of section 4.2
+the core interface moves 7.5 ps later at SS and 3.3 ps later at FF, the
+link interface 15.5 ps and 12.7 ps later, and the APB interface 5.8 ps and
+3.4 ps earlier.
 
 Views, power and drop
 ---------------------
 
 ``make lp-views`` writes the derivative's hand-off views as in section 7,
 in ``build/lp/flow/views``, each corner's timing model in a session of its
-own, and reads each back (13 of 13 on the layout of run r25). Its LEF
+own, and reads each back (13 of 13 on the layout of run r30). Its LEF
 abstract equals the block's in size, pins and obstructions. Power is given
 over the bench's windows of 4,000 link cycles at SS, the macros counted
 with 1.5 mW each, beside the block's final netlist measured by the same
 script.
 
 ====================================  ==================  ==================
-Figure (run r25, estimates)           Derivative          Release 1.3
+Figure (run r30, estimates)           Derivative          Block, run r30
 ====================================  ==================  ==================
-power, full-rate window               70.75 mW            76.39 mW
-power, reduced-rate window            54.67 mW            65.40 mW
-power, idle link at full rate         19.80 mW            64.01 mW
-static drop, VDD                      2.34% (14.7 mV)     2.34% (14.8 mV)
+power, full-rate window               71.44 mW            76.17 mW
+power, reduced-rate window            55.36 mW            65.24 mW
+power, idle link at full rate         20.45 mW            63.99 mW
+static drop, VDD                      2.34% (14.7 mV)     2.34% (14.7 mV)
 ====================================  ==================  ==================
 
 The drop rests on the macros' typical-only power, as in section 5.4, and

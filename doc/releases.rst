@@ -6,7 +6,7 @@ ll_port Releases
 
 The releases of ll_port are the block at 1.0 GHz, a metal ECO on it, a faster
 speed grade and two derivatives, and the same four designs laid out anew from
-a repaired RTL. Each design has its own build and sign-off folders. The
+a repaired RTL, twice. Each design has its own build and sign-off folders. The
 repository holds no release tags, so each release is named by its commit and
 the run that judged it. The releases are listed below.
 
@@ -41,9 +41,15 @@ Release  Content                                               Commit   Run   Ve
 4.1      the low-power derivative on the repaired RTL          07157af  r25   SIGNOFF PASS, 29 passed, record recorded,
                                                                         r28   and with ``--release`` SIGNOFF PASS, 30
                                                                               passed
+1.4      the block with the retry timer's repeat mended, its   0c381fe  r31   SIGNOFF PASS, 28 passed, record recorded
+         link clock tree started at its registers' centroid
+2.2      the grade on the same RTL and flow                    0c381fe  r31   SIGNOFF PASS, 29 passed, record recorded
+3.2      the compact derivative on the same RTL and flow       0c381fe  r31   SIGNOFF PASS, 29 passed, record recorded
+4.2      the low-power derivative on the same RTL, its link    5cade7a  r30   SIGNOFF PASS, 29 passed, record recorded
+         clock root left in place
 =======  ====================================================  =======  ====  ==============================================
 
-``make signoff`` lays out the current designs (releases 1.3 to 4.1) one after
+``make signoff`` lays out the current designs (releases 1.4 to 4.2) one after
 another at 8 threads each, which their DEFs need. It then signs them off in
 two lanes side by side (the block and the low-power derivative in one, the
 compact derivative and the grade in the other) with half the machine's cores
@@ -53,10 +59,93 @@ memory, since the sign-off command itself holds 6 to 7 GB. Every stage keeps
 its database under ``build/`` and runs again only when the content of its
 inputs changes.
 
-The sections on releases 1.0 to 4.0 describe them as released, with their
+The sections on releases 1.0 to 4.1 describe them as released, with their
 commands at their commits. At commit c1d5b38, ``make signoff`` rebuilt
 releases 1.1 to 4.0 to their released DEFs and ended "5 of 5 designs passed"
-(r23).
+(r23). Releases 1.3 to 4.1 build at fe2143b (r25, r26).
+
+Releases 1.4, 2.2, 3.2 and 4.2, the retry timer
+===============================================
+
+Change
+------
+
+Releases 1.4, 2.2, 3.2 and 4.2 are the four designs laid out anew from an RTL
+in which one defect of releases 1.3 to 4.1 is mended. It is described below.
+
+=======================================  ====================================================  ===========================
+Defect                                   Mend                                                  Test that failed before
+=======================================  ====================================================  ===========================
+A write of RETRY_TIMER in DISCARD that   The retry timer decides no repeat while a RETRY_REQ   ``replay``, its last
+landed just after a timer expiry sent    waits to be sent, whatever decided the request        scenario
+two RETRY_REQ flits one link cycle
+apart
+=======================================  ====================================================  ===========================
+
+The test and its results on both sides of the mend are in run r29.
+
+The flow now places the link clock's OR, the root of the link tree, at the
+centroid of the registers that it drives, as it places the core clock's mux.
+On the first layout of the mended RTL (r30) the link tree started beside the
+PHY pins, ran north to the centre of its registers and came back, and the
+block's scan_clk reached 363.8 ps at the registers in shift, over the 350 ps
+limit. The low-power derivative keeps its OR where placement puts it, since
+its tree was shallow there and the move put it over the same limit (r31).
+Outlines, pins, macro places, grids and spare cells are those of releases
+1.3 to 4.1.
+
+.. figure:: figures/layout.png
+   :width: 428
+   :alt: Final layout of release 1.4, standard cells coloured by unit, macros and keep-out outlined
+
+   Final layout of release 1.4 (run r31, ``make picture``). Standard cells are
+   coloured by unit and the 480 spare cells are black. The eight macros and
+   the keep-out are outlined.
+
+Figures
+-------
+
+The figures below are sign-off's, from r31 (releases 1.4, 2.2 and 3.2) and
+r30 (release 4.2), beside those of each design's earlier release (r25 and
+r26).
+
+===================  ================  ================  ================  ================
+Figure               1.4 (1.3)         2.2 (2.1)         3.2 (3.1)         4.2 (4.1)
+===================  ================  ================  ================  ================
+Setup at SS          +48.2 (+59.7) ps  +20.6 (+38.0) ps  +60.5 (+70.8) ps  +31.2 (+66.3) ps
+Hold at FF           +10.7 (+9.3) ps   +10.4 (+11.5) ps  +11.2 (+9.6) ps   +12.2 (+10.1) ps
+Synthesized cells    48,739 (48,820)   48,865 (48,873)   48,739 (48,820)   48,582 (48,966)
+Power                73.3 (73.6) mW    75.0 (75.7) mW    72.8 (73.2) mW    71.4 (70.7) mW
+Drop, VDD            2.34% (2.34%)     2.43% (2.44%)     2.53% (2.53%)     2.34% (2.34%)
+Utilization, final   56.8% (56.8%)     56.1% (56.2%)     63.4% (63.8%)     56.9% (56.4%)
+scan_clk in shift,   328.0 (333.3) ps  347.9 (327.0) ps  339.1 (325.3) ps  349.5 (335.2) ps
+latest register
+===================  ================  ================  ================  ================
+
+The low-power derivative draws 93.8%, 84.9% and 32.0% of the block's power
+over the bench's full-rate, reduced-rate and idle windows (limits 100%, 93%
+and 50%), with the block of r30 measured by the same script. The figures of
+every target are in the README's table.
+
+Sign-off
+--------
+
+``make signoff`` with ``--record`` for every design, on a clean clone of
+0c381fe, ended "3 of 4 designs passed" (r31). The block, the grade and the
+compact derivative passed with 28, 29 and 29 checks and 10, 14 and 12 own
+checks. The low-power derivative passed the closing run with 29 checks but
+failed its clock-tree check in shift, and 5cade7a leaves its link clock root
+in place. Its layout at 5cade7a then equals that of r30 (sha256
+e7a09b39b2e0), where ``make signoff`` on a clean clone of 7b55628 had given
+``SIGNOFF PASS ll_port_lp: 29 passed`` and 20 of 20 own checks, and release
+4.2 is that layout. The release bars (``--release``) were not run on these
+layouts.
+
+Commands
+--------
+
+The make targets are those of releases 1.3 to 4.1.
+
 
 Releases 1.3, 2.1, 3.1 and 4.1, the repaired RTL
 ================================================
@@ -104,7 +193,7 @@ RTL. Its stage (``eco/eco.mk``), patches, scripts and sign-off configuration
 and run at commit c1d5b38, where ``make signoff`` rebuilt and signed off
 releases 1.1 to 4.0 (r23).
 
-.. figure:: figures/layout.png
+.. figure:: figures/layout_1_3.png
    :width: 428
    :alt: Final layout of release 1.3, standard cells coloured by unit, macros and keep-out outlined
 
