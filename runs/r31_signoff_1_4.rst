@@ -86,6 +86,8 @@ for the derivative.
 Not run
 -------
 
-The release bars (``--release``) were not run on these layouts. The full ``make signoff`` was not repeated at 5cade7a, which
-changes the low-power derivative's flow settings alone. The three other
-designs' inputs are the same at 0c381fe and 5cade7a.
+The release bars (``--release``) were not run on these layouts. The full ``make signoff`` was not repeated at 5cade7a, whose
+clock root procedure leaves the other designs' steps as they were: the
+block laid out again at 5cade7a in the working checkout gave the same DEF
+(0d3d22deb10a). The grade and the compact derivative were not laid out
+again at 5cade7a.
