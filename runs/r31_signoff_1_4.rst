@@ -88,6 +88,6 @@ Not run
 
 The release bars (``--release``) were not run on these layouts. The full ``make signoff`` was not repeated at 5cade7a, whose
 clock root procedure leaves the other designs' steps as they were: the
-block laid out again at 5cade7a in the working checkout gave the same DEF
-(0d3d22deb10a). The grade and the compact derivative were not laid out
-again at 5cade7a.
+block, the grade and the compact derivative laid out again at 5cade7a in the
+working checkout, at 8 threads, gave the same DEFs (0d3d22deb10a,
+e2f8934145a6 and e20cb2e4796a).
