@@ -244,8 +244,13 @@ the table allows.
 ==========================================  ==============================================================
 Case                                        Outcome
 ==========================================  ==============================================================
-two classes have a message and a fab_rx     One message is granted per core cycle, round-robin over the
-credit in the same cycle                    classes in code order. The order between classes is free.
+two classes have a message and a fab_rx     At most one message is granted per core cycle, round-robin
+credit in the same cycle                    over the classes in code order. In the cycle after a HOM, DRS
+                                            or NCB header fetch has waited for the RX buffer's read port,
+                                            only a second header held from a pair or a HOM message from
+                                            the ordering table can be granted, so fab_rx_vld can be low
+                                            in that cycle while other classes have messages and credits.
+                                            The order between classes is free.
 a HOM and a non-HOM message to one address  No order is kept between them. Ordering by address applies to
                                             HOM only.
 two HOM messages to different addresses     The order is free.

@@ -1196,6 +1196,14 @@ list (section 9.4). A non-HOM header entry is freed when it is read, a HOM
 pair's entry when both headers are in the ordering table, and a data entry when
 its word is read. The credit of a freed entry returns to the partner.
 
+The RX buffer has one read port. A HOM, DRS or NCB header fetch takes it only in
+a cycle in which no message that needs the port is requested. After a fetch has
+waited one cycle, the next cycle gives the port to the fetches: SNP, NDR and NCS
+headers read from the buffer and DRS and NCB data words are not granted in it,
+and only a second header held from a pair or a HOM message from the ordering
+table can be. fab_rx_vld can therefore be low for that cycle while other classes
+have messages and fab_rx credits.
+
 The output register loads on fab_rx_rdy directly (section 4). The egress starts
 a message only while the output register, its two-entry queue and the read
 stage hold at most two, so the messages in flight when a stall is seen fit the
