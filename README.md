@@ -77,10 +77,11 @@ test command:
     make check
 
 It runs three lanes side by side, at 5 threads each, and prints each step's
-log when all have ended. On a clean clone of 5cade7a with an empty HOME,
-`.ci/run` passed all seven steps in about 19 minutes (09:18:57 to 09:38:08
-UTC on 2026-12-26); the commits after it change run records, documents and
-the README only. The lanes run the sign-off command's lock,
+log when all have ended. On a clean clone of 3a921f9 with an empty HOME,
+`.ci/run` passed all seven steps in about 22 minutes (10:30:24 to 10:52:17
+UTC on 2026-12-26); the commits after it change the README only. The layouts
+and sign-off figures below come from 5cade7a and earlier; the commits after
+5cade7a change run records, documents and the README only. The lanes run the sign-off command's lock,
 design, bench and mutant checks on the RTL, the flow through placement with
 its constraint, macro and supply checks, equivalence of the placed netlist
 with the RTL, the early sign-off on the placed DEF, the floorplan and scan
